@@ -1,0 +1,198 @@
+Kyle-RNC interface
+==================
+
+Kyle-RNC has three interfaces: the sample and loudspeaker frames on the core
+clock, an APB slave on its own clock, and the scan ports. This document gives
+what is seen at the ports and registers, in enough detail to verify from. The
+algorithm and the arithmetic are in the Kyle-RNC specification.
+
+Ports
+-----
+
+=================  =====  ======  ===============================================
+Port               Width  Dir     Description
+=================  =====  ======  ===============================================
+``core_clk``       1      in      core clock, 106 MHz
+``core_rst_n``     1      in      core reset, active low
+``smp_valid``      1      in      one-cycle strobe: a sample frame is on the bus
+``smp_ref0..5``    16     in      reference samples, Q15
+``smp_err0..3``    16     in      error microphone samples, Q15
+``spk_valid``      1      out     one-cycle strobe: a new loudspeaker frame
+``spk_drv0..3``    24     out     loudspeaker drives, Q23, held until the next frame
+``apb_pclk``       1      in      APB clock, 50 MHz, asynchronous to ``core_clk``
+``apb_presetn``    1      in      APB reset, active low
+``apb_psel``       1      in      APB select
+``apb_penable``    1      in      APB enable
+``apb_pwrite``     1      in      APB write
+``apb_paddr``      12     in      APB byte address; bits 1:0 are ignored
+``apb_pwdata``     32     in      APB write data
+``apb_prdata``     32     out     APB read data
+``apb_pready``     1      out     APB ready
+``apb_pslverr``    1      out     APB error, valid with ``apb_pready``
+``apb_irq``        1      out     interrupt, active high, level
+``scan_en``        1      in      scan shift enable
+``scan_mode``      1      in      scan mode: bypasses reset synchronizers
+``scan_in``        12     in      scan chain inputs
+``scan_out``       12     out     scan chain outputs
+=================  =====  ======  ===============================================
+
+In functional mode ``scan_en`` and ``scan_mode`` are 0.
+
+Frames
+------
+
+A sample frame is accepted in the cycle in which ``smp_valid`` is 1, unless
+one of these holds, in which case it is ignored:
+
+- the core is in reset, or fewer than 1,024 cycles have passed since the
+  core reset was released;
+- fewer than 1,024 cycles have passed since the last accepted frame. This
+  also sets ``STATUS.FRAME_OVERRUN`` and the interrupt flag ``FRAME_OVERRUN``.
+
+Every accepted frame produces exactly one loudspeaker frame: ``spk_valid``
+is 1 for one cycle at most 560 cycles after the accepted ``smp_valid``, with
+the new drives on ``spk_drv0..3`` in that cycle. The drives hold their value
+until the next loudspeaker frame. An ignored frame produces no loudspeaker
+frame and is not written to history. The drives are 0 after a core reset, and
+they are 0 in every frame computed while ``CTRL.FILTER_EN`` is 0.
+
+Registers
+---------
+
+All registers are 32 bits wide, in the ``apb_pclk`` domain. Unlisted bits
+read as 0 and ignore writes. Addresses outside this table complete with
+``apb_pslverr`` and read 0.
+
+=======  ===============  ======  ===========  ===========================================
+Offset   Name             Access  Reset        Fields
+=======  ===============  ======  ===========  ===========================================
+0x000    ``ID``           RO      0x524E4301   block identifier
+0x004    ``CTRL``         RW      0            bit 0 ``FILTER_EN``, bit 1 ``ADAPT_EN``
+0x008    ``STEP``         RW      0            bits 14:0 ``MU``, bits 19:16 ``DSHIFT``
+0x00C    ``LEAK``         RW      0            bits 4:0 ``LEAK``
+0x010    ``STATUS``       RO      0            see below
+0x014    ``IRQ_EN``       RW      0            one enable per interrupt flag
+0x018    ``IRQ_FLAGS``    W1C     0            bit 0 ``HOP_DONE``, bit 1 ``FRAME_OVERRUN``,
+                                               bit 2 ``HOP_OVERRUN``, bit 3 ``CLEAR_DONE``,
+                                               bit 4 ``CORE_RESET``
+0x01C    ``CMD``          WO      0            bit 0 ``CLEAR``: clear all weights
+0x020    ``WIN_ADDR``     RW      0            bits 12:9 bank, bits 8:0 word
+0x024    ``WIN_DATA``     RW      --           window data; each access increments
+                                               ``WIN_ADDR`` by one
+0x028    ``HOP_COUNT``    RO      0            bits 15:0 hops committed since the core reset
+=======  ===============  ======  ===========  ===========================================
+
+``STATUS`` fields:
+
+=====  ===================  =====================================================
+Bit    Name                 Meaning
+=====  ===================  =====================================================
+0      ``CORE_READY``       the core is out of reset and has cleared its history
+1      ``HISTORY_READY``    256 frames have been accepted since the core reset
+2      ``HOP_BUSY``         a hop is running (phases 1 to 4)
+3      ``CLEAR_BUSY``       a clear is pending or running
+4      ``FRAME_OVERRUN``    a frame has been ignored for spacing since the last
+                            core reset (sticky until the core reset)
+5      ``HOP_OVERRUN``      a hop end found the previous hop running (sticky)
+=====  ===================  =====================================================
+
+``apb_irq`` is 1 while any bit of ``IRQ_FLAGS & IRQ_EN`` is 1. The flags are
+set by core events and cleared by writing 1.
+
+Window banks (``WIN_ADDR`` bits 12:9): 0 to 5 are ``u_wgt0`` to ``u_wgt5``,
+6 and 7 are ``u_sec0`` and ``u_sec1``, 8 and 9 are ``u_his0`` and ``u_his1``.
+A ``WIN_DATA`` access with bank 10 to 15 completes with ``apb_pslverr``,
+transfers nothing and still increments ``WIN_ADDR``. The increment carries
+from bit 8 into the bank field and wraps at 0x1FFF to 0.
+
+Secondary paths and weights
+---------------------------
+
+Software loads the secondary paths as spectra through the window: bin f of
+the path from speaker k to microphone m is a Q15 complex word at word
+``(k mod 2)*256 + m*64 + f`` of bank 6 (speakers 0 and 1) or bank 7
+(speakers 2 and 3). The path's impulse response, including its delay, must
+fit within 66 samples, because longer paths wrap around in the filtered
+reference (see the specification's Gradient constraint section). Weights are
+Q30 words, tap t of speaker k at word ``4t + k`` of bank r for reference r.
+A core reset does not clear the weights. Software clears them with
+``CMD.CLEAR`` or loads them before it sets ``FILTER_EN``.
+
+Transfers
+---------
+
+Every access waits at least until ``apb_pready``, which comes from a
+register, so the first access cycle after the APB reset ends is extended and
+not lost. Accesses to ``ID``, ``CTRL``, ``STEP``, ``LEAK``, ``STATUS``,
+``IRQ_EN``, ``IRQ_FLAGS`` and ``HOP_COUNT`` complete in the APB domain with no
+wait state. A write to ``CTRL``, ``STEP`` or ``LEAK`` is then sent to the core
+in the background. ``CMD`` and ``WIN_DATA`` are sent to the core through the
+request handshake, and the access completes when the core answers. An access
+that arrives while an earlier request is still under way waits for it.
+
+A ``WIN_DATA`` access waits in the core while the engine owns its bank:
+
+===============  =================================================
+Banks            Owned by the engine during
+===============  =================================================
+weights          every pass, commit and clear
+secondary paths  phase 2
+history          every pass and frame write, the history clear, phase 1 loads
+===============  =================================================
+
+A pass lasts about 540 cycles and phase 2 about 3,600, so the longest wait
+is about 34 us. The two ports of one bank never meet on one word.
+
+Outcomes where requests meet
+----------------------------
+
+==============================================  =================================================
+Case                                            Outcome
+==============================================  =================================================
+``WIN_DATA`` access during a pass, commit or    waits until the owner is done, then completes
+clear, phase 2 or a phase-1 load                with the data of that moment
+Frame during a pass                             cannot happen: a pass ends within 560 cycles and
+                                                frames closer than 1,024 are ignored
+Frame below the minimum spacing                 ignored, ``FRAME_OVERRUN`` set
+Frame during phases 1 to 3                      the hop pauses, the pass runs with the old
+                                                weights, the hop resumes
+Frame during a commit or clear sweep            the pass completes the sweep and uses the new
+                                                weights for every tap
+Hop end while the previous hop runs             hop skipped, ``HOP_OVERRUN`` set
+``STEP``, ``LEAK`` or ``CTRL`` written mid-hop  taken at the next hop start (``MU``, ``DSHIFT``,
+                                                ``ADAPT_EN``), the next commit (``LEAK``), the
+                                                next frame (``FILTER_EN``)
+``ADAPT_EN`` cleared during phases 1 to 3       the hop is abandoned without commit
+``CMD.CLEAR`` during a hop                      phases 1 to 3 are abandoned; a running commit
+                                                finishes first; then every weight is written 0
+Two ``CMD.CLEAR`` before the first completes    one clear
+==============================================  =================================================
+
+Resets
+------
+
+==============================  =================================================
+Case                            Outcome
+==============================  =================================================
+``core_rst_n`` alone            the core resets as in the specification's Core
+                                reset section. The APB registers keep their
+                                values, except that ``CTRL`` is cleared and the
+                                ``CORE_RESET`` flag is set. An access to ``CMD``
+                                or ``WIN_DATA`` that is waiting or arrives while
+                                the core is in reset completes at once with
+                                ``apb_pslverr``; a write then either completed
+                                in full before the reset or did not happen.
+                                After the release the settings are sent to the
+                                core again before the next ``CMD`` or
+                                ``WIN_DATA`` access is served.
+``apb_presetn`` alone           the APB registers return to their reset values,
+                                ``apb_pready`` is 0, and a request that the core
+                                is serving completes there unchanged. The settings
+                                (all enables 0) are sent to the core before the
+                                first access completes. The core keeps its
+                                history and weights.
+Both together                   as each alone
+First access after a reset      waits for ``apb_pready``; not lost
+Frame in the first cycles after ignored for 1,024 cycles after the release
+the core reset
+==============================  =================================================

@@ -1,0 +1,363 @@
+Kyle-RNC specification
+======================
+
+Kyle-RNC is the road-noise controller of the audio SoC. Six accelerometer
+references and four error microphones arrive as one frame per 4 kHz sample.
+A time-domain control filter drives four loudspeakers from every frame, so the
+loudspeakers see no block delay. Every 64 frames a frequency-domain filtered-x
+LMS hop computes a new set of weights and commits it to the filter.
+
+The block runs on one core clock of 106 MHz and has an APB slave on its own
+50 MHz clock. It is built flat as one sign-off level, ``kyle_rnc``, in sky130hd
+with 15 SRAM macros of one size. The ports and registers are specified in the
+interface specification (Kyle-RNC interface); this document gives the
+algorithm, the units, the schedule, the memory map, the clocks and resets, and
+the floorplan.
+
+Rates and budgets
+-----------------
+
+=============================  =============================================
+Quantity                       Value
+=============================  =============================================
+Core clock ``core_clk``        106 MHz, 9.433 ns
+Nominal frame spacing          26,500 core cycles (4 kHz)
+Minimum frame spacing          1,024 core cycles
+Hop                            64 frames
+Control filter                 6 references x 4 loudspeakers x 128 taps
+Secondary paths                4 loudspeakers x 4 microphones x 64 bins
+Transform                      256-point real FFT, 15.625 Hz bins, bins 0 to 63 kept
+Speaker latency                at most 560 cycles from ``smp_valid`` to ``spk_valid``
+Hop latency                    at most 26,500 cycles from the hop's last ``smp_valid``
+                               to the last weight write of that hop
+=============================  =============================================
+
+We count hop latency (``hop_cycles``) from the cycle in which the hop's last
+frame is accepted to the cycle of the last weight write of its commit.
+
+Number formats
+--------------
+
+All arithmetic is two's complement and bit-exact between the RTL and the
+reference model. We use these operators:
+
+- ``rnd(v, s)`` is ``(v + 2**(s-1)) >> s`` with an arithmetic shift, for s >= 1.
+- ``sat(v, b)`` clamps v to ``[-2**(b-1), 2**(b-1) - 1]``.
+- A complex word is 32 bits, real part in bits 15:0 and imaginary part in bits
+  31:16, each a signed 16-bit value.
+- ``cmul(a, w)`` multiplies a complex word by a Q15 complex coefficient.
+  With ``pr = a.re*w.re - a.im*w.im`` and ``pi = a.re*w.im + a.im*w.re``
+  (exact, 33 bits) the result is ``(sat(rnd(pr,15),16), sat(rnd(pi,15),16))``.
+
+Samples are Q15 (16 bits). Weights are Q30 in 32 bits, so a weight of 1.0 is
+``2**30``. Loudspeaker drives are Q23 in 24 bits.
+
+Twiddle table
+~~~~~~~~~~~~~
+
+One table of 128 entries serves every transform. Entry k holds
+``W[k] = (floor(32767*cos(pi*k/128) + 0.5), floor(-32767*sin(pi*k/128) + 0.5))``,
+that is ``exp(-j*pi*k/128)`` in Q15. The 128-point transform uses
+``W[2*i]`` for ``exp(-j*2*pi*i/128)``.
+
+Algorithm
+---------
+
+Frames are numbered from 0, the first frame accepted after a core reset. A hop
+ends at every frame n with ``n mod 64 = 63`` and ``n >= 255``. For that hop:
+
+- ``x_r[i]``, i = 0..255, is reference r at frames ``n-255+i``.
+- ``e_m[i]`` is 0 for i = 0..191 and microphone m at frame ``n-255+i`` for
+  i = 192..255.
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+1. Pack ``z[i] = (x[2i], x[2i+1])`` for i = 0..127.
+2. Run a 128-point radix-2 decimation-in-time FFT in place, input in 7-bit
+   bit-reversed order. In stage s (s = 1..7, half span ``h = 2**(s-1)``) each
+   butterfly takes ``a = v[p]``, ``b = v[p+h]`` with ``p = g*2h + q``,
+   q = 0..h-1, and ``t = cmul(b, W[2*q*64/h])``. It writes
+   ``v[p] = rnd(a + t, 1)`` and ``v[p+h] = rnd(a - t, 1)`` on each part.
+   These sums never overflow 16 bits after the shift.
+3. Split, for k = 0..63: ``A = Z[k]``, ``B = conj(Z[(128-k) mod 128])``,
+   ``P = rnd(A + B, 1)``, ``Q = rnd(A - B, 1)``, ``V = (W[k].im, -W[k].re)``,
+   ``X[k] = rnd(P + cmul(Q, V), 1)`` on each part, without saturation
+   because the sums stay within 17 bits.
+
+The result is ``X[k] = FFT256(x)[k] / 256`` to within rounding.
+
+Filtered references and gradient spectra
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For speaker k, reference r and bin f = 0..63, with ``S_km[f]`` the loaded
+secondary path (Q15 complex):
+
+- ``Y_m = cmul(X_r[f], S_km[f])`` for m = 0..3.
+- ``acc = sum over m of conj(Y_m) * E_m[f]``, computed exactly in 40 bits:
+  real part ``Y.re*E.re + Y.im*E.im``, imaginary part ``Y.re*E.im - Y.im*E.re``.
+- ``G_rk[f] = (sat(rnd(acc.re, 13), 16), sat(rnd(acc.im, 13), 16))``.
+
+Gradient constraint
+~~~~~~~~~~~~~~~~~~~
+
+The inverse uses only the 64 kept bins. The imaginary part of ``G[0]`` is
+dropped, because the time-domain gradient is real. For j = 0..127:
+
+- ``A_j = G[j]`` for j = 1..63, ``A_0 = (G[0].re, 0)``, else 0.
+- ``B_j = conj(G[128-j])`` for j = 65..127, else 0.
+- ``U_j = (W[j].im, W[j].re)``, that is ``j*exp(+j*pi*j/128)``.
+- ``Z[j] = sat(A_j + B_j + cmul(A_j - B_j, U_j), 16)`` on each part, where
+  ``A_j - B_j`` is saturated to 16 bits before the product.
+
+``Z`` is stored in bit-reversed order and transformed by the 128-point
+inverse FFT: the same stages as the forward one, with ``conj(W[2*q*64/h])``
+as twiddle and ``sat(a + t, 16)``, ``sat(a - t, 16)`` in place of the halving.
+Output word i holds ``g[2i]`` (real part) and ``g[2i+1]`` (imaginary part).
+Taps 0 to 127 (words 0 to 63) are kept.
+
+This is a band-limited circular correlation of the filtered reference with the
+error, not the exact linear one. An impulse pair at lag 255 leaves 0.32 of its
+value at tap 0. The control filter still converges on road noise, which the
+model's convergence case shows. Because the error block holds the last 64
+frames and the taps reach 127, the correlation uses filtered-reference samples
+65 to 255 of the block. A secondary path, including its delay, must therefore
+fit within 66 samples (16.5 ms), or the filtered reference wraps around.
+
+Step size, leakage and commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``d_rk[t] = sat(rnd(g[t]*mu, 15), 16)``, with ``mu`` the 15-bit step size
+  (0 to 32767) in force for the hop.
+- At commit, ``w_rk[t]`` becomes
+  ``sat(w - L - (d << dshift), 32)``, where ``L = w >>> leak`` for
+  ``leak`` = 1 to 31 and 0 for ``leak`` = 0, and ``dshift`` is 0 to 15. The
+  difference is formed in 48 bits before saturation.
+
+Output filter
+~~~~~~~~~~~~~
+
+For frame n and speaker k,
+``acc_k = sum over r = 0..5 and t = 0..127 of w_rk[t]*x_r(n-t)``, exact in
+58 bits, and ``spk_drv_k = sat(rnd(acc_k, 22), 24)``. Samples of frames before
+the first accepted frame count as 0. While the filter is disabled the drives
+are 0.
+
+Units
+-----
+
+=================  ===========================  ====================================================
+Unit               Modules                      Job
+=================  ===========================  ====================================================
+Front end          ``rnc_frontend``             frame register, spacing check, history writes, history clear after reset
+FFT engine         ``rnc_fft``, ``rnc_lane``    address generation for load, forward and inverse transforms; the lane datapath
+Bin stage          ``rnc_bins``                 filtered references and gradient spectra (phase 2)
+Update             ``rnc_update``               inverse transforms and deltas (phase 3)
+Output filter      ``rnc_outfilt``              passes, commit and clear sweeps, speaker sums
+Sequencer          ``rnc_seq``                  hop start, phases, pause and drain around passes
+APB and crossing   ``rnc_apb``, ``rnc_cdc``     registers in the APB domain, request handshake, settings and status crossing
+Wrappers           ``rnc_sram``, ``rnc_clkgate``, ``rnc_sync``, ``rnc_rstsync``
+=================  ===========================  ====================================================
+
+``NUM_LANES`` is 4. Each lane serves one loudspeaker in phases 2 and 3 and
+works in its own pool bank.
+
+Lane
+~~~~
+
+A lane is a complex datapath with a three-stage 16x16 complex multiplier, a
+pre-adder, a post-adder with rounding and saturation, and a 40-bit complex
+accumulator. It performs one of these operations on every issued cycle:
+
+- forward or inverse butterfly on ``(a, b)`` with twiddle index q;
+- forward or inverse split step on ``(A, B)``;
+- complex product ``cmul`` with a rounded 16-bit result;
+- conjugate product accumulated into the 40-bit accumulator, with a rounded
+  and saturated read-out;
+- scaling by the step size.
+
+A butterfly needs two reads and two writes of one bank, and the bank has one
+read port and one read-write port, so a lane completes one butterfly every two
+cycles. A stage ends when its last write has left the pipeline, because the
+next stage reads those words.
+
+Hop schedule
+------------
+
+A pass is the output filter's work for one frame: one sweep of 512 words of
+all six weight banks. It has absolute priority. Phases 2 and 3 use only the
+pool and secondary-path banks, so they run on during a pass. In phases 1 and 4
+the pass shares banks with the hop: when a frame is accepted the sequencer
+stops issuing hop operations and waits until the engine's pipeline and the
+commit's writes have drained (at most 12 cycles). The pass then runs, the
+frame is written to history, and the hop continues where it stopped.
+
+=====  ==================================================================  ================
+Phase  Work (four lanes)                                                   Cycles
+=====  ==================================================================  ================
+1      load references 0 to 3 into lanes 0 to 3 (area 0), references 4      about 4,200
+       and 5 and microphones 0 and 1 into lanes 0 to 3 (area 128);
+       round 1 (area 0), round 2 (area 128), each a 128-point FFT, a
+       split and a copy of the four spectra to ``u_pool4``; round 3 loads
+       microphones 2 and 3 into lanes 0 and 1 (area 0) and leaves their
+       spectra there
+2      lane k forms ``G_rk`` for its speaker, bin by bin, references       about 3,600
+       inner; X and E broadcast
+3      lane k runs six inverse transforms and writes the deltas in place  about 7,800
+       of G
+4      commit: one sweep of the weight banks                               520
+=====  ==================================================================  ================
+
+The engine needs about 16,100 cycles per hop. At the minimum frame spacing a
+pass of about 540 cycles takes half of the time in phases 1 and 4, so
+``hop_cycles`` stays near 21,000, within the 26,500 limit. At the nominal
+spacing it is near 16,700.
+
+All references are read from history within about 300 cycles after the hop's
+own pass, before the next frame can arrive at the minimum spacing. The
+microphones keep 128 frames of history, so their 64 frames are not overwritten
+during a hop. No snapshot of the inputs is needed.
+
+A hop starts only when adaptation is enabled, 256 frames have been accepted
+since the core reset, no clear is pending, and the previous hop has finished.
+A hop end that finds the previous hop still running is skipped and sets the
+hop overrun flag. Disabling adaptation or commanding a clear abandons a hop
+that has not started its commit. A commit that has started always completes.
+
+Commit and pass handover
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The commit and the clear are sweeps in the same word order as a pass. When a
+frame arrives during a sweep that has read up to word a, the sweep stops
+reading, its writes in flight drain, and the pass then updates words a to 511
+on its way to the MACs and writes them back. Words below a are read as
+written. Every pass therefore uses one hop's weights throughout, and the sweep
+is complete when that pass ends. A clear is a commit that writes zero.
+
+The sweep visits, for each tap pair p = 0..63, the words
+``8p + {0, 4, 1, 5, 2, 6, 3, 7}``, so that speaker k's two taps come in
+consecutive cycles and pool bank k can fetch its six delta words for the next
+pair in the other six.
+
+Memories
+--------
+
+All 15 macros are ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x 416.5 um).
+Port 0 is read-write with a byte mask, port 1 is read-only. Inputs are taken
+at the rising edge and read data appears after the falling edge, so every
+``dout`` enters a capture register in ``rnc_sram`` at the next rising edge. A
+read issued from a register at edge e is in the capture register after edge
+e+2. No cycle writes a word on one port while the other port reads it.
+
+=================  ============================================  ======================  ======================
+Banks              Contents                                      Port 0                  Port 1
+=================  ============================================  ======================  ======================
+``u_wgt0..5``      weights of reference r, word ``4t + k``       sweep write-back, APB   pass and sweep reads
+``u_sec0``         paths of speakers 0, 1: word                  APB                     phase 2
+                   ``(k mod 2)*256 + m*64 + f``
+``u_sec1``         speakers 2, 3, same layout                    APB                     phase 2
+``u_his0``         references 0, 2, 4 and microphones 0, 2      frame writes, clear,    pass reads,
+                                                                 phase 1 reads, APB      phase 1 reads
+``u_his1``         references 1, 3, 5 and microphones 1, 3      as ``u_his0``           as ``u_his0``
+``u_pool0..3``     lane k work, spectra, G and deltas            lane writes             lane reads, delta reads
+``u_pool4``        spectra of references 0-5, microphones 0-1    copy writes             phase 2 reads
+=================  ============================================  ======================  ======================
+
+History holds two samples a word, the even frame in bits 15:0. Reference r
+keeps 256 frames at words ``(r div 2)*128 + (s mod 256) div 2`` of bank
+``r mod 2``. Microphone m keeps 128 frames at words
+``384 + (m div 2)*64 + (s mod 128) div 2`` of bank ``m mod 2``. Frame
+writes use the byte mask, so the other half of the word is kept.
+
+Pool bank k (k = 0..3):
+
+- words 0 to 127: work area 0 (rounds 1 and 3, and every inverse transform);
+  microphones 2 and 3 leave their spectra in words 0 to 63 of banks 0 and 1
+  for phase 2;
+- words 128 to 255: work area 128 (round 2);
+- words 128 to 511: ``G_rk[f]`` at ``128 + r*64 + f`` in phase 2, then the
+  deltas of reference r at ``128 + r*64 + p``, tap 2p in bits 15:0 and tap
+  2p+1 in bits 31:16.
+
+``u_pool4`` holds spectrum c at words ``c*64 + f``, with c = 0..5 the
+references and 6, 7 microphones 0 and 1.
+
+Clocks, modes and resets
+------------------------
+
+=========  =============  ================================  ==============
+Clock      Port           func                              shift
+=========  =============  ================================  ==============
+core       ``core_clk``   9.433 ns                          40 ns
+APB        ``apb_pclk``   20 ns, asynchronous to core       40 ns
+=========  =============  ================================  ==============
+
+In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1. Clock gates
+(``rnc_clkgate`` on ``sky130_fd_sc_hd__sdlclkp``, test enable from
+``scan_en``) stop the lanes outside hops and the output-filter MACs outside
+passes and sweeps.
+
+Core reset
+~~~~~~~~~~
+
+``core_rst_n`` is sampled by ``rnc_rstsync`` on ``core_clk``, so both its
+assertion and its release take effect at clock edges. Two cycles after the
+pin falls, every bank is deselected. One cycle later the rest of the core
+logic is reset. Flops that drive SRAM inputs have no asynchronous reset. In
+``scan_mode`` the synchronizer is bypassed. A write that is under way when the
+reset is seen either completes in full or does not happen.
+
+After the release the block clears both history banks, holds ``spk_drv`` at
+zero, ignores frames for 1,024 cycles, and runs no hop until adaptation is
+enabled and 256 frames have arrived. Weights are not cleared by a reset; a
+reset during a commit or a clear leaves them undefined, and software clears or
+reloads them.
+
+``core_rst_n`` must stay low for at least 16 ``core_clk`` cycles and at least
+6 ``apb_pclk`` cycles, with both clocks running, so that the APB side sees it.
+
+APB reset
+~~~~~~~~~
+
+``apb_presetn`` resets the APB registers asynchronously and is released
+through ``rnc_rstsync``. Request address and data are held in flops without
+reset, which change only while the handshake is idle, so a request that the
+core is sampling stays stable. After an APB reset the APB side waits until
+the core's acknowledge is low, then sends all settings to the core before it
+accepts the first access. ``apb_presetn`` must stay low for at least 4
+``apb_pclk`` cycles.
+
+Crossings
+~~~~~~~~~
+
+Requests from APB to the core cross by a four-phase request-acknowledge
+handshake on ``rnc_sync``, with the payload held stable. Settings (enables,
+step size, leakage, shift) reach core-domain copies through the same
+handshake. Step size, shift and the adaptation enable are taken into use at
+the next hop start, leakage at the next commit, the filter enable at the next
+frame. Core events reach the APB side as toggles and status as levels,
+through ``rnc_sync``. Every crossing has a ``set_max_delay`` of 9.433 ns.
+
+Floorplan
+---------
+
+The core is about 3,553 by 2,665 um, 4:3 with the long edge south, from
+0.94 mm2 of cells and 4.27 mm2 of macros at 55% utilization (cell and macro
+area over core area).
+
+- A west column about 580 um wide holds APB, crossings, sequencer, reset and
+  scan logic, and the lanes.
+- East of it the macros stand in a 4 by 4 grid with 60 um between columns and
+  a 60 um channel along the east edge.
+- Rows 1 and 2 (south) hold ``u_wgt0`` to ``u_wgt5``, ``u_his0`` and
+  ``u_his1``. Row 1 is R0 and row 2 MX, so both read ports face the channel
+  between them, where the six MACs sit.
+- Rows 3 and 4 hold ``u_pool0`` to ``u_pool4``, ``u_sec0`` and ``u_sec1``,
+  with one slot left for logic.
+- A south strip about 350 um tall holds the frame registers, front end and
+  speaker stage under their pins.
+
+The audio hub fixes the south edge. Its pins, west to east, are
+``smp_valid``, references 0 to 5, microphones 0 to 3, ``core_clk``,
+``spk_valid`` and loudspeakers 0 to 3, each bus LSB first (259 pins). APB,
+reset and scan pins sit on the west edge.
