@@ -47,7 +47,9 @@ one of these holds, in which case it is ignored:
 - the core is in reset, or fewer than 1,024 cycles have passed since the
   core reset was released;
 - fewer than 1,024 cycles have passed since the last accepted frame. This
-  also sets ``STATUS.FRAME_OVERRUN`` and the interrupt flag ``FRAME_OVERRUN``.
+  also sets ``STATUS.FRAME_OVERRUN``. The first such frame after each
+  accepted frame sets the interrupt flag ``FRAME_OVERRUN``, so the flag
+  events are at least 1,024 cycles apart and none is lost in the crossing.
 
 Every accepted frame produces exactly one loudspeaker frame: ``spk_valid``
 is 1 for one cycle at most 560 cycles after the accepted ``smp_valid``, with
@@ -68,7 +70,8 @@ Offset   Name             Access  Reset        Fields
 =======  ===============  ======  ===========  ===========================================
 0x000    ``ID``           RO      0x524E4301   block identifier
 0x004    ``CTRL``         RW      0            bit 0 ``FILTER_EN``, bit 1 ``ADAPT_EN``
-0x008    ``STEP``         RW      0            bits 14:0 ``MU``, bits 19:16 ``DSHIFT``
+0x008    ``STEP``         RW      0            bits 14:0 ``MU``, bits 19:16 ``DSHIFT``,
+                                               bits 27:24 ``GSHIFT``
 0x00C    ``LEAK``         RW      0            bits 4:0 ``LEAK``
 0x010    ``STATUS``       RO      0            see below
 0x014    ``IRQ_EN``       RW      0            one enable per interrupt flag
@@ -79,10 +82,12 @@ Offset   Name             Access  Reset        Fields
 0x020    ``WIN_ADDR``     RW      0            bits 12:9 bank, bits 8:0 word
 0x024    ``WIN_DATA``     RW      --           window data; each access increments
                                                ``WIN_ADDR`` by one
-0x028    ``HOP_COUNT``    RO      0            bits 15:0 hops committed since the core reset
+0x028    ``HOP_COUNT``    RO      0            bits 15:0 hops committed since the later of
+                                               the two resets
 =======  ===============  ======  ===========  ===========================================
 
-``STATUS`` fields:
+``STATUS`` shows core state, so an APB reset alone does not change it.
+Its fields:
 
 =====  ===================  =====================================================
 Bit    Name                 Meaning
@@ -93,7 +98,8 @@ Bit    Name                 Meaning
 3      ``CLEAR_BUSY``       a clear is pending or running
 4      ``FRAME_OVERRUN``    a frame has been ignored for spacing since the last
                             core reset (sticky until the core reset)
-5      ``HOP_OVERRUN``      a hop end found the previous hop running (sticky)
+5      ``HOP_OVERRUN``      a hop end found the previous hop running (sticky
+                            until the core reset)
 =====  ===================  =====================================================
 
 ``apb_irq`` is 1 while any bit of ``IRQ_FLAGS & IRQ_EN`` is 1. The flags are
@@ -154,15 +160,24 @@ clear, phase 2 or a phase-1 load                with the data of that moment
 Frame during a pass                             cannot happen: a pass ends within 560 cycles and
                                                 frames closer than 1,024 are ignored
 Frame below the minimum spacing                 ignored, ``FRAME_OVERRUN`` set
-Frame during phases 1 to 3                      the hop pauses, the pass runs with the old
+Frame during phase 1                            the hop pauses, the pass runs with the old
                                                 weights, the hop resumes
+Frame during phases 2 and 3                     the pass runs with the old weights while the
+                                                hop runs on
 Frame during a commit or clear sweep            the pass completes the sweep and uses the new
                                                 weights for every tap
 Hop end while the previous hop runs             hop skipped, ``HOP_OVERRUN`` set
 ``STEP``, ``LEAK`` or ``CTRL`` written mid-hop  taken at the next hop start (``MU``, ``DSHIFT``,
-                                                ``ADAPT_EN``), the next commit (``LEAK``), the
-                                                next frame (``FILTER_EN``)
-``ADAPT_EN`` cleared during phases 1 to 3       the hop is abandoned without commit
+                                                ``GSHIFT``, ``ADAPT_EN`` set), the next commit
+                                                (``LEAK``), the next frame (``FILTER_EN``)
+``ADAPT_EN`` cleared during phases 1 to 3       the hop is abandoned at once, without commit
+``ADAPT_EN`` cleared during a commit            the commit completes
+Hop end while a clear is pending or running     hop skipped, no flag
+``CMD.CLEAR`` then ``WIN_DATA`` to a weight     served in order: the clear is queued, the window
+                                                access waits until the clear has finished, so the
+                                                written value stays
+W1C write and a new event in one APB cycle      the flag is set
+``CTRL`` write while the core reset is seen     ``CTRL`` is cleared
 ``CMD.CLEAR`` during a hop                      phases 1 to 3 are abandoned; a running commit
                                                 finishes first; then every weight is written 0
 Two ``CMD.CLEAR`` before the first completes    one clear
@@ -187,12 +202,16 @@ Case                            Outcome
                                 ``WIN_DATA`` access is served.
 ``apb_presetn`` alone           the APB registers return to their reset values,
                                 ``apb_pready`` is 0, and a request that the core
-                                is serving completes there unchanged. The settings
-                                (all enables 0) are sent to the core before the
-                                first access completes. The core keeps its
-                                history and weights.
-Both together                   as each alone
+                                is serving completes there unchanged: the core
+                                keeps a busy level from taking a request until
+                                its acknowledge falls, and after the reset the
+                                APB side starts nothing until that level and the
+                                acknowledge are low. The settings (all enables
+                                0) are then sent to the core before the first
+                                access completes. The core keeps its history and
+                                weights.
+Both together                   as each alone. ``CORE_RESET`` is set if the core
+                                reset is still seen after the APB reset ends.
 First access after a reset      waits for ``apb_pready``; not lost
-Frame in the first cycles after ignored for 1,024 cycles after the release
-the core reset
+Frame just after a core reset   ignored for 1,024 cycles after the release
 ==============================  =================================================

@@ -41,7 +41,8 @@ Number formats
 All arithmetic is two's complement and bit-exact between the RTL and the
 reference model. We use these operators:
 
-- ``rnd(v, s)`` is ``(v + 2**(s-1)) >> s`` with an arithmetic shift, for s >= 1.
+- ``rnd(v, s)`` is ``(v + 2**(s-1)) >> s`` with an arithmetic shift, for s >= 1,
+  and v for s = 0.
 - ``sat(v, b)`` clamps v to ``[-2**(b-1), 2**(b-1) - 1]``.
 - A complex word is 32 bits, real part in bits 15:0 and imaginary part in bits
   31:16, each a signed 16-bit value.
@@ -96,7 +97,16 @@ secondary path (Q15 complex):
 - ``Y_m = cmul(X_r[f], S_km[f])`` for m = 0..3.
 - ``acc = sum over m of conj(Y_m) * E_m[f]``, computed exactly in 40 bits:
   real part ``Y.re*E.re + Y.im*E.im``, imaginary part ``Y.re*E.im - Y.im*E.re``.
-- ``G_rk[f] = (sat(rnd(acc.re, 13), 16), sat(rnd(acc.im, 13), 16))``.
+- ``G_rk[f] = (sat(rnd(acc.re, gshift), 16), sat(rnd(acc.im, gshift), 16))``,
+  with ``gshift`` the 4-bit gradient shift (0 to 15) in force for the hop.
+
+The gradient shift sets the gain ahead of the first rounding. With a fixed
+shift of 13, a tone at -40 dBFS with an error at -51 dBFS gives an
+accumulator of about 4,000 and rounds every bin of G to zero, so no step size
+could restart adaptation. At -16 dBFS on both signals and a shift of 13, G
+reaches about 920 and g about 20,500, so the inverse transform does not
+saturate. Software lowers the shift by one for every 6 dB that the signals
+fall below that level.
 
 Gradient constraint
 ~~~~~~~~~~~~~~~~~~~
@@ -146,21 +156,42 @@ are 0.
 Units
 -----
 
-=================  ===========================  ====================================================
-Unit               Modules                      Job
-=================  ===========================  ====================================================
-Front end          ``rnc_frontend``             frame register, spacing check, history writes, history clear after reset
-FFT engine         ``rnc_fft``, ``rnc_lane``    address generation for load, forward and inverse transforms; the lane datapath
-Bin stage          ``rnc_bins``                 filtered references and gradient spectra (phase 2)
-Update             ``rnc_update``               inverse transforms and deltas (phase 3)
-Output filter      ``rnc_outfilt``              passes, commit and clear sweeps, speaker sums
-Sequencer          ``rnc_seq``                  hop start, phases, pause and drain around passes
-APB and crossing   ``rnc_apb``, ``rnc_cdc``     registers in the APB domain, request handshake, settings and status crossing
-Wrappers           ``rnc_sram``, ``rnc_clkgate``, ``rnc_sync``, ``rnc_rstsync``
-=================  ===========================  ====================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Job
+   * - Front end
+     - ``rnc_frontend``
+     - frame register, spacing check, history writes, history clear after reset
+   * - FFT engine
+     - ``rnc_engine``, ``rnc_fft``, ``rnc_lane``, ``rnc_twiddle``
+     - hop engine, address generation for loads, forward and inverse transforms, the lane datapath
+   * - Bin stage
+     - ``rnc_bins``
+     - filtered references and gradient spectra (phase 2)
+   * - Update
+     - ``rnc_update``
+     - inverse transforms and deltas (phase 3)
+   * - Output filter
+     - ``rnc_outfilt``
+     - passes, commit and clear sweeps, speaker sums
+   * - Sequencer
+     - ``rnc_seq``
+     - hop start, phases, pause and drain around passes, window accesses
+   * - APB and crossing
+     - ``rnc_apb``, ``rnc_cdc``
+     - registers in the APB domain, request handshake, settings and status crossing
+   * - Wrappers
+     - ``rnc_sram``, ``rnc_clkgate``, ``rnc_sync``, ``rnc_rstsync``
+     - SRAM with capture registers, clock gate, synchronizer, reset synchronizer
 
 ``NUM_LANES`` is 4. Each lane serves one loudspeaker in phases 2 and 3 and
-works in its own pool bank.
+works in its own pool bank. Two lanes would need about 28,300 cycles a hop
+at the nominal spacing and three about 27,000, both over the 26,500 limit,
+and the pool map has one bank for each speaker, so 4 is the only count that
+this schedule supports.
 
 Lane
 ~~~~
@@ -192,26 +223,35 @@ stops issuing hop operations and waits until the engine's pipeline and the
 commit's writes have drained (at most 12 cycles). The pass then runs, the
 frame is written to history, and the hop continues where it stopped.
 
-=====  ==================================================================  ================
-Phase  Work (four lanes)                                                   Cycles
-=====  ==================================================================  ================
-1      load references 0 to 3 into lanes 0 to 3 (area 0), references 4      about 4,200
-       and 5 and microphones 0 and 1 into lanes 0 to 3 (area 128);
-       round 1 (area 0), round 2 (area 128), each a 128-point FFT, a
-       split and a copy of the four spectra to ``u_pool4``; round 3 loads
-       microphones 2 and 3 into lanes 0 and 1 (area 0) and leaves their
-       spectra there
-2      lane k forms ``G_rk`` for its speaker, bin by bin, references       about 3,600
-       inner; X and E broadcast
-3      lane k runs six inverse transforms and writes the deltas in place  about 7,800
-       of G
-4      commit: one sweep of the weight banks                               520
-=====  ==================================================================  ================
+.. list-table::
+   :header-rows: 1
 
-The engine needs about 16,100 cycles per hop. At the minimum frame spacing a
+   * - Phase
+     - Work (four lanes)
+     - Cycles
+   * - 1
+     - Load references 0 to 3 into lanes 0 to 3 (area 0), references 4 and 5
+       and microphones 0 and 1 into lanes 0 to 3 (area 128). Round 1
+       (area 0) and round 2 (area 128) are each a 128-point FFT, a split and
+       a copy of the four spectra to ``u_pool4``. Round 3 loads microphones
+       2 and 3 into lanes 0 and 1 (area 0) and leaves their spectra there.
+     - about 4,300
+   * - 2
+     - Lane k forms ``G_rk`` for its speaker, bin by bin, references inner,
+       with X and E broadcast.
+     - about 3,100
+   * - 3
+     - Lane k runs six inverse transforms and writes the deltas in place of
+       G.
+     - about 7,200
+   * - 4
+     - Commit: one sweep of the weight banks.
+     - 520
+
+The engine needs about 15,600 cycles per hop. At the minimum frame spacing a
 pass of about 540 cycles takes half of the time in phases 1 and 4, so
-``hop_cycles`` stays near 21,000, within the 26,500 limit. At the nominal
-spacing it is near 16,700.
+``hop_cycles`` stays near 22,000, within the 26,500 limit. At the nominal
+spacing it is near 16,200.
 
 All references are read from history within about 300 cycles after the hop's
 own pass, before the next frame can arrive at the minimum spacing. The
@@ -221,8 +261,10 @@ during a hop. No snapshot of the inputs is needed.
 A hop starts only when adaptation is enabled, 256 frames have been accepted
 since the core reset, no clear is pending, and the previous hop has finished.
 A hop end that finds the previous hop still running is skipped and sets the
-hop overrun flag. Disabling adaptation or commanding a clear abandons a hop
-that has not started its commit. A commit that has started always completes.
+hop overrun flag. A hop end while a clear is pending or running is skipped
+without that flag. Clearing ``ADAPT_EN`` or commanding a clear abandons a hop
+that has not started its commit, at once. A commit that has started always
+completes.
 
 Commit and pass handover
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,9 +298,9 @@ Banks              Contents                                      Port 0         
 ``u_sec0``         paths of speakers 0, 1: word                  APB                     phase 2
                    ``(k mod 2)*256 + m*64 + f``
 ``u_sec1``         speakers 2, 3, same layout                    APB                     phase 2
-``u_his0``         references 0, 2, 4 and microphones 0, 2      frame writes, clear,    pass reads,
+``u_his0``         references 0, 2, 4 and microphones 0, 2       frame writes, clear,    pass reads,
                                                                  phase 1 reads, APB      phase 1 reads
-``u_his1``         references 1, 3, 5 and microphones 1, 3      as ``u_his0``           as ``u_his0``
+``u_his1``         references 1, 3, 5 and microphones 1, 3       as ``u_his0``           as ``u_his0``
 ``u_pool0..3``     lane k work, spectra, G and deltas            lane writes             lane reads, delta reads
 ``u_pool4``        spectra of references 0-5, microphones 0-1    copy writes             phase 2 reads
 =================  ============================================  ======================  ======================
@@ -337,6 +379,24 @@ handshake. Step size, shift and the adaptation enable are taken into use at
 the next hop start, leakage at the next commit, the filter enable at the next
 frame. Core events reach the APB side as toggles and status as levels,
 through ``rnc_sync``. Every crossing has a ``set_max_delay`` of 9.433 ns.
+
+Power and clock budgets
+-----------------------
+
+The static drop limit is 3% of 1.80 V at the typical corner, 54 mV per rail,
+with each SRAM counted at 6 mW. The 15 SRAMs alone draw 90 mW, about 50 mA,
+and the logic adds its own share from the workload's activity. The grid has
+met1 rails, met4 straps and met5 straps, and the met5 straps are the
+block's supply pins, so the current comes in over the whole top of the block
+and the drop is set by the met4 and met1 segments between straps.
+
+The loudspeaker outputs have 9.433 - 0.283 - 4.2 = 4.95 ns from the clock
+edge at the port to the far end, which must cover clock insertion delay,
+clock-to-output and the output buffer. The sample inputs have 5.35 ns. The
+port registers therefore sit in the south strip under their pins, and the
+tree keeps them within the sign-off skew window of the mean arrival. Clock
+nets above the last buffer stage route on met3 and met4 only. The 30 SRAM
+clock pins are balanced against their capture registers.
 
 Floorplan
 ---------

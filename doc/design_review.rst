@@ -1,0 +1,258 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults below, each with its failing case. A second set of cases came from
+a later reading of the plan and the requirements, and a third from a review of
+the specification after the changes to the hop engine. The tables keep the
+case, its severity, the fix now in the specification and the test or run that
+covers it. Bench runs are named by their plusargs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Pass 0 reads 127 unwritten history slots, and the first hop
+       transforms unwritten samples, so power-up memory contents reach the
+       weights and the loudspeakers.
+     - Serious
+     - History banks are cleared after every core reset, drives are 0 until
+       the filter is enabled, no hop runs before 256 frames, weights are
+       cleared by command or loaded.
+     - Bench run ``test=startup`` (random and all-ones memories); gate-level
+       runs from random starts.
+   * - DR-2
+     - An APB reset after the core has sampled a request lets the core write
+       a cleared address; a window read during a core reset holds
+       ``apb_pready`` low for the whole reset.
+     - Serious
+     - A synchronized core-in-reset flag ends core-side accesses at once with
+       ``apb_pslverr``; request payload flops have no reset; a transfer
+       completes whole or not at all.
+     - Bench run ``test=resets``.
+   * - DR-3
+     - The frame's history write and the pass's tap 0 read, an APB weight
+       write and a pass read, or an APB path write and a phase 2 read meet on
+       one word.
+     - Serious
+     - Tap 0 comes from the frame register; the frame is written to history
+       after its pass; an APB bank access waits while the engine owns the
+       bank.
+     - Collision assertion in ``rnc_sram``; bench run ``test=workload`` with
+       window traffic during passes and phase 2.
+   * - DR-4
+     - A step size written mid-hop is captured half-changed by core flops, and
+       core event pulses are missed by the slower APB clock.
+     - Serious
+     - Settings reach core copies through the handshake and are taken at the
+       next hop start; events cross as toggles.
+     - Bench run ``test=settings``; sign-off crossing check.
+   * - DR-5
+     - A transfer in the first APB cycle after the reset, or a frame in the
+       first cycles after the core reset, is lost or taken by chance.
+     - Serious
+     - ``apb_pready`` comes from a flop reset to 0; frames are ignored for
+       1,024 cycles after the core reset release.
+     - Bench run ``test=resets``.
+   * - DR-6
+     - The gradient was claimed to be an exact linear correlation; with 64
+       bins an impulse pair at lag 255 leaves 0.318 at tap 0.
+     - Serious
+     - The specification states the band-limited circular correlation; the
+       model shows convergence on road noise.
+     - Model tests ``impulse_pair`` and ``convergence``; the bench compares
+       every drive and weight with the model.
+   * - DR-7
+     - One eight-word buffer per lane does not sustain one multiply a cycle.
+     - Serious
+     - The lane buffers were dropped. A lane completes one butterfly every
+       two cycles directly on its pool bank, which the recounted schedule
+       fits within 26,500 cycles.
+     - Lane throughput test in the engine unit tests; bench figure
+       ``hop_cycles``.
+   * - DR-8
+     - A 12-bit APB address cannot reach 4,096 words of banks.
+     - Serious
+     - Indirect window with auto-increment.
+     - Bench run ``test=apb``.
+   * - DR-9
+     - The east macro column had no channel for the port 1 pins on its east
+       edge.
+     - Serious
+     - West column about 580 um, 60 um between macro columns and a 60 um east
+       channel.
+     - Floorplan check script; trial placement.
+   * - DR-10
+     - The commit waited for the next pass, so new weights came after 26,500
+       cycles while the figure stopped earlier.
+     - Serious
+     - A commit sweep right after phase 3, completed by a pass that starts
+       during it; ``hop_cycles`` ends at the last weight write.
+     - Bench runs ``test=workload`` and ``test=spacing`` (a frame during the
+       commit sweep).
+   * - DR-11
+     - No cell meets the SRAM's 0.04 ns address slew limit at ss.
+     - Serious
+     - Run-time Liberty copy without that limit, a maximum transition in the
+       SDC, and the pins listed under ``[[timing.macro_pin]]``.
+     - Sign-off electrical check.
+   * - DR-12
+     - Fast frames overwrite the hop's own inputs.
+     - Minor
+     - Microphones keep 128 frames; all references are read within about 300
+       cycles of the hop's pass; minimum spacing 1,024 cycles with an overrun
+       flag.
+     - Bench run ``test=spacing`` at 1,024 and 1,023 cycles.
+   * - DR-13
+     - Four lanes wrote ``u_pool4`` through one port at once.
+     - Minor
+     - Spectra are copied to ``u_pool4`` lane by lane after each round.
+     - Collision assertion; ``hop_cycles``.
+   * - DR-14
+     - A core reset during a commit leaves a mix of old and new weights, and
+       asynchronously reset SRAM input flops can change inside the setup
+       window.
+     - Minor
+     - SRAM input flops have no reset; the specification declares the weights
+       undefined after such a reset.
+     - Bench run ``test=spacing`` (reset during a commit, then a clear).
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - ``core_rst_n`` falls just before an edge while a window write to
+       ``u_sec0`` enters the SRAM input flops; the address flops clear
+       first and the bank writes a different word.
+     - Serious
+     - The core reset is synchronized on assertion too. Banks are deselected
+       first, and the rest of the core logic resets one cycle later.
+     - Bench run ``test=resets`` (core reset in each cycle of a window
+       write).
+   * - R2-2
+     - ``apb_presetn`` alone clears the held address and data while the core
+       samples them.
+     - Serious
+     - Payload flops have no reset and change only while the handshake is
+       idle; after an APB reset no request starts until the acknowledge is
+       low.
+     - Bench run ``test=resets`` (APB reset in each cycle of a transfer).
+   * - R2-3
+     - After a reset of one domain the enable register and its core copy
+       disagree.
+     - Serious
+     - A core reset clears ``CTRL``; after either reset all settings are sent
+       to the core before the next core-side access.
+     - Bench run ``test=resets``.
+   * - R2-4
+     - A weight clear is undone by the running hop's commit, and a frame
+       during the clear sees half-cleared weights.
+     - Serious
+     - A clear or a disable abandons phases 1 to 3; the clear is a commit
+       that writes zero, with the same handover to a pass.
+     - Bench run ``test=settings``.
+   * - R2-5
+     - A pass reads weights or history words whose sweep or frame writes are
+       still in flight.
+     - Serious
+     - Reads stop and writes drain before a pass starts; the frame is written
+       to history after its pass.
+     - Collision assertion; handover tests of the output filter at sweep
+       addresses 0, 1, 2 and 511.
+   * - R2-6
+     - Secondary paths longer than 66 samples wrap around in the filtered
+       reference.
+     - Minor
+     - The interface states that a path, with its delay, must fit 66
+       samples.
+     - Model tests ``convergence`` and ``long_path``.
+
+Review of the specification
+---------------------------
+
+The specification changed the plan's hop engine: the lane buffers and the
+input snapshot were dropped, phases 2 and 3 run on during passes, the
+minimum frame spacing is 1,024 cycles, and the core reset is synchronized on
+assertion. It was reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - A ``WIN_DATA`` write waits in the core during phase 2 with the
+       acknowledge low. An APB reset then lets the APB side load the
+       settings into the payload flops while the core still holds the
+       request, so the core writes the settings into the bank, or takes the
+       write as the settings transfer.
+     - Serious
+     - The core keeps a busy level from taking a request until its
+       acknowledge falls. After an APB reset the APB side starts nothing
+       until that level and the acknowledge are low.
+     - Bench run ``test=resets`` (APB reset while a window write waits in
+       phase 2).
+   * - R3-2
+     - A fixed gradient shift of 13 rounds every bin of G to zero for a
+       -40 dBFS tone with a -51 dBFS error, so no step size restarts
+       adaptation.
+     - Serious
+     - A 4-bit gradient shift ``GSHIFT`` in ``STEP``, taken at hop start.
+     - Model test ``low_level``; bench run ``test=settings``.
+   * - R3-3
+     - Clearing ``ADAPT_EN`` mid-hop was both "taken at the next hop start"
+       and "abandons the hop".
+     - Minor
+     - Setting it takes effect at the next hop start, clearing it at once.
+     - Bench run ``test=settings``.
+   * - R3-4
+     - Two ignored frames 9.4 ns apart give two toggles that the 20 ns APB
+       clock misses about half of the time, so the interrupt flag stays 0.
+     - Minor
+     - Only the first ignored frame after each accepted frame raises the
+       event.
+     - Bench run ``test=spacing`` (two frames below the spacing in a row).
+   * - R3-5
+     - Several meeting cases had no outcome: a hop end during a clear, a
+       clear followed by a weight write, a W1C write against a new event, a
+       ``CTRL`` write against the core reset, ``HOP_COUNT`` and the sticky
+       status after an APB reset alone, and a frame during phases 2 and 3.
+     - Minor
+     - Each has a row in the interface specification.
+     - Bench runs ``test=apb``, ``test=resets`` and ``test=settings``.
+   * - R3-6
+     - Two or three lanes miss the hop latency with this schedule.
+     - Minor
+     - The specification states that only four lanes are supported.
+     - Trial synthesis record in the run table.
+   * - R3-7
+     - The plan had no power-grid or clock-tree budget, although the
+       loudspeaker outputs leave 4.95 ns for clock latency, clock-to-output
+       and the pin, and 15 SRAMs draw about 56 mA.
+     - Minor
+     - Power and clock section in the specification, with figures from the
+       trial placement.
+     - Sign-off timing and IR drop at the first full run.
