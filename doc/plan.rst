@@ -79,14 +79,17 @@ Forward transform
    bit-reversed order. In stage s (s = 1..7, half span ``h = 2**(s-1)``) each
    butterfly takes ``a = v[p]``, ``b = v[p+h]`` with ``p = g*2h + q``,
    q = 0..h-1, and ``t = cmul(b, W[2*q*64/h])``. It writes
-   ``v[p] = rnd(a + t, 1)`` and ``v[p+h] = rnd(a - t, 1)`` on each part.
-   These sums never overflow 16 bits after the shift.
+   ``v[p] = sat(rnd(a + t, 1), 16)`` and ``v[p+h] = sat(rnd(a - t, 1), 16)``
+   on each part. The saturation acts only in the corner ``a = 32767``,
+   ``t = -32768``, which full-scale square waves reach.
 3. Split, for k = 0..63: ``A = Z[k]``, ``B = conj(Z[(128-k) mod 128])``,
    ``P = rnd(A + B, 1)``, ``Q = rnd(A - B, 1)``, ``V = (W[k].im, -W[k].re)``,
    ``X[k] = rnd(P + cmul(Q, V), 1)`` on each part, without saturation
    because the sums stay within 17 bits.
 
-The result is ``X[k] = FFT256(x)[k] / 256`` to within rounding.
+The result is ``X[k] = FFT256(x)[k] / 256`` to within rounding for inputs
+below about 0.8 of full scale. Above that the twiddle products saturate now
+and then, so the references should keep 2 dB of headroom.
 
 Filtered references and gradient spectra
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
