@@ -83,9 +83,10 @@ Forward transform
    on each part. The saturation acts only in the corner ``a = 32767``,
    ``t = -32768``, which full-scale square waves reach.
 3. Split, for k = 0..63: ``A = Z[k]``, ``B = conj(Z[(128-k) mod 128])``,
-   ``P = rnd(A + B, 1)``, ``Q = rnd(A - B, 1)``, ``V = (W[k].im, -W[k].re)``,
-   ``X[k] = rnd(P + cmul(Q, V), 1)`` on each part, without saturation
-   because the sums stay within 17 bits.
+   ``P = rnd(A + B, 1)`` exact in 17 bits, ``Q = sat(rnd(A - B, 1), 16)``,
+   ``V = (W[k].im, -W[k].re)``, and ``X[k] = sat(rnd(P + cmul(Q, V), 1), 16)``
+   on each part. The conjugate of -32768 needs 17 bits, so Q and X can reach
+   32768 in that corner, and saturate there.
 
 The result is ``X[k] = FFT256(x)[k] / 256`` to within rounding for inputs
 below about 0.8 of full scale. Above that the twiddle products saturate now

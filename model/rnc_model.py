@@ -110,9 +110,9 @@ def split(z_re, z_im):
     b_re, b_im = z_re[..., mirror], -z_im[..., mirror]
 
     p_re, p_im = rnd(a_re + b_re, 1), rnd(a_im + b_im, 1)
-    q_re, q_im = rnd(a_re - b_re, 1), rnd(a_im - b_im, 1)
+    q_re, q_im = sat(rnd(a_re - b_re, 1), 16), sat(rnd(a_im - b_im, 1), 16)
     c_re, c_im = cmul(q_re, q_im, W_IM[k], -W_RE[k])
-    return rnd(p_re + c_re, 1), rnd(p_im + c_im, 1)
+    return sat(rnd(p_re + c_re, 1), 16), sat(rnd(p_im + c_im, 1), 16)
 
 
 def forward_transform(x):
