@@ -1,0 +1,322 @@
+source flow/lib.tcl
+
+read_views $synth_corner
+read_verilog $build_dir/synth.v
+link_design $design
+read_mode func
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc to_dbu {microns} {
+    global dbu
+    expr {round($microns * $dbu)}
+}
+
+proc snap_down {value step} {
+    expr {floor($value / $step + 1e-9) * $step}
+}
+
+proc snap_up {value step} {
+    expr {ceil($value / $step - 1e-9) * $step}
+}
+
+# CORE SIZE
+# The core holds cells and SRAMs at the target utilization, in the aspect
+# ratio of the floorplan. The SRAMs are counted by master, not by name.
+set cell_area 0.0
+set macro_area 0.0
+set srams {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        if {[$master getName] eq $sram_master} {
+            lappend srams [$inst getName]
+        }
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+if {[llength $srams] != 15} {
+    error "expected 15 instances of $sram_master, found [llength $srams]"
+}
+
+set site_width 0.46
+set row_height 2.72
+set core_area [expr {($cell_area + $macro_area) / ($core_utilization / 100.0)}]
+set core_width [snap_up [expr {sqrt($core_area / $core_aspect)}] $site_width]
+set core_height [snap_up [expr {$core_width * $core_aspect}] $row_height]
+
+set sram [[ord::get_db] findMaster $sram_master]
+set macro_width [expr {[$sram getWidth] / double($dbu)}]
+set macro_height [expr {[$sram getHeight] / double($dbu)}]
+set columns [llength [lindex $macro_rows 0 1]]
+set west_column [expr {$core_width - $columns * $macro_width - ($columns - 1) * $macro_column_gap - $east_channel}]
+set west_column [snap_down $west_column $site_width]
+if {$west_column < $macro_column_gap} {
+    error "the west column of [format %.1f $west_column] um is too narrow for the core of [format %.1f $core_width] um"
+}
+
+set core_x0 [snap_up $core_margin $site_width]
+set core_y0 [snap_up $core_margin $row_height]
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $core_x0}]
+set die_y1 [expr {$core_y1 + $core_y0}]
+
+# Rows and sites are counted, so that no part of the core is lost to snapping.
+initialize_floorplan -site $site \
+    -rows [expr {round($core_height / $row_height)}] \
+    -sites [expr {round($core_width / $site_width)}] \
+    -core_space [list $core_y0 $core_y0 $core_x0 $core_x0]
+make_tracks
+
+set plan [open [report_file floorplan.rpt] w]
+puts $plan [format "cell area          %10.0f um2" $cell_area]
+puts $plan [format "macro area         %10.0f um2 (%d SRAMs)" $macro_area [llength $srams]]
+puts $plan [format "core               %10.2f x %.2f um" $core_width $core_height]
+puts $plan [format "die                %10.2f x %.2f um" $die_x1 $die_y1]
+puts $plan [format "utilization        %10.1f %%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $plan [format "west column        %10.2f um" $west_column]
+
+# MACRO ROWS
+# Each row sits above the channel below it, with its top edge moved up to the
+# next point 0.8 um above a multiple of 6.9 um, where SRAM columns routed clean.
+proc macro_bottom {lowest} {
+    global macro_height macro_top_grid macro_top_offset
+    set top [expr {$lowest + $macro_height - $macro_top_offset}]
+    set top [expr {[snap_up $top $macro_top_grid] + $macro_top_offset}]
+    expr {$top - $macro_height}
+}
+
+# The height left over the south strip and the four rows, less what snapping
+# the row tops may take, is shared out among the channels.
+set free [expr {$core_height - $south_strip - [llength $macro_rows] * ($macro_height + $macro_top_grid)}]
+set share_total [tcl::mathop::+ {*}$channel_shares]
+set row_bottoms {}
+set lowest [expr {$core_y0 + $south_strip}]
+foreach row $macro_rows share $channel_shares {
+    set bottom [macro_bottom $lowest]
+    lappend row_bottoms $bottom
+    set lowest [expr {$bottom + $macro_height + $free * $share / $share_total}]
+}
+set north_channel [expr {$core_y1 - [lindex $row_bottoms end] - $macro_height}]
+if {$north_channel < $north_channel_least} {
+    error "north channel of [format %.1f $north_channel] um is under $north_channel_least um: the core is too low for the macro rows"
+}
+
+set placed {}
+foreach row $macro_rows bottom $row_bottoms number {1 2 3 4} {
+    lassign $row orientation names
+    set x [expr {$core_x0 + $west_column}]
+    foreach name $names {
+        if {$name ne ""} {
+            set instance [lsearch -inline -regexp $srams "^[string map {. \\.} $name]\[./\]u_macro\$"]
+            if {$instance eq ""} {
+                error "no SRAM instance under $name"
+            }
+            place_macro -macro_name $instance -location [list $x $bottom] -orientation $orientation -exact
+            [$block findInst $instance] setPlacementStatus FIRM
+            lappend placed $instance
+            puts $plan [format "row %d %-3s %-16s at %8.2f %8.2f" $number $orientation $instance $x $bottom]
+        }
+        set x [expr {$x + $macro_width + $macro_column_gap}]
+    }
+}
+if {[llength $placed] != [llength $srams]} {
+    error "placed [llength $placed] SRAMs of [llength $srams]"
+}
+set channel_heights {}
+foreach lower [lrange $row_bottoms 0 end-1] upper [lrange $row_bottoms 1 end] {
+    lappend channel_heights [format %.2f [expr {$upper - $lower - $macro_height}]]
+}
+puts $plan "south strip        [format %10.2f [expr {[lindex $row_bottoms 0] - $core_y0}]] um"
+puts $plan "row channels       $channel_heights um"
+puts $plan "north channel      [format %10.2f $north_channel] um"
+
+# CHANNEL BLOCKAGES
+# The gaps between macro columns and the east channel carry the short-edge
+# pins. Soft blockages keep the global placer from flooding them with logic,
+# and leave room for buffers.
+foreach bottom $row_bottoms {
+    set y0 [expr {$bottom - $macro_halo}]
+    set y1 [expr {$bottom + $macro_height + $macro_halo}]
+    for {set column 1} {$column <= $columns} {incr column} {
+        set x0 [expr {$core_x0 + $west_column + $column * $macro_width + ($column - 1) * $macro_column_gap}]
+        set x1 [expr {$column < $columns ? $x0 + $macro_column_gap : $core_x1}]
+        set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
+        $blockage setSoft
+    }
+}
+
+# PINS
+# The south edge follows the audio hub's order, west to east, each bus LSB
+# first. The west edge takes the APB, reset and scan ports in a fixed order.
+proc expand_ports {patterns} {
+    global block
+    set names {}
+    foreach pattern $patterns {
+        if {[regexp {^(.*)\[\*\]$} $pattern -> base]} {
+            set bits {}
+            foreach term [$block getBTerms] {
+                if {[regexp "^[string map {. \\.} $base]\\\[(\\d+)\\\]\$" [$term getName] -> bit]} {
+                    lappend bits $bit
+                }
+            }
+            if {![llength $bits]} {
+                error "no port matches $pattern"
+            }
+            foreach bit [lsort -integer $bits] {
+                lappend names "$base\[$bit\]"
+            }
+        } else {
+            if {[$block findBTerm $pattern] eq "NULL"} {
+                error "no port $pattern"
+            }
+            lappend names $pattern
+        }
+    }
+    return $names
+}
+
+set south_names [expand_ports $south_pins]
+set west_names [expand_ports $west_pins]
+set listed [llength [lsort -unique [concat $south_names $west_names]]]
+if {$listed != [llength [$block getBTerms]] || $listed != [llength $south_names] + [llength $west_names]} {
+    error "the pin lists name $listed ports once each; the design has [llength [$block getBTerms]]"
+}
+
+set first [expr {$core_x0 + $pin_corner_keepout}]
+set step [expr {($core_x1 - $pin_corner_keepout - $first) / ([llength $south_names] - 1)}]
+foreach name $south_names {
+    place_pin -pin_name $name -layer $south_pin_layer -location [list $first 0] -force_to_die_boundary
+    set first [expr {$first + $step}]
+}
+set first [expr {$core_y1 - $pin_corner_keepout}]
+set step [expr {($first - $core_y0 - $pin_corner_keepout) / ([llength $west_names] - 1)}]
+foreach name $west_names {
+    place_pin -pin_name $name -layer $west_pin_layer -location [list 0 $first] -force_to_die_boundary
+    set first [expr {$first - $step}]
+}
+puts $plan "south pins         [llength $south_names]"
+puts $plan "west pins          [llength $west_names]"
+
+# ROWS AND TAPS
+# Rows are cut back by the halo around each SRAM, and row pieces under 14 um
+# are dropped, since they would get no tap.
+tapcell -distance 14 -tapcell_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo \
+    -row_min_width $short_row_limit
+
+# POWER GRID
+add_global_connection -net $power_net -pin_pattern {^VPWR$} -power
+add_global_connection -net $power_net -pin_pattern {^VPB$}
+add_global_connection -net $power_net -pin_pattern {^vccd1$}
+add_global_connection -net $ground_net -pin_pattern {^VGND$} -ground
+add_global_connection -net $ground_net -pin_pattern {^VNB$}
+add_global_connection -net $ground_net -pin_pattern {^vssd1$}
+global_connect
+
+set_voltage_domain -name CORE -power $power_net -ground $ground_net
+define_pdn_grid -name core_grid -voltage_domains CORE -pins $supply_top_layer
+add_pdn_ring -grid core_grid -layers {met4 met5} -widths $ring_width \
+    -spacings $ring_spacing -core_offsets $ring_core_offset
+add_pdn_stripe -grid core_grid -layer met1 -width $rail_width -followpins -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer met4 -width $met4_strap_width \
+    -pitch $met4_strap_pitch -offset [expr {$met4_strap_pitch / 2}] -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer met5 -width $met5_strap_width \
+    -pitch $met5_strap_pitch -offset [expr {$met5_strap_pitch / 2}] -extend_to_core_ring
+add_pdn_connect -grid core_grid -layers {met1 met4}
+add_pdn_connect -grid core_grid -layers {met4 met5}
+
+# The met5 straps cross each SRAM and land on its met4 supply stripes.
+define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells $sram_master \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
+add_pdn_connect -grid sram_grid -layers {met4 met5}
+pdngen
+
+# RESERVED MET4 TRACKS
+# Every fourth met4 track in the gaps between the met4 straps is kept free for
+# the chip's diagnostic bus. The reservation runs the height of the core and
+# stops at the SRAM halos, since the SRAMs block met4 themselves.
+set met4 [[[ord::get_db] getTech] findLayer $reserved_layer]
+set track_grid [$block findTrackGrid $met4]
+set tracks [$track_grid getGridX]
+set half_width [expr {[$met4 getWidth] / 2}]
+set spacing [$met4 getSpacing]
+
+set straps {}
+foreach net_name [list $power_net $ground_net] {
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box getTechLayer] ne $met4 || [$box isVia]} continue
+            if {[$box getDY] < 10 * [$box getDX]} continue
+            if {[$box xMin] < [to_dbu $core_x0] || [$box xMax] > [to_dbu $core_x1]} continue
+            lappend straps [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+set straps [lsort -unique -integer -index 0 $straps]
+
+set keepouts {}
+foreach name $srams {
+    set box [[$block findInst $name] getBBox]
+    lappend keepouts [list [expr {[$box yMin] - [to_dbu $macro_halo]}] [expr {[$box yMax] + [to_dbu $macro_halo]}] \
+        [expr {[$box xMin] - [to_dbu $macro_halo]}] [expr {[$box xMax] + [to_dbu $macro_halo]}]]
+}
+
+proc free_spans {x y0 y1} {
+    global keepouts
+    set spans [list [list $y0 $y1]]
+    foreach keepout $keepouts {
+        lassign $keepout low high left right
+        if {$x < $left || $x > $right} continue
+        set next {}
+        foreach span $spans {
+            lassign $span a b
+            if {$high <= $a || $low >= $b} {
+                lappend next $span
+                continue
+            }
+            if {$low > $a} { lappend next [list $a $low] }
+            if {$high < $b} { lappend next [list $high $b] }
+        }
+        set spans $next
+    }
+    return $spans
+}
+
+set reserved 0
+set reserved_segments 0
+foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
+    set gap_low [expr {[lindex $left 1] + $spacing + $half_width}]
+    set gap_high [expr {[lindex $right 0] - $spacing - $half_width}]
+    set index 0
+    foreach x $tracks {
+        if {$x < $gap_low || $x > $gap_high} continue
+        incr index
+        if {$index % $reserved_track_step != 0} continue
+        incr reserved
+        foreach span [free_spans $x [to_dbu $core_y0] [to_dbu $core_y1]] {
+            lassign $span y0 y1
+            odb::dbObstruction_create $block $met4 [expr {$x - $half_width}] $y0 [expr {$x + $half_width}] $y1
+            incr reserved_segments
+        }
+    }
+}
+puts $plan "met4 straps        [llength $straps]"
+puts $plan "reserved tracks    $reserved ($reserved_segments segments)"
+
+# PADDING RULE
+set padded [padded_masters]
+set listing [open [report_file padded_masters.txt] w]
+puts $listing [join $padded "\n"]
+close $listing
+puts $plan "padded masters     [llength $padded]"
+close $plan
+
+log_step "floorplan: [string trim [exec cat [report_file floorplan.rpt]]]"
+report_design_area
+save_stage floorplan

@@ -1,0 +1,101 @@
+source flow/settings.tcl
+
+proc log_step {text} {
+    puts "\[flow\] $text"
+}
+
+# Technology, cells and SRAM, with the Liberty of the given corners.
+proc read_views {corners} {
+    global tech_lef cell_lef sram_lef_copy sram_lib_copy corner_lib corner_rc_rules
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $sram_lef_copy
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            read_liberty -corner $corner [dict get $corner_lib $corner]
+            read_liberty -corner $corner $sram_lib_copy
+        }
+    } else {
+        read_liberty [dict get $corner_lib $corners]
+        read_liberty $sram_lib_copy
+    }
+    # Estimates follow the extraction rules of the slowest corner given.
+    set_extraction_rules_file [dict get $corner_rc_rules [lindex $corners 0]]
+}
+
+proc read_mode {mode} {
+    global mode_sdc kit_dont_use
+    read_sdc [dict get $mode_sdc $mode]
+    set_dont_use $kit_dont_use
+}
+
+proc load_stage {stage} {
+    global build_dir
+    read_db $build_dir/$stage.odb
+}
+
+proc save_stage {stage} {
+    global build_dir
+    write_db $build_dir/$stage.odb.tmp
+    write_def $build_dir/$stage.def.tmp
+    file rename -force $build_dir/$stage.def.tmp $build_dir/$stage.def
+    file rename -force $build_dir/$stage.odb.tmp $build_dir/$stage.odb
+    log_step "saved $build_dir/$stage.odb and $stage.def"
+}
+
+proc report_file {name} {
+    global build_dir
+    file mkdir $build_dir/reports
+    return $build_dir/reports/$name
+}
+
+proc signal_pin_count {master} {
+    set count 0
+    foreach term [$master getMTerms] {
+        if {[$term getSigType] in {SIGNAL CLOCK}} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Cell masters of the kit with at least pad_pin_count signal pins (clock pins
+# count), read from the LEF as loaded.
+proc padded_masters {} {
+    global pad_pin_count
+    set names {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] ne "CORE"} continue
+            if {[signal_pin_count $master] >= $pad_pin_count} {
+                lappend names [$master getName]
+            }
+        }
+    }
+    return [lsort $names]
+}
+
+# Placement padding of the manufacturability rules, and the conb_1 spacing
+# that keeps npc.2 clean. It is not kept in the database, so every stage that
+# legalizes cells calls this first.
+proc apply_padding {} {
+    global pad_sites
+    set masters [padded_masters]
+    set_placement_padding -masters $masters -left $pad_sites -right $pad_sites
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    return [llength $masters]
+}
+
+proc report_stage_timing {stage} {
+    set path [report_file ${stage}_timing.rpt]
+    report_worst_slack -max -digits 3
+    report_tns -max -digits 3
+    report_worst_slack -max -digits 3 > $path
+    report_tns -max -digits 3 >> $path
+    report_checks -path_delay max -group_path_count 50 -sort_by_slack -format end >> $path
+    report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 3 >> $path
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
+    report_design_area
+    report_design_area >> $path
+}

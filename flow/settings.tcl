@@ -1,0 +1,123 @@
+# DESIGN
+set design kyle_rnc
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set mode_sdc {func constraints/func.sdc shift constraints/shift.sdc}
+
+# KIT
+set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref
+set tech_lef $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $kit_dir/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set corner_lib [dict create \
+    ss $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    tt $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+    ff $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set corner_rc_rules [dict create \
+    ss $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+    tt $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
+    ff $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+set site unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cells {sky130_fd_sc_hd__conb_1 HI sky130_fd_sc_hd__conb_1 LO}
+set buffer_cell sky130_fd_sc_hd__buf_4
+
+# SRAM
+# The flow reads run-time copies of the SRAM views (flow/kit_views.tcl): the
+# Liberty without its 0.04 ns pin slew limit and the LEF with antenna gate area.
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lef $kit_dir/sky130_sram_macros/lef/$sram_master.lef
+set sram_lib $kit_dir/sky130_sram_macros/lib/${sram_master}_TT_1p8V_25C.lib
+set sram_lef_copy $build_dir/kit/$sram_master.lef
+set sram_lib_copy $build_dir/kit/${sram_master}_TT_1p8V_25C.lib
+set sram_antenna_gate_area 0.06
+
+# CELLS BARRED
+# Scan and enable flops come in only through the scan swap, so that every
+# register maps to a plain flop with a mux-D twin of the same drive.
+set kit_dont_use {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+}
+set synth_dont_use [concat $kit_dont_use {
+    sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
+    sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlrt* sky130_fd_sc_hd__dlrb*
+}]
+set synth_corner ss
+
+# FLOORPLAN
+set core_utilization 55.0                     ;# cell and macro area over core area, percent
+# A placed design carries taps, repair buffers and the scan swap on top of the
+# target; over 68% on met1 to met4 has not routed clean on sky130hd.
+set utilization_limits {50.0 68.0}
+set core_aspect 0.75                          ;# height over width
+set core_margin 20.0                          ;# core to die, room for the ring
+set south_strip 350.0
+# Vertical wires between the south strip and the channels pass the macro rows
+# through these gaps. At 60 um a trial global route of the placed design left
+# 7,200 gcell edges short on met2 and met4 beside the macros of rows 1 and 2;
+# at 100 um it left none.
+set macro_column_gap 100.0
+set east_channel 60.0
+set macro_halo 10.0                           ;# placement keep-out around each SRAM
+set macro_top_grid 6.9
+set macro_top_offset 0.8
+# Shares of the height left between the macro rows, south to north, the last
+# being the channel along the north edge: read ports and MACs between rows 1
+# and 2, write ports between rows 2 and 3, lane reads between rows 3 and 4.
+set channel_shares {200 150 170 80}
+set north_channel_least 60.0
+# Rows from south to north, slots from west to east; {} is a slot left for logic.
+set macro_rows {
+    {R0 {u_his0 u_his1 u_wgt0 u_wgt1}}
+    {MX {u_wgt2 u_wgt3 u_wgt4 u_wgt5}}
+    {R0 {{} u_pool0 u_pool1 u_pool4}}
+    {MX {u_pool2 u_pool3 u_sec0 u_sec1}}
+}
+set short_row_limit 14.0                      ;# rows shorter than this get no tap, so none is made
+
+# PINS
+set south_pin_layer met2
+set west_pin_layer met3
+set pin_corner_keepout 60.0
+set south_pins {
+    smp_valid smp_ref0[*] smp_ref1[*] smp_ref2[*] smp_ref3[*] smp_ref4[*] smp_ref5[*]
+    smp_err0[*] smp_err1[*] smp_err2[*] smp_err3[*]
+    core_clk spk_valid spk_drv0[*] spk_drv1[*] spk_drv2[*] spk_drv3[*]
+}
+set west_pins {
+    core_rst_n apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*]
+    apb_pwdata[*] apb_prdata[*] apb_pready apb_pslverr apb_irq
+    scan_en scan_mode scan_in[*] scan_out[*]
+}
+
+# POWER GRID
+set power_net VPWR
+set ground_net VGND
+set rail_width 0.48
+set met4_strap_width 1.6
+set met4_strap_pitch 55.2                      ;# 60 met4 tracks
+set met5_strap_width 1.6
+set met5_strap_pitch 54.4                      ;# 16 met5 tracks
+set ring_width 5.0
+set ring_spacing 1.7
+set ring_core_offset 2.0
+
+# ROUTING LAYERS
+set min_routing_layer met1
+set max_routing_layer met4
+set supply_top_layer met5
+set clock_routing_layers met3-met4            ;# clock nets above the last buffer stage, applied at the clock tree
+
+# MANUFACTURABILITY RULES
+set pad_pin_count 6                           ;# masters with this many signal pins or more get padding
+set pad_sites 1
+set reserved_track_step 4                     ;# every fourth met4 track between straps
+set reserved_layer met4
+
+# SCAN
+set scan_chain_count 12
+
+# PLACEMENT
+set place_corners {ss}
+set place_density 0.55
+set place_seed 1
+set setup_margin 0.0
+set max_fanout 16
