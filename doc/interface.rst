@@ -212,6 +212,13 @@ Case                            Outcome
                                 weights.
 Both together                   as each alone. ``CORE_RESET`` is set if the core
                                 reset is still seen after the APB reset ends.
-First access after a reset      waits for ``apb_pready``; not lost
+First access after a reset      waits for ``apb_pready``; not lost. The APB
+                                side sees the core reset through a two-flop
+                                synchronizer, so a ``CMD`` or ``WIN_DATA``
+                                access that starts within 3 ``apb_pclk``
+                                cycles after ``core_rst_n`` rises still
+                                completes with ``apb_pslverr``; one that starts
+                                later waits until the core has taken the
+                                settings and then completes normally.
 Frame just after a core reset   ignored for 1,024 cycles after the release
 ==============================  =================================================
