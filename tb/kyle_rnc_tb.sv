@@ -1,0 +1,1931 @@
+`timescale 1ns/1ps
+
+module kyle_rnc_tb;
+  import rnc_tb_pkg::*;
+
+  localparam real APB_PERIOD_NS = 20.0;
+  localparam real APB_PHASE_NS = 3.71;
+  localparam int APB_TIMEOUT_CYCLES = 20000;
+  localparam int EVENT_SETTLE = 200;
+  localparam int STATUS_SETTLE = 8;
+  localparam int RELEASE_SLACK = 8;
+  localparam int REACT_CYCLES = 6;
+  localparam int COMMIT_LEAD = 250;
+  localparam int WATCHDOG_US = 20000;
+
+  localparam int EXPECT_EXACT = 0;
+  localparam int EXPECT_EITHER = 1;
+  localparam int EXPECT_ANY = 2;
+  localparam int EXPECT_AUTO = 3;
+
+  // DUT PORTS
+  logic        core_clk = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic        smp_valid = 1'b0;
+  logic [15:0] smp_ref0 = '0;
+  logic [15:0] smp_ref1 = '0;
+  logic [15:0] smp_ref2 = '0;
+  logic [15:0] smp_ref3 = '0;
+  logic [15:0] smp_ref4 = '0;
+  logic [15:0] smp_ref5 = '0;
+  logic [15:0] smp_err0 = '0;
+  logic [15:0] smp_err1 = '0;
+  logic [15:0] smp_err2 = '0;
+  logic [15:0] smp_err3 = '0;
+  wire         spk_valid;
+  wire  [23:0] spk_drv0;
+  wire  [23:0] spk_drv1;
+  wire  [23:0] spk_drv2;
+  wire  [23:0] spk_drv3;
+  logic        apb_pclk = 1'b0;
+  logic        apb_presetn = 1'b1;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire  [31:0] apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+  wire         apb_irq;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [11:0] scan_in = '0;
+  wire  [11:0] scan_out;
+
+  wire  [95:0] spk_drives = {spk_drv3, spk_drv2, spk_drv1, spk_drv0};
+
+  kyle_rnc dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .smp_valid   (smp_valid),
+    .smp_ref0    (smp_ref0),
+    .smp_ref1    (smp_ref1),
+    .smp_ref2    (smp_ref2),
+    .smp_ref3    (smp_ref3),
+    .smp_ref4    (smp_ref4),
+    .smp_ref5    (smp_ref5),
+    .smp_err0    (smp_err0),
+    .smp_err1    (smp_err1),
+    .smp_err2    (smp_err2),
+    .smp_err3    (smp_err3),
+    .spk_valid   (spk_valid),
+    .spk_drv0    (spk_drv0),
+    .spk_drv1    (spk_drv1),
+    .spk_drv2    (spk_drv2),
+    .spk_drv3    (spk_drv3),
+    .apb_pclk    (apb_pclk),
+    .apb_presetn (apb_presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .apb_irq     (apb_irq),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // CLOCKS
+  real core_period_ns = 9.433;
+  real core_reset_min_ns = 151.0;
+  real apb_reset_min_ns = 80.1;
+  bit  clocks_ready = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 9.433;
+    core_reset_min_ns = CORE_RESET_CORE_CYCLES * core_period_ns;
+    if (core_reset_min_ns < CORE_RESET_APB_CYCLES * APB_PERIOD_NS) core_reset_min_ns = CORE_RESET_APB_CYCLES * APB_PERIOD_NS;
+    core_reset_min_ns = core_reset_min_ns + 0.1;
+    apb_reset_min_ns = APB_RESET_APB_CYCLES * APB_PERIOD_NS + 0.1;
+    clocks_ready = 1;
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(APB_PHASE_NS);
+    forever #(APB_PERIOD_NS / 2.0) apb_pclk = ~apb_pclk;
+  end
+
+  int core_cycle = 0;
+  int apb_cycle = 0;
+
+  always @(posedge core_clk) core_cycle = core_cycle + 1;
+  always @(posedge apb_pclk) apb_cycle = apb_cycle + 1;
+
+  // RANDOM NUMBERS
+  // A local xorshift keeps the stimulus identical in every simulator.
+  int unsigned random_state = 32'h2545_F491;
+
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  // CHECK ACCOUNTING
+  int failure_count = 0;
+  int check_passes[string];
+  int check_failures[string];
+
+  function automatic void pass(input string check);
+    if (check_passes.exists(check)) check_passes[check] = check_passes[check] + 1;
+    else check_passes[check] = 1;
+  endfunction
+
+  function automatic void fail(input string check, input string message);
+    failure_count = failure_count + 1;
+    if (check_failures.exists(check)) check_failures[check] = check_failures[check] + 1;
+    else check_failures[check] = 1;
+    if (failure_count <= 200) $display("BENCH FAIL %s: %s (t=%0.1f ns, core cycle %0d)", check, message, $realtime, core_cycle);
+  endfunction
+
+  function automatic void expect_word(input string check, input string what, input logic [31:0] got, input logic [31:0] want);
+    if (got === want) pass(check);
+    else fail(check, $sformatf("%s read 0x%08h, expected 0x%08h", what, got, want));
+  endfunction
+
+  function automatic void require(input string check, input int minimum);
+    int count;
+    count = check_passes.exists(check) ? check_passes[check] : 0;
+    if (count < minimum) fail(check, $sformatf("ran %0d times, at least %0d needed", count, minimum));
+  endfunction
+
+  function automatic void require_total(input string check, input string other, input int minimum);
+    int count;
+    count = check_passes.exists(check) ? check_passes[check] : 0;
+    if (check_passes.exists(other)) count = count + check_passes[other];
+    if (count < minimum) fail(check, $sformatf("%s and %s ran %0d times, at least %0d needed", check, other, count, minimum));
+  endfunction
+
+  // CASE DATA
+  logic [31:0]  case_settings [0:6];
+  logic [31:0]  case_sec [0:1023];
+  logic [31:0]  case_wgt [0:3071];
+  logic [31:0]  case_wgt_end [0:3071];
+  logic [159:0] case_frames [0:511];
+  logic [95:0]  case_spk [0:511];
+  logic [95:0]  case_spk_old [0:511];
+  logic [31:0]  case_events [0:190];
+  int           case_frame_count = 0;
+  int           case_event_count = 0;
+  bit           case_filter_en = 0;
+  bit           case_adapt_en = 0;
+
+  function automatic int hex_lines(input string path, input int digits);
+    int fd;
+    int count;
+    int status;
+    string line;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail("case_files", $sformatf("%s cannot be opened", path));
+      return -1;
+    end
+    count = 0;
+    status = $fgets(line, fd);
+    if (status == 0 || line.substr(0, 1) != "//") fail("case_files", $sformatf("%s has no generator header", path));
+    while ($fgets(line, fd) != 0) begin
+      if (line.len() > 0 && line.getc(line.len() - 1) == "\n") line = line.substr(0, line.len() - 2);
+      if (line.len() == 0) continue;
+      if (line.len() != digits) fail("case_files", $sformatf("%s line %0d has %0d digits, expected %0d", path, count + 2, line.len(), digits));
+      count = count + 1;
+    end
+    $fclose(fd);
+    return count;
+  endfunction
+
+  task automatic load_case(input string name, input bit need_old);
+    string dir;
+    string file;
+    int digits;
+    int want;
+    int lines;
+    dir = {"tests/cases/", name, "/"};
+    case_frame_count = 0;
+    case_event_count = 0;
+
+    for (int kind = 0; kind < 2; kind++) begin
+      file = {dir, kind == 0 ? "settings.hex" : "events.hex"};
+      lines = $fopen(file, "r");
+      if (lines == 0) begin
+        fail("case_files", $sformatf("%s cannot be opened", file));
+        return;
+      end
+      $fclose(lines);
+    end
+    $readmemh({dir, "settings.hex"}, case_settings);
+    $readmemh({dir, "events.hex"}, case_events);
+    if (!$isunknown(case_settings[5])) case_frame_count = int'(case_settings[5]);
+    if (!$isunknown(case_events[0])) case_event_count = int'(case_events[0]);
+
+    for (int kind = 0; kind < 8; kind++) begin
+      case (kind)
+        0: begin file = "settings.hex"; digits = 8;  want = 7; end
+        1: begin file = "events.hex";   digits = 8;  want = 1 + 3 * case_event_count; end
+        2: begin file = "sec.hex";      digits = 8;  want = 1024; end
+        3: begin file = "wgt.hex";      digits = 8;  want = 3072; end
+        4: begin file = "wgt_end.hex";  digits = 8;  want = 3072; end
+        5: begin file = "frames.hex";   digits = 40; want = case_frame_count; end
+        6: begin file = "spk.hex";      digits = 24; want = case_frame_count; end
+        default: begin file = "spk_old.hex"; digits = 24; want = need_old ? case_frame_count : -1; end
+      endcase
+      if (want >= 0) begin
+        lines = hex_lines({dir, file}, digits);
+        if (lines != want) fail("case_files", $sformatf("%s%s holds %0d lines, %0d expected", dir, file, lines, want));
+      end
+    end
+
+    if (case_frame_count < 1 || case_frame_count > 512 || case_event_count > 63) begin
+      fail("case_files", $sformatf("%s gives %0d frames and %0d events", name, case_frame_count, case_event_count));
+      case_frame_count = 0;
+      case_event_count = 0;
+      return;
+    end
+    $readmemh({dir, "sec.hex"}, case_sec);
+    $readmemh({dir, "wgt.hex"}, case_wgt);
+    $readmemh({dir, "wgt_end.hex"}, case_wgt_end);
+    $readmemh({dir, "frames.hex"}, case_frames);
+    $readmemh({dir, "spk.hex"}, case_spk);
+    if (need_old) $readmemh({dir, "spk_old.hex"}, case_spk_old);
+    $display("case %s: %0d frames, %0d events", name, case_frame_count, case_event_count);
+  endtask
+
+  // CORE-SIDE STATE
+  int          core_judge_from = 32'h7FFF_FFFF;  // no output is judged before the first reset acts
+  bit          core_in_reset = 0;
+  int          core_release_edge = -RESET_BLANKING - RELEASE_SLACK;
+  bit          have_accept = 0;
+  int          last_accept = 0;
+  bit          frame_pending = 0;
+  int          pending_accept = 0;
+  int          pending_frame = 0;
+  int          pending_mode = EXPECT_EXACT;
+  string       pending_check = "drives";
+  string       forced_check = "";
+  logic [95:0] pending_new = '0;
+  logic [95:0] pending_old = '0;
+  bit          weights_switched = 0;
+  logic [95:0] held_drives = '0;
+  int          hold_from = 32'h7FFF_FFFF;
+  int          grace_until = -1;
+  int          accepted_frames = 0;
+  int          frames_since_reset = 0;
+  int          speaker_frames = 0;
+  int          worst_latency = 0;
+  bit          overrun_expected = 0;
+  bit          tolerant_play = 0;
+  bit          play_old_weights = 0;
+  bit          hop_tracking = 0;
+  bit          hop_skip_next = 0;
+
+  // HOP STATE
+  bit          hop_watch = 0;
+  bit          hop_pending = 0;
+  int          hop_end_accept = 0;
+  int          hop_end_frame = 0;
+  bit          irq_high_seen = 0;
+  bit          new_weights_due = 0;
+  int          hops_started = 0;
+  int          hops_done = 0;
+  int          hops_since_reset = 0;
+  int          last_hop_cycles = 0;
+  int          worst_hop_cycles = 0;
+
+  // SPARSE FILTER MODEL
+  bit          sparse_active = 0;
+  bit          sparse_filter_en = 0;
+  int          sparse_weight [0:NUM_REFS-1][0:NUM_SPEAKERS-1][0:NUM_TAPS-1];
+  int          sparse_count = 0;
+  int          sparse_ref [0:63];
+  int          sparse_speaker [0:63];
+  int          sparse_tap [0:63];
+  int          sparse_history [0:NUM_REFS-1][0:NUM_TAPS-1];
+
+  function automatic logic [95:0] sparse_drives();
+    logic [95:0] drives;
+    longint acc [0:NUM_SPEAKERS-1];
+    int r;
+    int k;
+    int t;
+    for (k = 0; k < NUM_SPEAKERS; k++) acc[k] = 0;
+    for (int i = 0; i < sparse_count; i++) begin
+      r = sparse_ref[i];
+      k = sparse_speaker[i];
+      t = sparse_tap[i];
+      if (t < frames_since_reset) begin
+        acc[k] = acc[k] + longint'(sparse_weight[r][k][t]) * longint'(sparse_history[r][(frames_since_reset - 1 - t) % NUM_TAPS]);
+      end
+    end
+    for (k = 0; k < NUM_SPEAKERS; k++) drives[24*k +: 24] = drive_from_sum(acc[k]);
+    return drives;
+  endfunction
+
+  function automatic void sparse_push(input logic [159:0] samples);
+    for (int r = 0; r < NUM_REFS; r++) begin
+      sparse_history[r][frames_since_reset % NUM_TAPS] = int'($signed(samples[16*r +: 16]));
+    end
+  endfunction
+
+  // LOUDSPEAKER MONITOR
+  function automatic void check_drives();
+    bit new_match;
+    bit old_match;
+    new_match = spk_drives === pending_new;
+    old_match = spk_drives === pending_old;
+    case (pending_mode)
+      EXPECT_EXACT: begin
+        if (new_match) pass(pending_check);
+        else fail(pending_check, $sformatf("frame %0d drives %h, expected %h", pending_frame, spk_drives, pending_new));
+      end
+      EXPECT_EITHER: begin
+        if (new_match && !old_match) begin
+          weights_switched = 1;
+          pass("drives");
+        end else if (old_match && !new_match) begin
+          if (weights_switched) fail("weight_switch", $sformatf("frame %0d went back to the weights before the hop ending at frame %0d", pending_frame, hop_end_frame));
+          else pass("drives");
+        end else if (new_match) begin
+          pass("drives");
+        end else begin
+          fail("drives", $sformatf("frame %0d drives %h, expected %h or, before the commit, %h", pending_frame, spk_drives, pending_new, pending_old));
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void speaker_frame();
+    int latency;
+    speaker_frames = speaker_frames + 1;
+    if (!frame_pending) begin
+      if (core_cycle <= grace_until) return;
+      fail("one_frame_each", "spk_valid with no accepted frame waiting for it");
+    end else begin
+      latency = core_cycle - pending_accept;
+      if (latency > worst_latency) worst_latency = latency;
+      pass("speaker_latency");
+      pass("one_frame_each");
+      check_drives();
+      frame_pending = 0;
+    end
+    held_drives = spk_drives;
+    hold_from = core_cycle + 1;
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (core_cycle >= core_judge_from) begin
+      if ($isunknown(spk_valid)) begin
+        fail("spk_valid", "spk_valid is unknown");
+      end else if (spk_valid) begin
+        speaker_frame();
+      end else if (core_cycle >= hold_from && spk_drives !== held_drives) begin
+        fail("drive_hold", $sformatf("drives changed from %h to %h without spk_valid", held_drives, spk_drives));
+        held_drives = spk_drives;
+      end
+      if (frame_pending && core_cycle - pending_accept > SPEAKER_LATENCY_MAX) begin
+        fail("speaker_latency", $sformatf("frame %0d accepted at cycle %0d has no loudspeaker frame within %0d cycles", pending_frame, pending_accept, SPEAKER_LATENCY_MAX));
+        frame_pending = 0;
+      end
+    end
+  end
+
+  // HOP_DONE MONITOR
+  // hop_cycles is taken to the rise of apb_irq with only HOP_DONE enabled. The flag
+  // crosses to the APB clock after the last weight write, so the figure is an upper bound.
+  always @(negedge core_clk) begin
+    if (hop_watch && core_cycle >= core_judge_from) begin
+      if ($isunknown(apb_irq)) begin
+        fail("irq", "apb_irq is unknown");
+      end else if (apb_irq && !irq_high_seen) begin
+        irq_high_seen = 1;
+        if (!hop_pending) begin
+          fail("hop_done", "apb_irq rose with no hop running");
+        end else begin
+          last_hop_cycles = core_cycle - hop_end_accept;
+          if (last_hop_cycles > worst_hop_cycles) worst_hop_cycles = last_hop_cycles;
+          if (last_hop_cycles > HOP_LATENCY_MAX) fail("hop_latency", $sformatf("hop ending at frame %0d took %0d cycles", hop_end_frame, last_hop_cycles));
+          else pass("hop_latency");
+          $display("hop ending at frame %0d: HOP_DONE after %0d cycles", hop_end_frame, last_hop_cycles);
+          hop_pending = 0;
+          hops_done = hops_done + 1;
+          hops_since_reset = hops_since_reset + 1;
+          new_weights_due = 1;
+          pass("hop_done");
+        end
+      end
+    end
+  end
+
+  // RESETS
+  int apb_reset_count = 0;
+
+  task automatic core_reset_assert();
+    core_rst_n = 1'b0;
+    core_in_reset = 1;
+    if (frame_pending) grace_until = core_cycle + 2 * REACT_CYCLES;
+    frame_pending = 0;
+    have_accept = 0;
+    hop_pending = 0;
+    new_weights_due = 0;
+    hops_since_reset = 0;
+    held_drives = '0;
+    hold_from = core_cycle + REACT_CYCLES;
+    if (core_judge_from > core_cycle + REACT_CYCLES) core_judge_from = core_cycle + REACT_CYCLES;
+    frames_since_reset = 0;
+    overrun_expected = 0;
+    sparse_filter_en = 0;
+  endtask
+
+  task automatic core_reset_release();
+    core_rst_n = 1'b1;
+    core_in_reset = 0;
+    core_release_edge = core_cycle + 1;
+  endtask
+
+  task automatic apb_reset_assert();
+    apb_presetn = 1'b0;
+    apb_reset_count = apb_reset_count + 1;
+    hops_since_reset = 0;
+  endtask
+
+  task automatic apb_reset_release();
+    apb_presetn = 1'b1;
+  endtask
+
+  task automatic power_on_reset();
+    core_reset_assert();
+    apb_reset_assert();
+    repeat (8) @(negedge apb_pclk);
+    #3.1;
+    apb_reset_release();
+    repeat (24) @(negedge core_clk);
+    #1.3;
+    core_reset_release();
+  endtask
+
+  // APB MASTER
+  // One process drives the bus, and apb_transfer hands it each request, so the
+  // bus sequence is compiled once rather than at every call.
+  bit          apb_busy = 0;
+  bit          apb_request = 0;
+  bit          apb_request_write = 0;
+  logic [11:0] apb_request_address = '0;
+  logic [31:0] apb_request_data = '0;
+  bit          apb_request_now = 0;
+  event        apb_setup;
+  logic [31:0] apb_rdata = '0;
+  logic        apb_error = 1'b0;
+  bit          apb_aborted = 0;
+  int          apb_cycles = 0;
+  int          apb_done_cycle = 0;
+  int          apb_resets_at_start = 0;
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata, input bit start_now = 0);
+    while (apb_busy) @(negedge apb_pclk);
+    apb_busy = 1;
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = wdata;
+    apb_request_now = start_now;
+    apb_request = 1;
+    wait (!apb_request);
+    apb_busy = 0;
+  endtask
+
+  // Inputs change at the falling edge, and pready is looked at 1 ns later, which is
+  // the value the slave holds at the next rising edge.
+  initial forever begin
+    wait (apb_request);
+    if (!apb_request_now) @(negedge apb_pclk);
+    apb_resets_at_start = apb_reset_count;
+    apb_paddr = apb_request_address;
+    apb_pwrite = apb_request_write;
+    apb_pwdata = apb_request_write ? apb_request_data : next_random();
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    @(posedge apb_pclk);
+    -> apb_setup;
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
+    apb_cycles = 1;
+    apb_aborted = 0;
+    forever begin
+      #1;
+      if (apb_reset_count != apb_resets_at_start || apb_presetn !== 1'b1) begin
+        apb_aborted = 1;
+        break;
+      end
+      if (apb_pready === 1'b1) break;
+      if (apb_pready !== 1'b0) fail("apb_protocol", "apb_pready is unknown during a transfer");
+      @(negedge apb_pclk);
+      apb_cycles = apb_cycles + 1;
+      if (apb_cycles > APB_TIMEOUT_CYCLES) begin
+        fail("apb_hang", $sformatf("access to 0x%03h got no apb_pready in %0d cycles", apb_request_address, APB_TIMEOUT_CYCLES));
+        apb_aborted = 1;
+        break;
+      end
+    end
+    apb_rdata = apb_prdata;
+    apb_error = apb_pslverr;
+    if (!apb_aborted) begin
+      @(posedge apb_pclk);
+      if (apb_reset_count != apb_resets_at_start) apb_aborted = 1;
+      #1;
+      if (!apb_aborted && $isunknown(apb_error)) fail("apb_protocol", $sformatf("apb_pslverr is unknown for 0x%03h", apb_request_address));
+      if (!apb_aborted && !apb_request_write && !apb_error && $isunknown(apb_rdata)) fail("apb_protocol", $sformatf("apb_prdata is unknown for 0x%03h", apb_request_address));
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_cycles = apb_cycles + 1;
+    apb_done_cycle = core_cycle;
+    apb_request = 0;
+  end
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    apb_transfer(1, address, data);
+    if (apb_aborted) fail("apb_access", $sformatf("write of 0x%03h did not complete", address));
+    else if (apb_error !== 1'b0) fail("apb_access", $sformatf("write of 0x%03h completed with apb_pslverr", address));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    apb_transfer(0, address, '0);
+    data = apb_rdata;
+    if (apb_aborted) fail("apb_access", $sformatf("read of 0x%03h did not complete", address));
+    else if (apb_error !== 1'b0) fail("apb_access", $sformatf("read of 0x%03h completed with apb_pslverr", address));
+  endtask
+
+  task automatic reg_check(input string check, input logic [11:0] address, input logic [31:0] want, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) === (want & mask)) pass(check);
+    else fail(check, $sformatf("register 0x%03h read 0x%08h, expected 0x%08h under mask 0x%08h", address, data, want, mask));
+  endtask
+
+  task automatic window_seek(input int bank, input int word);
+    reg_write(REG_WIN_ADDR, window_address(bank, word));
+  endtask
+
+  task automatic window_write(input logic [31:0] data);
+    reg_write(REG_WIN_DATA, data);
+  endtask
+
+  task automatic window_read(output logic [31:0] data);
+    reg_read(REG_WIN_DATA, data);
+  endtask
+
+  task automatic wait_status(input int bit_index, input bit level, input int timeout_cycles, input string check);
+    logic [31:0] status;
+    int start;
+    start = core_cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[bit_index] === level) begin
+        pass(check);
+        return;
+      end
+      if (core_cycle - start > timeout_cycles) begin
+        fail(check, $sformatf("STATUS bit %0d not %0d after %0d cycles (STATUS 0x%08h)", bit_index, level, timeout_cycles, status));
+        return;
+      end
+      repeat (4) @(negedge apb_pclk);
+    end
+  endtask
+
+  task automatic wait_flag(input int bit_index, input int timeout_cycles, input string check);
+    logic [31:0] flags;
+    int start;
+    start = core_cycle;
+    forever begin
+      reg_read(REG_IRQ_FLAGS, flags);
+      if (flags[bit_index] === 1'b1) begin
+        pass(check);
+        return;
+      end
+      if (core_cycle - start > timeout_cycles) begin
+        fail(check, $sformatf("IRQ_FLAGS bit %0d not set after %0d cycles (IRQ_FLAGS 0x%08h)", bit_index, timeout_cycles, flags));
+        return;
+      end
+      repeat (4) @(negedge apb_pclk);
+    end
+  endtask
+
+  task automatic wait_core_ready();
+    wait_status(STATUS_CORE_READY, 1'b1, 20000, "core_ready");
+  endtask
+
+  // FRAME DRIVER
+  task automatic wait_for_edge(input int target);
+    @(negedge core_clk);
+    while (core_cycle + 1 < target) @(negedge core_clk);
+  endtask
+
+  task automatic drive_samples(input logic [159:0] samples);
+    {smp_err3, smp_err2, smp_err1, smp_err0, smp_ref5, smp_ref4, smp_ref3, smp_ref2, smp_ref1, smp_ref0} = samples;
+  endtask
+
+  function automatic logic [159:0] random_samples();
+    logic [159:0] samples;
+    for (int i = 0; i < 5; i++) samples[32*i +: 32] = next_random();
+    return samples;
+  endfunction
+
+  // Drives one frame at the current falling edge. The bench decides from the
+  // frame rules whether the frame is accepted, and an accepted frame arms the
+  // loudspeaker monitor with its expectation.
+  task automatic send_frame(input logic [159:0] samples, input int frame, input int mode, input logic [95:0] want_new, input logic [95:0] want_old, output bit accepted);
+    int accept;
+    accept = core_cycle + 1;
+    accepted = 0;
+    if (!core_in_reset && accept - core_release_edge >= RESET_BLANKING && accept - core_release_edge < RESET_BLANKING + RELEASE_SLACK) begin
+      fail("bench", $sformatf("frame %0d placed within the release slack", frame));
+    end
+    if (core_in_reset || accept - core_release_edge < RESET_BLANKING + RELEASE_SLACK) begin
+      accepted = 0;
+    end else if (have_accept && accept - last_accept < MIN_SPACING) begin
+      overrun_expected = 1;
+    end else begin
+      accepted = 1;
+    end
+
+    if (accepted) begin
+      if (mode == EXPECT_AUTO) begin
+        mode = (tolerant_play && hop_pending) ? EXPECT_EITHER : EXPECT_EXACT;
+      end
+      if (forced_check != "") pending_check = forced_check;
+      else if (new_weights_due && hops_started > 0 && tolerant_play) pending_check = "weight_switch";
+      else pending_check = "drives";
+      forced_check = "";
+      if (sparse_active) begin
+        sparse_push(samples);
+        frames_since_reset = frames_since_reset + 1;
+        want_new = sparse_filter_en ? sparse_drives() : '0;
+        mode = EXPECT_EXACT;
+      end else begin
+        frames_since_reset = frames_since_reset + 1;
+      end
+      have_accept = 1;
+      last_accept = accept;
+      frame_pending = 1;
+      pending_accept = accept;
+      pending_frame = frame;
+      pending_mode = mode;
+      pending_new = want_new;
+      pending_old = want_old;
+      accepted_frames = accepted_frames + 1;
+
+      if (hop_tracking && case_adapt_en && is_hop_end(frame) && hop_skip_next) begin
+        hop_skip_next = 0;
+      end else if (hop_tracking && case_adapt_en && is_hop_end(frame)) begin
+        if (hop_pending) fail("hop_done", $sformatf("hop ending at frame %0d still had no HOP_DONE at frame %0d", hop_end_frame, frame));
+        hop_pending = 1;
+        hop_end_accept = accept;
+        hop_end_frame = frame;
+        hops_started = hops_started + 1;
+        weights_switched = 0;
+        new_weights_due = 0;
+      end
+    end
+
+    drive_samples(samples);
+    smp_valid = 1'b1;
+    @(negedge core_clk);
+    smp_valid = 1'b0;
+    drive_samples(random_samples());
+  endtask
+
+  task automatic send_test_frame(input int frame);
+    bit accepted;
+    send_frame(random_samples(), frame, EXPECT_EXACT, '0, '0, accepted);
+    if (!accepted) fail("bench", $sformatf("test frame %0d was placed where it is ignored", frame));
+  endtask
+
+  task automatic send_junk(input int frame);
+    bit accepted;
+    send_frame(random_samples(), frame, EXPECT_ANY, '0, '0, accepted);
+    if (accepted) fail("bench", "a junk frame was placed where it would be accepted");
+  endtask
+
+  // Holds smp_valid in every cycle through the reset and the blanking that follows,
+  // with new samples each cycle, and none of them may be taken.
+  task automatic hold_frames_through_blanking();
+    wait (core_in_reset);
+    @(negedge core_clk);
+    while (core_in_reset || core_cycle + 1 < core_release_edge + RESET_BLANKING) begin
+      drive_samples(random_samples());
+      smp_valid = 1'b1;
+      @(negedge core_clk);
+    end
+    smp_valid = 1'b0;
+    pass("blanking_frames");
+  endtask
+
+  // CASE SET-UP
+  task automatic load_secondary_paths();
+    window_seek(BANK_SEC0, 0);
+    for (int i = 0; i < 1024; i++) window_write(case_sec[i]);
+  endtask
+
+  task automatic clear_weights();
+    logic [31:0] status;
+    reg_write(REG_CMD, CMD_CLEAR);
+    wait_flag(FLAG_CLEAR_DONE, 20000, "clear_done");
+    reg_write(REG_IRQ_FLAGS, 32'h1 << FLAG_CLEAR_DONE);
+    repeat (4) @(negedge apb_pclk);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_CLEAR_BUSY] === 1'b0) pass("clear_busy");
+    else fail("clear_busy", $sformatf("STATUS.CLEAR_BUSY still set after CLEAR_DONE (STATUS 0x%08h)", status));
+  endtask
+
+  task automatic load_weights();
+    bit all_zero;
+    all_zero = 1;
+    for (int i = 0; i < 3072; i++) if (case_wgt[i] !== 32'h0) all_zero = 0;
+
+    // Zero start weights are made by CMD.CLEAR, which is quicker than 3,072 writes.
+    if (all_zero) begin
+      clear_weights();
+    end else begin
+      window_seek(BANK_WGT0, 0);
+      for (int i = 0; i < 3072; i++) window_write(case_wgt[i]);
+    end
+  endtask
+
+  task automatic check_all_weights(input string check, input bit final_weights);
+    logic [31:0] data;
+    logic [31:0] want;
+    int mismatches;
+    mismatches = 0;
+    window_seek(BANK_WGT0, 0);
+    for (int i = 0; i < 3072; i++) begin
+      window_read(data);
+      want = final_weights ? case_wgt_end[i] : case_wgt[i];
+      if (data !== want) begin
+        mismatches = mismatches + 1;
+        if (mismatches <= 8) fail(check, $sformatf("bank %0d word %0d read 0x%08h, expected 0x%08h", i / 512, i % 512, data, want));
+      end
+    end
+    if (mismatches == 0) pass(check);
+    else fail(check, $sformatf("%0d of 3072 weight words differ", mismatches));
+  endtask
+
+  function automatic logic [31:0] case_step();
+    return (case_settings[0] & 32'h7FFF) | ((case_settings[1] & 32'hF) << 16) | ((case_settings[6] & 32'hF) << 24);
+  endfunction
+
+  task automatic apply_case_settings(input bit force_adapt);
+    case_filter_en = case_settings[3][0];
+    case_adapt_en = case_settings[4][0] | force_adapt;
+    reg_write(REG_STEP, case_step());
+    reg_write(REG_LEAK, case_settings[2] & 32'h1F);
+    reg_write(REG_CTRL, {30'b0, case_adapt_en, case_filter_en});
+  endtask
+
+  task automatic apply_event(input logic [31:0] offset, input logic [31:0] value);
+    if (offset == REG_CTRL) begin
+      case_filter_en = value[0];
+      case_adapt_en = value[1];
+    end
+    if (offset == REG_CMD && value[0]) begin
+      reg_write(REG_CMD, value);
+      wait_flag(FLAG_CLEAR_DONE, 20000, "clear_done");
+      reg_write(REG_IRQ_FLAGS, 32'h1 << FLAG_CLEAR_DONE);
+    end else begin
+      reg_write(12'(offset), value);
+    end
+  endtask
+
+  // CASE PLAYBACK
+  // Frames are MIN_SPACING apart unless hop_gap gives more room after a hop end.
+  // Events are written after the previous loudspeaker frame and settle before the frame.
+  int next_frame_edge = 0;
+
+  task automatic play_case(input int first, input int last, input int spacing, input int hop_gap);
+    bit accepted;
+    int mode;
+    for (int n = first; n <= last; n++) begin
+      for (int e = 0; e < case_event_count; e++) begin
+        if (int'(case_events[1 + 3 * e]) == n) begin
+          wait (!frame_pending);
+          apply_event(case_events[2 + 3 * e], case_events[3 + 3 * e]);
+          if (next_frame_edge < core_cycle + EVENT_SETTLE) next_frame_edge = core_cycle + EVENT_SETTLE;
+        end
+      end
+      wait_for_edge(next_frame_edge);
+      mode = tolerant_play ? EXPECT_AUTO : EXPECT_EXACT;
+      if (play_old_weights) send_frame(case_frames[n], n, mode, case_spk_old[n], case_spk_old[n], accepted);
+      else send_frame(case_frames[n], n, mode, case_spk[n], tolerant_play ? case_spk_old[n] : case_spk[n], accepted);
+      if (!accepted) fail("bench", $sformatf("case frame %0d was not placed where it is accepted", n));
+      next_frame_edge = last_accept + ((hop_tracking && case_adapt_en && is_hop_end(n)) ? hop_gap : spacing);
+    end
+  endtask
+
+  task automatic finish_case(input bit read_weights);
+    int start;
+    logic [31:0] data;
+    start = core_cycle;
+    while (hop_pending && core_cycle - start < 2 * HOP_LATENCY_MAX) @(negedge core_clk);
+    if (hop_pending) fail("hop_done", $sformatf("no HOP_DONE for the hop ending at frame %0d", hop_end_frame));
+    while (frame_pending) @(negedge core_clk);
+    wait (!irq_high_seen);
+    reg_read(REG_STATUS, data);
+    if (data[STATUS_FRAME_OVERRUN] === overrun_expected && data[STATUS_HOP_OVERRUN] === 1'b0) pass("overrun_status");
+    else fail("overrun_status", $sformatf("STATUS 0x%08h, FRAME_OVERRUN expected %0d and HOP_OVERRUN 0", data, overrun_expected));
+    if (read_weights) check_all_weights("final_weights", 1);
+  endtask
+
+  // APB BACKGROUND
+  bit background_stop = 0;
+  bit background_traffic = 0;
+  bit background_status_checks = 0;
+  int sec_reads = 0;
+  int sec_waits = 0;
+  int weight_reads = 0;
+  int weight_waits = 0;
+  int weight_checks = 0;
+
+  task automatic service_hop_irq();
+    logic [31:0] data;
+    int start;
+    reg_write(REG_IRQ_FLAGS, 32'h1 << FLAG_HOP_DONE);
+    start = apb_cycle;
+    while (apb_irq !== 1'b0 && apb_cycle - start < 8) @(negedge apb_pclk);
+    if (apb_irq === 1'b0) pass("irq_clear");
+    else fail("irq_clear", "apb_irq still high 8 cycles after HOP_DONE was cleared");
+    irq_high_seen = 0;
+    reg_read(REG_HOP_COUNT, data);
+    if (data === 32'(hops_since_reset & 16'hFFFF)) pass("hop_count");
+    else fail("hop_count", $sformatf("HOP_COUNT 0x%08h after %0d hops since the core reset", data, hops_since_reset));
+  endtask
+
+  task automatic background_sec_read();
+    int word;
+    int start;
+    logic [31:0] data;
+    word = random_range(0, 1023);
+    window_seek(BANK_SEC0 + word / 512, word % 512);
+    start = core_cycle;
+    window_read(data);
+    sec_reads = sec_reads + 1;
+    if (apb_done_cycle - start > 200 && hop_pending) sec_waits = sec_waits + 1;
+    expect_word("window_sec", $sformatf("secondary path word %0d", word), data, case_sec[word]);
+  endtask
+
+  task automatic background_weight_read(input int total_hops);
+    int word;
+    int start;
+    int hops_before;
+    bit pass_running;
+    logic [31:0] data;
+    word = random_range(0, 3071);
+    window_seek(BANK_WGT0 + word / 512, word % 512);
+    hops_before = hops_started;
+    pass_running = frame_pending;
+    start = core_cycle;
+    window_read(data);
+    weight_reads = weight_reads + 1;
+    if (pass_running && apb_done_cycle - start > 100) weight_waits = weight_waits + 1;
+
+    // Only the start weights and the final ones are known outside the model.
+    if (hops_before == 0 && hops_started == 0) begin
+      expect_word("window_weights", $sformatf("weight word %0d before the first hop", word), data, case_wgt[word]);
+      weight_checks = weight_checks + 1;
+    end else if (hops_before == total_hops && hops_done == total_hops && !hop_pending) begin
+      expect_word("window_weights", $sformatf("weight word %0d after the last hop", word), data, case_wgt_end[word]);
+      weight_checks = weight_checks + 1;
+    end
+  endtask
+
+  task automatic background_status_read();
+    logic [31:0] status;
+    int accepted_before;
+    int hops_before;
+    accepted_before = frames_since_reset;
+    hops_before = hops_started;
+    reg_read(REG_STATUS, status);
+    if (hops_before == 0 && hops_started == 0) begin
+      if (status[STATUS_HOP_BUSY] === 1'b0) pass("no_early_hop");
+      else fail("no_early_hop", $sformatf("STATUS.HOP_BUSY set after %0d frames (STATUS 0x%08h)", frames_since_reset, status));
+    end
+    if (accepted_before < 256 && frames_since_reset < 256) begin
+      if (status[STATUS_HISTORY_READY] === 1'b0) pass("history_ready");
+      else fail("history_ready", $sformatf("STATUS.HISTORY_READY set after %0d frames", frames_since_reset));
+    end else if (accepted_before >= 256 && core_cycle - last_accept > 32) begin
+      if (status[STATUS_HISTORY_READY] === 1'b1) pass("history_ready");
+      else fail("history_ready", $sformatf("STATUS.HISTORY_READY clear after %0d frames", frames_since_reset));
+    end
+  endtask
+
+  task automatic apb_background(input int total_hops);
+    int choice;
+    int gap;
+    while (!background_stop) begin
+      if (irq_high_seen) service_hop_irq();
+      if (background_traffic) begin
+        choice = random_range(0, 9);
+        if (hop_pending ? choice < 7 : choice < 4) background_sec_read();
+        else if (choice < 8) background_weight_read(total_hops);
+        else background_status_read();
+        gap = hop_pending ? random_range(150, 500) : random_range(300, 1400);
+      end else begin
+        if (background_status_checks) background_status_read();
+        gap = 400;
+      end
+      for (int i = 0; i < gap && !background_stop && !irq_high_seen; i++) @(negedge core_clk);
+    end
+  endtask
+
+  // REGISTER CHECKS
+  task automatic check_reset_values(input string check, input logic [31:0] flags_want, input logic [31:0] flags_mask);
+    reg_check(check, REG_ID, ID_VALUE);
+    reg_check(check, REG_CTRL, 32'h0);
+    reg_check(check, REG_STEP, 32'h0);
+    reg_check(check, REG_LEAK, 32'h0);
+    reg_check(check, REG_IRQ_EN, 32'h0);
+    reg_check(check, REG_IRQ_FLAGS, flags_want, flags_mask);
+    reg_check(check, REG_WIN_ADDR, 32'h0);
+    reg_check(check, REG_HOP_COUNT, 32'h0);
+  endtask
+
+  // Checks what a core reset alone leaves in the APB registers.
+  task automatic check_after_core_reset(input string check, input logic [31:0] step, input logic [31:0] leak, input logic [31:0] irq_enable);
+    logic [31:0] status;
+    reg_check(check, REG_CTRL, 32'h0);
+    reg_check(check, REG_STEP, step);
+    reg_check(check, REG_LEAK, leak);
+    reg_check(check, REG_IRQ_EN, irq_enable);
+    reg_check(check, REG_IRQ_FLAGS, 32'h1 << FLAG_CORE_RESET, 32'h1 << FLAG_CORE_RESET);
+    reg_check(check, REG_HOP_COUNT, 32'h0);
+    wait_core_ready();
+    reg_read(REG_STATUS, status);
+    if (status[4:1] === 4'b0) pass(check);
+    else fail(check, $sformatf("STATUS 0x%08h after a core reset, expected only CORE_READY", status));
+    reg_write(REG_IRQ_FLAGS, IRQ_MASK);
+  endtask
+
+  // WORKLOAD RUN
+  task automatic run_workload();
+    load_case("workload", 1);
+    if (case_frame_count == 0) return;
+    power_on_reset();
+    wait_core_ready();
+    load_secondary_paths();
+    load_weights();
+    reg_write(REG_IRQ_EN, 32'h1 << FLAG_HOP_DONE);
+    apply_case_settings(0);
+    tolerant_play = 1;
+    hop_tracking = 1;
+    hop_watch = 1;
+    background_traffic = 1;
+    next_frame_edge = core_cycle + 64;
+
+    fork
+      apb_background(case_frame_count >= 256 ? (case_frame_count - 192) / 64 : 0);
+      begin
+        play_case(0, case_frame_count - 1, MIN_SPACING, MIN_SPACING);
+        finish_case(0);
+        background_stop = 1;
+      end
+    join
+    check_all_weights("final_weights", 1);
+
+    if (hops_done == (case_frame_count - 192) / 64) pass("hop_done");
+    else fail("hop_done", $sformatf("%0d hops done, %0d expected", hops_done, (case_frame_count - 192) / 64));
+    if (sec_waits > 0) pass("window_wait");
+    else fail("window_wait", $sformatf("none of %0d secondary-path reads during hops waited for phase 2", sec_reads));
+    if (weight_waits > 0) pass("window_wait");
+    else fail("window_wait", $sformatf("none of %0d weight reads during passes waited", weight_reads));
+    $display("window reads: %0d secondary-path (%0d waited in a hop), %0d weight (%0d waited in a pass, %0d checked)", sec_reads, sec_waits, weight_reads, weight_waits, weight_checks);
+    require("window_sec", 20);
+    require("window_weights", 5);
+    require_total("drives", "weight_switch", case_frame_count);
+    require("no_early_hop", 5);
+    require("history_ready", 5);
+    $display("FIGURE hop_cycles %0d", worst_hop_cycles);
+    $display("FIGURE speaker_latency %0d", worst_latency);
+  endtask
+
+  // SETTINGS RUN
+  task automatic run_settings();
+    load_case("settings", 0);
+    if (case_frame_count == 0) return;
+    power_on_reset();
+    wait_core_ready();
+    load_secondary_paths();
+    load_weights();
+    reg_write(REG_IRQ_EN, 32'h1 << FLAG_HOP_DONE);
+    apply_case_settings(0);
+    hop_tracking = 1;
+    hop_watch = 1;
+    next_frame_edge = core_cycle + 64;
+
+    fork
+      apb_background(0);
+      begin
+        play_case(0, case_frame_count - 1, MIN_SPACING, NOMINAL_SPACING);
+        finish_case(1);
+        background_stop = 1;
+      end
+    join
+    require("drives", case_frame_count);
+    require("hop_done", 1);
+  endtask
+
+  // START-UP RUN
+  task automatic run_startup();
+    logic [31:0] data;
+    int mismatches;
+
+    // Both resets together at their minimum length, from the random start
+    core_reset_assert();
+    apb_reset_assert();
+    fork
+      begin
+        #(apb_reset_min_ns);
+        apb_reset_release();
+        apb_transfer(0, REG_ID, '0, 1);
+        if (!apb_aborted && apb_error === 1'b0 && apb_rdata === ID_VALUE) pass("first_access");
+        else fail("first_access", $sformatf("first read of ID after the APB reset gave 0x%08h, error %b, aborted %0d", apb_rdata, apb_error, apb_aborted));
+      end
+      begin
+        #(core_reset_min_ns);
+        core_reset_release();
+      end
+      hold_frames_through_blanking();
+    join
+    check_reset_values("reset_values", 32'h0, ~(32'h1 << FLAG_CORE_RESET));
+    reg_write(REG_IRQ_FLAGS, IRQ_MASK);
+    wait_core_ready();
+    reg_check("reset_values", REG_STATUS, 32'h1);
+
+    // History is clear after the reset
+    mismatches = 0;
+    window_seek(BANK_HIS0, 0);
+    for (int i = 0; i < 1024; i++) begin
+      window_read(data);
+      if (data !== 32'h0) begin
+        mismatches = mismatches + 1;
+        if (mismatches <= 4) fail("history_clear", $sformatf("history bank %0d word %0d reads 0x%08h", BANK_HIS0 + i / 512, i % 512, data));
+      end
+    end
+    if (mismatches == 0) pass("history_clear");
+
+    // Random weights, filter off: every drive is zero
+    reg_write(REG_STEP, 32'h0A03_1234);
+    reg_write(REG_LEAK, 32'h0000_0007);
+    reg_write(REG_IRQ_EN, 32'h0000_0012);
+    reg_write(REG_CTRL, CTRL_ADAPT_EN);
+    reg_write(REG_IRQ_FLAGS, IRQ_MASK);
+    next_frame_edge = core_cycle + 8;
+    for (int n = 0; n < 6; n++) begin
+      wait_for_edge(next_frame_edge);
+      send_test_frame(n);
+      next_frame_edge = last_accept + MIN_SPACING;
+    end
+    wait_for_edge(last_accept + MIN_SPACING - 1);
+    send_junk(-1);
+    wait (!frame_pending);
+    repeat (STATUS_SETTLE) @(negedge apb_pclk);
+    reg_check("frame_overrun", REG_STATUS, 32'h1 << STATUS_FRAME_OVERRUN, 32'h1 << STATUS_FRAME_OVERRUN);
+    reg_check("frame_overrun", REG_IRQ_FLAGS, 32'h1 << FLAG_FRAME_OVERRUN, 32'h1 << FLAG_FRAME_OVERRUN);
+
+    // Core reset alone at its minimum length
+    @(negedge core_clk);
+    #1.7;
+    core_reset_assert();
+    fork
+      begin
+        #(core_reset_min_ns);
+        core_reset_release();
+      end
+      hold_frames_through_blanking();
+    join
+    check_after_core_reset("core_reset_registers", 32'h0A03_1234, 32'h0000_0007, 32'h0000_0012);
+
+    // Filter case with adaptation on, which must not start a hop before 256 frames
+    load_case("filter", 0);
+    if (case_frame_count == 0) return;
+    load_secondary_paths();
+    load_weights();
+    reg_write(REG_IRQ_EN, 32'h1 << FLAG_HOP_DONE);
+    apply_case_settings(1);
+    hop_tracking = 1;
+    hop_watch = 1;
+    background_status_checks = 1;
+    next_frame_edge = core_cycle + 64;
+    fork
+      apb_background(0);
+      begin
+        play_case(0, case_frame_count - 1, MIN_SPACING, MIN_SPACING);
+        finish_case(0);
+        background_stop = 1;
+      end
+    join
+    reg_check("no_early_hop", REG_HOP_COUNT, 32'h0);
+    reg_check("no_early_hop", REG_IRQ_FLAGS, 32'h0, 32'h1 << FLAG_HOP_DONE);
+    require("drives", case_frame_count);
+    require("no_early_hop", 10);
+  endtask
+
+  // REGISTERS RUN
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] pattern;
+    logic [11:0] unmapped [0:9];
+    bit busy_seen;
+    int start;
+    int mismatches;
+
+    power_on_reset();
+    check_reset_values("reset_values", 32'h0, ~(32'h1 << FLAG_CORE_RESET));
+    wait_core_ready();
+    reg_check("reset_values", REG_STATUS, 32'h1);
+
+    // Writable bits
+    for (int i = 0; i < 3; i++) begin
+      pattern = (i == 0) ? 32'hFFFF_FFFF : next_random();
+      reg_write(REG_CTRL, pattern);
+      reg_write(REG_STEP, pattern);
+      reg_write(REG_LEAK, pattern);
+      reg_write(REG_IRQ_EN, pattern);
+      reg_write(REG_WIN_ADDR, pattern);
+      reg_check("register_bits", REG_CTRL, pattern & CTRL_MASK);
+      reg_check("register_bits", REG_STEP, pattern & STEP_MASK);
+      reg_check("register_bits", REG_LEAK, pattern & LEAK_MASK);
+      reg_check("register_bits", REG_IRQ_EN, pattern & IRQ_MASK);
+      reg_check("register_bits", REG_WIN_ADDR, pattern & WIN_ADDR_MASK);
+    end
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_STEP, 32'h0);
+    reg_write(REG_LEAK, 32'h0);
+    reg_write(REG_IRQ_EN, 32'h0);
+    reg_write(REG_WIN_ADDR, 32'h0);
+
+    // Read-only registers ignore writes
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_HOP_COUNT, 32'hFFFF_FFFF);
+    reg_check("read_only", REG_ID, ID_VALUE);
+    reg_check("read_only", REG_STATUS, 32'h1);
+    reg_check("read_only", REG_HOP_COUNT, 32'h0);
+
+    // Address bits 1:0 are ignored
+    reg_check("address_decode", 12'h001, ID_VALUE);
+    reg_check("address_decode", 12'h003, ID_VALUE);
+    reg_write(12'h00E, 32'h0000_0015);
+    reg_check("address_decode", REG_LEAK, 32'h0000_0015);
+    reg_check("address_decode", 12'h00D, 32'h0000_0015);
+    reg_write(REG_LEAK, 32'h0);
+
+    // Unmapped addresses
+    unmapped = '{12'h02C, 12'h030, 12'h03C, 12'h040, 12'h0FC, 12'h100, 12'h400, 12'h7FC, 12'h800, 12'hFFC};
+    for (int i = 0; i < 10; i++) begin
+      apb_transfer(0, unmapped[i], '0);
+      if (!apb_aborted && apb_error === 1'b1 && apb_rdata === 32'h0) pass("unmapped");
+      else fail("unmapped", $sformatf("read of 0x%03h gave 0x%08h, error %b", unmapped[i], apb_rdata, apb_error));
+      apb_transfer(1, unmapped[i], 32'hFFFF_FFFF);
+      if (!apb_aborted && apb_error === 1'b1) pass("unmapped");
+      else fail("unmapped", $sformatf("write of 0x%03h gave error %b", unmapped[i], apb_error));
+    end
+    check_reset_values("unmapped", 32'h0, ~(32'h1 << FLAG_CORE_RESET));
+
+    // Window auto-increment, carry and wrap
+    window_seek(BANK_WGT0, 510);
+    window_write(32'h1111_0510);
+    reg_check("window_increment", REG_WIN_ADDR, window_address(BANK_WGT0, 511));
+    window_write(32'h1111_0511);
+    reg_check("window_increment", REG_WIN_ADDR, window_address(BANK_WGT0 + 1, 0));
+    window_write(32'h2222_0000);
+    window_seek(BANK_WGT0, 510);
+    window_read(data);
+    expect_word("window_increment", "bank 0 word 510", data, 32'h1111_0510);
+    window_read(data);
+    expect_word("window_increment", "bank 0 word 511", data, 32'h1111_0511);
+    window_read(data);
+    expect_word("window_increment", "bank 1 word 0", data, 32'h2222_0000);
+    reg_check("window_increment", REG_WIN_ADDR, window_address(BANK_WGT0 + 1, 1));
+
+    // Banks 10 to 15 transfer nothing
+    for (int bank = 2; bank < 8; bank++) begin
+      window_seek(bank, 77);
+      window_write(32'hA5A5_0000 | bank);
+    end
+    for (int bank = 10; bank < 16; bank++) begin
+      window_seek(bank, 77);
+      apb_transfer(1, REG_WIN_DATA, 32'h5A5A_FFFF);
+      if (!apb_aborted && apb_error === 1'b1) pass("bank_error");
+      else fail("bank_error", $sformatf("write to bank %0d gave error %b", bank, apb_error));
+      reg_check("bank_error", REG_WIN_ADDR, window_address(bank, 78));
+      apb_transfer(0, REG_WIN_DATA, '0);
+      if (!apb_aborted && apb_error === 1'b1) pass("bank_error");
+      else fail("bank_error", $sformatf("read of bank %0d gave error %b", bank, apb_error));
+      reg_check("bank_error", REG_WIN_ADDR, window_address(bank, 79));
+    end
+    for (int bank = 2; bank < 8; bank++) begin
+      window_seek(bank, 77);
+      window_read(data);
+      expect_word("bank_error", $sformatf("bank %0d word 77", bank), data, 32'hA5A5_0000 | bank);
+    end
+    reg_write(REG_WIN_ADDR, 32'h1FFF);
+    apb_transfer(0, REG_WIN_DATA, '0);
+    if (!apb_aborted && apb_error === 1'b1) pass("bank_error");
+    else fail("bank_error", "read of bank 15 word 511 gave no error");
+    reg_check("window_increment", REG_WIN_ADDR, 32'h0);
+
+    // History banks through the window
+    window_seek(BANK_HIS1, 300);
+    window_read(data);
+    expect_word("window_history", "history bank 9 word 300 after the reset", data, 32'h0);
+    window_seek(BANK_HIS1, 300);
+    window_write(32'hC0DE_0300);
+    window_seek(BANK_HIS1, 300);
+    window_read(data);
+    expect_word("window_history", "history bank 9 word 300", data, 32'hC0DE_0300);
+
+    // All secondary paths loaded and read back
+    load_case("workload", 0);
+    if (case_frame_count == 0) return;
+    load_secondary_paths();
+    reg_check("window_increment", REG_WIN_ADDR, window_address(BANK_HIS0, 0));
+    mismatches = 0;
+    window_seek(BANK_SEC0, 0);
+    for (int i = 0; i < 1024; i++) begin
+      window_read(data);
+      if (data !== case_sec[i]) begin
+        mismatches = mismatches + 1;
+        if (mismatches <= 4) fail("secondary_paths", $sformatf("word %0d read 0x%08h, expected 0x%08h", i, data, case_sec[i]));
+      end
+    end
+    if (mismatches == 0) pass("secondary_paths");
+
+    // Clear command, busy status and the done flag
+    reg_write(REG_CMD, CMD_CLEAR);
+    busy_seen = 0;
+    start = core_cycle;
+    forever begin
+      reg_read(REG_IRQ_FLAGS, data);
+      if (data[FLAG_CLEAR_DONE] === 1'b1 || core_cycle - start > 20000) break;
+      reg_read(REG_STATUS, data);
+      if (data[STATUS_CLEAR_BUSY] === 1'b1) busy_seen = 1;
+    end
+    if (data[FLAG_CLEAR_DONE] === 1'b1) pass("clear_done");
+    else fail("clear_done", "no CLEAR_DONE within 20,000 cycles");
+    if (busy_seen) pass("clear_busy");
+    else fail("clear_busy", "STATUS.CLEAR_BUSY never seen during a clear");
+    for (int bank = 0; bank < 6; bank++) begin
+      for (int i = 0; i < 4; i++) begin
+        window_seek(bank, (i == 3) ? 511 : (i == 2 ? 77 : i * 255));
+        window_read(data);
+        expect_word("clear_weights", $sformatf("bank %0d after CMD.CLEAR", bank), data, 32'h0);
+      end
+    end
+
+    // Two clears back to back
+    reg_write(REG_IRQ_FLAGS, IRQ_MASK);
+    window_seek(BANK_WGT0 + 3, 200);
+    window_write(32'h0BAD_F00D);
+    reg_write(REG_CMD, CMD_CLEAR);
+    reg_write(REG_CMD, CMD_CLEAR);
+    wait_flag(FLAG_CLEAR_DONE, 20000, "clear_done");
+    wait_status(STATUS_CLEAR_BUSY, 1'b0, 20000, "clear_busy");
+    window_seek(BANK_WGT0 + 3, 200);
+    window_read(data);
+    expect_word("clear_weights", "bank 3 word 200 after two clears", data, 32'h0);
+
+    // A weight write queued behind a clear lands after it
+    reg_write(REG_IRQ_FLAGS, IRQ_MASK);
+    reg_write(REG_CMD, CMD_CLEAR);
+    window_seek(BANK_WGT0 + 5, 300);
+    window_write(32'h600D_0300);
+    wait_flag(FLAG_CLEAR_DONE, 20000, "clear_done");
+    wait_status(STATUS_CLEAR_BUSY, 1'b0, 20000, "clear_busy");
+    window_seek(BANK_WGT0 + 5, 300);
+    window_read(data);
+    expect_word("clear_order", "bank 5 word 300 written after CMD.CLEAR", data, 32'h600D_0300);
+
+    // Flags, W1C and the interrupt level
+    reg_write(REG_IRQ_FLAGS, IRQ_MASK);
+    reg_write(REG_CTRL, CTRL_FILTER_EN);
+    reg_write(REG_STEP, 32'h0C05_0042);
+    reg_write(REG_LEAK, 32'h0000_0003);
+    @(negedge core_clk);
+    #2.9;
+    core_reset_assert();
+    fork
+      begin
+        #(core_reset_min_ns);
+        core_reset_release();
+      end
+      begin
+        #(3 * APB_PERIOD_NS);
+        reg_write(REG_CTRL, CTRL_FILTER_EN | CTRL_ADAPT_EN);
+      end
+    join
+    check_after_core_reset("core_reset_registers", 32'h0C05_0042, 32'h0000_0003, 32'h0);
+    reg_write(REG_IRQ_FLAGS, 32'h0);
+    wait_core_ready();
+    wait_for_edge(core_release_edge + RESET_BLANKING + RELEASE_SLACK + 4);
+    send_test_frame(0);
+    wait_for_edge(last_accept + MIN_SPACING - 1);
+    send_junk(-1);
+    wait (!frame_pending);
+    reg_write(REG_CMD, CMD_CLEAR);
+    wait_flag(FLAG_CLEAR_DONE, 20000, "clear_done");
+    @(negedge core_clk);
+    #3.3;
+    core_reset_assert();
+    #(core_reset_min_ns);
+    core_reset_release();
+    wait_core_ready();
+    reg_check("w1c", REG_IRQ_FLAGS, 32'h1A);
+    if (apb_irq === 1'b0) pass("irq_level");
+    else fail("irq_level", "apb_irq high with IRQ_EN clear");
+    for (int bit_index = 1; bit_index < 5; bit_index++) begin
+      reg_write(REG_IRQ_EN, 32'h1 << bit_index);
+      repeat (3) @(negedge apb_pclk);
+      if (apb_irq === ((32'h1A >> bit_index) & 1)) pass("irq_level");
+      else fail("irq_level", $sformatf("apb_irq %b with IRQ_EN bit %0d and IRQ_FLAGS 0x1A", apb_irq, bit_index));
+    end
+    reg_write(REG_IRQ_EN, IRQ_MASK);
+    reg_write(REG_IRQ_FLAGS, 32'h0);
+    reg_check("w1c", REG_IRQ_FLAGS, 32'h1A);
+    reg_write(REG_IRQ_FLAGS, 32'h1 << FLAG_FRAME_OVERRUN);
+    reg_check("w1c", REG_IRQ_FLAGS, 32'h18);
+    reg_check("w1c", REG_STATUS, 32'h0, 32'h1 << STATUS_FRAME_OVERRUN);
+    repeat (3) @(negedge apb_pclk);
+    if (apb_irq === 1'b1) pass("irq_level");
+    else fail("irq_level", "apb_irq low with CLEAR_DONE and CORE_RESET pending");
+    reg_write(REG_IRQ_FLAGS, 32'hFFFF_FFE7);
+    reg_check("w1c", REG_IRQ_FLAGS, 32'h18);
+    reg_write(REG_IRQ_FLAGS, 32'h18);
+    reg_check("w1c", REG_IRQ_FLAGS, 32'h0);
+    repeat (3) @(negedge apb_pclk);
+    if (apb_irq === 1'b0) pass("irq_level");
+    else fail("irq_level", "apb_irq high with no flag set");
+
+    // Sticky FRAME_OVERRUN until the next core reset
+    wait_for_edge(core_release_edge + RESET_BLANKING + RELEASE_SLACK + 4);
+    send_test_frame(0);
+    wait_for_edge(last_accept + 3);
+    send_junk(-1);
+    wait (!frame_pending);
+    wait_flag(FLAG_FRAME_OVERRUN, 200, "frame_overrun");
+    reg_write(REG_IRQ_FLAGS, IRQ_MASK);
+    reg_check("frame_overrun", REG_STATUS, 32'h1 << STATUS_FRAME_OVERRUN, 32'h1 << STATUS_FRAME_OVERRUN);
+    reg_check("frame_overrun", REG_IRQ_FLAGS, 32'h0);
+
+    // APB reset alone returns every register to its reset value
+    reg_write(REG_CTRL, CTRL_FILTER_EN);
+    reg_write(REG_STEP, 32'h0001_0001);
+    reg_write(REG_LEAK, 32'h1);
+    reg_write(REG_WIN_ADDR, 32'h0ABC);
+    @(negedge apb_pclk);
+    #4.2;
+    apb_reset_assert();
+    #(apb_reset_min_ns);
+    apb_reset_release();
+    apb_transfer(0, REG_CTRL, '0, 1);
+    if (!apb_aborted && apb_error === 1'b0 && apb_rdata === 32'h0) pass("first_access");
+    else fail("first_access", $sformatf("first read of CTRL after the APB reset gave 0x%08h, error %b", apb_rdata, apb_error));
+    check_reset_values("apb_reset_registers", 32'h0, IRQ_MASK);
+    reg_check("apb_reset_status", REG_STATUS, 32'h1 | (32'h1 << STATUS_FRAME_OVERRUN));
+
+    // Both resets, with the core one held well past the APB one
+    @(negedge apb_pclk);
+    #4.4;
+    core_reset_assert();
+    apb_reset_assert();
+    #(apb_reset_min_ns);
+    apb_reset_release();
+    #(2000.0);
+    core_reset_release();
+    check_reset_values("both_reset_registers", 32'h1 << FLAG_CORE_RESET, IRQ_MASK);
+    wait_core_ready();
+    reg_check("both_reset_registers", REG_STATUS, 32'h1);
+    require("unmapped", 20);
+    require("bank_error", 24);
+  endtask
+
+  // SPARSE FILTER SET-UP
+  task automatic load_sparse_weights();
+    int index;
+    for (int r = 0; r < NUM_REFS; r++)
+      for (int k = 0; k < NUM_SPEAKERS; k++)
+        for (int t = 0; t < NUM_TAPS; t++) sparse_weight[r][k][t] = 0;
+    clear_weights();
+    index = 0;
+    for (int r = 0; r < NUM_REFS; r++) begin
+      for (int k = 0; k < NUM_SPEAKERS; k++) begin
+        for (int j = 0; j < 2; j++) begin
+          sparse_ref[index] = r;
+          sparse_speaker[index] = k;
+          sparse_tap[index] = (j == 0) ? (5 * (4 * r + k)) % 64 : 127 - 3 * (r + k);
+          sparse_weight[r][k][sparse_tap[index]] = random_range(-(1 << 26), 1 << 26);
+          window_seek(BANK_WGT0 + r, 4 * sparse_tap[index] + k);
+          window_write(sparse_weight[r][k][sparse_tap[index]]);
+          index = index + 1;
+        end
+      end
+    end
+    sparse_count = index;
+  endtask
+
+  // Records a weight write whose outcome was read back
+  function automatic void sparse_set(input int r, input int k, input int t, input logic [31:0] value);
+    bit known;
+    known = 0;
+    for (int i = 0; i < sparse_count; i++) if (sparse_ref[i] == r && sparse_speaker[i] == k && sparse_tap[i] == t) known = 1;
+    if (!known) begin
+      sparse_ref[sparse_count] = r;
+      sparse_speaker[sparse_count] = k;
+      sparse_tap[sparse_count] = t;
+      sparse_count = sparse_count + 1;
+    end
+    sparse_weight[r][k][t] = int'(value);
+  endfunction
+
+  task automatic sparse_frames(input int count);
+    for (int n = 0; n < count; n++) begin
+      wait_for_edge(next_frame_edge);
+      send_test_frame(n);
+      next_frame_edge = last_accept + MIN_SPACING + random_range(0, 200);
+    end
+    wait (!frame_pending);
+  endtask
+
+  // Fills three neighbouring secondary-path words and returns their values.
+  task automatic seed_words(input int word, output logic [31:0] below, output logic [31:0] middle, output logic [31:0] above);
+    below = next_random();
+    middle = next_random();
+    above = next_random();
+    window_seek(BANK_SEC0, word - 1);
+    window_write(below);
+    window_write(middle);
+    window_write(above);
+  endtask
+
+  task automatic check_words(input string check, input int word, input logic [31:0] below, input logic [31:0] above, output logic [31:0] middle);
+    logic [31:0] data;
+    window_seek(BANK_SEC0, word - 1);
+    window_read(data);
+    expect_word(check, $sformatf("word %0d below the write", word - 1), data, below);
+    window_read(middle);
+    window_read(data);
+    expect_word(check, $sformatf("word %0d above the write", word + 1), data, above);
+  endtask
+
+  // RESETS RUN
+  task automatic run_resets();
+    logic [31:0] data;
+    logic [31:0] below;
+    logic [31:0] old_value;
+    logic [31:0] above;
+    logic [31:0] new_value;
+    logic [31:0] landed;
+    logic [31:0] sec_word;
+    logic [31:0] first_data;
+    int waiting_done;
+    bit waiting_error;
+    int length;
+    int error_outcomes;
+    int clean_outcomes;
+    bit completed;
+    bit error_seen;
+    real offset;
+
+    // APB reset alone, then core reset alone, both at minimum length from the random start
+    apb_reset_assert();
+    #(apb_reset_min_ns);
+    apb_reset_release();
+    repeat (10) @(negedge apb_pclk);
+    #2.3;
+    core_reset_assert();
+    fork
+      begin
+        #(core_reset_min_ns);
+        core_reset_release();
+      end
+      hold_frames_through_blanking();
+    join
+    check_reset_values("reset_values", 32'h1 << FLAG_CORE_RESET, IRQ_MASK);
+    wait_core_ready();
+    reg_check("reset_values", REG_STATUS, 32'h1);
+    reg_write(REG_IRQ_FLAGS, IRQ_MASK);
+
+    // Sparse filter with known secondary-path words
+    load_sparse_weights();
+    window_seek(BANK_SEC0, 40);
+    sec_word = 32'h5EC0_0040;
+    window_write(sec_word);
+    reg_write(REG_STEP, 32'h0D02_0100);
+    reg_write(REG_LEAK, 32'h0000_0002);
+    reg_write(REG_IRQ_EN, 32'h0000_0008);
+    reg_write(REG_CTRL, CTRL_FILTER_EN);
+    sparse_active = 1;
+    sparse_filter_en = 1;
+    next_frame_edge = core_cycle + 16;
+    sparse_frames(12);
+
+    // Core reset alone mid-pass, with a weight write waiting on the pass. Whether the
+    // refused write moves WIN_ADDR is left open, so the first read after the release
+    // may see word 241 or 242 of bank 2, and the latter holds no weight.
+    new_value = next_random();
+    window_seek(BANK_WGT0 + 2, 4 * 60 + 1);
+    wait_for_edge(next_frame_edge);
+    send_test_frame(100);
+    fork
+      begin
+        apb_transfer(1, REG_WIN_DATA, new_value);
+        waiting_done = apb_done_cycle;
+        waiting_error = apb_error === 1'b1 && !apb_aborted;
+      end
+      begin
+        repeat (150) @(negedge core_clk);
+        #2.2;
+        core_reset_assert();
+        #(core_reset_min_ns);
+        core_reset_release();
+        apb_transfer(0, REG_WIN_DATA, '0, 1);
+        first_data = apb_rdata;
+        if (!apb_aborted && apb_error === 1'b0) pass("first_access");
+        else fail("first_access", $sformatf("window read in the first cycle after the core reset ended with error %b, aborted %0d", apb_error, apb_aborted));
+      end
+      hold_frames_through_blanking();
+    join
+    if (waiting_error && waiting_done < core_release_edge) pass("core_reset_waiting");
+    else fail("core_reset_waiting", $sformatf("weight write waiting on a pass ended at cycle %0d (error %0d), the core reset was released at cycle %0d", waiting_done, waiting_error, core_release_edge));
+    reg_read(REG_WIN_ADDR, data);
+    check_after_core_reset("core_reset_registers", 32'h0D02_0100, 32'h0000_0002, 32'h0000_0008);
+    window_seek(BANK_WGT0 + 2, 4 * 60 + 1);
+    window_read(landed);
+    if (landed === new_value || landed === 32'h0) pass("whole_write");
+    else fail("whole_write", $sformatf("weight word read 0x%08h, neither the old 0 nor the written 0x%08h", landed, new_value));
+    if (data === window_address(BANK_WGT0 + 2, 4 * 60 + 2)) expect_word("first_access", "first read after the core reset", first_data, landed);
+    else if (data === window_address(BANK_WGT0 + 2, 4 * 60 + 3)) expect_word("first_access", "first read after the core reset", first_data, 32'h0);
+    else fail("first_access", $sformatf("WIN_ADDR 0x%08h after the refused write and one read", data));
+    sparse_set(2, 1, 60, landed);
+    reg_write(REG_CTRL, CTRL_FILTER_EN);
+    sparse_filter_en = 1;
+    next_frame_edge = core_cycle + 16;
+    sparse_frames(6);
+
+    // APB reset alone mid-pass, while the core serves a weight write
+    new_value = next_random();
+    window_seek(BANK_WGT0 + 4, 4 * 90 + 3);
+    wait_for_edge(next_frame_edge);
+    send_test_frame(200);
+    next_frame_edge = last_accept + MIN_SPACING;
+    fork
+      apb_transfer(1, REG_WIN_DATA, new_value);
+      begin
+        repeat (150) @(negedge core_clk);
+        @(negedge apb_pclk);
+        #3.9;
+        apb_reset_assert();
+        #(apb_reset_min_ns);
+        apb_reset_release();
+        apb_transfer(0, REG_ID, '0, 1);
+        if (!apb_aborted && apb_error === 1'b0 && apb_rdata === ID_VALUE) pass("first_access");
+        else fail("first_access", $sformatf("read of ID in the first cycle after the APB reset gave 0x%08h, error %b", apb_rdata, apb_error));
+      end
+    join
+    check_reset_values("apb_reset_registers", 32'h0, IRQ_MASK);
+    window_seek(BANK_WGT0 + 4, 4 * 90 + 3);
+    window_read(landed);
+    expect_word("served_write", "weight write that the core was serving at the APB reset", landed, new_value);
+    sparse_set(4, 3, 90, landed);
+
+    // The enables went to the core as 0, and history and weights are kept
+    sparse_filter_en = 0;
+    sparse_frames(2);
+    reg_write(REG_CTRL, CTRL_FILTER_EN);
+    sparse_filter_en = 1;
+    sparse_frames(6);
+
+    // Both resets together mid-pass, with a weight read waiting on the pass
+    window_seek(BANK_WGT0, 0);
+    wait_for_edge(next_frame_edge);
+    send_test_frame(300);
+    fork
+      apb_transfer(0, REG_WIN_DATA, '0);
+      begin
+        repeat (120) @(negedge core_clk);
+        #1.9;
+        core_reset_assert();
+        apb_reset_assert();
+        fork
+          begin
+            #(apb_reset_min_ns);
+            apb_reset_release();
+            apb_transfer(0, REG_ID, '0, 1);
+            if (!apb_aborted && apb_error === 1'b0 && apb_rdata === ID_VALUE) pass("first_access");
+            else fail("first_access", $sformatf("read of ID in the first cycle after both resets gave 0x%08h, error %b", apb_rdata, apb_error));
+          end
+          begin
+            #(core_reset_min_ns);
+            core_reset_release();
+          end
+        join
+      end
+      hold_frames_through_blanking();
+    join
+    check_reset_values("both_reset_registers", 32'h0, ~(32'h1 << FLAG_CORE_RESET));
+    wait_core_ready();
+    reg_write(REG_IRQ_FLAGS, IRQ_MASK);
+    reg_write(REG_CTRL, CTRL_FILTER_EN);
+    sparse_filter_en = 1;
+    next_frame_edge = core_cycle + 16;
+    sparse_frames(4);
+    sparse_active = 0;
+    reg_write(REG_CTRL, 32'h0);
+
+    // Core reset swept over the cycles of one WIN_DATA write
+    seed_words(300, below, old_value, above);
+    window_seek(BANK_SEC0, 300);
+    apb_transfer(1, REG_WIN_DATA, ~old_value);
+    length = apb_cycles;
+    $display("a quiet WIN_DATA write takes %0d APB cycles", length);
+    error_outcomes = 0;
+    clean_outcomes = 0;
+    for (int k = 0; k <= length + 3; k++) begin
+      seed_words(300, below, old_value, above);
+      new_value = ~old_value;
+      window_seek(BANK_SEC0, 300);
+      offset = 2.0 + (k * 7.3 - 16.0 * $floor(k * 7.3 / 16.0));
+      fork
+        begin
+          apb_transfer(1, REG_WIN_DATA, new_value);
+          completed = !apb_aborted;
+          error_seen = apb_error === 1'b1;
+        end
+        begin
+          @(apb_setup);
+          #(k * APB_PERIOD_NS + offset);
+          core_reset_assert();
+          #(core_reset_min_ns);
+          core_reset_release();
+        end
+      join
+      wait_core_ready();
+      reg_write(REG_IRQ_FLAGS, IRQ_MASK);
+      check_words("sweep_neighbours", 300, below, above, landed);
+      if (!completed) fail("sweep_core_reset", $sformatf("write with the core reset in cycle %0d did not complete", k));
+      else if (error_seen) error_outcomes = error_outcomes + 1;
+      else clean_outcomes = clean_outcomes + 1;
+      if (landed === new_value || (landed === old_value && error_seen)) pass("sweep_core_reset");
+      else fail("sweep_core_reset", $sformatf("core reset in cycle %0d: word reads 0x%08h, old 0x%08h, new 0x%08h, error %b", k, landed, old_value, new_value, error_seen));
+    end
+    $display("core reset sweep: %0d writes ended with apb_pslverr, %0d completed", error_outcomes, clean_outcomes);
+    if (error_outcomes > 0 && clean_outcomes > 0) pass("sweep_outcomes");
+    else fail("sweep_outcomes", "the core reset sweep did not see both outcomes");
+
+    // APB reset swept over the cycles of one WIN_DATA write
+    error_outcomes = 0;
+    clean_outcomes = 0;
+    for (int k = 0; k <= length + 3; k++) begin
+      seed_words(300, below, old_value, above);
+      new_value = ~old_value;
+      window_seek(BANK_SEC0, 300);
+      offset = 2.0 + (k * 5.9 - 16.0 * $floor(k * 5.9 / 16.0));
+      fork
+        begin
+          apb_transfer(1, REG_WIN_DATA, new_value);
+          completed = !apb_aborted && apb_error === 1'b0;
+        end
+        begin
+          @(apb_setup);
+          #(k * APB_PERIOD_NS + offset);
+          apb_reset_assert();
+          #(apb_reset_min_ns);
+          apb_reset_release();
+        end
+      join
+      reg_check("sweep_apb_reset", REG_CTRL, 32'h0);
+      check_words("sweep_neighbours", 300, below, above, landed);
+      if (completed) clean_outcomes = clean_outcomes + 1;
+      else error_outcomes = error_outcomes + 1;
+      if (landed === new_value || (landed === old_value && !completed)) pass("sweep_apb_reset");
+      else fail("sweep_apb_reset", $sformatf("APB reset in cycle %0d: word reads 0x%08h, old 0x%08h, new 0x%08h, completed %0d", k, landed, old_value, new_value, completed));
+    end
+    $display("APB reset sweep: %0d writes cut short, %0d completed", error_outcomes, clean_outcomes);
+    if (error_outcomes > 0 && clean_outcomes > 0) pass("sweep_outcomes");
+    else fail("sweep_outcomes", "the APB reset sweep did not see both outcomes");
+
+    require("first_access", 3);
+    require("blanking_frames", 3);
+    require("drives", 30);
+  endtask
+
+  // SPACING RUN
+  task automatic run_spacing();
+    bit accepted;
+    int commit_cycles;
+
+    load_case("workload", 1);
+    if (case_frame_count < 388) begin
+      fail("case_files", "the spacing run needs 384 workload frames");
+      return;
+    end
+    power_on_reset();
+    wait_core_ready();
+    load_secondary_paths();
+    load_weights();
+    reg_write(REG_IRQ_EN, 32'h1 << FLAG_HOP_DONE);
+    apply_case_settings(0);
+    hop_tracking = 1;
+    hop_watch = 1;
+    next_frame_edge = core_cycle + 64;
+
+    fork
+      apb_background(0);
+      begin
+        // Frames at 1,023 cycles are ignored and the one at 1,024 taken
+        play_case(0, 199, MIN_SPACING, MIN_SPACING);
+        wait_for_edge(last_accept + MIN_SPACING - 1);
+        send_junk(-1);
+        play_case(200, 200, MIN_SPACING, MIN_SPACING);
+        wait_for_edge(last_accept + 1);
+        send_junk(-1);
+        wait_for_edge(last_accept + 512);
+        send_junk(-1);
+        repeat (STATUS_SETTLE) @(negedge apb_pclk);
+        reg_check("frame_overrun", REG_STATUS, 32'h1 << STATUS_FRAME_OVERRUN, 32'h1 << STATUS_FRAME_OVERRUN);
+        reg_check("frame_overrun", REG_IRQ_FLAGS, 32'h1 << FLAG_FRAME_OVERRUN, 32'h1 << FLAG_FRAME_OVERRUN);
+        reg_write(REG_IRQ_FLAGS, 32'h1 << FLAG_FRAME_OVERRUN);
+        reg_check("frame_overrun", REG_IRQ_FLAGS, 32'h0, 32'h1 << FLAG_FRAME_OVERRUN);
+        next_frame_edge = last_accept + MIN_SPACING;
+
+        // The first hop runs alone, which gives the time of its commit
+        play_case(201, 256, MIN_SPACING, NOMINAL_SPACING);
+        commit_cycles = last_hop_cycles;
+        $display("hop 255 HOP_DONE after %0d cycles; later frames are placed %0d cycles before it", commit_cycles, COMMIT_LEAD);
+
+        // A frame lands in the commit sweep of the hop ending at frame 319
+        play_case(257, 319, MIN_SPACING, MIN_SPACING);
+        next_frame_edge = last_accept + commit_cycles - COMMIT_LEAD;
+        wait_for_edge(next_frame_edge);
+        if (!hop_pending) fail("commit_handover", "HOP_DONE came before the frame meant for the commit sweep");
+        forced_check = "commit_handover";
+        send_frame(case_frames[320], 320, EXPECT_EXACT, case_spk[320], case_spk[320], accepted);
+        if (!accepted) fail("bench", "frame 320 was not accepted");
+        next_frame_edge = last_accept + MIN_SPACING;
+        play_case(321, 383, MIN_SPACING, MIN_SPACING);
+
+        // Core reset in the commit sweep of the hop ending at frame 383
+        wait_for_edge(last_accept + commit_cycles - COMMIT_LEAD);
+        if (hop_pending) pass("reset_in_commit");
+        else fail("reset_in_commit", "HOP_DONE came before the reset meant for the commit sweep");
+        #1.1;
+        core_reset_assert();
+        #(core_reset_min_ns);
+        core_reset_release();
+        check_after_core_reset("core_reset_registers", case_step(), case_settings[2] & 32'h1F, 32'h1 << FLAG_HOP_DONE);
+        clear_weights();
+        apply_case_settings(0);
+
+        // The model from zero weights, through the first hop
+        next_frame_edge = core_release_edge + RESET_BLANKING + RELEASE_SLACK + 64;
+        if (next_frame_edge < core_cycle + 64) next_frame_edge = core_cycle + 64;
+        play_case(0, 256, MIN_SPACING, NOMINAL_SPACING);
+
+        // ADAPT_EN cleared in phase 1 abandons the hop ending at frame 319
+        play_case(257, 319, MIN_SPACING, MIN_SPACING);
+        wait_for_edge(last_accept + 2000);
+        reg_write(REG_CTRL, CTRL_FILTER_EN);
+        repeat (EVENT_SETTLE) @(negedge core_clk);
+        hop_pending = 0;
+        wait_status(STATUS_HOP_BUSY, 1'b0, 1000, "adapt_abandon");
+        reg_write(REG_CTRL, CTRL_FILTER_EN | CTRL_ADAPT_EN);
+        play_old_weights = 1;
+        play_case(320, 382, MIN_SPACING, MIN_SPACING);
+
+        // A hop end during a clear is skipped without a flag
+        wait (!frame_pending);
+        wait_for_edge(last_accept + MIN_SPACING - 60);
+        reg_write(REG_CMD, CMD_CLEAR);
+        hop_skip_next = 1;
+        for (int n = 383; n < 388; n++) begin
+          wait_for_edge(next_frame_edge);
+          forced_check = "clear_handover";
+          send_frame(case_frames[n], n, EXPECT_EXACT, '0, '0, accepted);
+          next_frame_edge = last_accept + MIN_SPACING;
+        end
+        wait (!frame_pending);
+        if (!hop_skip_next) pass("hop_skip");
+        else fail("hop_skip", "the hop end at frame 383 was not reached");
+        wait_flag(FLAG_CLEAR_DONE, 2000, "clear_done");
+        reg_check("hop_skip", REG_IRQ_FLAGS, 32'h0, 32'h1 << FLAG_HOP_OVERRUN);
+        reg_check("hop_skip", REG_HOP_COUNT, 32'h1);
+        finish_case(0);
+        background_stop = 1;
+      end
+    join
+    require("clear_handover", 5);
+    require("adapt_abandon", 1);
+    require("commit_handover", 1);
+    require("drives", 600);
+    require("hop_done", 3);
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(WATCHDOG_US * 1000.0);
+    fail("watchdog", $sformatf("run still going after %0d us", WATCHDOG_US));
+    $display("BENCH FAIL: watchdog");
+    $error("watchdog expired");
+    $finish;
+  end
+
+  // MAIN
+  // Each run has its own process, which keeps every compiled function small.
+  string test_name = "";
+  bit    test_ready = 0;
+  bit    test_done = 0;
+
+  initial begin
+    int seed;
+    wait (clocks_ready);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 32'h1;
+    $display("test %s, core clock %0.3f ns", test_name, core_period_ns);
+    if (test_name != "workload" && test_name != "settings" && test_name != "startup" &&
+        test_name != "registers" && test_name != "resets" && test_name != "spacing") begin
+      fail("bench", {"unknown test ", test_name});
+      test_done = 1;
+    end
+    test_ready = 1;
+
+    wait (test_done);
+    repeat (20) @(negedge core_clk);
+    $display("frames: %0d accepted, %0d loudspeaker frames, worst latency %0d cycles", accepted_frames, speaker_frames, worst_latency);
+    foreach (check_passes[name]) $display("check %s: %0d passed", name, check_passes[name]);
+    foreach (check_failures[name]) $display("check %s: %0d FAILED", name, check_failures[name]);
+    if (failure_count == 0 && check_passes.num() > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failed checks in test %s", failure_count, test_name);
+      $error("bench failed");
+    end
+    $finish;
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "workload") begin
+      run_workload();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "settings") begin
+      run_settings();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "startup") begin
+      run_startup();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "registers") begin
+      run_registers();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "resets") begin
+      run_resets();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "spacing") begin
+      run_spacing();
+      test_done = 1;
+    end
+  end
+
+endmodule
