@@ -1,0 +1,74 @@
+# TESTBENCH RUNS
+# sim-RUN and sim-all run the bench in Poppy, verilator-RUN and verilator-all in
+# Verilator, each from the repository root as sign-off runs it.
+
+SIM_BUILD   ?= build/tb
+SIM_TOP      = kyle_rnc_tb
+SIM_PERIOD   = +period_ns=9.433
+SIM_SEED    ?= 1
+SIM_THREADS ?= 4
+SIM_RTL     ?= $(or $(RTL_FILES),$(wildcard rtl/*.v))
+SIM_MODELS   = $(wildcard tb/models/*.v)
+SIM_BENCH    = $(shell cat tb/bench.f)
+SIM_CELLS    = $(SIM_BUILD)/kit_cells.v
+SIM_FILES    = $(SIM_CELLS) $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+KIT_VERILOG  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+
+# One entry per sign-off run
+SIM_RUNS = workload registers settings startup resets spacing
+SIM_ARGS_workload  = +test=workload
+SIM_ARGS_registers = +test=registers
+SIM_ARGS_settings  = +test=settings
+SIM_ARGS_startup   = +test=startup +sram_fill=random +sram_seed=5
+SIM_ARGS_resets    = +test=resets +sram_fill=random +sram_seed=9
+SIM_ARGS_spacing   = +test=spacing
+
+# A run passes when its last bench line is BENCH PASS and no line says BENCH FAIL.
+# Verilator's own closing lines start with "- " and are skipped.
+sim_verdict = last=$$(grep -v '^- ' $(1) | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1); then \
+	  echo "$(2): PASS in $$seconds s"; \
+	else \
+	  grep -m 20 'BENCH FAIL' $(1); echo "$(2): FAIL in $$seconds s (log $(1))"; exit 1; \
+	fi
+
+# Run-time copy of the clock-gate cell and its latch primitive
+$(SIM_CELLS): $(KIT_VERILOG)/sky130_fd_sc_hd.v $(KIT_VERILOG)/primitives.v
+	@mkdir -p $(@D)
+	{ sed -n '/^primitive sky130_fd_sc_hd__udp_dlatch\$$P (/,/^endprimitive/p' $(KIT_VERILOG)/primitives.v; \
+	  sed -n '/^`ifndef SKY130_FD_SC_HD__SDLCLKP_1_V/,/^`endif  \/\/ SKY130_FD_SC_HD__SDLCLKP_1_V/p' $(KIT_VERILOG)/sky130_fd_sc_hd.v; } > $@.tmp
+	grep -q '^module sky130_fd_sc_hd__sdlclkp_1' $@.tmp
+	mv $@.tmp $@
+
+$(SIM_BUILD)/files.f: $(SIM_CELLS) tb/bench.f $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= $(SIM_FILES) > $@
+
+# POPPY
+sim-%: $(SIM_BUILD)/files.f
+	@start=$$(date +%s.%N); \
+	poppy sim -f $< --top $(SIM_TOP) --seed $(SIM_SEED) --threads 1 $(SIM_ARGS_$*) $(SIM_PERIOD) > $(SIM_BUILD)/sim-$*.log 2>&1; \
+	status=$$?; seconds=$$(echo "$$(date +%s.%N) - $$start" | bc | xargs printf '%.1f'); \
+	$(call sim_verdict,$(SIM_BUILD)/sim-$*.log,sim-$*)
+
+sim-all: $(addprefix sim-,$(SIM_RUNS))
+
+# VERILATOR
+SIM_VERILATOR = $(SIM_BUILD)/verilator/V$(SIM_TOP)
+
+$(SIM_VERILATOR): $(SIM_BUILD)/files.f
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module $(SIM_TOP) \
+	  --output-split 5000 --output-split-cfuncs 5000 \
+	  -j $(SIM_THREADS) -Mdir $(SIM_BUILD)/verilator -o V$(SIM_TOP) -f $< > $(SIM_BUILD)/verilator-build.log 2>&1 \
+	  || { tail -n 30 $(SIM_BUILD)/verilator-build.log; exit 1; }
+
+verilator-build: $(SIM_VERILATOR)
+
+verilator-%: $(SIM_VERILATOR)
+	@start=$$(date +%s.%N); \
+	$(SIM_VERILATOR) $(SIM_ARGS_$*) $(SIM_PERIOD) > $(SIM_BUILD)/verilator-$*.log 2>&1; \
+	status=$$?; seconds=$$(echo "$$(date +%s.%N) - $$start" | bc | xargs printf '%.1f'); \
+	$(call sim_verdict,$(SIM_BUILD)/verilator-$*.log,verilator-$*)
+
+verilator-all: $(addprefix verilator-,$(SIM_RUNS))
+
+.PHONY: sim-all verilator-all verilator-build
