@@ -46,11 +46,10 @@ localparam SOURCE_ERROR      = 3'd6;
 
 // Operation records enter the delay line in the cycle of their last read.
 // The lane takes the operation from stage 3 and writes from stage 8 (first
-// word), stage 9 (second word) and stage 10 (gradient read-out).
-localparam OP_STAGES       = 4;
-localparam FIRST_STAGES    = 9;
-localparam SECOND_STAGES   = 10;
-localparam WRITE_STAGES    = 11;
+// word) and stage 9 (second word).
+localparam OP_STAGES    = 4;
+localparam FIRST_STAGES = 9;
+localparam WRITE_STAGES = 10;
 
 // PHASES
 localparam STATE_IDLE   = 3'd0;
@@ -137,17 +136,25 @@ assign phase = phase_number;
 assign deltas_ready = ready_pulse;
 
 // GRADIENT SHIFT
+// Held from the hop start, so that the lanes' read-out shifters start from
+// local flops. The mask has the bits below gshift set, and the rounding term
+// is 2**(gshift-1), or 0 for a shift of 0.
 reg [3:0]  gradient_shift;
+reg [14:0] gradient_mask;
 reg [14:0] gradient_round;
+
+wire [14:0] shift_mask = ~(15'h7fff << hop_gshift);
 
 always @(posedge clk or negedge rst_n) begin
   if (!rst_n) begin
     gradient_shift <= 4'd0;
+    gradient_mask <= 15'd0;
     gradient_round <= 15'd0;
   end
   else if (start_load) begin
     gradient_shift <= hop_gshift;
-    gradient_round <= (hop_gshift == 4'd0) ? 15'd0 : 15'd1 << (hop_gshift - 4'd1);
+    gradient_mask <= shift_mask;
+    gradient_round <= shift_mask ^ {1'b0, shift_mask[14:1]};
   end
 end
 
@@ -227,7 +234,7 @@ wire [1:0]  bins_op_mic;
 wire        bins_op_first;
 wire        bins_op_last;
 wire [2:0]  bins_op_source;
-wire        bins_write_gradient;
+wire        bins_write_second;
 wire [8:0]  bins_write_address;
 wire [3:0]  bins_write_lanes;
 wire [31:0] reference_spectrum;
@@ -259,7 +266,7 @@ rnc_bins u_bins (
   .op_first           (bins_op_first),
   .op_last            (bins_op_last),
   .op_source          (bins_op_source),
-  .write_gradient     (bins_write_gradient),
+  .write_second       (bins_write_second),
   .write_address      (bins_write_address),
   .write_lanes        (bins_write_lanes),
   .spectrum_word      (pool_dout1[159:128]),
@@ -314,8 +321,7 @@ wire [3:0] issue_op_code = fft_op_code | bins_op_code | update_op_code;
 wire [2:0] issue_op_source = fft_op_source | bins_op_source | update_op_source;
 wire [6:0] issue_op_index = fft_op_index | update_op_index;
 wire       issue_write_first = fft_write_first | update_write_first;
-wire       issue_write_second = fft_write_second;
-wire       issue_write_gradient = bins_write_gradient;
+wire       issue_write_second = fft_write_second | bins_write_second;
 wire [8:0] issue_write_address = fft_write_address | bins_write_address | update_write_address;
 wire [3:0] issue_write_lanes = fft_write_lanes | bins_write_lanes | update_write_lanes;
 
@@ -370,18 +376,16 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 // WRITE DELAY LINE
-reg [FIRST_STAGES-1:0]  write_first_line;
-reg [SECOND_STAGES-1:0] write_second_line;
-reg [WRITE_STAGES-1:0]  write_gradient_line;
-reg [8:0]               write_address_line [0:WRITE_STAGES-1];
-reg [6:0]               write_span_line    [0:WRITE_STAGES-1];
-reg [3:0]               write_lanes_line   [0:WRITE_STAGES-1];
+reg [FIRST_STAGES-1:0] write_first_line;
+reg [WRITE_STAGES-1:0] write_second_line;
+reg [8:0]              write_address_line [0:WRITE_STAGES-1];
+reg [6:0]              write_span_line    [0:WRITE_STAGES-1];
+reg [3:0]              write_lanes_line   [0:WRITE_STAGES-1];
 
 always @(posedge clk or negedge rst_n) begin
   if (!rst_n) begin
     write_first_line <= {FIRST_STAGES{1'b0}};
-    write_second_line <= {SECOND_STAGES{1'b0}};
-    write_gradient_line <= {WRITE_STAGES{1'b0}};
+    write_second_line <= {WRITE_STAGES{1'b0}};
     for (stage_index = 0; stage_index < WRITE_STAGES; stage_index = stage_index + 1) begin
       write_address_line[stage_index] <= 9'd0;
       write_span_line[stage_index] <= 7'd0;
@@ -390,8 +394,7 @@ always @(posedge clk or negedge rst_n) begin
   end
   else begin
     write_first_line <= abort ? {FIRST_STAGES{1'b0}} : {write_first_line[FIRST_STAGES-2:0], issue_write_first};
-    write_second_line <= abort ? {SECOND_STAGES{1'b0}} : {write_second_line[SECOND_STAGES-2:0], issue_write_second};
-    write_gradient_line <= abort ? {WRITE_STAGES{1'b0}} : {write_gradient_line[WRITE_STAGES-2:0], issue_write_gradient};
+    write_second_line <= abort ? {WRITE_STAGES{1'b0}} : {write_second_line[WRITE_STAGES-2:0], issue_write_second};
     write_address_line[0] <= issue_write_address;
     write_span_line[0] <= fft_write_span;
     write_lanes_line[0] <= issue_write_lanes;
@@ -404,7 +407,7 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 // A read may be issued once no write is left to load into the port registers.
-assign busy = (|write_first_line) || (|write_second_line) || (|write_gradient_line);
+assign busy = (|write_first_line) || (|write_second_line);
 
 // COPY DELAY LINE
 reg [2:0] copy_line;
@@ -498,22 +501,23 @@ genvar lane;
 generate
   for (lane = 0; lane < NUM_LANES; lane = lane + 1) begin : g_lane
     rnc_lane u_lane (
-      .clk         (lane_clock),
-      .rst_n       (rst_n),
-      .read_word   (pool_dout1[lane*32 +: 32]),
-      .load_word   (load_words[lane]),
-      .load_select (load_select),
-      .path_word   (sec_dout1[(lane/2)*32 +: 32]),
-      .path_load   ((lane % 2 == 0) ? path_load_even : path_load_odd),
-      .op_valid    (op_valid_line[3]),
-      .op_code     (op_code_line[3]),
-      .op_mic      (op_mic_line[3]),
-      .op_first    (op_first_line[3]),
-      .op_last     (op_last_line[3]),
-      .operand     (operand),
+      .clk            (lane_clock),
+      .rst_n          (rst_n),
+      .read_word      (pool_dout1[lane*32 +: 32]),
+      .load_word      (load_words[lane]),
+      .load_select    (load_select),
+      .path_word      (sec_dout1[(lane/2)*32 +: 32]),
+      .path_load      ((lane % 2 == 0) ? path_load_even : path_load_odd),
+      .op_valid       (op_valid_line[3]),
+      .op_code        (op_code_line[3]),
+      .op_mic         (op_mic_line[3]),
+      .op_first       (op_first_line[3]),
+      .op_last        (op_last_line[3]),
+      .operand        (operand),
       .gradient_shift (gradient_shift),
+      .gradient_mask  (gradient_mask),
       .gradient_round (gradient_round),
-      .write_word  (write_words[lane])
+      .write_word     (write_words[lane])
     );
     assign pool_din0[lane*32 +: 32] = write_words[lane];
   end
@@ -537,35 +541,18 @@ reg        history_select1;
 reg [8:0]  history_address1;
 
 wire       first_write = write_first_line[FIRST_STAGES-1];
-wire       second_write = write_second_line[SECOND_STAGES-1];
-wire       gradient_write = write_gradient_line[WRITE_STAGES-1];
-wire       any_write = first_write || second_write || gradient_write;
-reg  [3:0] write_lanes_now;
-reg  [8:0] write_address_now;
-
-always @(*) begin
-  if (first_write) begin
-    write_lanes_now = write_lanes_line[FIRST_STAGES-1];
-    write_address_now = write_address_line[FIRST_STAGES-1];
-  end
-  else if (second_write) begin
-    write_lanes_now = write_lanes_line[SECOND_STAGES-1];
-    write_address_now = write_address_line[SECOND_STAGES-1] | {2'b00, write_span_line[SECOND_STAGES-1]};
-  end
-  else begin
-    write_lanes_now = write_lanes_line[WRITE_STAGES-1];
-    write_address_now = write_address_line[WRITE_STAGES-1];
-  end
-end
+wire       second_write = write_second_line[WRITE_STAGES-1];
+wire [3:0] write_lanes_now = first_write ? write_lanes_line[FIRST_STAGES-1] : write_lanes_line[WRITE_STAGES-1];
+wire [8:0] write_address_now = first_write ? write_address_line[FIRST_STAGES-1] : (write_address_line[WRITE_STAGES-1] | {2'b00, write_span_line[WRITE_STAGES-1]});
 wire       copy_now = copy_line[2];
 wire       stop = bank_hold || abort;
 
 always @(posedge clk) begin
-  if (stop || !any_write)
+  if (stop || !(first_write || second_write))
     pool_select0[3:0] <= 4'b1111;
   else
     pool_select0[3:0] <= ~write_lanes_now;
-  if (any_write)
+  if (first_write || second_write)
     lane_address0 <= write_address_now;
 
   pool_select0[4] <= stop || !copy_now;
@@ -607,11 +594,10 @@ assign his_addr0 = {history_address0, history_address0};
 assign his_csb1 = {history_select1, history_select1};
 assign his_addr1 = {history_address1, history_address1};
 
-// A first write never meets the second write of the operation before it,
-// and gradient writes come only in phase 2, where no butterfly runs.
+// A first write never meets the second write of the operation before it.
+// The delay lines are unknown until the first reset, and unknowns do not fire.
 always @(posedge clk) begin
-  assert (!(first_write && second_write));
-  assert (!(gradient_write && (first_write || second_write)));
+  assert ((first_write && second_write) !== 1'b1);
 end
 
 // DRAIN

@@ -13,6 +13,9 @@ module rnc_lane (
   input             op_first,
   input             op_last,
   input      [31:0] operand,
+  input      [3:0]  gradient_shift,
+  input      [14:0] gradient_mask,
+  input      [14:0] gradient_round,
   output reg [31:0] write_word
 );
 
@@ -66,15 +69,15 @@ function [15:0] saturate18;
   end
 endfunction
 
-// The 40-bit accumulator shifted by 13 fits 16 bits when bits 39 to 28 agree.
 function [15:0] saturate_gradient;
-  input [19:0] high;
-  input [6:0]  low;
+  input [15:0] shifted;
+  input        fits;
+  input        sign;
   begin
-    if (high[19:8] != 12'h000 && high[19:8] != 12'hfff)
-      saturate_gradient = high[19] ? 16'h8000 : 16'h7fff;
+    if (fits)
+      saturate_gradient = shifted;
     else
-      saturate_gradient = {high[8:0], low};
+      saturate_gradient = sign ? 16'h8000 : 16'h7fff;
   end
 endfunction
 
@@ -495,7 +498,8 @@ end
 
 // ACCUMULATOR
 // The low 20 bits add in the saturation stage and the high 20 bits one cycle
-// later with the carry. A first term loads 2**12, the rounding term of the read-out.
+// later with the carry. A first term loads the rounding term of the read-out,
+// 2**(gshift-1), or 0 for a shift of 0.
 reg [19:0] acc_low_re;
 reg [19:0] acc_low_im;
 reg        acc_carry_re;
@@ -508,8 +512,8 @@ reg        acc_first;
 reg        acc_last;
 reg        acc_high_pending;
 
-wire [19:0] acc_base_re = sum_control[CTL_FIRST] ? 20'd4096 : acc_low_re;
-wire [19:0] acc_base_im = sum_control[CTL_FIRST] ? 20'd4096 : acc_low_im;
+wire [19:0] acc_base_re = sum_control[CTL_FIRST] ? {5'd0, gradient_round} : acc_low_re;
+wire [19:0] acc_base_im = sum_control[CTL_FIRST] ? {5'd0, gradient_round} : acc_low_im;
 wire [20:0] acc_low_sum_re = {1'b0, acc_base_re} + {1'b0, sum_product_re[19:0]};
 wire [20:0] acc_low_sum_im = {1'b0, acc_base_im} + {1'b0, sum_product_im[19:0]};
 wire [19:0] acc_high_base_re = acc_first ? 20'd0 : acc_high_re;
@@ -553,6 +557,19 @@ always @(posedge clk or negedge rst_n) begin
   end
 end
 
+// GRADIENT READ-OUT
+// The accumulator shifted by gshift fits 16 bits when its bits 38 to
+// gshift+15 agree with bit 39. The range test runs beside the shifter, on the
+// unshifted bits, with the ones below gshift+15 masked off.
+wire [39:0] acc_re = {acc_high_re, acc_low_re};
+wire [39:0] acc_im = {acc_high_im, acc_low_im};
+wire [15:0] gradient_re = acc_re[{2'b00, gradient_shift} +: 16];
+wire [15:0] gradient_im = acc_im[{2'b00, gradient_shift} +: 16];
+wire [23:0] agree_re = ~(acc_re[38:15] ^ {24{acc_re[39]}});
+wire [23:0] agree_im = ~(acc_im[38:15] ^ {24{acc_im[39]}});
+wire        fits_re = &(agree_re | {9'd0, gradient_mask});
+wire        fits_im = &(agree_im | {9'd0, gradient_mask});
+
 // POST-ADDER
 // A butterfly writes a+t from the post stage and a-t in the next cycle, from
 // the same held operands. Halved results saturate too, because a = 32767 with
@@ -585,7 +602,7 @@ end
 // WRITE DATA
 always @(posedge clk) begin
   if (readout_pending)
-    write_word <= {saturate_gradient(acc_high_im, acc_low_im[19:13]), saturate_gradient(acc_high_re, acc_low_re[19:13])};
+    write_word <= {saturate_gradient(gradient_im, fits_im, acc_im[39]), saturate_gradient(gradient_re, fits_re, acc_re[39])};
   else if ((result_valid && result_control[CTL_WRITE]) || second_pending)
     write_word <= {post_im, post_re};
 end

@@ -8,6 +8,7 @@ localparam VECTORS = "tb/unit/engine_vectors/";
 reg        hop_start = 1'b0;
 reg [7:0]  hop_frame = 8'd0;
 reg [14:0] hop_mu = 15'd0;
+reg [3:0]  hop_gshift = 4'd0;
 reg        pause = 1'b0;
 reg        abort_request = 1'b0;
 wire       clk;
@@ -26,6 +27,7 @@ engine_harness u_harness (
   .hop_start    (hop_start),
   .hop_frame    (hop_frame),
   .hop_mu       (hop_mu),
+  .hop_gshift   (hop_gshift),
   .pause        (pause),
   .abort        (abort_request),
   .drained      (drained),
@@ -36,7 +38,7 @@ engine_harness u_harness (
 );
 
 // EXPECTED DATA
-logic [31:0] settings    [0:2*NUM_HOPS-1];
+logic [31:0] settings    [0:3*NUM_HOPS-1];
 logic [31:0] history     [0:NUM_HOPS*1024-1];
 logic [31:0] paths       [0:NUM_HOPS*1024-1];
 logic [31:0] spectra     [0:NUM_HOPS*512-1];
@@ -136,8 +138,9 @@ task automatic run_hop(input int hop);
   int errors;
   load_banks(hop);
   @(posedge clk);
-  hop_frame <= settings[2*hop][7:0];
-  hop_mu <= settings[2*hop + 1][14:0];
+  hop_frame <= settings[3*hop][7:0];
+  hop_mu <= settings[3*hop + 1][14:0];
+  hop_gshift <= settings[3*hop + 2][3:0];
   hop_start <= 1'b1;
   @(posedge clk);
   hop_start <= 1'b0;
@@ -152,7 +155,7 @@ task automatic run_hop(input int hop);
   errors = 0;
   for (int lane = 0; lane < 4; lane++)
     errors += compare_words(lane, 128, 384, gradients, hop*1536 + lane*384, "gradient");
-  check(errors == 0, $sformatf("hop %0d: phase 2 gradient spectra of 4 speakers", hop));
+  check(errors == 0, $sformatf("hop %0d: phase 2 gradient spectra of 4 speakers, gshift %0d", hop, hop_gshift));
 
   @(posedge deltas_ready);
   repeat (2) @(posedge clk);

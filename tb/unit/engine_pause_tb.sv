@@ -9,6 +9,7 @@ localparam DRAIN_LIMIT = 12;
 reg        hop_start = 1'b0;
 reg [7:0]  hop_frame = 8'd0;
 reg [14:0] hop_mu = 15'd0;
+reg [3:0]  hop_gshift = 4'd0;
 reg        pause = 1'b0;
 reg        abort_request = 1'b0;
 wire       clk;
@@ -27,6 +28,7 @@ engine_harness u_harness (
   .hop_start    (hop_start),
   .hop_frame    (hop_frame),
   .hop_mu       (hop_mu),
+  .hop_gshift   (hop_gshift),
   .pause        (pause),
   .abort        (abort_request),
   .drained      (drained),
@@ -37,7 +39,7 @@ engine_harness u_harness (
 );
 
 // EXPECTED DATA
-logic [31:0] settings  [0:2*NUM_HOPS-1];
+logic [31:0] settings  [0:3*NUM_HOPS-1];
 logic [31:0] history   [0:NUM_HOPS*1024-1];
 logic [31:0] paths     [0:NUM_HOPS*1024-1];
 logic [31:0] spectra   [0:NUM_HOPS*512-1];
@@ -144,8 +146,9 @@ endtask
 task automatic start_hop(input int hop);
   load_banks(hop);
   @(posedge clk);
-  hop_frame <= settings[2*hop][7:0];
-  hop_mu <= settings[2*hop + 1][14:0];
+  hop_frame <= settings[3*hop][7:0];
+  hop_mu <= settings[3*hop + 1][14:0];
+  hop_gshift <= settings[3*hop + 2][3:0];
   hop_start <= 1'b1;
   @(posedge clk);
   hop_start <= 1'b0;

@@ -2,14 +2,16 @@
 
 module engine_unit_tb;
 
-localparam NUM_HOPS = 4;
+localparam NUM_HOPS = 6;
 localparam UNITS = "tests/cases/units/";
+localparam VECTORS = "tb/unit/engine_vectors/";
 localparam FORWARD_VECTORS = 9;
 localparam INVERSE_VECTORS = 6;
 
 reg        hop_start = 1'b0;
 reg [7:0]  hop_frame = 8'd0;
 reg [14:0] hop_mu = 15'd0;
+reg [3:0]  hop_gshift = 4'd0;
 wire       clk;
 wire       rst_n;
 wire       bank_hold;
@@ -26,6 +28,7 @@ engine_harness u_harness (
   .hop_start    (hop_start),
   .hop_frame    (hop_frame),
   .hop_mu       (hop_mu),
+  .hop_gshift   (hop_gshift),
   .pause        (1'b0),
   .abort        (1'b0),
   .drained      (drained),
@@ -45,7 +48,10 @@ logic [31:0] inverse_out [0:INVERSE_VECTORS*64-1];
 logic [31:0] bins_x      [0:4*384-1];
 logic [31:0] bins_s      [0:4*256-1];
 logic [31:0] bins_e      [0:4*256-1];
-logic [31:0] bins_g      [0:4*384-1];
+logic [31:0] bins_g      [0:NUM_HOPS*384-1];
+logic [31:0] bins_setup  [0:2*NUM_HOPS-1];
+logic [31:0] split_in    [0:4*128-1];
+logic [31:0] split_out   [0:4*64-1];
 
 initial begin
   $readmemh({UNITS, "fft_fwd_in.hex"}, forward_in);
@@ -57,7 +63,10 @@ initial begin
   $readmemh({UNITS, "bins_x.hex"}, bins_x);
   $readmemh({UNITS, "bins_s.hex"}, bins_s);
   $readmemh({UNITS, "bins_e.hex"}, bins_e);
-  $readmemh({UNITS, "bins_g.hex"}, bins_g);
+  $readmemh({VECTORS, "unit_gradients.hex"}, bins_g);
+  $readmemh({VECTORS, "unit_settings.hex"}, bins_setup);
+  $readmemh({VECTORS, "split_in.hex"}, split_in);
+  $readmemh({VECTORS, "split_out.hex"}, split_out);
 end
 
 // CHECKS
@@ -107,11 +116,13 @@ task automatic run_hop(input int hop);
   int errors;
   int vector;
   int base;
+  int bins_vector;
   logic [14:0] mu;
 
   hop_frame = 8'(64 * hop + 63);
   mu = (hop == 0) ? 15'd32767 : (hop == 1) ? 15'd12345 : (hop == 2) ? 15'd1 : 15'd30000;
   base = ((int'(hop_frame) + 1) % 256) / 2;
+  bins_vector = int'(bins_setup[2*hop]);
 
   // references r from forward vector (6*hop + r) mod 9; microphones silent
   for (int word = 0; word < 512; word++) begin
@@ -126,6 +137,7 @@ task automatic run_hop(input int hop);
 
   @(posedge clk);
   hop_mu <= mu;
+  hop_gshift <= bins_setup[2*hop + 1][3:0];
   hop_start <= 1'b1;
   @(posedge clk);
   hop_start <= 1'b0;
@@ -153,16 +165,16 @@ task automatic run_hop(input int hop);
 
   // BIN STAGE INPUTS
   for (int word = 0; word < 384; word++)
-    u_harness.poke(4, word, bins_x[hop*384 + word]);
+    u_harness.poke(4, word, bins_x[bins_vector*384 + word]);
   for (int word = 0; word < 128; word++)
-    u_harness.poke(4, 384 + word, bins_e[hop*256 + word]);
+    u_harness.poke(4, 384 + word, bins_e[bins_vector*256 + word]);
   for (int f = 0; f < 64; f++) begin
-    u_harness.poke(0, f, bins_e[hop*256 + 128 + f]);
-    u_harness.poke(1, f, bins_e[hop*256 + 192 + f]);
+    u_harness.poke(0, f, bins_e[bins_vector*256 + 128 + f]);
+    u_harness.poke(1, f, bins_e[bins_vector*256 + 192 + f]);
   end
   for (int word = 0; word < 512; word++) begin
-    u_harness.poke(5, word, bins_s[hop*256 + word % 256]);
-    u_harness.poke(6, word, bins_s[hop*256 + word % 256]);
+    u_harness.poke(5, word, bins_s[bins_vector*256 + word % 256]);
+    u_harness.poke(6, word, bins_s[bins_vector*256 + word % 256]);
   end
 
   wait (phase == 2'd3);
@@ -170,7 +182,7 @@ task automatic run_hop(input int hop);
   for (int lane = 0; lane < 4; lane++)
     for (int word = 0; word < 384; word++)
       errors += compare_word(lane, 128 + word, bins_g[hop*384 + word], "gradient");
-  check(errors == 0, $sformatf("hop %0d: bin stage vector %0d in 4 lanes", hop, hop));
+  check(errors == 0, $sformatf("hop %0d: bin stage vector %0d at gshift %0d in 4 lanes", hop, bins_vector, hop_gshift));
 
   // INVERSE INPUTS
   for (int lane = 0; lane < 4; lane++)
@@ -206,11 +218,50 @@ task automatic run_hop(input int hop);
   check(errors == 0, $sformatf("hop %0d: constraint, inverse transform and step size %0d", hop, mu));
 endtask
 
+// SPLIT CORNERS
+// The transform output of round 1 is replaced by words that reach the split's
+// saturation corners. The split issues its first read once the last stage 7
+// write has left the pipeline. That write reaches the banks in the next cycle
+// and the read one cycle later, so the words are replaced in between.
+task automatic run_split_corners();
+  int errors;
+  for (int word = 0; word < 512; word++) begin
+    u_harness.poke(7, word, 32'd0);
+    u_harness.poke(8, word, 32'd0);
+  end
+
+  @(posedge clk);
+  hop_frame <= 8'd63;
+  hop_mu <= 15'd100;
+  hop_gshift <= 4'd13;
+  hop_start <= 1'b1;
+  @(posedge clk);
+  hop_start <= 1'b0;
+
+  wait (u_harness.u_engine.u_fft.step == 4'd2 && u_harness.u_engine.u_fft.issue);
+  repeat (2) @(posedge clk);
+  #1;
+  for (int lane = 0; lane < 4; lane++)
+    for (int word = 0; word < 128; word++)
+      u_harness.poke(lane, word, split_in[lane*128 + word]);
+
+  wait (phase == 2'd2);
+  errors = 0;
+  for (int lane = 0; lane < 4; lane++)
+    for (int f = 0; f < 64; f++)
+      errors += compare_word(4, lane*64 + f, split_out[lane*64 + f], "split");
+  check(errors == 0, "split corners in 4 lanes: Q saturated, P of 32768 kept");
+
+  @(posedge deltas_ready);
+  repeat (2) @(posedge clk);
+endtask
+
 initial begin
   u_harness.reset_core();
   repeat (5) @(posedge clk);
   for (int hop = 0; hop < NUM_HOPS; hop++)
     run_hop(hop);
+  run_split_corners();
   $display("%0d passed, %0d failed", passed, failed);
   if (failed != 0)
     $fatal(1, "engine unit test failed");
@@ -218,7 +269,7 @@ initial begin
 end
 
 initial begin
-  #2000000;
+  #3000000;
   $display("%0d passed, %0d failed", passed, failed + 1);
   $fatal(1, "engine unit test timed out");
 end
