@@ -85,8 +85,9 @@ Forward transform
 3. Split, for k = 0..63: ``A = Z[k]``, ``B = conj(Z[(128-k) mod 128])``,
    ``P = rnd(A + B, 1)`` exact in 17 bits, ``Q = sat(rnd(A - B, 1), 16)``,
    ``V = (W[k].im, -W[k].re)``, and ``X[k] = sat(rnd(P + cmul(Q, V), 1), 16)``
-   on each part. The conjugate of -32768 needs 17 bits, so Q and X can reach
-   32768 in that corner, and saturate there.
+   on each part. The conjugate of -32768 needs 17 bits, so P and Q can reach
+   32768 in that corner, and Q saturates there. Real input blocks never reach
+   it; only arbitrary Z words do.
 
 The result is ``X[k] = FFT256(x)[k] / 256`` to within rounding for inputs
 below about 0.8 of full scale. Above that the twiddle products saturate now
@@ -239,23 +240,24 @@ frame is written to history, and the hop continues where it stopped.
        (area 0) and round 2 (area 128) are each a 128-point FFT, a split and
        a copy of the four spectra to ``u_pool4``. Round 3 loads microphones
        2 and 3 into lanes 0 and 1 (area 0) and leaves their spectra there.
-     - about 4,300
+     - 4,225
    * - 2
      - Lane k forms ``G_rk`` for its speaker, bin by bin, references inner,
        with X and E broadcast.
-     - about 3,100
+     - 3,092
    * - 3
      - Lane k runs six inverse transforms and writes the deltas in place of
        G.
-     - about 7,200
+     - 7,013
    * - 4
      - Commit: one sweep of the weight banks.
      - 520
 
-The engine needs about 15,600 cycles per hop. At the minimum frame spacing a
-pass of about 540 cycles takes half of the time in phases 1 and 4, so
-``hop_cycles`` stays near 22,000, within the 26,500 limit. At the nominal
-spacing it is near 16,200.
+The phase lengths are the engine unit test's counts, without passes. The
+engine needs about 14,850 cycles per hop with the commit. At the minimum frame
+spacing a pass of about 540 cycles takes half of the time in phases 1 and 4,
+so ``hop_cycles`` stays near 20,000, within the 26,500 limit; the bench's
+workload measured 19,990. At the nominal spacing it is near 15,400.
 
 All references are read from history within about 300 cycles after the hop's
 own pass, before the next frame can arrive at the minimum spacing. The
