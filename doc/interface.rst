@@ -191,8 +191,12 @@ Case                            Outcome
 ==============================  =================================================
 ``core_rst_n`` alone            the core resets as in the specification's Core
                                 reset section. The APB registers keep their
-                                values, except that ``CTRL`` is cleared and the
-                                ``CORE_RESET`` flag is set. An access to ``CMD``
+                                values, except that ``CTRL``, ``HOP_COUNT`` and
+                                the flags ``HOP_DONE``, ``FRAME_OVERRUN``,
+                                ``HOP_OVERRUN`` and ``CLEAR_DONE`` are cleared
+                                while the reset is seen, and the ``CORE_RESET``
+                                flag is set. Events of the core's earlier state
+                                are stale, so none survives. An access to ``CMD``
                                 or ``WIN_DATA`` that is waiting or arrives while
                                 the core is in reset completes at once with
                                 ``apb_pslverr``; a write then either completed

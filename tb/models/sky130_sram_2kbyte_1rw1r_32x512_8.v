@@ -38,6 +38,57 @@ reg [31:0] dout0;
 reg [31:0] dout1;
 reg [31:0] mem [0:511];
 
+// POWER-UP CONTENTS
+// +sram_fill=random fills each instance with its own words, drawn from a
+// hash of +sram_seed (default 0) and the instance path, so that a seed gives
+// the same contents in every simulator. The generator is written out here
+// rather than taken from $urandom, whose sequence differs between simulators.
+// +sram_fill=ones fills all ones. Without the plusarg the memory starts as
+// the simulator leaves it (unknown, or zero in a two-state simulator).
+reg [8*16-1:0]  fill_mode;
+reg [8*256-1:0] instance_path;
+reg [31:0]      fill_seed;
+reg [31:0]      fill_key;
+integer         fill_index;
+
+function [31:0] mix;
+    input [31:0] value;
+    reg   [31:0] hash;
+    begin
+        hash = value ^ (value >> 16);
+        hash = hash * 32'h85EBCA6B;
+        hash = hash ^ (hash >> 13);
+        hash = hash * 32'hC2B2AE35;
+        mix = hash ^ (hash >> 16);
+    end
+endfunction
+
+initial begin
+    if ($value$plusargs("sram_fill=%s", fill_mode)) begin
+        if (fill_mode == "random") begin
+            if (!$value$plusargs("sram_seed=%d", fill_seed)) begin
+                fill_seed = 32'd0;
+            end
+            $sformat(instance_path, "%m");
+            fill_key = mix(fill_seed ^ 32'h5A17C0DE);
+            for (fill_index = 0; fill_index < 256; fill_index = fill_index + 1) begin
+                if (instance_path[8*fill_index +: 8] != 8'd0) begin
+                    fill_key = (fill_key ^ {24'd0, instance_path[8*fill_index +: 8]}) * 32'h01000193;
+                end
+            end
+            for (fill_index = 0; fill_index < 512; fill_index = fill_index + 1) begin
+                mem[fill_index] = mix(fill_key + fill_index * 32'h9E3779B9);
+            end
+        end else if (fill_mode == "ones") begin
+            for (fill_index = 0; fill_index < 512; fill_index = fill_index + 1) begin
+                mem[fill_index] = 32'hFFFFFFFF;
+            end
+        end else begin
+            $fatal(1, "+sram_fill=%0s is neither random nor ones", fill_mode);
+        end
+    end
+end
+
 // INPUT REGISTERS
 reg        csb0_reg;
 reg        web0_reg;

@@ -18,8 +18,8 @@ run() {
 }
 
 count() {
-    grep -E '^FAIL|Error' "$out/$1/run.log"
-    summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/$1/run.log" | tail -n 1)
+    grep -E '^FAIL|Error' "$1"
+    summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$1" | tail -n 1)
     if [ -n "$summary" ]; then
         passed=$((passed + ${summary%% *}))
         rest=${summary#*, }
@@ -38,7 +38,7 @@ for list in sram_check sram_kit; do
     if [ $status -eq 2 ]; then
         failed=$((failed + 1))
     else
-        count $list
+        count "$out/$list/run.log"
         if [ $status -ne 0 ]; then
             failed=$((failed + 1))
         fi
@@ -53,6 +53,65 @@ if [ $status -ne 0 ] && grep -q 'Assertion failed in sram_collision_tb.u_sram' "
 else
     echo "FAIL: colliding access not flagged"
     failed=$((failed + 1))
+fi
+
+# POWER-UP FILL
+# Built once and run with each fill. The random words must repeat for one
+# seed and change with it. A run that checks for the random fill without
+# asking the model for it must fail, and so must an unknown fill name.
+fill() {
+    "$out/sram_fill/sram_fill" "$@" > "$out/sram_fill/$name.log" 2>&1
+}
+
+refused() {
+    if [ $1 -ne 0 ] && ! grep -qE '^[0-9]+ passed, 0 failed$' "$out/sram_fill/$name.log"; then
+        passed=$((passed + 1))
+    else
+        echo "FAIL: $2"
+        failed=$((failed + 1))
+    fi
+}
+
+run sram_fill sram_fill_tb
+status=$?
+if [ $status -eq 2 ]; then
+    failed=$((failed + 1))
+else
+    count "$out/sram_fill/run.log"
+    if [ $status -ne 0 ]; then
+        failed=$((failed + 1))
+    fi
+
+    for name in seed7 seed7_again seed8 ones; do
+        case $name in
+            seed8) fill +sram_fill=random +sram_seed=8 ;;
+            ones) fill +sram_fill=ones ;;
+            *) fill +sram_fill=random +sram_seed=7 ;;
+        esac
+        status=$?
+        count "$out/sram_fill/$name.log"
+        if [ $status -ne 0 ]; then
+            failed=$((failed + 1))
+        fi
+    done
+
+    seven=$(grep '^fill signature' "$out/sram_fill/seed7.log")
+    again=$(grep '^fill signature' "$out/sram_fill/seed7_again.log")
+    eight=$(grep '^fill signature' "$out/sram_fill/seed8.log")
+    if [ -n "$seven" ] && [ "$seven" = "$again" ] && [ -n "$eight" ] && [ "$seven" != "$eight" ]; then
+        passed=$((passed + 1))
+    else
+        echo "FAIL: random fill does not repeat for one seed or does not change with it"
+        failed=$((failed + 1))
+    fi
+
+    name=ignored
+    fill +fill_check=random
+    refused $? "memory without the random fill passed as filled"
+
+    name=unknown
+    fill +sram_fill=zeros
+    refused $? "unknown fill name accepted"
 fi
 
 echo "$passed passed, $failed failed"
