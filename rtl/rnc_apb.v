@@ -43,6 +43,8 @@ localparam [1:0]  KIND_READ  = 2'd1;
 localparam [1:0]  KIND_WRITE = 2'd2;
 localparam [1:0]  KIND_CLEAR = 2'd3;
 
+localparam [4:0]  FLAGS_IN_CORE_RESET = 5'b10000;
+
 reg [1:0]  ctrl;            // {adapt_en, filter_en}
 reg [14:0] mu;
 reg [3:0]  dshift;
@@ -160,8 +162,9 @@ always @(posedge apb_pclk or negedge apb_rst_n) begin
 end
 
 // INTERRUPTS
-// A new event wins over a W1C write of its flag in the same cycle.
-wire [4:0] flag_set = {core_in_reset, events};
+// A new event wins over a W1C write of its flag in the same cycle. While the
+// core reset is seen, CORE_RESET is set and the event flags are held at 0, so
+// no event of the core's earlier state, spurious or unknown, outlasts it.
 wire [4:0] flag_clear = (write_finish & select_irq_flags) ? pwdata[4:0] : 5'd0;
 
 always @(posedge apb_pclk or negedge apb_rst_n) begin
@@ -175,8 +178,10 @@ end
 always @(posedge apb_pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
         irq_flags <= 5'd0;
+    end else if (core_in_reset) begin
+        irq_flags <= FLAGS_IN_CORE_RESET;
     end else begin
-        irq_flags <= (irq_flags & ~flag_clear) | flag_set;
+        irq_flags <= (irq_flags & ~flag_clear) | {1'b0, events};
     end
 end
 

@@ -114,6 +114,11 @@ assign core_in_reset = synced & !pin_synced;
 // A core reset clears the toggles, which looks like an event. The core side
 // clears them at least two core cycles after the pin falls, so the APB side
 // always sees the pin first and drops those edges.
+// A core that has not been reset since power-up can raise any event, or an
+// unknown one in simulation, and the APB side takes it. The core reset that
+// follows clears those flags and HOP_COUNT in rnc_apb. It lasts at least 6
+// APB cycles, so toggles_seen holds the cleared toggles before the pin is
+// seen high again and nothing of the earlier state gets through.
 reg [3:0] toggles_seen;
 
 always @(posedge apb_pclk or negedge apb_rst_n) begin

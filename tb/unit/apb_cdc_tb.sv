@@ -18,7 +18,7 @@ localparam [11:0] ADDR_HOP_COUNT = 12'h028;
 reg apb_pclk = 1'b0;
 reg core_clk = 1'b0;
 reg apb_presetn = 1'b0;
-reg core_rst_pin_n = 1'b0;
+reg core_rst_pin_n = 1'b1;
 
 always #10 apb_pclk = !apb_pclk;
 always #4.7165 core_clk = !core_clk;
@@ -141,6 +141,7 @@ rnc_cdc u_cdc (
 // STUB CORE
 // Answers each request after stub_latency cycles, checks that the payload
 // holds still while it serves, and keeps a log of request kinds and data.
+// Its state is random until its first reset, so it counts faults only after it.
 reg  [31:0] window [0:8191];
 reg  [1:0]  request_log [0:1023];
 reg  [31:0] request_data_log [0:1023];
@@ -160,6 +161,7 @@ reg  [29:0] core_settings = 30'd0;
 integer     settings_spare_bits = 0;
 reg         core_ready;
 reg         stub_clear_done;
+reg         stub_was_reset = 1'b0;
 reg  [3:0]  test_events = 4'd0;
 reg  [4:0]  test_status = 5'd0;
 
@@ -174,6 +176,7 @@ always @(posedge core_clk or negedge core_rst_n) begin
         core_ready <= 1'b0;
         ready_wait <= 40;
         stub_clear_done <= 1'b0;
+        stub_was_reset <= 1'b1;
     end else begin
         core_done <= 1'b0;
         stub_clear_done <= 1'b0;
@@ -183,7 +186,7 @@ always @(posedge core_clk or negedge core_rst_n) begin
             core_ready <= 1'b1;
         end
         if (core_req) begin
-            if (stub_busy) begin
+            if (stub_busy && stub_was_reset) begin
                 overlapping_requests <= overlapping_requests + 1;
             end
             stub_busy <= 1'b1;
@@ -195,7 +198,7 @@ always @(posedge core_clk or negedge core_rst_n) begin
             request_data_log[request_count % 1024] <= core_req_wdata;
             request_count <= request_count + 1;
         end else if (stub_busy) begin
-            if (core_req_kind !== stub_kind || core_req_addr !== stub_addr || core_req_wdata !== stub_wdata) begin
+            if (stub_was_reset && (core_req_kind !== stub_kind || core_req_addr !== stub_addr || core_req_wdata !== stub_wdata)) begin
                 payload_changes <= payload_changes + 1;
             end
             if (stub_wait == 0) begin
@@ -293,6 +296,15 @@ task automatic local_read(input [11:0] address, input [31:0] expected, input str
     end
 endtask
 
+// Reads a register and requires every bit of it known.
+task automatic known_read(input [11:0] address, input [31:0] expected, input string name);
+    apb(1'b0, address, 32'd0);
+    check(!last_aborted && last_error === 1'b0 && last_data === expected, name);
+    if (last_data !== expected) begin
+        $display("     read %h, expected %h", last_data, expected);
+    end
+endtask
+
 task automatic apb_cycles(input integer count);
     repeat (count) @(negedge apb_pclk);
 endtask
@@ -382,13 +394,37 @@ initial begin
     end
     #1000;
 
-    // RESET VALUES
+    // APB RESET BEFORE THE FIRST CORE RESET
+    // The core pin stays high from power-up, so the core flops, the event
+    // toggles among them, start unknown (zero in a two-state simulator). The
+    // stub raises events before its reset, as a core in a random state can.
+    // The APB side takes them, known or not, and the core reset that follows
+    // must leave exactly CORE_RESET in IRQ_FLAGS and a known 0 in HOP_COUNT.
     @(negedge apb_pclk);
-    core_rst_pin_n = 1'b1;
-    apb_cycles(20);
     apb_presetn = 1'b1;
-    wait_settings(0);
-    check(settings_count == 1 && core_settings == 26'd0, "settings sent after the APB reset");
+    apb_cycles(10);
+    core_event(0);
+    core_event(3);
+    apb_cycles(10);
+    apb(1'b0, ADDR_IRQ_FLAGS, 32'd0);
+    check(!last_aborted && last_data[4] === 1'b0 && last_data[3:0] !== 4'd0, "events of the unreset core reach IRQ_FLAGS");
+    core_rst_pin_n = 1'b0;
+    apb_cycles(20);
+    start = settings_count;
+    core_rst_pin_n = 1'b1;
+    wait_settings(start);
+    check(core_settings == 30'd0, "settings sent after the first core reset");
+    known_read(ADDR_IRQ_FLAGS, 32'h10, "only CORE_RESET flag after the first core reset");
+    known_read(ADDR_HOP_COUNT, 32'd0, "HOP_COUNT zero after the first core reset");
+    check(!$isunknown({u_apb.irq_flags, u_apb.hop_count, u_apb.ready, u_apb.error, u_apb.waiting,
+                       u_cdc.toggles_seen, u_cdc.settings_pending, u_cdc.req,
+                       u_cdc.req_is_access, u_cdc.payload_kind, u_cdc.payload_addr, u_cdc.payload_wdata,
+                       u_cdc.req_seen, u_cdc.busy_level, u_cdc.ack_level, u_cdc.toggle_state,
+                       status, events}),
+          "crossing state known after the first core reset");
+    write_expect(ADDR_IRQ_FLAGS, 32'h1F, 1'b0, "W1C write all");
+
+    // RESET VALUES
     local_read(ADDR_ID, 32'h524E4301, "ID reset value, no wait state");
     local_read(ADDR_CTRL, 32'd0, "CTRL reset value");
     local_read(ADDR_STEP, 32'd0, "STEP reset value");
@@ -537,12 +573,15 @@ initial begin
     write_expect(ADDR_IRQ_FLAGS, 32'h1F, 1'b0, "W1C write all");
 
     // CORE RESET ALONE
-    // The toggles are all 1 here, so their reset edges must not show as events.
+    // Every event flag is set going in, and the count is not 0.
     core_event(0);
     core_event(1);
     core_event(2);
+    core_event(3);
     apb_cycles(6);
-    write_expect(ADDR_IRQ_FLAGS, 32'h1F, 1'b0, "W1C write all");
+    local_read(ADDR_IRQ_FLAGS, 32'hF, "event flags set before the core reset");
+    apb(1'b0, ADDR_HOP_COUNT, 32'd0);
+    check(!last_aborted && last_data !== 32'd0, "HOP_COUNT not 0 before the core reset");
     write_expect(ADDR_CTRL, 32'h3, 1'b0, "CTRL write");
     write_expect(ADDR_WIN_ADDR, 32'h40, 1'b0, "WIN_ADDR write");
     apb_cycles(20);
@@ -566,7 +605,7 @@ initial begin
     write_expect(ADDR_CTRL, 32'h3, 1'b0, "CTRL write in core reset");
     local_read(ADDR_CTRL, 32'd0, "CTRL held at 0 in core reset");
     local_read(ADDR_STEP, 32'h0A050123, "STEP kept through core reset");
-    local_read(ADDR_IRQ_FLAGS, 32'h10, "only CORE_RESET flag set");
+    local_read(ADDR_IRQ_FLAGS, 32'h10, "core reset clears the event flags and sets CORE_RESET");
     local_read(ADDR_HOP_COUNT, 32'd0, "HOP_COUNT cleared by core reset");
     local_read(ADDR_STATUS, 32'd0, "STATUS cleared by core reset");
     check(apb_irq == 1'b0, "CORE_RESET interrupt masked");
@@ -699,10 +738,15 @@ initial begin
     check(request_count == start + 3 && request_log[(start + 1) % 1024] == 2'd0 && request_log[(start + 2) % 1024] == 2'd1,
           "settings sent before the first access after APB reset");
     check(core_settings == 30'd0, "settings after APB reset are zero");
+
+    // EVENTS AFTER THE APB RESET ALONE
+    // The core ran on through the APB reset and its events are taken.
     core_event(0);
     core_event(0);
     apb_cycles(6);
     local_read(ADDR_HOP_COUNT, 32'd2, "HOP_COUNT counts from the APB reset");
+    local_read(ADDR_IRQ_FLAGS, 32'h1, "HOP_DONE flag after the APB reset alone");
+    write_expect(ADDR_IRQ_FLAGS, 32'h1F, 1'b0, "W1C write all");
 
     // STATUS THROUGH AN APB RESET
     test_status = 5'b10101;
