@@ -107,8 +107,9 @@ set by core events and cleared by writing 1.
 
 Window banks (``WIN_ADDR`` bits 12:9): 0 to 5 are ``u_wgt0`` to ``u_wgt5``,
 6 and 7 are ``u_sec0`` and ``u_sec1``, 8 and 9 are ``u_his0`` and ``u_his1``.
-A ``WIN_DATA`` access with bank 10 to 15 completes with ``apb_pslverr``,
-transfers nothing and still increments ``WIN_ADDR``. The increment carries
+A ``WIN_DATA`` access with bank 10 to 15, or one refused because the core
+is in reset, completes with ``apb_pslverr``, transfers nothing and still
+increments ``WIN_ADDR``. The increment carries
 from bit 8 into the bank field and wraps at 0x1FFF to 0.
 
 Secondary paths and weights
@@ -218,10 +219,11 @@ Both together                   as each alone. ``CORE_RESET`` is set if the core
                                 reset is still seen after the APB reset ends.
 First access after a reset      waits for ``apb_pready``; not lost. The APB
                                 side sees the core reset through a two-flop
-                                synchronizer, so a ``CMD`` or ``WIN_DATA``
-                                access that starts within 3 ``apb_pclk``
-                                cycles after ``core_rst_n`` rises still
-                                completes with ``apb_pslverr``; one that starts
+                                synchronizer. A ``CMD`` or ``WIN_DATA`` access
+                                that starts in the first ``apb_pclk`` cycle
+                                after ``core_rst_n`` rises completes with
+                                ``apb_pslverr``, one that starts in the second
+                                or third may do either, and one that starts
                                 later waits until the core has taken the
                                 settings and then completes normally.
 Frame just after a core reset   ignored for 1,024 cycles after the release

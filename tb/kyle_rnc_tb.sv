@@ -265,6 +265,7 @@ module kyle_rnc_tb;
   int          core_judge_from = 32'h7FFF_FFFF;  // no output is judged before the first reset acts
   bit          core_in_reset = 0;
   int          core_release_edge = -RESET_BLANKING - RELEASE_SLACK;
+  int          core_release_apb_cycle = 0;
   bit          have_accept = 0;
   int          last_accept = 0;
   bit          frame_pending = 0;
@@ -451,6 +452,7 @@ module kyle_rnc_tb;
     core_rst_n = 1'b1;
     core_in_reset = 0;
     core_release_edge = core_cycle + 1;
+    core_release_apb_cycle = apb_cycle;
   endtask
 
   task automatic apb_reset_assert();
@@ -488,6 +490,7 @@ module kyle_rnc_tb;
   logic        apb_error = 1'b0;
   bit          apb_aborted = 0;
   int          apb_cycles = 0;
+  int          apb_setup_cycle = 0;
   int          apb_done_cycle = 0;
   int          apb_resets_at_start = 0;
 
@@ -517,6 +520,7 @@ module kyle_rnc_tb;
     @(posedge apb_pclk);
     -> apb_setup;
     @(negedge apb_pclk);
+    apb_setup_cycle = apb_cycle;
     apb_penable = 1'b1;
     apb_cycles = 1;
     apb_aborted = 0;
@@ -964,7 +968,7 @@ module kyle_rnc_tb;
     reg_check(check, REG_STEP, step);
     reg_check(check, REG_LEAK, leak);
     reg_check(check, REG_IRQ_EN, irq_enable);
-    reg_check(check, REG_IRQ_FLAGS, 32'h1 << FLAG_CORE_RESET, 32'h1 << FLAG_CORE_RESET);
+    reg_check(check, REG_IRQ_FLAGS, 32'h1 << FLAG_CORE_RESET);
     reg_check(check, REG_HOP_COUNT, 32'h0);
     wait_core_ready();
     reg_read(REG_STATUS, status);
@@ -1341,12 +1345,25 @@ module kyle_rnc_tb;
     wait (!frame_pending);
     reg_write(REG_CMD, CMD_CLEAR);
     wait_flag(FLAG_CLEAR_DONE, 20000, "clear_done");
+
+    // A core reset drops the pending event flags
     @(negedge core_clk);
     #3.3;
     core_reset_assert();
     #(core_reset_min_ns);
     core_reset_release();
     wait_core_ready();
+    reg_check("core_reset_flags", REG_IRQ_FLAGS, 32'h1 << FLAG_CORE_RESET);
+    reg_check("core_reset_flags", REG_STATUS, 32'h1);
+
+    // Fresh events for the W1C checks
+    wait_for_edge(core_release_edge + RESET_BLANKING + RELEASE_SLACK + 4);
+    send_test_frame(1);
+    wait_for_edge(last_accept + MIN_SPACING - 1);
+    send_junk(-1);
+    wait (!frame_pending);
+    reg_write(REG_CMD, CMD_CLEAR);
+    wait_flag(FLAG_CLEAR_DONE, 20000, "clear_done");
     reg_check("w1c", REG_IRQ_FLAGS, 32'h1A);
     if (apb_irq === 1'b0) pass("irq_level");
     else fail("irq_level", "apb_irq high with IRQ_EN clear");
@@ -1361,7 +1378,7 @@ module kyle_rnc_tb;
     reg_check("w1c", REG_IRQ_FLAGS, 32'h1A);
     reg_write(REG_IRQ_FLAGS, 32'h1 << FLAG_FRAME_OVERRUN);
     reg_check("w1c", REG_IRQ_FLAGS, 32'h18);
-    reg_check("w1c", REG_STATUS, 32'h0, 32'h1 << STATUS_FRAME_OVERRUN);
+    reg_check("w1c", REG_STATUS, 32'h1 << STATUS_FRAME_OVERRUN, 32'h1 << STATUS_FRAME_OVERRUN);
     repeat (3) @(negedge apb_pclk);
     if (apb_irq === 1'b1) pass("irq_level");
     else fail("irq_level", "apb_irq low with CLEAR_DONE and CORE_RESET pending");
@@ -1374,7 +1391,7 @@ module kyle_rnc_tb;
     else fail("irq_level", "apb_irq high with no flag set");
 
     // Sticky FRAME_OVERRUN until the next core reset
-    wait_for_edge(core_release_edge + RESET_BLANKING + RELEASE_SLACK + 4);
+    wait_for_edge(last_accept + MIN_SPACING + 4);
     send_test_frame(0);
     wait_for_edge(last_accept + 3);
     send_junk(-1);
@@ -1493,7 +1510,14 @@ module kyle_rnc_tb;
     logic [31:0] new_value;
     logic [31:0] landed;
     logic [31:0] sec_word;
-    logic [31:0] first_data;
+    logic [31:0] probe_words [0:3];
+    logic [31:0] refused_value;
+    logic [31:0] late_value;
+    logic [31:0] late_data;
+    int early_start;
+    int early_cycles;
+    int late_start;
+    int skipped;
     int waiting_done;
     bit waiting_error;
     int length;
@@ -1536,9 +1560,7 @@ module kyle_rnc_tb;
     next_frame_edge = core_cycle + 16;
     sparse_frames(12);
 
-    // Core reset alone mid-pass, with a weight write waiting on the pass. Whether the
-    // refused write moves WIN_ADDR is left open, so the first read after the release
-    // may see word 241 or 242 of bank 2, and the latter holds no weight.
+    // Core reset alone mid-pass, with a weight write waiting on the pass
     new_value = next_random();
     window_seek(BANK_WGT0 + 2, 4 * 60 + 1);
     wait_for_edge(next_frame_edge);
@@ -1555,28 +1577,67 @@ module kyle_rnc_tb;
         core_reset_assert();
         #(core_reset_min_ns);
         core_reset_release();
-        apb_transfer(0, REG_WIN_DATA, '0, 1);
-        first_data = apb_rdata;
-        if (!apb_aborted && apb_error === 1'b0) pass("first_access");
-        else fail("first_access", $sformatf("window read in the first cycle after the core reset ended with error %b, aborted %0d", apb_error, apb_aborted));
       end
       hold_frames_through_blanking();
     join
     if (waiting_error && waiting_done < core_release_edge) pass("core_reset_waiting");
     else fail("core_reset_waiting", $sformatf("weight write waiting on a pass ended at cycle %0d (error %0d), the core reset was released at cycle %0d", waiting_done, waiting_error, core_release_edge));
-    reg_read(REG_WIN_ADDR, data);
     check_after_core_reset("core_reset_registers", 32'h0D02_0100, 32'h0000_0002, 32'h0000_0008);
     window_seek(BANK_WGT0 + 2, 4 * 60 + 1);
     window_read(landed);
     if (landed === new_value || landed === 32'h0) pass("whole_write");
     else fail("whole_write", $sformatf("weight word read 0x%08h, neither the old 0 nor the written 0x%08h", landed, new_value));
-    if (data === window_address(BANK_WGT0 + 2, 4 * 60 + 2)) expect_word("first_access", "first read after the core reset", first_data, landed);
-    else if (data === window_address(BANK_WGT0 + 2, 4 * 60 + 3)) expect_word("first_access", "first read after the core reset", first_data, 32'h0);
-    else fail("first_access", $sformatf("WIN_ADDR 0x%08h after the refused write and one read", data));
     sparse_set(2, 1, 60, landed);
+
+    // Window accesses just after a quiet core reset. The APB side sees the release up to
+    // 3 APB cycles late, so a write starting in the first cycle is refused and a read
+    // starting in the fourth is served. Whether the refused write moves WIN_ADDR is left
+    // open, so the read finds word 200 or 201.
+    for (int i = 0; i < 4; i++) probe_words[i] = next_random();
+    window_seek(BANK_SEC0, 200);
+    for (int i = 0; i < 4; i++) window_write(probe_words[i]);
+    window_seek(BANK_SEC0, 200);
+    refused_value = ~probe_words[0];
+    late_value = next_random();
+    @(negedge core_clk);
+    #2.6;
+    core_reset_assert();
+    #(core_reset_min_ns);
+    core_reset_release();
+    apb_transfer(1, REG_WIN_DATA, refused_value, 1);
+    early_start = apb_setup_cycle - core_release_apb_cycle;
+    early_cycles = apb_cycles;
+    if (early_start != 1) fail("bench", $sformatf("early window write started in APB cycle %0d after the core reset", early_start));
+    if (!apb_aborted && apb_error === 1'b1) pass("first_access");
+    else fail("first_access", $sformatf("window write starting in APB cycle 1 after the core reset ended with error %b, aborted %0d", apb_error, apb_aborted));
+    while (apb_cycle < core_release_apb_cycle + 3) @(negedge apb_pclk);
+    apb_transfer(0, REG_WIN_DATA, '0, 1);
+    late_start = apb_setup_cycle - core_release_apb_cycle;
+    late_data = apb_rdata;
+    if (!apb_aborted && apb_error === 1'b0) pass("first_access");
+    else fail("first_access", $sformatf("window read starting in APB cycle %0d after the core reset ended with error %b, aborted %0d", late_start, apb_error, apb_aborted));
+    $display("after the core reset: window write in APB cycle %0d took %0d APB cycles, read in APB cycle %0d took %0d", early_start, early_cycles, late_start, apb_cycles);
+    window_write(late_value);
+    reg_read(REG_WIN_ADDR, data);
+    if (data === window_address(BANK_SEC0, 202) || data === window_address(BANK_SEC0, 203)) begin
+      skipped = int'(data) - int'(window_address(BANK_SEC0, 202));
+      expect_word("first_access", $sformatf("window read starting in APB cycle %0d after the core reset", late_start), late_data, probe_words[skipped]);
+      probe_words[skipped + 1] = late_value;
+    end else begin
+      fail("first_access", $sformatf("WIN_ADDR 0x%08h after a refused write, a read and a write from word 200 of bank 6", data));
+    end
+    check_after_core_reset("core_reset_registers", 32'h0D02_0100, 32'h0000_0002, 32'h0000_0008);
+    window_seek(BANK_SEC0, 200);
+    for (int i = 0; i < 4; i++) begin
+      window_read(data);
+      expect_word("first_access", $sformatf("secondary-path word %0d after the refused write", 200 + i), data, probe_words[i]);
+    end
+
+    // Filter back on after the two core resets
     reg_write(REG_CTRL, CTRL_FILTER_EN);
     sparse_filter_en = 1;
     next_frame_edge = core_cycle + 16;
+    if (next_frame_edge < core_release_edge + RESET_BLANKING + RELEASE_SLACK) next_frame_edge = core_release_edge + RESET_BLANKING + RELEASE_SLACK;
     sparse_frames(6);
 
     // APB reset alone mid-pass, while the core serves a weight write
@@ -1721,7 +1782,7 @@ module kyle_rnc_tb;
     if (error_outcomes > 0 && clean_outcomes > 0) pass("sweep_outcomes");
     else fail("sweep_outcomes", "the APB reset sweep did not see both outcomes");
 
-    require("first_access", 3);
+    require("first_access", 9);
     require("blanking_frames", 3);
     require("drives", 30);
   endtask
