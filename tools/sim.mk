@@ -23,13 +23,15 @@ SIM_ARGS_startup   = +test=startup +sram_fill=random +sram_seed=5
 SIM_ARGS_resets    = +test=resets +sram_fill=random +sram_seed=9
 SIM_ARGS_spacing   = +test=spacing
 
-# A run passes when its last bench line is BENCH PASS and no line says BENCH FAIL.
-# Verilator's own closing lines start with "- " and are skipped.
-sim_verdict = last=$$(grep -v '^- ' $(1) | tail -n 1); \
+# A run passes when it exits 0, its last bench line is BENCH PASS and no line says
+# BENCH FAIL. Both simulators print their own lines after the bench's last one
+# (Poppy a warning summary, Verilator its run report), so only lines starting with
+# BENCH are compared.
+sim_verdict = last=$$(grep '^BENCH ' $(1) | tail -n 1); \
 	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1); then \
 	  echo "$(2): PASS in $$seconds s"; \
 	else \
-	  grep -m 20 'BENCH FAIL' $(1); echo "$(2): FAIL in $$seconds s (log $(1))"; exit 1; \
+	  grep -m 20 'BENCH FAIL' $(1); echo "$(2): FAIL in $$seconds s (exit $$status, log $(1))"; exit 1; \
 	fi
 
 # Run-time copy of the clock-gate cell and its latch primitive
