@@ -11,6 +11,9 @@ module kyle_rnc_tb;
   localparam int RELEASE_SLACK = 8;
   localparam int REACT_CYCLES = 6;
   localparam int COMMIT_LEAD = 250;
+  localparam int PREFETCH_LEAD = 529;
+  localparam int HANDOVER_IRQ_MAX = 700;
+  localparam int ABANDON_DELAY = 6300;
   localparam int WATCHDOG_US = 20000;
 
   localparam int EXPECT_EXACT = 0;
@@ -336,6 +339,194 @@ module kyle_rnc_tb;
     for (int r = 0; r < NUM_REFS; r++) begin
       sparse_history[r][frames_since_reset % NUM_TAPS] = int'($signed(samples[16*r +: 16]));
     end
+  endfunction
+
+  // HOP MODEL
+  // Bit-exact hop for frames that the bench makes up itself. The case data is
+  // band-limited, so bins near 63 of its gradients round to zero.
+  // Loops of 64 passes or fewer take their bounds from variables, because Verilator
+  // unrolls loops with constant bounds and the model then grew to over 100 MB of C++.
+  int           model_bins = 64;
+  int           model_channels = NUM_REFS + 4;
+  int           model_pairs = NUM_REFS * NUM_SPEAKERS;
+  int           twiddle_re [0:127];
+  int           twiddle_im [0:127];
+  int           work_re [0:127];
+  int           work_im [0:127];
+  int           block [0:255];
+  int           spectrum_re [0:9][0:63];   // references 0 to 5, then microphones 0 to 3
+  int           spectrum_im [0:9][0:63];
+  longint       sum_re [0:63];
+  longint       sum_im [0:63];
+  int           gradient_re [0:63];
+  int           gradient_im [0:63];
+  int           model_weight [0:NUM_REFS-1][0:NUM_SPEAKERS-1][0:NUM_TAPS-1];
+  logic [159:0] frame_log [0:255];         // accepted frames by frame number mod 256
+
+  function automatic void make_twiddles();
+    for (int k = 0; k < 128; k++) begin
+      twiddle_re[k] = int'($floor(32767.0 * $cos(3.141592653589793 * k / 128.0) + 0.5));
+      twiddle_im[k] = int'($floor(-32767.0 * $sin(3.141592653589793 * k / 128.0) + 0.5));
+    end
+  endfunction
+
+  // FFT128 in place on work_re and work_im, natural order in and out. Butterfly b
+  // is number b mod 64 of stage b / 64 + 1.
+  function automatic void fft128(input bit inverse);
+    int re [0:127];
+    int im [0:127];
+    int h;
+    int p;
+    int index;
+    longint t_re;
+    longint t_im;
+    for (int i = 0; i < 128; i++) begin
+      re[i] = work_re[bit_reverse7(i)];
+      im[i] = work_im[bit_reverse7(i)];
+    end
+    for (int b = 0; b < 7 * 64; b++) begin
+      h = 1 << (b / 64);
+      p = (b % 64) / h * 2 * h + (b % 64) % h;
+      index = 2 * ((b % 64) % h) * 64 / h;
+      cmul(re[p + h], im[p + h], twiddle_re[index], inverse ? -twiddle_im[index] : twiddle_im[index], t_re, t_im);
+      if (inverse) begin
+        re[p + h] = int'(sat(re[p] - t_re, 16));
+        im[p + h] = int'(sat(im[p] - t_im, 16));
+        re[p] = int'(sat(re[p] + t_re, 16));
+        im[p] = int'(sat(im[p] + t_im, 16));
+      end else begin
+        re[p + h] = int'(sat(rnd(re[p] - t_re, 1), 16));
+        im[p + h] = int'(sat(rnd(im[p] - t_im, 1), 16));
+        re[p] = int'(sat(rnd(re[p] + t_re, 1), 16));
+        im[p] = int'(sat(rnd(im[p] + t_im, 1), 16));
+      end
+    end
+    for (int i = 0; i < 128; i++) begin
+      work_re[i] = re[i];
+      work_im[i] = im[i];
+    end
+  endfunction
+
+  // 256-point real transform of block, bins 0 to 63
+  function automatic void forward_transform(input int channel);
+    int mirror;
+    longint p_re;
+    longint p_im;
+    longint q_re;
+    longint q_im;
+    longint c_re;
+    longint c_im;
+    for (int i = 0; i < 128; i++) begin
+      work_re[i] = block[2 * i];
+      work_im[i] = block[2 * i + 1];
+    end
+    fft128(0);
+    for (int k = 0; k < model_bins; k++) begin
+      mirror = (128 - k) % 128;
+      p_re = rnd(work_re[k] + work_re[mirror], 1);
+      p_im = rnd(work_im[k] - work_im[mirror], 1);
+      q_re = sat(rnd(work_re[k] - work_re[mirror], 1), 16);
+      q_im = sat(rnd(work_im[k] + work_im[mirror], 1), 16);
+      cmul(q_re, q_im, twiddle_im[k], -twiddle_re[k], c_re, c_im);
+      spectrum_re[channel][k] = int'(sat(rnd(p_re + c_re, 1), 16));
+      spectrum_im[channel][k] = int'(sat(rnd(p_im + c_im, 1), 16));
+    end
+  endfunction
+
+  // Term i is bin i / 4 and microphone i mod 4
+  function automatic void gradient(input int speaker, input int reference, input int gshift);
+    logic [31:0] path;
+    int f;
+    int m;
+    longint y_re;
+    longint y_im;
+    longint e_re;
+    longint e_im;
+    for (int i = 0; i < 4 * 64; i++) begin
+      f = i / 4;
+      m = i % 4;
+      path = case_sec[speaker * 256 + m * 64 + f];
+      cmul(spectrum_re[reference][f], spectrum_im[reference][f], low_half(path), high_half(path), y_re, y_im);
+      e_re = spectrum_re[NUM_REFS + m][f];
+      e_im = spectrum_im[NUM_REFS + m][f];
+      if (m == 0) begin
+        sum_re[f] = 0;
+        sum_im[f] = 0;
+      end
+      sum_re[f] = sum_re[f] + y_re * e_re + y_im * e_im;
+      sum_im[f] = sum_im[f] + y_re * e_im - y_im * e_re;
+    end
+    for (int k = 0; k < model_bins; k++) begin
+      gradient_re[k] = int'(sat(rnd(sum_re[k], gshift), 16));
+      gradient_im[k] = int'(sat(rnd(sum_im[k], gshift), 16));
+    end
+  endfunction
+
+  // Gradient constraint and inverse transform; taps 2i and 2i+1 end in word i
+  function automatic void inverse_transform();
+    longint a_re;
+    longint a_im;
+    longint b_re;
+    longint b_im;
+    longint c_re;
+    longint c_im;
+    for (int j = 0; j < 128; j++) begin
+      a_re = (j < 64) ? gradient_re[j] : 0;
+      a_im = (j > 0 && j < 64) ? gradient_im[j] : 0;
+      b_re = (j > 64) ? gradient_re[128 - j] : 0;
+      b_im = (j > 64) ? -gradient_im[128 - j] : 0;
+      cmul(sat(a_re - b_re, 16), sat(a_im - b_im, 16), twiddle_im[j], twiddle_re[j], c_re, c_im);
+      work_re[j] = int'(sat(a_re + b_re + c_re, 16));
+      work_im[j] = int'(sat(a_im + b_im + c_im, 16));
+    end
+    fft128(1);
+  endfunction
+
+  // The hop ending at frame last, committed on model_weight
+  function automatic void model_hop(input int last, input int mu, input int dshift, input int gshift, input int leak);
+    logic [159:0] samples;
+    int r;
+    int k;
+    longint tap;
+    longint delta;
+    longint weight;
+    make_twiddles();
+    for (int channel = 0; channel < model_channels; channel++) begin
+      for (int i = 0; i < 256; i++) begin
+        samples = frame_log[(last - 255 + i) % 256];
+        block[i] = (channel >= NUM_REFS && i < 192) ? 0 : int'($signed(samples[16 * channel +: 16]));
+      end
+      forward_transform(channel);
+    end
+    for (int pair = 0; pair < model_pairs; pair++) begin
+      r = pair % NUM_REFS;
+      k = pair / NUM_REFS;
+      gradient(k, r, gshift);
+      inverse_transform();
+      for (int t = 0; t < NUM_TAPS; t++) begin
+        tap = (t % 2 == 0) ? work_re[t / 2] : work_im[t / 2];
+        delta = sat(rnd(tap * mu, 15), 16);
+        weight = model_weight[r][k][t];
+        weight = weight - ((leak == 0) ? 0 : (weight >>> leak)) - (delta <<< dshift);
+        model_weight[r][k][t] = int'(sat(weight, 32));
+      end
+    end
+  endfunction
+
+  // Drives of the frame about to be sent with samples, from model_weight
+  function automatic logic [95:0] model_drives(input logic [159:0] samples);
+    logic [95:0] drives;
+    logic [159:0] older;
+    longint acc [0:NUM_SPEAKERS-1];
+    for (int k = 0; k < NUM_SPEAKERS; k++) acc[k] = 0;
+    for (int t = 0; t < NUM_TAPS && t <= frames_since_reset; t++) begin
+      older = (t == 0) ? samples : frame_log[(frames_since_reset - t) % 256];
+      for (int i = 0; i < NUM_REFS * NUM_SPEAKERS; i++) begin
+        acc[i / NUM_REFS] = acc[i / NUM_REFS] + longint'(model_weight[i % NUM_REFS][i / NUM_REFS][t]) * longint'($signed(older[16 * (i % NUM_REFS) +: 16]));
+      end
+    end
+    for (int k = 0; k < NUM_SPEAKERS; k++) drives[24 * k +: 24] = drive_from_sum(acc[k]);
+    return drives;
   endfunction
 
   // LOUDSPEAKER MONITOR
@@ -670,6 +861,7 @@ module kyle_rnc_tb;
       else if (new_weights_due && hops_started > 0 && tolerant_play) pending_check = "weight_switch";
       else pending_check = "drives";
       forced_check = "";
+      frame_log[frames_since_reset % 256] = samples;
       if (sparse_active) begin
         sparse_push(samples);
         frames_since_reset = frames_since_reset + 1;
@@ -1038,11 +1230,110 @@ module kyle_rnc_tb;
       begin
         play_case(0, case_frame_count - 1, MIN_SPACING, NOMINAL_SPACING);
         finish_case(1);
+        noise_hops();
         background_stop = 1;
       end
     join
     require("drives", case_frame_count);
     require("hop_done", 1);
+    require("phase2_abandon", 1);
+    require("noise_weights", 1);
+    require("noise_drives", HOP_FRAMES + 4);
+  endtask
+
+  // NOISE HOPS
+  // Full-band noise frames continue the settings case, whose weights end at zero.
+  // The next hop is abandoned in phase 2 and the one after it must match the model.
+  // A hop starts about 520 cycles after its last frame, and phases 1 and 2 take 4,225
+  // and 3,092 cycles when no frame comes, so ABANDON_DELAY lands mid phase 2.
+  localparam logic [31:0] NOISE_STEP = 32'h0908_4000;  // MU 16384, DSHIFT 8, GSHIFT 9
+  localparam logic [31:0] NOISE_LEAK = 32'h0000_0002;
+
+  function automatic logic [159:0] noise_samples();
+    logic [159:0] samples;
+    logic signed [31:0] value;
+    for (int c = 0; c < 10; c++) begin
+      value = next_random();
+      samples[16 * c +: 16] = 16'(value >>> 18);
+    end
+    return samples;
+  endfunction
+
+  task automatic play_noise(input int first, input int last);
+    bit accepted;
+    logic [159:0] samples;
+    for (int n = first; n <= last; n++) begin
+      wait_for_edge(next_frame_edge);
+      samples = noise_samples();
+      forced_check = "noise_drives";
+      send_frame(samples, n, EXPECT_EXACT, model_drives(samples), '0, accepted);
+      if (!accepted) fail("bench", $sformatf("noise frame %0d was not accepted", n));
+      next_frame_edge = last_accept + MIN_SPACING;
+    end
+  endtask
+
+  task automatic check_model_weights(input string check);
+    logic [31:0] data;
+    logic [31:0] want;
+    int mismatches;
+    mismatches = 0;
+    window_seek(BANK_WGT0, 0);
+    for (int i = 0; i < 3072; i++) begin
+      window_read(data);
+      want = model_weight[i / 512][i % 4][(i % 512) / 4];
+      if (data !== want) begin
+        mismatches = mismatches + 1;
+        if (mismatches <= 8) fail(check, $sformatf("bank %0d word %0d read 0x%08h, expected 0x%08h", i / 512, i % 512, data, want));
+      end
+    end
+    if (mismatches == 0) pass(check);
+    else fail(check, $sformatf("%0d of 3072 weight words differ from the model", mismatches));
+  endtask
+
+  task automatic noise_hops();
+    int abandoned;
+    int checked;
+    int start;
+    int edge_bins;
+    int nonzero;
+
+    for (int i = 0; i < 3072; i++) model_weight[i / 512][i % 4][(i % 512) / 4] = case_wgt_end[i];
+    abandoned = frames_since_reset | (HOP_FRAMES - 1);
+    checked = abandoned + HOP_FRAMES;
+    reg_write(REG_STEP, NOISE_STEP);
+    reg_write(REG_LEAK, NOISE_LEAK);
+    next_frame_edge = core_cycle + EVENT_SETTLE;
+    if (next_frame_edge < last_accept + MIN_SPACING) next_frame_edge = last_accept + MIN_SPACING;
+    play_noise(frames_since_reset, abandoned);
+
+    // ADAPT_EN cleared in phase 2
+    wait_for_edge(last_accept + ABANDON_DELAY);
+    reg_write(REG_CTRL, CTRL_FILTER_EN);
+    case_adapt_en = 0;
+    repeat (EVENT_SETTLE) @(negedge core_clk);
+    hop_pending = 0;
+    wait_status(STATUS_HOP_BUSY, 1'b0, 1000, "phase2_abandon");
+    reg_write(REG_CTRL, CTRL_FILTER_EN | CTRL_ADAPT_EN);
+    case_adapt_en = 1;
+
+    // The next hop from the same zero weights
+    play_noise(abandoned + 1, checked);
+    model_hop(checked, NOISE_STEP[14:0], NOISE_STEP[19:16], NOISE_STEP[27:24], NOISE_LEAK[4:0]);
+    edge_bins = 0;
+    nonzero = 0;
+    for (int pair = 0; pair < model_pairs; pair++) begin
+      gradient(pair / NUM_REFS, pair % NUM_REFS, NOISE_STEP[27:24]);
+      if (gradient_re[63] != 0 || gradient_im[63] != 0) edge_bins = edge_bins + 1;
+    end
+    for (int i = 0; i < 3072; i++) if (model_weight[i / 512][i % 4][(i % 512) / 4] != 0) nonzero = nonzero + 1;
+    $display("noise hop ending at frame %0d: %0d of 24 gradients reach bin 63, %0d of 3072 weights not zero", checked, edge_bins, nonzero);
+    if (edge_bins < 12 || nonzero < 2048) fail("bench", "the noise frames leave the model hop nearly empty");
+    start = core_cycle;
+    while (hop_pending && core_cycle - start < 2 * HOP_LATENCY_MAX) @(negedge core_clk);
+    if (hop_pending) fail("noise_weights", $sformatf("no HOP_DONE for the hop ending at frame %0d", checked));
+    check_model_weights("noise_weights");
+    play_noise(checked + 1, checked + 4);
+    wait (!frame_pending);
   endtask
 
   // START-UP RUN
@@ -1791,6 +2082,7 @@ module kyle_rnc_tb;
   task automatic run_spacing();
     bit accepted;
     int commit_cycles;
+    int handover_accept;
 
     load_case("workload", 1);
     if (case_frame_count < 388) begin
@@ -1857,7 +2149,23 @@ module kyle_rnc_tb;
         // The model from zero weights, through the first hop
         next_frame_edge = core_release_edge + RESET_BLANKING + RELEASE_SLACK + 64;
         if (next_frame_edge < core_cycle + 64) next_frame_edge = core_cycle + 64;
-        play_case(0, 256, MIN_SPACING, NOMINAL_SPACING);
+        play_case(0, 255, MIN_SPACING, MIN_SPACING);
+
+        // Frame 256 in the commit's prefetch, before the sweep has read word 0.
+        // The sweep starts about 532 cycles before apb_irq shows HOP_DONE and prefetches
+        // for 7 cycles. PREFETCH_LEAD aims at the middle of them, which leaves room for
+        // the one APB cycle of jitter in the measured commit time.
+        wait_for_edge(last_accept + commit_cycles - PREFETCH_LEAD);
+        if (!hop_pending) fail("prefetch_handover", "HOP_DONE came before the frame meant for the commit prefetch");
+        forced_check = "prefetch_handover";
+        send_frame(case_frames[256], 256, EXPECT_EXACT, case_spk[256], case_spk[256], accepted);
+        if (!accepted) fail("bench", "frame 256 was not accepted");
+        handover_accept = last_accept;
+        while (hop_pending && core_cycle - handover_accept < 2 * HANDOVER_IRQ_MAX) @(negedge core_clk);
+        if (!hop_pending && hop_end_accept + last_hop_cycles - handover_accept <= HANDOVER_IRQ_MAX) pass("prefetch_handover");
+        else fail("prefetch_handover", $sformatf("no HOP_DONE within %0d cycles of frame 256, so the commit did not finish in its pass", HANDOVER_IRQ_MAX));
+        $display("frame 256 accepted %0d cycles after hop 255 ended, HOP_DONE %0d cycles later", handover_accept - hop_end_accept, hop_end_accept + last_hop_cycles - handover_accept);
+        next_frame_edge = last_accept + MIN_SPACING;
 
         // ADAPT_EN cleared in phase 1 abandons the hop ending at frame 319
         play_case(257, 319, MIN_SPACING, MIN_SPACING);

@@ -75,6 +75,41 @@ package rnc_tb_pkg;
     return frame >= FIRST_HOP_END && frame % HOP_FRAMES == HOP_FRAMES - 1;
   endfunction
 
+  // ARITHMETIC OF THE HOP
+  function automatic longint rnd(input longint value, input int shift);
+    if (shift == 0) return value;
+    return (value + (64'sd1 <<< (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic longint sat(input longint value, input int bits);
+    longint high;
+    high = (64'sd1 <<< (bits - 1)) - 1;
+    if (value > high) return high;
+    if (value < -high - 1) return -high - 1;
+    return value;
+  endfunction
+
+  function automatic void cmul(input longint a_re, input longint a_im, input longint w_re, input longint w_im,
+                               output longint p_re, output longint p_im);
+    p_re = sat(rnd(a_re * w_re - a_im * w_im, 15), 16);
+    p_im = sat(rnd(a_re * w_im + a_im * w_re, 15), 16);
+  endfunction
+
+  function automatic int bit_reverse7(input int value);
+    int reversed;
+    reversed = 0;
+    for (int i = 0; i < 7; i++) reversed = (reversed << 1) | ((value >> i) & 1);
+    return reversed;
+  endfunction
+
+  function automatic int low_half(input logic [31:0] word);
+    return int'($signed(word[15:0]));
+  endfunction
+
+  function automatic int high_half(input logic [31:0] word);
+    return int'($signed(word[31:16]));
+  endfunction
+
   // sat(rnd(acc, 22), 24) of the output filter
   function automatic logic [23:0] drive_from_sum(input longint acc);
     longint rounded;
