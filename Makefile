@@ -1,6 +1,7 @@
 DESIGN    = kyle_rnc
 BUILD     = build/$(DESIGN)
 THREADS   = 8
+PYTHON    = $(or $(PYTHON_EXE),python3)       # with the klayout module
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 SHELL       = /bin/bash
@@ -15,8 +16,9 @@ include tools/flow.mk
 
 # SIMULATION
 -include tools/sim.mk
+include tools/checks.mk
 
-.PHONY: all views synth floorplan scan place check_floorplan check_floorplan_bad early clean_flow
+.PHONY: all kit_views views synth floorplan scan global_place stitch place cts shift_hold global_route detail_route finish route rules rules_bad clock_report picture scan_check scan_check_bad check_floorplan check_floorplan_bad early signoff clean_flow
 all: place check_floorplan
 
 # CONTENT STAMPS
@@ -33,7 +35,16 @@ VIEWS_STAMP     := $(call content_stamp,views,flow/kit_views.tcl flow/settings.t
 SYNTH_STAMP     := $(call content_stamp,synth,$(VIEWS_STAMP) $(RTL_FILES) constraints/func.sdc $(TOOL_FILES))
 FLOORPLAN_STAMP := $(call content_stamp,floorplan,$(SYNTH_STAMP) flow/floorplan.tcl flow/lib.tcl)
 SCAN_STAMP      := $(call content_stamp,scan,$(FLOORPLAN_STAMP) flow/scan_swap.tcl)
-PLACE_STAMP     := $(call content_stamp,place,$(SCAN_STAMP) flow/place.tcl)
+GLOBAL_STAMP    := $(call content_stamp,global,$(SCAN_STAMP) flow/global_place.tcl)
+STITCH_STAMP    := $(call content_stamp,stitch,$(GLOBAL_STAMP) flow/scan_stitch.tcl)
+PLACE_STAMP     := $(call content_stamp,place,$(STITCH_STAMP) flow/place.tcl)
+CTS_STAMP       := $(call content_stamp,cts,$(PLACE_STAMP) flow/cts.tcl)
+SHIFT_STAMP     := $(call content_stamp,shift,$(CTS_STAMP) flow/shift_hold.tcl constraints/shift.sdc)
+GROUTE_STAMP    := $(call content_stamp,groute,$(SHIFT_STAMP) flow/global_route.tcl)
+ROUTE_STAMP     := $(call content_stamp,route,$(GROUTE_STAMP) flow/detail_route.tcl)
+FINAL_STAMP     := $(call content_stamp,final,$(ROUTE_STAMP) flow/finish.tcl)
+GDS_STAMP       := $(call content_stamp,gds,$(FINAL_STAMP) flow/merge_gds.py)
+HANDOFF_STAMP   := $(call content_stamp,handoff,$(GDS_STAMP) flow/write_views.tcl)
 
 LOGS = $(BUILD)/logs
 
@@ -43,7 +54,7 @@ $(VIEWS): $(VIEWS_STAMP)
 	@mkdir -p $(LOGS)
 	tclsh flow/kit_views.tcl | tee $(LOGS)/views.log
 	touch $@
-views: $(VIEWS)
+kit_views: $(VIEWS)
 
 # SYNTHESIS
 $(BUILD)/synth.v: $(SYNTH_STAMP) | $(VIEWS)
@@ -62,10 +73,111 @@ $(BUILD)/scan.odb $(BUILD)/scan.def &: $(SCAN_STAMP) | $(BUILD)/floorplan.odb
 	$(PNR) -log $(LOGS)/scan.log flow/scan_swap.tcl
 scan: $(BUILD)/scan.odb
 
+# GLOBAL PLACEMENT
+$(BUILD)/global.odb $(BUILD)/global.def &: $(GLOBAL_STAMP) | $(BUILD)/scan.odb
+	$(PNR) -log $(LOGS)/global_place.log flow/global_place.tcl
+global_place: $(BUILD)/global.odb
+
+# SCAN CHAINS
+$(BUILD)/stitched.odb $(BUILD)/stitched.def &: $(STITCH_STAMP) | $(BUILD)/global.odb
+	$(PNR) -log $(LOGS)/scan_stitch.log flow/scan_stitch.tcl
+stitch: $(BUILD)/stitched.odb
+
 # PLACEMENT AND REPAIR
-$(BUILD)/placed.odb $(BUILD)/placed.def &: $(PLACE_STAMP) | $(BUILD)/scan.odb
+$(BUILD)/placed.odb $(BUILD)/placed.def &: $(PLACE_STAMP) | $(BUILD)/stitched.odb
 	$(PNR) -log $(LOGS)/place.log flow/place.tcl
 place: $(BUILD)/placed.odb
+
+# CLOCK TREE AND REPAIR
+$(BUILD)/cts.odb $(BUILD)/cts.def &: $(CTS_STAMP) | $(BUILD)/placed.odb
+	$(PNR) -log $(LOGS)/cts.log flow/cts.tcl
+cts: $(BUILD)/cts.odb
+
+# HOLD IN SHIFT MODE
+$(BUILD)/shift_hold.odb $(BUILD)/shift_hold.def &: $(SHIFT_STAMP) | $(BUILD)/cts.odb
+	$(PNR) -log $(LOGS)/shift_hold.log flow/shift_hold.tcl
+shift_hold: $(BUILD)/shift_hold.odb
+
+# GLOBAL ROUTE, REPAIR AND ANTENNAS
+$(BUILD)/grouted.odb $(BUILD)/grouted.def &: $(GROUTE_STAMP) | $(BUILD)/shift_hold.odb
+	$(PNR) -log $(LOGS)/global_route.log flow/global_route.tcl
+global_route: $(BUILD)/grouted.odb
+
+# DETAILED ROUTE
+$(BUILD)/routed.odb $(BUILD)/routed.def &: $(ROUTE_STAMP) | $(BUILD)/grouted.odb
+	$(PNR) -log $(LOGS)/detail_route.log flow/detail_route.tcl
+detail_route: $(BUILD)/routed.odb
+
+# FILL, FINAL DATABASE AND NETLIST
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(FINAL_STAMP) | $(BUILD)/routed.odb
+	$(PNR) -log $(LOGS)/finish.log flow/finish.tcl
+finish: $(BUILD)/final.odb
+
+# GDS
+$(BUILD)/final.gds: $(GDS_STAMP) | $(BUILD)/final.def
+	$(PYTHON) flow/merge_gds.py $(BUILD)/final.def $(BUILD)/final.part.gds 2>&1 | tee $(LOGS)/merge_gds.log
+	mv $(BUILD)/final.part.gds $@
+route: $(BUILD)/final.gds
+
+# HAND-OFF VIEWS
+# Timing views one corner a session, then the abstract with the netlist and
+# the constraints of each mode.
+VIEW_DIR = $(BUILD)/views
+$(VIEW_DIR)/done: $(HANDOFF_STAMP) | $(BUILD)/final.gds
+	@mkdir -p $(VIEW_DIR)
+	for view in ss tt ff abstract func shift; do \
+	    VIEW=$$view $(PNR) -log $(LOGS)/views_$$view.log flow/write_views.tcl || exit 1; done
+	cp $(BUILD)/final.gds $(BUILD)/final_ss.spef $(BUILD)/final_tt.spef $(BUILD)/final_ff.spef $(VIEW_DIR)/
+	ls -l $(VIEW_DIR)
+	touch $@
+views: $(VIEW_DIR)/done
+
+# CLOCK REPORT
+# Latency and skew of each tree, SRAM clock pins against their capture
+# registers and port registers against the mean arrival, on extracted wires.
+clock_report: $(BUILD)/final.def
+	STAGE=final $(PNR) -log $(LOGS)/clock_report.log scripts/clock_report.tcl
+
+# PICTURE
+picture: $(BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/picture.log flow/picture.tcl
+	@ls -l $(BUILD)/final.png
+
+# SCAN CHAIN SIMULATION
+# Shifts a random pattern through every chain of the final netlist. The bad
+# case cuts one chain short by a flop and must fail.
+scan_check: $(BUILD)/final.v
+	@mkdir -p $(LOGS)
+	python3 scripts/scan_check.py $(BUILD)/final.v $(BUILD)/reports/scan_chains.txt $(BUILD)/scan_check 2>&1 | tee $(LOGS)/scan_check.log
+
+scan_check_bad: $(BUILD)/final.v
+	@mkdir -p $(LOGS)
+	@if python3 scripts/scan_check.py $(BUILD)/final.v $(BUILD)/reports/scan_chains.txt $(BUILD)/scan_check_bad \
+	    --break-chain 3 > $(LOGS)/scan_check_bad.log 2>&1; then \
+	    echo "scan_check passed a netlist with chain 3 cut short, which must fail"; exit 1; fi
+	@grep -E 'SCD moved|^chain  3:|^SCAN' $(LOGS)/scan_check_bad.log
+	@grep -qE '^chain  3: .* [1-9][0-9]* wrong' $(LOGS)/scan_check_bad.log || { echo "chain 3 did not fail"; exit 1; }
+	@echo "scan_check failed the cut chain as expected"
+
+# LAYOUT RULES
+# Reserved met4 tracks, clock trunk layers and placement padding on the
+# final layout.
+rules: $(BUILD)/final.def
+	@mkdir -p $(LOGS)
+	python3 scripts/check_rules.py $(BUILD)/final.def $(BUILD)/reports/rules.rpt 2>&1 | tee $(LOGS)/rules.log
+
+# A copy of the final layout with one fault of each kind must fail, on
+# exactly the faults planted.
+rules_bad: $(BUILD)/final.def
+	@mkdir -p $(LOGS)
+	python3 scripts/plant_rule_faults.py $(BUILD)/final.def $(BUILD)/rules_bad.def $(BUILD)/rules_bad.txt
+	@if python3 scripts/check_rules.py $(BUILD)/rules_bad.def $(BUILD)/reports/rules_bad.rpt > $(LOGS)/rules_bad.log 2>&1; then \
+	    echo "check_rules passed $(BUILD)/rules_bad.def, which must fail"; exit 1; fi
+	@cat $(LOGS)/rules_bad.log
+	@while IFS=$$'\t' read -r rule name; do \
+	    grep "^FAIL $$rule:" $(LOGS)/rules_bad.log | grep -qF "$$name" || { echo "missing fault: $$rule $$name"; exit 1; }; \
+	done < $(BUILD)/rules_bad.txt
+	@echo "check_rules failed the planted copy as expected"
 
 # FLOORPLAN CHECK
 CHECK_FLOORPLAN = $(OPENROAD) scripts/check_floorplan.tcl
@@ -89,8 +201,20 @@ check_floorplan_bad: $(BUILD)/placed.def $(VIEWS)
 early: $(BUILD)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
 
+# SIGN-OFF
+# A clean build to GDS, every sign-off check, then the project's own checks.
+# The own checks run even when sign-off fails, and either failure fails.
+signoff:
+	$(MAKE) clean_flow
+	$(MAKE) route
+	@mkdir -p $(LOGS)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) 2>&1 | tee $(LOGS)/signoff.log; status=$$?; \
+	$(MAKE) check_floorplan check_floorplan_bad rules rules_bad scan_check scan_check_bad || status=1; \
+	exit $$status
+
 clean_flow:
-	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/synth.v $(STAMPS) $(BUILD)/kit
+	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/*.gds $(BUILD)/*.spef $(BUILD)/*.png \
+	    $(BUILD)/rules_bad.txt $(STAMPS) $(BUILD)/kit $(VIEW_DIR) $(BUILD)/scan_check $(BUILD)/scan_check_bad
 
 # LANDING CHECKS
 .PHONY: ci

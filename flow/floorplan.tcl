@@ -53,7 +53,15 @@ set sram [[ord::get_db] findMaster $sram_master]
 set macro_width [expr {[$sram getWidth] / double($dbu)}]
 set macro_height [expr {[$sram getHeight] / double($dbu)}]
 set columns [llength [lindex $macro_rows 0 1]]
-set west_column [expr {$core_width - $columns * $macro_width - ($columns - 1) * $macro_column_gap - $east_channel}]
+if {[llength $macro_column_gaps] != $columns - 1} {
+    error "[llength $macro_column_gaps] channel widths given for $columns macro columns"
+}
+foreach gap $macro_column_gaps {
+    if {$gap < $macro_column_gap} {
+        error "a channel of $gap um between macro columns is under the least of $macro_column_gap um"
+    }
+}
+set west_column [expr {$core_width - $columns * $macro_width - [tcl::mathop::+ {*}$macro_column_gaps] - $east_channel}]
 set west_column [snap_down $west_column $site_width]
 if {$west_column < $macro_column_gap} {
     error "the west column of [format %.1f $west_column] um is too narrow for the core of [format %.1f $core_width] um"
@@ -107,11 +115,17 @@ if {$north_channel < $north_channel_least} {
     error "north channel of [format %.1f $north_channel] um is under $north_channel_least um: the core is too low for the macro rows"
 }
 
+set column_lefts {}
+set x [expr {$core_x0 + $west_column}]
+foreach gap [concat $macro_column_gaps 0] {
+    lappend column_lefts $x
+    set x [expr {$x + $macro_width + $gap}]
+}
+
 set placed {}
 foreach row $macro_rows bottom $row_bottoms number {1 2 3 4} {
     lassign $row orientation names
-    set x [expr {$core_x0 + $west_column}]
-    foreach name $names {
+    foreach name $names x $column_lefts {
         if {$name ne ""} {
             set instance [lsearch -inline -regexp $srams "^[string map {. \\.} $name]\[./\]u_macro\$"]
             if {$instance eq ""} {
@@ -122,7 +136,6 @@ foreach row $macro_rows bottom $row_bottoms number {1 2 3 4} {
             lappend placed $instance
             puts $plan [format "row %d %-3s %-16s at %8.2f %8.2f" $number $orientation $instance $x $bottom]
         }
-        set x [expr {$x + $macro_width + $macro_column_gap}]
     }
 }
 if {[llength $placed] != [llength $srams]} {
@@ -137,17 +150,24 @@ puts $plan "row channels       $channel_heights um"
 puts $plan "north channel      [format %10.2f $north_channel] um"
 
 # CHANNEL BLOCKAGES
-# The gaps between macro columns and the east channel carry the short-edge
-# pins. Soft blockages keep the global placer from flooding them with logic,
-# and leave room for buffers.
+# The gaps between macro columns carry every wire that crosses a macro row,
+# and the short-edge pins. Cells there take the met2 tracks that those wires
+# need, and repair strings buffers along them, so the gaps between two macros
+# get no rows (below) and a hard blockage for the global placer. The east
+# channel keeps a soft blockage.
+set gaps {}
 foreach bottom $row_bottoms {
-    set y0 [expr {$bottom - $macro_halo}]
-    set y1 [expr {$bottom + $macro_height + $macro_halo}]
-    for {set column 1} {$column <= $columns} {incr column} {
-        set x0 [expr {$core_x0 + $west_column + $column * $macro_width + ($column - 1) * $macro_column_gap}]
-        set x1 [expr {$column < $columns ? $x0 + $macro_column_gap : $core_x1}]
-        set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
-        $blockage setSoft
+    set top [expr {$bottom + $macro_height}]
+    foreach left $column_lefts right [concat [lrange $column_lefts 1 end] $core_x1] {
+        set x0 [expr {$left + $macro_width}]
+        if {$right < $core_x1} {
+            odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $bottom] [to_dbu $right] [to_dbu $top]
+            lappend gaps [list $x0 $bottom $right $top]
+        } else {
+            set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu [expr {$bottom - $macro_halo}]] \
+                [to_dbu $right] [to_dbu [expr {$top + $macro_halo}]]]
+            $blockage setSoft
+        }
     }
 }
 
@@ -204,6 +224,42 @@ puts $plan "south pins         [llength $south_names]"
 puts $plan "west pins          [llength $west_names]"
 
 # ROWS AND TAPS
+# Rows beside the macros lose the piece in each gap before the taps go in,
+# so that the tap pattern sees the row ends there.
+proc cut_row {row x0 x1} {
+    global block site_width
+    set site_dbu [to_dbu $site_width]
+    lassign [$row getOrigin] origin_x origin_y
+    set count [$row getSiteCount]
+    set end_x [expr {$origin_x + $count * $site_dbu}]
+    set first [expr {int(floor(([to_dbu $x0] - $origin_x) / double($site_dbu)))}]
+    set resume [expr {int(ceil(([to_dbu $x1] - $origin_x) / double($site_dbu)))}]
+    if {$first >= $count || $resume <= 0} {
+        return
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$first > 0} {
+        odb::dbRow_create $block ${name}_a $site $origin_x $origin_y $orient HORIZONTAL $first $site_dbu
+    }
+    if {$resume < $count} {
+        odb::dbRow_create $block ${name}_b $site [expr {$origin_x + $resume * $site_dbu}] $origin_y $orient \
+            HORIZONTAL [expr {$count - $resume}] $site_dbu
+    }
+}
+
+foreach gap $gaps {
+    lassign $gap x0 y0 x1 y1
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= [to_dbu $y0] || [$box yMin] >= [to_dbu $y1]} continue
+        if {[$box xMax] <= [to_dbu $x0] || [$box xMin] >= [to_dbu $x1]} continue
+        cut_row $row $x0 $x1
+    }
+}
+
 # Rows are cut back by the halo around each SRAM, and row pieces under 14 um
 # are dropped, since they would get no tap.
 tapcell -distance 14 -tapcell_master $tap_master \

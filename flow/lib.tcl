@@ -25,8 +25,13 @@ proc read_views {corners} {
 }
 
 proc read_mode {mode} {
-    global mode_sdc kit_dont_use
+    global mode_sdc kit_dont_use free_scan_ports
     read_sdc [dict get $mode_sdc $mode]
+    if {$mode eq "func"} {
+        foreach port $free_scan_ports {
+            unset_case_analysis [get_ports $port]
+        }
+    }
     set_dont_use $kit_dont_use
 }
 
@@ -76,14 +81,14 @@ proc padded_masters {} {
     return [lsort $names]
 }
 
-# Placement padding of the manufacturability rules, and the conb_1 spacing
-# that keeps npc.2 clean. It is not kept in the database, so every stage that
-# legalizes cells calls this first.
+# Placement padding of the manufacturability rules, and the spacing that
+# keeps npc.2 clean beside some cells. It is not kept in the database, so
+# every stage that legalizes cells calls this first.
 proc apply_padding {} {
-    global pad_sites
+    global pad_sites npc_padded_masters
     set masters [padded_masters]
     set_placement_padding -masters $masters -left $pad_sites -right $pad_sites
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    set_placement_padding -masters $npc_padded_masters -left 1 -right 1
     return [llength $masters]
 }
 
@@ -98,4 +103,38 @@ proc report_stage_timing {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
     report_design_area
     report_design_area >> $path
+}
+
+proc driver_of {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+    return NULL
+}
+
+# Clock port behind a clock pin, through the tree's buffers and the clock
+# gates. An inverter on the way is refused, since every flop here is meant to
+# take the rising edge of its port.
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach port [$net getBTerms] {
+            return [$port getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(sdlclkp|dlclkp)_} $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {__(clkbuf|buf|clkdlybuf4s\d+)_\d+$} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            error "clock of [$inst getName] passes $master"
+        }
+    }
+    error "clock network deeper than 64 cells"
 }

@@ -2,6 +2,10 @@
 set design kyle_rnc
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
 set mode_sdc {func constraints/func.sdc shift constraints/shift.sdc}
+# The layout is timed with the scan controls free, although func holds them
+# at 0: repair then builds buffer trees on their loads, which sign-off holds
+# to the slew limit in every mode, and pads the shift paths for hold.
+set free_scan_ports {scan_en scan_mode}
 
 # KIT
 set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref
@@ -50,11 +54,14 @@ set utilization_limits {50.0 68.0}
 set core_aspect 0.75                          ;# height over width
 set core_margin 20.0                          ;# core to die, room for the ring
 set south_strip 350.0
-# Vertical wires between the south strip and the channels pass the macro rows
-# through these gaps. At 60 um a trial global route of the placed design left
-# 7,200 gcell edges short on met2 and met4 beside the macros of rows 1 and 2;
-# at 100 um it left none.
-set macro_column_gap 100.0
+# Vertical wires between the channels pass the macro rows through the gaps
+# between columns, west to east below. At 60 um a trial global route left
+# 7,200 gcell edges short on met2 and met4 beside the macros of rows 1 and 2.
+# At 100 um the two middle gaps still ran short across row 2, where the
+# write-back to the row 2 weights and the pool deltas cross from the MAC
+# channel, so they are 150 um wide and the west column gives up the width.
+set macro_column_gap 100.0                    ;# least gap, as checked
+set macro_column_gaps {150.0 150.0 100.0}
 set east_channel 60.0
 set macro_halo 10.0                           ;# placement keep-out around each SRAM
 set macro_top_grid 6.9
@@ -62,7 +69,9 @@ set macro_top_offset 0.8
 # Shares of the height left between the macro rows, south to north, the last
 # being the channel along the north edge: read ports and MACs between rows 1
 # and 2, write ports between rows 2 and 3, lane reads between rows 3 and 4.
-set channel_shares {200 150 170 80}
+# The channel above row 2 takes the most, since the wires out of the gaps
+# fan out along it.
+set channel_shares {180 200 140 80}
 set north_channel_least 60.0
 # Rows from south to north, slots from west to east; {} is a slot left for logic.
 set macro_rows {
@@ -104,16 +113,25 @@ set ring_core_offset 2.0
 set min_routing_layer met1
 set max_routing_layer met4
 set supply_top_layer met5
-set clock_routing_layers met3-met4            ;# clock nets above the last buffer stage, applied at the clock tree
+set clock_routing_layers met3-met4            ;# clock nets above the last buffer stage, from global routing on
 
 # MANUFACTURABILITY RULES
 set pad_pin_count 6                           ;# masters with this many signal pins or more get padding
 set pad_sites 1
 set reserved_track_step 4                     ;# every fourth met4 track between straps
 set reserved_layer met4
+# These masters break npc.2 against some neighbours when abutted (and2_0
+# against buf_1, clkbuf_1, o21ai_0 and a21boi_1 in the kit's deck), so they
+# keep one site free on each side as well.
+set npc_padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
 # SCAN
 set scan_chain_count 12
+set scan_clocks {core_clk apb_pclk}            ;# most flops first
+set stripe_height 40.0                        ;# serpentine stripes within a chain's band
+set lockup_master sky130_fd_sc_hd__dlxtn_1
+set lockup_name scan_lockup                   ;# listed as an allowed latch at sign-off
+set sync_first_stage {*.stage1*}              ;# first flop of rnc_sync and rnc_rstsync
 
 # PLACEMENT
 set place_corners {ss}
@@ -121,3 +139,43 @@ set place_density 0.55
 set place_seed 1
 set setup_margin 0.0
 set max_fanout 16
+
+# CLOCK TREE
+# From the tree on, setup is repaired at ss and hold at ff.
+set repair_corners {ss ff}
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_cluster_size 24
+set cts_cluster_diameter 60.0
+set cts_max_skew 0.25
+set balance_clocks {core_clk apb_pclk}        ;# reference tree, tree delayed at its root
+set balance_cell sky130_fd_sc_hd__clkbuf_2
+set balance_corner ff
+set balance_tolerance 0.03
+set balance_most_cells 40
+set hold_margin 0.1
+# Registers on port paths stay within the larger of 3% of the period and
+# 0.5 ns of their clock's mean arrival, the sign-off window with macros.
+set port_groups {
+    core_clk {smp_*} {spk_*}
+    apb_pclk {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*} {apb_prdata* apb_pready apb_pslverr apb_irq}
+}
+set port_register_window {0.03 0.5}
+
+# ROUTING
+set groute_iterations 100
+set route_slew_margin 20                      ;# percent of the limits kept for detailed routes
+set route_cap_margin 20
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30                         ;# percent kept below the antenna ratios
+set droute_iterations 64
+# Router-specific options and the command that holds given nets to a layer
+# range come from the tool settings; both may be empty.
+set droute_tool_options [expr {[info exists ::env(DROUTE_OPTIONS)] ? $::env(DROUTE_OPTIONS) : ""}]
+set route_trunk_command [expr {[info exists ::env(ROUTE_TRUNK_COMMAND)] ? $::env(ROUTE_TRUNK_COMMAND) : ""}]
+
+# FILL AND GDS
+set filler_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set cell_gds $kit_dir/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+set sram_gds $kit_dir/sky130_sram_macros/gds/$sram_master.gds
+set gds_layer_map $::env(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map

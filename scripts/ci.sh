@@ -43,17 +43,24 @@ step unit_sram bash tb/unit/sram_run.sh
 step unit_apb bash tb/unit/apb_run.sh
 step unit_engine bash tb/unit/engine_run.sh
 step unit_realtime bash tb/unit/rt_run.sh
+step four_state make xprop
+step four_state_bad_input make xprop_bad
 
 # FUNCTION SIGN-OFF
 step signoff_function signoff_step "$LOGS/signoff_function.out" signoff/kyle_rnc.toml \
     --only lock,design,bench${CI_MUTANTS:+,mutants} --out build/signoff/ci_function -j "$THREADS"
 
 # FLOW AT FULL SIZE
-step flow make THREADS="$THREADS" place
+step flow_to_placement make THREADS="$THREADS" place
 step early signoff_step "$LOGS/early.out" signoff/kyle_rnc.toml \
     --early build/kyle_rnc/placed.def --out build/signoff/ci_early -j "$THREADS"
 step floorplan_check make THREADS="$THREADS" check_floorplan
 step floorplan_check_bad_input make THREADS="$THREADS" check_floorplan_bad
+step flow_to_gds make THREADS="$THREADS" route
+step layout_rules make THREADS="$THREADS" rules
+step layout_rules_bad_input make THREADS="$THREADS" rules_bad
+step scan_chains make THREADS="$THREADS" scan_check
+step scan_chains_bad_input make THREADS="$THREADS" scan_check_bad
 
 echo
 if [ $failed -ne 0 ]; then

@@ -1,0 +1,69 @@
+source flow/lib.tcl
+
+read_views $repair_corners
+load_stage grouted
+set ::clock_tree_built 1
+read_mode func
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+log_step "padding on [apply_padding] masters"
+
+# CLOCK TRUNKS
+# Clock nets whose loads are all tree cells lie above the last buffer stage.
+# The global routes keep them on the clock layers, and the router's own
+# per-net setting (route_trunk_command) holds the detailed routes there too,
+# or it takes short jogs on met2.
+set block [ord::get_db_block]
+set trunks {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sinks 0
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal] && ![regexp {__(clkbuf|buf|clkinv|inv|sdlclkp|dlclkp)_} [[[$term getInst] getMaster] getName]]} {
+            incr sinks
+        }
+    }
+    if {$sinks == 0} {
+        lappend trunks [$net getName]
+    }
+}
+log_step "clock trunks: [llength $trunks] nets"
+if {$route_trunk_command ne ""} {
+    {*}$route_trunk_command $clock_routing_layers $trunks
+}
+
+# DETAILED ROUTE
+# Antennas left by the global routes are cured by the router's own options
+# (droute_tool_options), with metal alone where it can, so that no cell lands
+# in the padding of a placed cell.
+proc route_in_detail {pass} {
+    global min_routing_layer max_routing_layer droute_iterations droute_tool_options
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+        -droute_end_iter $droute_iterations -output_drc [report_file route_drc_$pass.rpt] {*}$droute_tool_options
+    set violations [detailed_route_num_drvs]
+    log_step "detailed route, $pass: $violations violations"
+    if {$violations > 0} {
+        save_stage routed_failed
+        error "detailed routing left $violations violations, see [report_file route_drc_$pass.rpt]"
+    }
+}
+route_in_detail first
+
+# DESIGN RULES ON EXTRACTED WIRES
+# A net that the detailed route leads further round than its global route
+# can break the slew limit. Such nets are repaired on extracted wires, and the
+# router wires what changed.
+extract_parasitics -ext_model_file [dict get $corner_rc_rules ss]
+write_spef $build_dir/routed_ss.spef
+read_spef -corner ss $build_dir/routed_ss.spef
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file routed_rules.rpt]
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental
+route_in_detail repair
+
+# REPORTS
+check_antennas -report_file [report_file route_antennas.rpt]
+save_stage routed

@@ -1,0 +1,53 @@
+include = "signoff/kyle_rnc.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/kyle_rnc/synth.v"
+def = "build/kyle_rnc/final.def"
+gds = "build/kyle_rnc/final.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kyle_rnc/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "outside reset pins, each taken through its own reset synchronizer"
+
+[[timing.macro_pin]]
+name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
+reason = "the SRAM view limits address and mask slew to 0.04 ns, which no sky130hd cell meets at ss; the flow reads a copy without that limit and the SDC holds these pins to 0.75 ns"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch where a scan chain passes from the apb_pclk flops to the core_clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are whole words, so the byte-address bits are ignored, as the interface specification states"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
