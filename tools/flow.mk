@@ -3,6 +3,11 @@ SYNTH = gatesyn --run-record $(BUILD)/logs/synth.record.json tools/synth.tcl
 
 # PLACE AND ROUTE
 PNR = laypnr -threads $(THREADS) -no_splash -exit
+# The router cures antennas left after detailed routing with metal bridges
+# alone, so that no diode lands in the padding of a placed cell, and holds
+# the clock trunks to the clock layers, which global routing alone does not.
+export DROUTE_OPTIONS = -bridge_antennas
+export ROUTE_TRUNK_COMMAND = set_net_routing -layers
 
 # PICTURES
 OPENROAD = openroad -no_splash -exit
