@@ -196,7 +196,9 @@ Units
 works in its own pool bank. Two lanes would need about 28,300 cycles a hop
 at the nominal spacing and three about 27,000, both over the 26,500 limit,
 and the pool map has one bank for each speaker, so 4 is the only count that
-this schedule supports.
+this schedule supports. The first synthesis at four lanes gave 67,694 cells
+(0.70 mm2), and about 99,700 placed cells with taps, scan and repair. Four
+lanes is the count tried and chosen; the run table records it.
 
 Lane
 ~~~~

@@ -1,0 +1,76 @@
+Runs
+====
+
+One row for each run that decided something, failed ones too. Times are
+at the slow corner ss_100C_1v60 with 5% OCV and 0.283 ns setup uncertainty
+unless a row says otherwise. Placement rows use ideal clocks. Overflow is
+the count of global-route edges short of tracks. Area is the standard-cell
+area without taps and fill. The records hold the paths, the diagnosis and
+the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01 trial synthesis, 4 lanes
+     - synthesis
+     - +0.20 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 697,942
+     - ``r01_trial_synthesis.rst``
+   * - r02 columns 60 um apart
+     - placement, trial global route
+     - +0.477
+     - 0
+     - not run
+     - 7,206
+     - not run
+     - not recorded
+     - ``r02_column_channels.rst``
+   * - r03 columns 100 um apart
+     - placement, trial global route
+     - +0.083
+     - 0
+     - not run
+     - 0
+     - not run
+     - not recorded
+     - ``r02_column_channels.rst``
+   * - r04 reset net as one chain
+     - placement
+     - -0.594
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``r04_reset_fanout.rst``
+   * - r05 reset fanout limit 16
+     - placement, trial global route
+     - +0.377
+     - 0
+     - not run
+     - 526
+     - not run
+     - about 700,000
+     - ``r04_reset_fanout.rst``
+   * - r06 first routed layout
+     - GDS; sign-off of layout, timing and decks
+     - +0.206
+     - 0
+     - +0.077 (ff)
+     - 0
+     - 0 router, 5 kit deck
+     - 958,280
+     - ``r06_first_route.rst``
