@@ -52,10 +52,13 @@ set_output_delay {*}$apb_outside -max 10.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
 # SCAN PORTS
-# The tester drives and reads the chains in shift mode only. Here they get the
-# whole core period, so that no port is left without a delay.
-set_input_delay {*}$core_outside 0.0 [get_ports scan_in[*]]
-set_output_delay {*}$core_outside 0.0 [get_ports scan_out[*]]
+# The tester drives and reads the chains in shift mode only. In functional
+# mode they are static and get a short budget against the core clock, so
+# that no port is left without a delay.
+set_input_delay {*}$core_outside -max 0.5 [get_ports scan_in[*]]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in[*]]
+set_output_delay {*}$core_outside -max 0.5 [get_ports scan_out[*]]
+set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out[*]]
 
 # ASYNCHRONOUS RESETS
 # Both resets are asserted asynchronously and released through rnc_rstsync,

@@ -49,5 +49,5 @@ reason = "registers are whole words, so the byte-address bits are ignored, as th
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
