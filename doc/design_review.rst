@@ -184,7 +184,7 @@ Second reading
      - Minor
      - The interface states that a path, with its delay, must fit 66
        samples.
-     - Model tests ``convergence`` and ``long_path``.
+     - Model tests ``convergence`` and ``long_secondary_path``.
 
 Review of the specification
 ---------------------------
@@ -221,7 +221,7 @@ assertion. It was reviewed again in the same way.
        adaptation.
      - Serious
      - A 4-bit gradient shift ``GSHIFT`` in ``STEP``, taken at hop start.
-     - Model test ``low_level``; bench run ``test=settings``.
+     - Model test ``low_level_gradient``; bench run ``test=settings``.
    * - R3-3
      - Clearing ``ADAPT_EN`` mid-hop was both "taken at the next hop start"
        and "abandons the hop".
