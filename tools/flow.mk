@@ -5,9 +5,10 @@ SYNTH = gatesyn --run-record $(BUILD)/logs/synth.record.json tools/synth.tcl
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 # The router cures antennas left after detailed routing with metal bridges
 # alone, so that no diode lands in the padding of a placed cell, and holds
-# the clock trunks to the clock layers, which global routing alone does not.
+# given nets (clock trunks, nets into SRAM side pins) to a layer range, which
+# global routing alone does not.
 export DROUTE_OPTIONS = -bridge_antennas
-export ROUTE_TRUNK_COMMAND = set_net_routing -layers
+export NET_LAYERS_COMMAND = set_net_routing -layers
 
 # PICTURES
 OPENROAD = openroad -no_splash -exit
