@@ -12,7 +12,7 @@ log_step "padding on [apply_padding] masters"
 # CLOCK TRUNKS
 # Clock nets whose loads are all tree cells lie above the last buffer stage.
 # The global routes keep them on the clock layers, and the router's own
-# per-net setting (route_trunk_command) holds the detailed routes there too,
+# per-net setting (net_layers_command) holds the detailed routes there too,
 # or it takes short jogs on met2.
 set block [ord::get_db_block]
 set trunks {}
@@ -29,8 +29,34 @@ foreach net [$block getNets] {
     }
 }
 log_step "clock trunks: [llength $trunks] nets"
-if {$route_trunk_command ne ""} {
-    {*}$route_trunk_command $clock_routing_layers $trunks
+if {$net_layers_command ne ""} {
+    {*}$net_layers_command $clock_routing_layers $trunks
+}
+
+# SRAM SIDE PINS
+# The inputs on the SRAMs' short edges are met3 pins with a gate area of
+# 0.06 um2. Sign-off's antenna check counts no diode on a macro pin, so about
+# 14 um of met3 on such a net breaks the side-area ratio. These nets keep to
+# the lower layers, apart from the way into the pin.
+set side_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {[$term isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach pin [[$term getMTerm] getMPins] {
+            foreach box [$pin getGeometry] {
+                if {[[$box getTechLayer] getName] eq $sram_side_pin_layer} {
+                    lappend side_nets [$net getName]
+                }
+            }
+        }
+    }
+}
+set side_nets [lsort -unique $side_nets]
+log_step "SRAM side-pin nets: [llength $side_nets]"
+if {$net_layers_command ne ""} {
+    {*}$net_layers_command $sram_side_net_layers $side_nets
 }
 
 # DETAILED ROUTE

@@ -29,9 +29,34 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [report_file groute_congestion.rpt]
 
 # ANTENNAS
-# The repair places its diodes without the padding, so they are legalized
-# once more before the routes are updated.
+# The SRAM views state no antenna data of their own, and the run-time copy
+# gives each input only the gate area of 0.06 um2. Every signal net into an
+# SRAM input gets a diode beside its driver, so that the gates inside the
+# macro are protected whatever the wire; the checks count no diode at a macro
+# pin, which the detailed route deals with. The repair
+# places its diodes without the padding, so all are legalized once more
+# before the routes are updated.
 global_route -start_incremental
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {[$term isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} continue
+        set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
+        lassign [[$driver getInst] getLocation] x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        incr diodes
+    }
+}
+global_connect
+log_step "SRAM input diodes: $diodes"
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file groute_congestion.rpt]

@@ -55,4 +55,25 @@ if {$added != 59} {
     error "expected 59 input pins in $sram_lef, found $added"
 }
 write_text $sram_lef_copy [join $lines "\n"]
-puts "kit views: $sram_lib_copy ($removed limits removed), $sram_lef_copy ($added input pins)"
+
+# CELL LEF
+# The kit's diode cells state their diffusion as gate area too, which lowers
+# every antenna ratio that a diode joins. Sign-off reads diodes as diffusion
+# alone, so the copy drops their gate area and the router repairs as sign-off
+# judges.
+set macro ""
+set dropped 0
+set lines {}
+foreach line [split [read_text $kit_cell_lef] "\n"] {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+    } elseif {[string match *__diode_* $macro] && [regexp {^\s*ANTENNAGATEAREA\s} $line]} {
+        incr dropped
+        continue
+    }
+    lappend lines $line
+}
+if {$dropped < 1} {
+    error "no diode gate area found in $kit_cell_lef"
+}
+write_text $cell_lef [join $lines "\n"]
+puts "kit views: $sram_lib_copy ($removed limits removed), $sram_lef_copy ($added input pins), $cell_lef ($dropped diode gate areas dropped)"

@@ -107,8 +107,10 @@ if {$next != [llength $main_flops]} {
 }
 
 # CHAIN ENDS
-# scan_out must not be driven from a synchronizer's first stage, so such a
-# flop at the end of a chain trades places with the nearest other one.
+# Neither scan_out nor the lockup latch may be driven from a synchronizer's
+# first stage, which must feed its second stage alone, so such a flop at the
+# end of a chain or of its part on the second clock trades places with the
+# nearest other one.
 proc settle_end {order} {
     global sync_first_stage
     set last [expr {[llength $order] - 1}]
@@ -213,6 +215,9 @@ set lockups {}
 set index 0
 foreach chain $chains {
     lassign $chain side main
+    if {[llength $side]} {
+        set side [settle_end $side]
+    }
     set order [settle_end [concat $side $main]]
     set net [port_net "scan_in\[$index\]"]
     set previous ""

@@ -10,7 +10,8 @@ set free_scan_ports {scan_en scan_mode}
 # KIT
 set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref
 set tech_lef $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $kit_dir/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set kit_cell_lef $kit_dir/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set cell_lef $build_dir/kit/sky130_fd_sc_hd.lef   ;# run-time copy without diode gate area
 set corner_lib [dict create \
     ss $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
     tt $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
@@ -169,10 +170,12 @@ set route_cap_margin 20
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30                         ;# percent kept below the antenna ratios
 set droute_iterations 64
+set sram_side_pin_layer met3
+set sram_side_net_layers met1-met2
 # Router-specific options and the command that holds given nets to a layer
 # range come from the tool settings; both may be empty.
 set droute_tool_options [expr {[info exists ::env(DROUTE_OPTIONS)] ? $::env(DROUTE_OPTIONS) : ""}]
-set route_trunk_command [expr {[info exists ::env(ROUTE_TRUNK_COMMAND)] ? $::env(ROUTE_TRUNK_COMMAND) : ""}]
+set net_layers_command [expr {[info exists ::env(NET_LAYERS_COMMAND)] ? $::env(NET_LAYERS_COMMAND) : ""}]
 
 # FILL AND GDS
 set filler_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
