@@ -184,7 +184,7 @@ CHECK_FLOORPLAN = $(OPENROAD) scripts/check_floorplan.tcl
 check_floorplan: $(BUILD)/placed.def
 	CHECK_DEF=$(BUILD)/placed.def $(CHECK_FLOORPLAN) 2>&1 | tee $(LOGS)/check_floorplan.log
 
-# The bad case, a copy of the placed DEF with four faults planted, must fail,
+# The bad case, a copy of the placed DEF with five faults planted, must fail,
 # and on those faults.
 BAD_CASE = $(BUILD)/floorplan_bad.def
 check_floorplan_bad: $(BUILD)/placed.def $(VIEWS)
@@ -193,7 +193,7 @@ check_floorplan_bad: $(BUILD)/placed.def $(VIEWS)
 	@if CHECK_DEF=$(BAD_CASE) $(CHECK_FLOORPLAN) > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 	    echo "check_floorplan passed $(BAD_CASE), which must fail"; exit 1; fi
 	@grep -E '^FAIL' $(LOGS)/check_floorplan_bad.log
-	@for fault in 'orientation u_wgt3' 'south order' 'pin side apb_irq' 'halo u_pool2'; do \
+	@for fault in 'orientation u_wgt3' 'south order' 'pin side apb_irq' 'halo u_pool2' 'scan chains'; do \
 	    grep -q "^FAIL $$fault" $(LOGS)/check_floorplan_bad.log || { echo "missing fault: $$fault"; exit 1; }; done
 	@echo "check_floorplan failed $(BAD_CASE) as expected"
 

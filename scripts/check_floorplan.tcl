@@ -18,6 +18,25 @@ proc microns {value} {
     expr {$value / double($dbu)}
 }
 
+# True when the net drives an SCD pin directly or through buffers and
+# inverters that repair inserted, at most depth cells deep.
+proc reaches_scan_input {net depth} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        if {[[$term getMTerm] getName] eq "SCD"} {
+            return 1
+        }
+        set master [[$term getInst] getMaster]
+        if {$depth == 0 || ![regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)[a-z0-9]*_[0-9]+$} [$master getName]]} continue
+        foreach out [[$term getInst] getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches_scan_input [$out getNet] [expr {$depth - 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # Any error below, a missing file among them, ends the check as failed.
 if {[catch {
     if {![file readable $def]} {
@@ -240,7 +259,8 @@ if {[catch {
 
     # SCAN
     # All flops are mux-D twins once the swap has run. Chains count once
-    # scan_in reaches a flop's SCD pin; before stitching there are none.
+    # scan_in reaches a flop's SCD pin, through the port buffer and any repair
+    # buffers; before stitching there are none.
     if {![llength $flops]} {
         fail "scan flops" "no mux-D flop in the design"
     } elseif {[llength $plain_flops]} {
@@ -260,12 +280,8 @@ if {[catch {
     set chains 0
     foreach name [expand_ports {scan_in[*]}] {
         set net [[$block findBTerm $name] getNet]
-        if {$net eq "NULL"} continue
-        foreach term [$net getITerms] {
-            if {[[$term getMTerm] getName] eq "SCD"} {
-                incr chains
-                break
-            }
+        if {$net ne "NULL" && [reaches_scan_input $net 8]} {
+            incr chains
         }
     }
     if {$chains == 0} {

@@ -1,4 +1,4 @@
-"""Copy a placed DEF with four floorplan faults planted for scripts/check_floorplan.tcl."""
+"""Copy a placed DEF with five floorplan faults planted for scripts/check_floorplan.tcl."""
 
 import argparse
 import math
@@ -119,6 +119,7 @@ def main():
     parser.add_argument("--flip", default="u_wgt3", help="macro whose orientation is flipped")
     parser.add_argument("--pin", default="apb_irq", help="west pin moved to the east edge")
     parser.add_argument("--shift", default="u_pool2", help="macro moved west into its own halo")
+    parser.add_argument("--chain", default="scan_in[3]", help="scan input whose net loses its loads")
     options = parser.parse_args()
 
     with open(options.placed) as handle:
@@ -214,6 +215,21 @@ def main():
     if not intruders:
         raise Fault(f"no cell within the halo of {options.shift} after the move")
     print(f"halo {options.shift}: {step / units:.2f} um west, {intruders} cells start within {halo} um")
+
+    # SCAN CHAIN
+    # The port keeps its net, and the net loses every cell pin, so the chain
+    # no longer starts at the port.
+    nets = {statement.name: statement for statement in section(lines, "NETS")}
+    if options.chain not in nets:
+        raise Fault(f"no net {options.chain}")
+    statement = nets[options.chain]
+    cut = 0
+    for index in range(statement.first, statement.last + 1):
+        lines[index], count = re.subn(r"\( (?!PIN )\S+ \S+ \)", "", lines[index])
+        cut += count
+    if not cut:
+        raise Fault(f"net {options.chain} has no cell pin")
+    print(f"scan chain {options.chain}: {cut} cell pins cut from its net")
 
     temporary = options.output + ".part"
     with open(temporary, "w") as handle:
