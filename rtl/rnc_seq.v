@@ -310,13 +310,23 @@ always @(posedge clk) begin
 end
 
 // STATUS AND EVENTS
+// The busy levels are ORs of several state flops and cross to the APB clock,
+// so each is registered here first. A handover between two of the flops
+// would otherwise show the synchronizer a short low pulse.
+reg hop_busy_status;
+reg clear_busy_status;
+
 always @(posedge clk or negedge rst_n) begin
   if (!rst_n) begin
     hop_overrun_sticky <= 1'b0;
     frame_overrun_sticky <= 1'b0;
+    hop_busy_status <= 1'b0;
+    clear_busy_status <= 1'b0;
     core_events <= 4'd0;
   end
   else begin
+    hop_busy_status <= hop_busy;
+    clear_busy_status <= clear_busy;
     if (hop_skip_busy)
       hop_overrun_sticky <= 1'b1;
     if (frame_overrun)
@@ -325,6 +335,6 @@ always @(posedge clk or negedge rst_n) begin
   end
 end
 
-assign core_status = {hop_overrun_sticky, frame_overrun_sticky, clear_busy, hop_busy, history_ready, core_ready};
+assign core_status = {hop_overrun_sticky, frame_overrun_sticky, clear_busy_status, hop_busy_status, history_ready, core_ready};
 
 endmodule

@@ -32,6 +32,21 @@ from = ["core_rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "outside reset pins, each taken through its own reset synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.req", "u_cdc.ack_level", "u_cdc.busy_level", "u_cdc.toggle_state", "u_frontend.core_ready", "u_frontend.history_ready", "u_seq.hop_busy_status", "u_seq.clear_busy_status", "u_seq.frame_overrun_sticky", "u_seq.hop_overrun_sticky"]
+reason = "request, acknowledge and busy levels of the four-phase handshake, event toggles and status levels, each a register in its own clock and taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.payload_kind", "u_cdc.payload_addr", "u_cdc.payload_wdata"]
+reason = "request payload, loaded only while the handshake is idle and held until the busy level falls; the core takes it on core_req, a pulse from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.answer_rdata", "u_cdc.answer_err"]
+reason = "answer held in core flops from core_done; the APB side reads it only once the synchronized acknowledge is seen, and the core cannot change it before the request falls"
+
 [[timing.macro_pin]]
 name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
 reason = "the SRAM view limits address and mask slew to 0.04 ns, which no sky130hd cell meets at ss; the flow reads a copy without that limit and the SDC holds these pins to 0.75 ns"
