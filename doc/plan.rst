@@ -409,14 +409,20 @@ clock pins are balanced against their capture registers.
 Floorplan
 ---------
 
-The core is about 3,553 by 2,665 um, 4:3 with the long edge south, from
-0.94 mm2 of cells and 4.27 mm2 of macros at 55% utilization (cell and macro
-area over core area).
+The core is 3,473 by 2,606 um, 4:3 with the long edge south, from the
+synthesized cell area and 4.27 mm2 of macros at 55% utilization (cell and
+macro area over core area). Taps, scan, the clock tree and repair bring the
+routed layout to about 59%.
 
-- A west column about 580 um wide holds APB, crossings, sequencer, reset and
+- A west column about 280 um wide holds APB, crossings, sequencer, reset and
   scan logic, and the lanes.
-- East of it the macros stand in a 4 by 4 grid with 60 um between columns and
-  a 60 um channel along the east edge.
+- East of it the macros stand in a 4 by 4 grid. The two middle gaps between
+  columns are 150 um and the eastern one 100 um, since every wire that
+  crosses a macro row passes through them, and a 60 um channel runs along
+  the east edge. The gaps between two macros get no rows.
+- The channels between macro rows take the rest of the height in shares of
+  180, 200, 140 and 80 (south to north), the channel above row 2 the most,
+  since the wires out of the gaps fan out along it.
 - Rows 1 and 2 (south) hold ``u_wgt0`` to ``u_wgt5``, ``u_his0`` and
   ``u_his1``. Row 1 is R0 and row 2 MX, so both read ports face the channel
   between them, where the six MACs sit.
