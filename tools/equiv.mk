@@ -1,0 +1,81 @@
+# EQUIVALENCE
+# The final netlist against the RTL, with the SRAM macros as boxes compared at
+# their pins. Scan is held off (scan_en and scan_mode at 0), and scan_out, which
+# the RTL ties low, is taken off both sides. The checker refuses paths through
+# a symbolic link and inputs beside its job file, so each run works in the real
+# path of its folder and reads its inputs from in/ below it.
+EQUIV_DIR       = $(BUILD)/equiv
+EQUIV_NETLIST   = $(BUILD)/final.v
+EQUIV_MACRO     = sky130_sram_2kbyte_1rw1r_32x512_8
+EQUIV_BOXES     = 15
+EQUIV_KIT       = $(PDK_ROOT)/sky130A/libs.ref
+EQUIV_CELL_LIB  = $(EQUIV_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+EQUIV_SRAM_LIB  = $(EQUIV_KIT)/sky130_sram_macros/lib/$(EQUIV_MACRO)_TT_1p8V_25C.lib
+
+# Budgets
+# The search stops with no answer at EQUIV_SEARCH_S, and the whole call is
+# cut at EQUIV_TIMEOUT. Either fails the target.
+EQUIV_SEARCH_S  = 600
+EQUIV_TIMEOUT   = 720
+EQUIV_MEMORY_GB = 16
+
+# Mode replace: every power-up of the netlist must act as some power-up of the
+# RTL. Registers go free rather than paired, because the lockup latch of the
+# scan chains has no partner in the RTL.
+define EQUIV_JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(DESIGN)'
+verilog_design2_top: '$(DESIGN)'
+liberty_files:
+  - '$(EQUIV_CELL_LIB)'
+  - '$(EQUIV_SRAM_LIB)'
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['core_clk', 'apb_pclk']
+constants: {scan_en: 0, scan_mode: 0}
+control_rule: off
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+threads: $(THREADS)
+budget_wall_s: $(EQUIV_SEARCH_S)
+budget_rss_gb: $(EQUIV_MEMORY_GB)
+endef
+export EQUIV_JOB
+
+# Reference, netlist copy and job file in folder $(1)
+define equiv_inputs
+	@test -f $(EQUIV_NETLIST) || { echo "EQUIV FAIL: $(EQUIV_NETLIST) is missing"; exit 1; }
+	rm -rf $(1) && mkdir -p $(1)/in
+	gatesyn ref --top $(DESIGN) --lib $(EQUIV_CELL_LIB) --lib $(EQUIV_SRAM_LIB) --blackbox $(EQUIV_MACRO) \
+	    --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_FILES) \
+	    > $(1)/ref.log 2>&1 || { tail -n 20 $(1)/ref.log; echo "EQUIV FAIL: no reference"; exit 1; }
+	python3 tools/equiv/prepare_netlist.py $(EQUIV_NETLIST) $(1)/in/net.v --remove-port scan_out
+	printf '%s\n' "$$EQUIV_JOB" > $(1)/job.yaml
+endef
+
+# Run in folder $(1); the verdict script reads the report
+define equiv_run
+	( cd $$(realpath $(1)) && timeout $(EQUIV_TIMEOUT) eqcheck --config job.yaml 2>&1 | tee run.log ); \
+	status=$$?; python3 tools/equiv/verdict.py $(1)/report.json --status $$status --boxes $(EQUIV_BOXES) $(2)
+endef
+
+.PHONY: equiv equiv_bad
+equiv:
+	$(call equiv_inputs,$(EQUIV_DIR)/pass)
+	$(call equiv_run,$(EQUIV_DIR)/pass,--expect equivalent)
+
+# Bad case: one gate in front of an APB register flop changes function. Faults
+# there reach apb_prdata or apb_irq within a few transfers, so the checker
+# finds a trace in seconds. A fault deep in a lane ended with no answer after
+# 8 minutes, which this target counts as a failure.
+EQUIV_FAULT_FLOPS = u_apb.
+EQUIV_FAULT_SEED  = 1
+
+equiv_bad:
+	$(call equiv_inputs,$(EQUIV_DIR)/bad)
+	python3 tools/equiv/plant_fault.py $(EQUIV_DIR)/bad/in/net.v $(EQUIV_DIR)/bad/in/net.v \
+	    --flops $(EQUIV_FAULT_FLOPS) --seed $(EQUIV_FAULT_SEED) --record $(EQUIV_DIR)/bad/planted.txt
+	$(call equiv_run,$(EQUIV_DIR)/bad,--expect different --cell "$$(cat $(EQUIV_DIR)/bad/planted.txt)")
