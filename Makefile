@@ -13,10 +13,13 @@ export THREADS
 export RTL_FILES
 
 include tools/flow.mk
+# Parasitic extraction runs in OpenROAD, as in sign-off (flow/extract.tcl).
+export EXTRACTOR = $(OPENROAD) -threads $(THREADS)
 
 # SIMULATION
 -include tools/sim.mk
 include tools/checks.mk
+include tools/equiv.mk
 
 .PHONY: all kit_views views synth floorplan scan global_place stitch place cts shift_hold global_route detail_route finish route rules rules_bad clock_report picture scan_check scan_check_bad check_floorplan check_floorplan_bad early signoff clean_flow
 all: place check_floorplan
@@ -41,7 +44,7 @@ PLACE_STAMP     := $(call content_stamp,place,$(STITCH_STAMP) flow/place.tcl)
 CTS_STAMP       := $(call content_stamp,cts,$(PLACE_STAMP) flow/cts.tcl)
 SHIFT_STAMP     := $(call content_stamp,shift,$(CTS_STAMP) flow/shift_hold.tcl constraints/shift.sdc)
 GROUTE_STAMP    := $(call content_stamp,groute,$(SHIFT_STAMP) flow/global_route.tcl)
-ROUTE_STAMP     := $(call content_stamp,route,$(GROUTE_STAMP) flow/detail_route.tcl)
+ROUTE_STAMP     := $(call content_stamp,route,$(GROUTE_STAMP) flow/detail_route.tcl flow/extract.tcl)
 FINAL_STAMP     := $(call content_stamp,final,$(ROUTE_STAMP) flow/finish.tcl)
 GDS_STAMP       := $(call content_stamp,gds,$(FINAL_STAMP) flow/merge_gds.py)
 HANDOFF_STAMP   := $(call content_stamp,handoff,$(GDS_STAMP) flow/write_views.tcl)
@@ -204,12 +207,14 @@ early: $(BUILD)/placed.def
 # SIGN-OFF
 # A clean build to GDS, every sign-off check, then the project's own checks.
 # The own checks run even when sign-off fails, and either failure fails.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+OWN_CHECKS = check_floorplan check_floorplan_bad rules rules_bad scan_check scan_check_bad xprop xprop_bad clock_report equiv equiv_bad
 signoff:
 	$(MAKE) clean_flow
 	$(MAKE) route
 	@mkdir -p $(LOGS)
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) 2>&1 | tee $(LOGS)/signoff.log; status=$$?; \
-	$(MAKE) check_floorplan check_floorplan_bad rules rules_bad scan_check scan_check_bad || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log; status=$$?; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
 clean_flow:

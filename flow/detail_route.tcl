@@ -78,17 +78,40 @@ route_in_detail first
 
 # DESIGN RULES ON EXTRACTED WIRES
 # A net that the detailed route leads further round than its global route
-# can break the slew limit. Such nets are repaired on extracted wires, and the
-# router wires what changed.
-extract_parasitics -ext_model_file [dict get $corner_rc_rules ss]
-write_spef $build_dir/routed_ss.spef
-read_spef -corner ss $build_dir/routed_ss.spef
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file routed_rules.rpt]
-global_route -start_incremental
-repair_design
-detailed_placement
-global_route -end_incremental
-route_in_detail repair
+# can break the slew limit, and so can a net that the repair itself adds,
+# whose wires are only estimated until they are routed. Each round extracts
+# the routed layout in OpenROAD (flow/extract.tcl), as sign-off does, repairs
+# on those wires with a margin, and routes what changed. The rounds end when
+# the extracted layout breaks no slew or capacitance limit.
+proc extract_routed {name} {
+    global build_dir
+    write_def $build_dir/$name.def
+    set ::env(EXTRACT_DEF) $build_dir/$name.def
+    set ::env(EXTRACT_OUT) $build_dir/$name
+    set ::env(EXTRACT_CORNERS) ss
+    exec {*}$::env(EXTRACTOR) flow/extract.tcl > $build_dir/logs/extract_$name.log 2>@1
+    read_spef -corner ss $build_dir/${name}_ss.spef
+    file delete $build_dir/$name.def
+}
+proc rule_violations {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+for {set round 1} {1} {incr round} {
+    extract_routed routed_round$round
+    set violations [rule_violations]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file routed_rules_$round.rpt]
+    log_step "extracted round $round: $violations slew and capacitance violations"
+    if {$round > 1 && $violations == 0} break
+    if {$round > $routed_repair_rounds} {
+        log_step "the extracted layout still breaks $violations limits after $routed_repair_rounds rounds"
+        break
+    }
+    global_route -start_incremental
+    repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
+    detailed_placement
+    global_route -end_incremental
+    route_in_detail repair$round
+}
 
 # REPORTS
 check_antennas -report_file [report_file route_antennas.rpt]

@@ -18,10 +18,11 @@ save_stage final
 write_verilog $build_dir/final.v
 
 # PARASITICS
-foreach corner {ss tt ff} {
-    extract_parasitics -ext_model_file [dict get $corner_rc_rules $corner]
-    write_spef $build_dir/final_$corner.spef
-}
+# Extracted in OpenROAD, as sign-off does (flow/extract.tcl).
+set ::env(EXTRACT_DEF) $build_dir/final.def
+set ::env(EXTRACT_OUT) $build_dir/final
+set ::env(EXTRACT_CORNERS) {ss tt ff}
+exec {*}$::env(EXTRACTOR) flow/extract.tcl > $build_dir/logs/extract_final.log 2>@1
 
 # TIMING ON EXTRACTED WIRES
 # Setup at ss on the maximum extraction rules, hold at ff on the minimum ones.

@@ -167,6 +167,11 @@ set port_register_window {0.03 0.5}
 set groute_iterations 100
 set route_slew_margin 20                      ;# percent of the limits kept for detailed routes
 set route_cap_margin 20
+# Repair on the routed layout, extracted as sign-off extracts it. The first
+# round repairs to the margin; later rounds run only while a limit is broken.
+set routed_slew_margin 10                     ;# percent kept in that repair
+set routed_cap_margin 10
+set routed_repair_rounds 3                    ;# rounds at most
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30                         ;# percent kept below the antenna ratios
 set droute_iterations 64
