@@ -48,7 +48,7 @@ step four_state_bad_input make xprop_bad
 
 # FUNCTION SIGN-OFF
 step signoff_function signoff_step "$LOGS/signoff_function.out" signoff/kyle_rnc.toml \
-    --only lock,design,bench${CI_MUTANTS:+,mutants} --out build/signoff/ci_function -j "$THREADS"
+    --only lock,design,bench,coverage${CI_MUTANTS:+,mutants} --out build/signoff/ci_function -j "$THREADS"
 
 # FLOW AT FULL SIZE
 step flow_to_placement make THREADS="$THREADS" place
@@ -57,10 +57,24 @@ step early signoff_step "$LOGS/early.out" signoff/kyle_rnc.toml \
 step floorplan_check make THREADS="$THREADS" check_floorplan
 step floorplan_check_bad_input make THREADS="$THREADS" check_floorplan_bad
 step flow_to_gds make THREADS="$THREADS" route
+
+# LAYOUT SIGN-OFF
+# The routed layout fails CI on an unconstrained endpoint, an illegal macro,
+# an open supply, an unrouted net, a rule of the technology LEF, an antenna or
+# negative slack, unless signoff/pending lists it.
+step signoff_layout signoff_step "$LOGS/signoff_layout.out" signoff/kyle_rnc.toml \
+    --only equiv,structure,crossings,placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack,electrical,clocks \
+    --out build/signoff/ci_layout -j "$THREADS"
 step layout_rules make THREADS="$THREADS" rules
 step layout_rules_bad_input make THREADS="$THREADS" rules_bad
 step scan_chains make THREADS="$THREADS" scan_check
 step scan_chains_bad_input make THREADS="$THREADS" scan_check_bad
+
+# EQUIVALENCE
+# The final netlist of this flow against the RTL, and a copy with one gate
+# changed, which must end in a difference.
+step equivalence make THREADS="$THREADS" equiv
+step equivalence_bad_input make THREADS="$THREADS" equiv_bad
 
 echo
 if [ $failed -ne 0 ]; then
