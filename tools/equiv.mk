@@ -6,11 +6,18 @@
 # path of its folder and reads its inputs from in/ below it.
 EQUIV_DIR       = $(BUILD)/equiv
 EQUIV_NETLIST   = $(BUILD)/final.v
+EQUIV_STAGES    = $(BUILD)/synth_stages
 EQUIV_MACRO     = sky130_sram_2kbyte_1rw1r_32x512_8
 EQUIV_BOXES     = 15
 EQUIV_KIT       = $(PDK_ROOT)/sky130A/libs.ref
 EQUIV_CELL_LIB  = $(EQUIV_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 EQUIV_SRAM_LIB  = $(EQUIV_KIT)/sky130_sram_macros/lib/$(EQUIV_MACRO)_TT_1p8V_25C.lib
+
+# Hints
+# Synthesis writes the design at its inner stages (synthesize -stages). The
+# checker takes them as hints and believes nothing in them. Without them one
+# compare point in a lane was still open after 600 s; with them the proof
+# took under a minute.
 
 # Budgets
 # The search stops with no answer at EQUIV_SEARCH_S, and the whole call is
@@ -42,13 +49,16 @@ log_file: 'eqcheck.log'
 threads: $(THREADS)
 budget_wall_s: $(EQUIV_SEARCH_S)
 budget_rss_gb: $(EQUIV_MEMORY_GB)
+hints: ['in/stages']
 endef
 export EQUIV_JOB
 
 # Reference, netlist copy and job file in folder $(1)
 define equiv_inputs
 	@test -f $(EQUIV_NETLIST) || { echo "EQUIV FAIL: $(EQUIV_NETLIST) is missing"; exit 1; }
+	@test -f $(EQUIV_STAGES)/ladder.txt || { echo "EQUIV FAIL: synthesis stages $(EQUIV_STAGES) are missing"; exit 1; }
 	rm -rf $(1) && mkdir -p $(1)/in
+	cp -r $(EQUIV_STAGES) $(1)/in/stages
 	gatesyn ref --top $(DESIGN) --lib $(EQUIV_CELL_LIB) --lib $(EQUIV_SRAM_LIB) --blackbox $(EQUIV_MACRO) \
 	    --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_FILES) \
 	    > $(1)/ref.log 2>&1 || { tail -n 20 $(1)/ref.log; echo "EQUIV FAIL: no reference"; exit 1; }

@@ -21,7 +21,9 @@ read_rtl -top $design {*}$::env(RTL_FILES)
 link_design
 read_sdc -read_dir /opt/signoff [dict get $mode_sdc func]
 
-synthesize
+# The inner stages guide the equivalence run (tools/equiv.mk) and leave the
+# netlist as it is.
+synthesize -stages $::env(BUILD_DIR)/synth_stages
 
 # REPORTS
 set report_dir $::env(BUILD_DIR)/reports
