@@ -219,7 +219,8 @@ signoff:
 
 clean_flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/*.gds $(BUILD)/*.spef $(BUILD)/*.png \
-	    $(BUILD)/rules_bad.txt $(STAMPS) $(BUILD)/kit $(VIEW_DIR) $(BUILD)/scan_check $(BUILD)/scan_check_bad
+	    $(BUILD)/rules_bad.txt $(STAMPS) $(BUILD)/kit $(VIEW_DIR) $(BUILD)/scan_check $(BUILD)/scan_check_bad \
+	    $(BUILD)/synth_stages $(BUILD)/equiv
 
 # LANDING CHECKS
 .PHONY: ci

@@ -57,6 +57,7 @@ if {[catch {
     # Cells, taps and macros over the core, as sign-off counts it; fill and
     # decap cells are left out.
     set used 0.0
+    set macro_area 0.0
     set flops {}
     set plain_flops {}
     set macros {}
@@ -67,6 +68,7 @@ if {[catch {
         if {[regexp {__(fill|decap|fakediode)} $name]} continue
         set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
         if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight]}]
             lappend macros $inst
         } else {
             lappend cells $inst
@@ -85,6 +87,12 @@ if {[catch {
         lassign $utilization_limits low high
         set text [format "%.1f %% of a %.0f x %.0f um core (target %.1f, limits %.1f to %.1f)" \
             $utilization [microns [$core dx]] [microns [$core dy]] $core_utilization $low $high]
+        # The outline that the target utilization would give these areas at 4:3.
+        set units [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+        set target_core [expr {$used / $units / ($core_utilization / 100.0)}]
+        append text [format "; cells and taps %.0f um2, macros %.0f um2; at %.1f %% and 4:3 the core would be %.0f x %.0f um" \
+            [expr {($used - $macro_area) / $units}] [expr {$macro_area / $units}] $core_utilization \
+            [expr {sqrt($target_core * 4.0 / 3.0)}] [expr {sqrt($target_core * 3.0 / 4.0)}]]
         if {$utilization < $low || $utilization > $high} {
             fail utilization $text
         } else {
