@@ -35,8 +35,11 @@ The workload run measured ``hop_cycles`` 19,990 (to the rise of the
 Mutants
 -------
 
-Sign-off's mutation check catches 27 of 30 mutants over all modules and 19 of
-20 in control logic. Four survivors change no port behaviour:
+In the whole sign-off run r10, the mutation check caught 27 of 30 mutants over
+all modules (3 others proved equivalent, 1 set aside) and 20 of 20 in control
+logic. Earlier runs drew other mutants and caught 27 of 30 and 19 of 20. Over
+these runs four mutants survived, none of which changes port behaviour; r10's
+three survivors are all of them but the ``rnc_update`` one:
 
 - ``rnc_bins`` ``head_time[1]`` stuck at 0 in ``head_time >= 8``: the
   comparison depends only on bits 5 to 3 (proved equivalent at the module).
@@ -49,6 +52,25 @@ Sign-off's mutation check catches 27 of 30 mutants over all modules and 19 of
 - The lane clock gate's enable stuck at 1: the extra clocks only overwrite
   lane registers before any operation reads them. This one is argued from
   the RTL, not proved.
+
+Gate level and equivalence
+--------------------------
+
+- Sign-off's ``gatesim`` ran the six bench runs on the synthesized and the
+  final netlist, each from three random start states and from all ones, and
+  all passed in r10.
+- Sign-off's ``equiv`` proved the final netlist equal to the synthesized one,
+  and its ``rtl`` check the synthesized netlist equal to the RTL, with 1,332 of
+  37,425 compare points (registers of the lane multipliers) resting on 20,000
+  random cycles rather than a proof.
+- ``make equiv`` proves the final netlist equal to the RTL with the team's
+  equivalence checker in mode replace, scan held off, the SRAMs compared at
+  their pins and the synthesis stages as hints (none of which the checker
+  believes). ``make equiv_bad`` changes one gate in front of an APB register
+  flop and must end in a difference. Both run in CI.
+- ``make scan_check`` shifts a random pattern through all 12 chains of the
+  final netlist in Verilator; ``make scan_check_bad`` cuts chain 3 short by a
+  flop and must fail.
 
 Own checks
 ----------
@@ -71,6 +93,13 @@ Weaknesses
   phase lengths.
 - A weight read back through the window mid-run is compared only before the
   first hop and after the last, because the model gives no weights between.
+- Equivalence, in sign-off and in ``make equiv``, holds ``scan_en`` and
+  ``scan_mode`` at 0 and leaves ``scan_out`` out; the scan paths are checked
+  only by the shift simulation and by the shift-mode timing.
+- ``make equiv`` runs in mode replace with ``control_rule`` off, so glitches
+  on clocks and resets are not looked for, and its bad case plants its fault
+  in the APB registers only: a fault planted deep in a lane ended with no
+  answer after 8 minutes and was not kept as the bad case.
 - ``HOP_OVERRUN`` cannot be reached at legal frame spacing and is not tested.
 - A write to ``IRQ_FLAGS`` in the same APB cycle as a new event cannot be
   aimed from the ports; the unit test of the APB side covers it.

@@ -74,3 +74,39 @@ the fix.
      - 0 router, 5 kit deck
      - 958,280
      - ``r06_first_route.rst``
+   * - r07 wider middle gaps, SRAM antennas
+     - GDS; sign-off but for the function group
+     - +0.311
+     - 0
+     - +0.058 (ff)
+     - 0 (after the tree)
+     - 0 router, deck clean
+     - not recorded
+     - ``r07_gaps_and_antennas.rst``
+   * - r08 crossings listed, status bits registered
+     - GDS; ``crossings``, ``slack``, ``electrical``
+     - +0.232
+     - 0
+     - +0.060 (ff)
+     - 0
+     - 0 router
+     - not recorded
+     - ``r08_crossings.rst``
+   * - r09 extraction in OpenROAD, repair rounds
+     - GDS; ``parasitics``, ``slack``, ``electrical``
+     - +0.233
+     - 0
+     - +0.060 (ff)
+     - 0
+     - 0 router
+     - not recorded
+     - ``r09_extraction.rst``
+   * - r10 whole sign-off run
+     - GDS; every check, SIGNOFF PASS
+     - +0.233
+     - 0
+     - +0.060 (ff)
+     - 0
+     - 0 router, 0 deck
+     - 992,384
+     - ``r10_whole_signoff.rst``
