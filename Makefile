@@ -47,7 +47,7 @@ GROUTE_STAMP    := $(call content_stamp,groute,$(SHIFT_STAMP) flow/global_route.
 ROUTE_STAMP     := $(call content_stamp,route,$(GROUTE_STAMP) flow/detail_route.tcl flow/extract.tcl)
 FINAL_STAMP     := $(call content_stamp,final,$(ROUTE_STAMP) flow/finish.tcl)
 GDS_STAMP       := $(call content_stamp,gds,$(FINAL_STAMP) flow/merge_gds.py)
-HANDOFF_STAMP   := $(call content_stamp,handoff,$(GDS_STAMP) flow/write_views.tcl)
+HANDOFF_STAMP   := $(call content_stamp,handoff,$(GDS_STAMP) flow/write_views.tcl flow/write_abstract.tcl)
 
 LOGS = $(BUILD)/logs
 
@@ -128,7 +128,7 @@ route: $(BUILD)/final.gds
 VIEW_DIR = $(BUILD)/views
 $(VIEW_DIR)/done: $(HANDOFF_STAMP) | $(BUILD)/final.gds
 	@mkdir -p $(VIEW_DIR)
-	for view in ss tt ff abstract func shift; do \
+	for view in ss tt ff abstract netlist func shift; do \
 	    VIEW=$$view $(PNR) -log $(LOGS)/views_$$view.log flow/write_views.tcl || exit 1; done
 	cp $(BUILD)/final.gds $(BUILD)/final_ss.spef $(BUILD)/final_tt.spef $(BUILD)/final_ff.spef $(VIEW_DIR)/
 	ls -l $(VIEW_DIR)

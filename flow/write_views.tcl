@@ -28,9 +28,12 @@ if {$view in {ss tt ff}} {
 } elseif {$view eq "abstract"} {
     read_views ss
     load_stage final
-    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+    source flow/write_abstract.tcl
+} elseif {$view eq "netlist"} {
+    read_views ss
+    load_stage final
     write_verilog -remove_cells $filler_masters $view_dir/$design.v
-    log_step "abstract $view_dir/$design.lef and netlist $view_dir/$design.v"
+    log_step "netlist $view_dir/$design.v"
 } elseif {[dict exists $mode_sdc $view]} {
     # The constraints as they stand after the tree: propagated clocks and
     # port delays from the mean arrival of this layout.

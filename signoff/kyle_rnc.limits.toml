@@ -68,3 +68,10 @@ max = 26500
 [[goal]]
 figure = "bench_speaker_latency"
 max = 560
+
+# Outline at RTL freeze: 55% starting utilization of the synthesized cells
+# (709,059 um2) and the 15 SRAMs (4,268,077 um2) at 4:3, with the core margin
+# and 2% for row and site snapping.
+[[goal]]
+figure = "die_area_um2"
+max = 9500000
