@@ -26,11 +26,61 @@ startup       both resets at their minimum length from random memories, frames
 resets        each reset alone and together, mid-pass and in every cycle of a
               window write, and the first access after each reset
 spacing       frames at 1,023 and 1,024 cycles, a frame in the commit sweep and
-              in its prefetch, a core reset during a commit, then a clear
+              in its prefetch, a core reset during a commit, a hop abandoned in
+              phase 1, then a clear
 ============  ==================================================================
 
 The workload run measured ``hop_cycles`` 19,990 (to the rise of the
 ``HOP_DONE`` interrupt, an upper bound) and ``speaker_latency`` 542.
+
+Aimed cases
+-----------
+
+Some cases are placed by a fixed delay from the timing of an earlier hop or
+pass. Each of them also shows at the ports that it landed in its window, so a
+change in the core's timing makes the run fail rather than pass untested.
+
+=========================  ===============================  ==========================================
+Case (check)               Placed                           Shown by
+=========================  ===============================  ==========================================
+frame in a commit sweep    250 cycles before ``HOP_DONE``   ``HOP_DONE`` within 40 cycles of the
+(``commit_handover``)      of the first hop, which runs     frame's ``spk_valid``, so its pass
+                           alone                            finished the sweep
+core reset in a commit     as above                         a weight read sent 60 cycles earlier
+(``reset_in_commit``)                                       still waits and ends with ``apb_pslverr``
+frame in the commit        529 cycles before that           new weights and ``HOP_DONE`` with its
+prefetch                   ``HOP_DONE``                     ``spk_valid``, while a frame 6 cycles
+(``prefetch_handover``)                                     earlier in the next hop gets the old
+                                                            weights and a later ``HOP_DONE``
+hop abandoned in phase 1   2,000 cycles after the hop's     ``STATUS.HOP_BUSY`` is 1 and no
+(``adapt_abandon``)        last frame                       secondary-path read waits before it
+hop abandoned in phase 2   6,300 cycles after the hop's     a secondary-path read at the same offset
+(``phase2_abandon``)       last frame                       in the next hop waits for phase 2
+hop end during a clear     ``CMD.CLEAR`` 60 cycles before   ``STATUS.HOP_BUSY`` is 0 two frames later
+(``hop_skip``)             the hop's last frame
+resets mid-pass            150 and 120 cycles after a       the window access waiting on the pass is
+(resets run)               frame                            cut short by the reset
+=========================  ===============================  ==========================================
+
+The prefetch frame has the narrowest window. The old weights 6 cycles earlier
+put it within the first 6 cycles of the commit, and the commit must read
+speaker 0's six delta words of the first tap pair before it reads a weight,
+so those cycles are all prefetch. In the settings run the read in the next
+hop waited 1,544 cycles, which is how far phase 2 runs on past the abandon.
+Cases placed by the frame rules or the reset lengths alone, such as frames
+1,023 cycles apart or the ``CTRL`` write while the core reset is seen, depend
+on no core timing.
+
+The plusarg ``+aim_shift=N`` moves every aimed case N core cycles later. The
+spacing run passes with shifts from -3 to +2 cycles and fails with -4 and +3,
+naming the case::
+
+    $ make verilator-spacing SIM_ARGS_spacing="+test=spacing +aim_shift=3"
+    BENCH FAIL prefetch_handover: HOP_DONE came 0 cycles after the loudspeaker frame of frame 320, so the commit had started before that frame (...)
+    BENCH FAIL prefetch_handover: frame 320, sent 6 cycles ahead of frame 256's aim, was filtered with the new weights (...)
+    BENCH FAIL prefetch_handover: ran 2 times, at least 4 needed (...)
+    BENCH FAIL: 3 failed checks in test spacing
+    verilator-spacing: FAIL in ... s (exit 1, log build/tb/verilator-spacing.log)
 
 Mutants
 -------
@@ -86,11 +136,10 @@ Weaknesses
 
 - ``hop_cycles`` is taken at the interrupt, a few cycles after the last
   weight write, so it is an upper bound.
-- The bench aims a frame at the commit prefetch from the timing of the first
-  hop. If the RTL's commit timing moved by more than about three cycles, that
-  frame would land mid-sweep and still pass, and the prefetch case would go
-  unchecked without a failure. The phase-2 abandon likewise rests on the
-  phase lengths.
+- The end of the commit prefetch cannot be seen at the ports, so the bench
+  takes its length of at least 6 cycles from the sweep order.
+- The phase-2 abandon is shown on the next hop, which runs the same schedule,
+  because a read waiting for phase 2 would hold the bus past the abandon.
 - A weight read back through the window mid-run is compared only before the
   first hop and after the last, because the model gives no weights between.
 - Equivalence, in sign-off and in ``make equiv``, holds ``scan_en`` and

@@ -12,8 +12,17 @@ module kyle_rnc_tb;
   localparam int REACT_CYCLES = 6;
   localparam int COMMIT_LEAD = 250;
   localparam int PREFETCH_LEAD = 529;
+  localparam int PREFETCH_CYCLES = 6;
   localparam int HANDOVER_IRQ_MAX = 700;
+  localparam int HANDOVER_SLACK = 40;
   localparam int ABANDON_DELAY = 6300;
+  localparam int PHASE1_ABANDON_DELAY = 2000;
+  localparam int CLEAR_LEAD = 60;
+  localparam int PASS_RESET_DELAY = 150;
+  localparam int BOTH_RESET_DELAY = 120;
+  localparam int PROBE_LEAD = 60;
+  localparam int PROBE_INTERVAL = 1000;
+  localparam int WAIT_THRESHOLD = 100;
   localparam int WATCHDOG_US = 20000;
 
   localparam int EXPECT_EXACT = 0;
@@ -287,6 +296,7 @@ module kyle_rnc_tb;
   int          frames_since_reset = 0;
   int          speaker_frames = 0;
   int          worst_latency = 0;
+  int          last_speaker_cycle = 0;
   bit          overrun_expected = 0;
   bit          tolerant_play = 0;
   bit          play_old_weights = 0;
@@ -566,6 +576,7 @@ module kyle_rnc_tb;
     end else begin
       latency = core_cycle - pending_accept;
       if (latency > worst_latency) worst_latency = latency;
+      last_speaker_cycle = core_cycle;
       pass("speaker_latency");
       pass("one_frame_each");
       check_drives();
@@ -1141,6 +1152,50 @@ module kyle_rnc_tb;
     end
   endtask
 
+  // AIMED CASES
+  // +aim_shift=N moves every case aimed from the core's timing N cycles later, so
+  // each case can be seen to fail once it misses its window.
+  int aim_shift = 0;
+
+  // Reads one secondary-path word and returns how many core cycles the access took.
+  // Only phase 2 holds these banks, so a long access means phase 2 was running.
+  task automatic secondary_read(output int cycles);
+    int word;
+    int start;
+    logic [31:0] data;
+    word = random_range(0, 1023);
+    window_seek(BANK_SEC0 + word / 512, word % 512);
+    start = core_cycle;
+    window_read(data);
+    cycles = apb_done_cycle - start;
+    expect_word("window_sec", $sformatf("secondary path word %0d", word), data, case_sec[word]);
+  endtask
+
+  // A pass that takes over a sweep finishes it, so HOP_DONE must come with the
+  // loudspeaker frame of the frame just sent. A commit left to itself ends about 250
+  // cycles after COMMIT_LEAD's frame, and one that starts after the pass about 520
+  // cycles after its loudspeaker frame.
+  task automatic wait_handover(input string check, input int frame, input bit taken_over);
+    int accept;
+    int irq_after;
+    accept = last_accept;
+    while ((hop_pending || frame_pending) && core_cycle - accept < 2 * HANDOVER_IRQ_MAX) @(negedge core_clk);
+    if (hop_pending || frame_pending) begin
+      fail(check, $sformatf("no HOP_DONE and loudspeaker frame within %0d cycles of frame %0d", 2 * HANDOVER_IRQ_MAX, frame));
+      return;
+    end
+    irq_after = hop_end_accept + last_hop_cycles - last_speaker_cycle;
+    $display("frame %0d accepted %0d cycles after hop %0d ended, loudspeaker frame %0d cycles later, HOP_DONE %0d cycles after that",
+             frame, accept - hop_end_accept, hop_end_frame, last_speaker_cycle - accept, irq_after);
+    if (taken_over && (irq_after < -HANDOVER_SLACK || irq_after > HANDOVER_SLACK)) begin
+      fail(check, $sformatf("HOP_DONE came %0d cycles after the loudspeaker frame of frame %0d, so its pass did not finish the sweep", irq_after, frame));
+    end else if (!taken_over && irq_after <= HANDOVER_SLACK) begin
+      fail(check, $sformatf("HOP_DONE came %0d cycles after the loudspeaker frame of frame %0d, so the commit had started before that frame", irq_after, frame));
+    end else begin
+      pass(check);
+    end
+  endtask
+
   // REGISTER CHECKS
   task automatic check_reset_values(input string check, input logic [31:0] flags_want, input logic [31:0] flags_mask);
     reg_check(check, REG_ID, ID_VALUE);
@@ -1245,7 +1300,9 @@ module kyle_rnc_tb;
   // Full-band noise frames continue the settings case, whose weights end at zero.
   // The next hop is abandoned in phase 2 and the one after it must match the model.
   // A hop starts about 520 cycles after its last frame, and phases 1 and 2 take 4,225
-  // and 3,092 cycles when no frame comes, so ABANDON_DELAY lands mid phase 2.
+  // and 3,092 cycles when no frame comes, so ABANDON_DELAY lands mid phase 2. The
+  // checked hop runs the same schedule, and a secondary-path read at the same offset
+  // in it must wait for phase 2, which shows where the abandon landed.
   localparam logic [31:0] NOISE_STEP = 32'h0908_4000;  // MU 16384, DSHIFT 8, GSHIFT 9
   localparam logic [31:0] NOISE_LEAK = 32'h0000_0002;
 
@@ -1296,6 +1353,9 @@ module kyle_rnc_tb;
     int start;
     int edge_bins;
     int nonzero;
+    int aim;
+    int probe_cycles;
+    logic [31:0] status;
 
     for (int i = 0; i < 3072; i++) model_weight[i / 512][i % 4][(i % 512) / 4] = case_wgt_end[i];
     abandoned = frames_since_reset | (HOP_FRAMES - 1);
@@ -1307,7 +1367,11 @@ module kyle_rnc_tb;
     play_noise(frames_since_reset, abandoned);
 
     // ADAPT_EN cleared in phase 2
-    wait_for_edge(last_accept + ABANDON_DELAY);
+    aim = last_accept + ABANDON_DELAY + aim_shift;
+    wait_for_edge(aim - PROBE_LEAD);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_HOP_BUSY] !== 1'b1) fail("phase2_abandon", $sformatf("STATUS.HOP_BUSY clear %0d cycles after frame %0d, so no hop was running to abandon", core_cycle - last_accept, abandoned));
+    wait_for_edge(aim);
     reg_write(REG_CTRL, CTRL_FILTER_EN);
     case_adapt_en = 0;
     repeat (EVENT_SETTLE) @(negedge core_clk);
@@ -1328,6 +1392,13 @@ module kyle_rnc_tb;
     for (int i = 0; i < 3072; i++) if (model_weight[i / 512][i % 4][(i % 512) / 4] != 0) nonzero = nonzero + 1;
     $display("noise hop ending at frame %0d: %0d of 24 gradients reach bin 63, %0d of 3072 weights not zero", checked, edge_bins, nonzero);
     if (edge_bins < 12 || nonzero < 2048) fail("bench", "the noise frames leave the model hop nearly empty");
+
+    // Phase 2 of the checked hop at the abandon's offset
+    wait_for_edge(last_accept + ABANDON_DELAY + aim_shift);
+    secondary_read(probe_cycles);
+    $display("secondary-path read %0d cycles after frame %0d took %0d cycles", ABANDON_DELAY + aim_shift, checked, probe_cycles);
+    if (probe_cycles > WAIT_THRESHOLD) pass("phase2_abandon");
+    else fail("phase2_abandon", $sformatf("a secondary-path read %0d cycles after frame %0d did not wait for phase 2, so the abandon after frame %0d was not in phase 2", ABANDON_DELAY + aim_shift, checked, abandoned));
     start = core_cycle;
     while (hop_pending && core_cycle - start < 2 * HOP_LATENCY_MAX) @(negedge core_clk);
     if (hop_pending) fail("noise_weights", $sformatf("no HOP_DONE for the hop ending at frame %0d", checked));
@@ -1816,6 +1887,7 @@ module kyle_rnc_tb;
     int clean_outcomes;
     bit completed;
     bit error_seen;
+    bit cut_short;
     real offset;
 
     // APB reset alone, then core reset alone, both at minimum length from the random start
@@ -1863,7 +1935,7 @@ module kyle_rnc_tb;
         waiting_error = apb_error === 1'b1 && !apb_aborted;
       end
       begin
-        repeat (150) @(negedge core_clk);
+        repeat (PASS_RESET_DELAY + aim_shift) @(negedge core_clk);
         #2.2;
         core_reset_assert();
         #(core_reset_min_ns);
@@ -1905,6 +1977,7 @@ module kyle_rnc_tb;
     apb_transfer(0, REG_WIN_DATA, '0, 1);
     late_start = apb_setup_cycle - core_release_apb_cycle;
     late_data = apb_rdata;
+    if (late_start < 4) fail("bench", $sformatf("late window read started in APB cycle %0d after the core reset", late_start));
     if (!apb_aborted && apb_error === 1'b0) pass("first_access");
     else fail("first_access", $sformatf("window read starting in APB cycle %0d after the core reset ended with error %b, aborted %0d", late_start, apb_error, apb_aborted));
     $display("after the core reset: window write in APB cycle %0d took %0d APB cycles, read in APB cycle %0d took %0d", early_start, early_cycles, late_start, apb_cycles);
@@ -1938,9 +2011,12 @@ module kyle_rnc_tb;
     send_test_frame(200);
     next_frame_edge = last_accept + MIN_SPACING;
     fork
-      apb_transfer(1, REG_WIN_DATA, new_value);
       begin
-        repeat (150) @(negedge core_clk);
+        apb_transfer(1, REG_WIN_DATA, new_value);
+        cut_short = apb_aborted;
+      end
+      begin
+        repeat (PASS_RESET_DELAY + aim_shift) @(negedge core_clk);
         @(negedge apb_pclk);
         #3.9;
         apb_reset_assert();
@@ -1951,6 +2027,8 @@ module kyle_rnc_tb;
         else fail("first_access", $sformatf("read of ID in the first cycle after the APB reset gave 0x%08h, error %b", apb_rdata, apb_error));
       end
     join
+    if (cut_short) pass("served_write");
+    else fail("served_write", "the weight write had completed before the APB reset, so the reset did not meet a served write");
     check_reset_values("apb_reset_registers", 32'h0, IRQ_MASK);
     window_seek(BANK_WGT0 + 4, 4 * 90 + 3);
     window_read(landed);
@@ -1969,9 +2047,12 @@ module kyle_rnc_tb;
     wait_for_edge(next_frame_edge);
     send_test_frame(300);
     fork
-      apb_transfer(0, REG_WIN_DATA, '0);
       begin
-        repeat (120) @(negedge core_clk);
+        apb_transfer(0, REG_WIN_DATA, '0);
+        cut_short = apb_aborted;
+      end
+      begin
+        repeat (BOTH_RESET_DELAY + aim_shift) @(negedge core_clk);
         #1.9;
         core_reset_assert();
         apb_reset_assert();
@@ -1991,6 +2072,8 @@ module kyle_rnc_tb;
       end
       hold_frames_through_blanking();
     join
+    if (cut_short) pass("both_reset_waiting");
+    else fail("both_reset_waiting", "the weight read waiting on the pass had completed before both resets");
     check_reset_values("both_reset_registers", 32'h0, ~(32'h1 << FLAG_CORE_RESET));
     wait_core_ready();
     reg_write(REG_IRQ_FLAGS, IRQ_MASK);
@@ -2074,20 +2157,42 @@ module kyle_rnc_tb;
     else fail("sweep_outcomes", "the APB reset sweep did not see both outcomes");
 
     require("first_access", 9);
+    require("core_reset_waiting", 1);
+    require("both_reset_waiting", 1);
     require("blanking_frames", 3);
     require("drives", 30);
   endtask
 
   // SPACING RUN
+  // Judges the weights that the frame just played was filtered with
+  function automatic void judge_weights(input string check, input int frame, input bit want_new, input string place);
+    logic [95:0] want;
+    logic [95:0] other;
+    want = want_new ? case_spk[frame] : case_spk_old[frame];
+    other = want_new ? case_spk_old[frame] : case_spk[frame];
+    if (held_drives === want) pass(check);
+    else if (held_drives === other) fail(check, $sformatf("frame %0d, %s, was filtered with the %s weights", frame, place, want_new ? "old" : "new"));
+    else fail(check, $sformatf("frame %0d drives %h, neither the old weights' %h nor the new ones' %h", frame, held_drives, case_spk_old[frame], case_spk[frame]));
+  endfunction
+
   task automatic run_spacing();
     bit accepted;
     int commit_cycles;
-    int handover_accept;
+    int aim;
+    int read_done;
+    bit read_error;
+    int probe_edge;
+    int probe_cycles;
+    int longest_probe;
+    logic [31:0] status;
 
     load_case("workload", 1);
-    if (case_frame_count < 388) begin
-      fail("case_files", "the spacing run needs 384 workload frames");
+    if (case_frame_count < 450) begin
+      fail("case_files", "the spacing run needs 450 workload frames");
       return;
+    end
+    for (int n = 256; n <= 320; n = n + 64) begin
+      if (case_spk[n] === case_spk_old[n]) fail("bench", $sformatf("frame %0d gives the same drives with the old and the new weights", n));
     end
     power_on_reset();
     wait_core_ready();
@@ -2121,27 +2226,41 @@ module kyle_rnc_tb;
         // The first hop runs alone, which gives the time of its commit
         play_case(201, 256, MIN_SPACING, NOMINAL_SPACING);
         commit_cycles = last_hop_cycles;
-        $display("hop 255 HOP_DONE after %0d cycles; later frames are placed %0d cycles before it", commit_cycles, COMMIT_LEAD);
+        $display("hop 255 HOP_DONE after %0d cycles; the commit cases are placed from it", commit_cycles);
 
         // A frame lands in the commit sweep of the hop ending at frame 319
         play_case(257, 319, MIN_SPACING, MIN_SPACING);
-        next_frame_edge = last_accept + commit_cycles - COMMIT_LEAD;
-        wait_for_edge(next_frame_edge);
+        wait_for_edge(last_accept + commit_cycles - COMMIT_LEAD + aim_shift);
         if (!hop_pending) fail("commit_handover", "HOP_DONE came before the frame meant for the commit sweep");
         forced_check = "commit_handover";
         send_frame(case_frames[320], 320, EXPECT_EXACT, case_spk[320], case_spk[320], accepted);
         if (!accepted) fail("bench", "frame 320 was not accepted");
+        wait_handover("commit_handover", 320, 1);
         next_frame_edge = last_accept + MIN_SPACING;
         play_case(321, 383, MIN_SPACING, MIN_SPACING);
 
-        // Core reset in the commit sweep of the hop ending at frame 383
-        wait_for_edge(last_accept + commit_cycles - COMMIT_LEAD);
-        if (hop_pending) pass("reset_in_commit");
-        else fail("reset_in_commit", "HOP_DONE came before the reset meant for the commit sweep");
-        #1.1;
-        core_reset_assert();
-        #(core_reset_min_ns);
-        core_reset_release();
+        // Core reset in the commit sweep of the hop ending at frame 383. A weight read
+        // sent just ahead of it waits for the sweep, so the reset must end it with an error.
+        window_seek(BANK_WGT0, 0);
+        aim = last_accept + commit_cycles - COMMIT_LEAD + aim_shift;
+        wait_for_edge(aim - PROBE_LEAD);
+        fork
+          begin
+            apb_transfer(0, REG_WIN_DATA, '0);
+            read_done = apb_done_cycle;
+            read_error = !apb_aborted && apb_error === 1'b1;
+          end
+          begin
+            wait_for_edge(aim);
+            if (!hop_pending) fail("reset_in_commit", "HOP_DONE came before the reset meant for the commit sweep");
+            #1.1;
+            core_reset_assert();
+            #(core_reset_min_ns);
+            core_reset_release();
+          end
+        join
+        if (read_error && read_done >= aim) pass("reset_in_commit");
+        else fail("reset_in_commit", $sformatf("a weight read sent %0d cycles ahead of the core reset ended %0d cycles before it (error %0d), so no sweep held the weights", PROBE_LEAD, aim - read_done, read_error));
         check_after_core_reset("core_reset_registers", case_step(), case_settings[2] & 32'h1F, 32'h1 << FLAG_HOP_DONE);
         clear_weights();
         apply_case_settings(0);
@@ -2151,39 +2270,68 @@ module kyle_rnc_tb;
         if (next_frame_edge < core_cycle + 64) next_frame_edge = core_cycle + 64;
         play_case(0, 255, MIN_SPACING, MIN_SPACING);
 
-        // Frame 256 in the commit's prefetch, before the sweep has read word 0.
-        // The sweep starts about 532 cycles before apb_irq shows HOP_DONE and prefetches
-        // for 7 cycles. PREFETCH_LEAD aims at the middle of them, which leaves room for
-        // the one APB cycle of jitter in the measured commit time.
-        wait_for_edge(last_accept + commit_cycles - PREFETCH_LEAD);
+        // Frame 256 in the commit's prefetch, before the sweep has read word 0. The
+        // sweep starts about 532 cycles before apb_irq shows HOP_DONE, and PREFETCH_LEAD
+        // puts the frame 3 cycles into it, which leaves room for the one APB cycle of
+        // jitter in the measured commit time.
+        wait_for_edge(last_accept + commit_cycles - PREFETCH_LEAD + aim_shift);
         if (!hop_pending) fail("prefetch_handover", "HOP_DONE came before the frame meant for the commit prefetch");
-        forced_check = "prefetch_handover";
-        send_frame(case_frames[256], 256, EXPECT_EXACT, case_spk[256], case_spk[256], accepted);
+        send_frame(case_frames[256], 256, EXPECT_ANY, case_spk[256], case_spk[256], accepted);
         if (!accepted) fail("bench", "frame 256 was not accepted");
-        handover_accept = last_accept;
-        while (hop_pending && core_cycle - handover_accept < 2 * HANDOVER_IRQ_MAX) @(negedge core_clk);
-        if (!hop_pending && hop_end_accept + last_hop_cycles - handover_accept <= HANDOVER_IRQ_MAX) pass("prefetch_handover");
-        else fail("prefetch_handover", $sformatf("no HOP_DONE within %0d cycles of frame 256, so the commit did not finish in its pass", HANDOVER_IRQ_MAX));
-        $display("frame 256 accepted %0d cycles after hop 255 ended, HOP_DONE %0d cycles later", handover_accept - hop_end_accept, hop_end_accept + last_hop_cycles - handover_accept);
+        wait_handover("prefetch_handover", 256, 1);
+        judge_weights("prefetch_handover", 256, 1, "aimed at the commit prefetch");
         next_frame_edge = last_accept + MIN_SPACING;
 
-        // ADAPT_EN cleared in phase 1 abandons the hop ending at frame 319
+        // Frame 320 goes PREFETCH_CYCLES ahead of the same aim in the next hop and must
+        // find the old weights, so the first cycle that gives the new ones lies less than
+        // PREFETCH_CYCLES before frame 256's aim. Speaker 0's pool bank reads the six delta
+        // words of the first tap pair before the sweep reads a weight, so the prefetch
+        // lasts at least PREFETCH_CYCLES and frame 256 fell inside it.
         play_case(257, 319, MIN_SPACING, MIN_SPACING);
-        wait_for_edge(last_accept + 2000);
+        wait_for_edge(last_accept + commit_cycles - PREFETCH_LEAD - PREFETCH_CYCLES + aim_shift);
+        if (!hop_pending) fail("prefetch_handover", "HOP_DONE came before frame 320");
+        send_frame(case_frames[320], 320, EXPECT_ANY, case_spk_old[320], case_spk_old[320], accepted);
+        if (!accepted) fail("bench", "frame 320 was not accepted");
+        wait_handover("prefetch_handover", 320, 0);
+        judge_weights("prefetch_handover", 320, 0, $sformatf("sent %0d cycles ahead of frame 256's aim", PREFETCH_CYCLES));
+        next_frame_edge = last_accept + MIN_SPACING;
+        play_case(321, 383, MIN_SPACING, MIN_SPACING);
+
+        // ADAPT_EN cleared in phase 1 abandons the hop ending at frame 383. No
+        // secondary-path read up to then may wait, or phase 2 had begun.
+        aim = last_accept + PHASE1_ABANDON_DELAY + aim_shift;
+        longest_probe = 0;
+        for (probe_edge = last_accept + PROBE_INTERVAL; probe_edge < aim - PROBE_LEAD; probe_edge = probe_edge + PROBE_INTERVAL) begin
+          wait_for_edge(probe_edge);
+          secondary_read(probe_cycles);
+          if (probe_cycles > longest_probe) longest_probe = probe_cycles;
+        end
+        wait_for_edge(aim - PROBE_LEAD);
+        secondary_read(probe_cycles);
+        if (probe_cycles > longest_probe) longest_probe = probe_cycles;
+        reg_read(REG_STATUS, status);
+        wait_for_edge(aim);
         reg_write(REG_CTRL, CTRL_FILTER_EN);
+        if (longest_probe > WAIT_THRESHOLD) fail("adapt_abandon", $sformatf("a secondary-path read before ADAPT_EN was cleared waited %0d cycles for phase 2, so the hop was past phase 1", longest_probe));
+        else if (status[STATUS_HOP_BUSY] !== 1'b1) fail("adapt_abandon", "STATUS.HOP_BUSY clear just before ADAPT_EN was cleared, so the hop had not started");
+        else pass("adapt_abandon");
         repeat (EVENT_SETTLE) @(negedge core_clk);
         hop_pending = 0;
         wait_status(STATUS_HOP_BUSY, 1'b0, 1000, "adapt_abandon");
         reg_write(REG_CTRL, CTRL_FILTER_EN | CTRL_ADAPT_EN);
         play_old_weights = 1;
-        play_case(320, 382, MIN_SPACING, MIN_SPACING);
+        play_case(384, 446, MIN_SPACING, MIN_SPACING);
 
-        // A hop end during a clear is skipped without a flag
+        // A hop end during a clear is skipped without a flag, and no hop starts
         wait (!frame_pending);
-        wait_for_edge(last_accept + MIN_SPACING - 60);
+        wait_for_edge(last_accept + MIN_SPACING - CLEAR_LEAD);
         reg_write(REG_CMD, CMD_CLEAR);
         hop_skip_next = 1;
-        for (int n = 383; n < 388; n++) begin
+
+        // Frame 447 cannot come sooner than the spacing allows, so only a positive
+        // shift moves it.
+        if (aim_shift > 0) next_frame_edge = next_frame_edge + aim_shift;
+        for (int n = 447; n < 450; n++) begin
           wait_for_edge(next_frame_edge);
           forced_check = "clear_handover";
           send_frame(case_frames[n], n, EXPECT_EXACT, '0, '0, accepted);
@@ -2191,19 +2339,24 @@ module kyle_rnc_tb;
         end
         wait (!frame_pending);
         if (!hop_skip_next) pass("hop_skip");
-        else fail("hop_skip", "the hop end at frame 383 was not reached");
+        else fail("hop_skip", "the hop end at frame 447 was not reached");
         wait_flag(FLAG_CLEAR_DONE, 2000, "clear_done");
         reg_check("hop_skip", REG_IRQ_FLAGS, 32'h0, 32'h1 << FLAG_HOP_OVERRUN);
-        reg_check("hop_skip", REG_HOP_COUNT, 32'h1);
+        reg_check("hop_skip", REG_HOP_COUNT, 32'h2);
+        reg_read(REG_STATUS, status);
+        if (status[STATUS_HOP_BUSY] === 1'b0) pass("hop_skip");
+        else fail("hop_skip", "STATUS.HOP_BUSY set after frame 449, so the hop end at frame 447 came after the clear and started a hop");
         finish_case(0);
         background_stop = 1;
       end
     join
-    require("clear_handover", 5);
-    require("adapt_abandon", 1);
-    require("commit_handover", 1);
+    require("clear_handover", 3);
+    require("adapt_abandon", 2);
+    require("commit_handover", 2);
+    require("prefetch_handover", 4);
+    require("reset_in_commit", 1);
     require("drives", 600);
-    require("hop_done", 3);
+    require("hop_done", 4);
   endtask
 
   // WATCHDOG
@@ -2226,6 +2379,7 @@ module kyle_rnc_tb;
     wait (clocks_ready);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
+    if ($value$plusargs("aim_shift=%d", aim_shift)) $display("aimed cases moved %0d cycles later", aim_shift);
     if (random_state == 0) random_state = 32'h1;
     $display("test %s, core clock %0.3f ns", test_name, core_period_ns);
     if (test_name != "workload" && test_name != "settings" && test_name != "startup" &&
