@@ -30,8 +30,9 @@ set_timing_derate -late 1.10 -cell_check $sram_cell
 
 # SLEW LIMIT
 # No cell meets the 0.04 ns limit of the SRAM view on its address and mask
-# pins at ss. The flow reads the view without it, and this limit holds there
-# and on every other pin; a pin limit is not accepted by the timers.
+# pins at ss. The flow's copy of the view holds the SRAM inputs to 0.15 ns
+# instead, and this limit holds on every pin, since the timers accept no
+# limit on a single pin.
 set_max_transition 0.75 [current_design]
 
 # CORE_CLK: SAMPLE AND LOUDSPEAKER FRAMES

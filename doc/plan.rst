@@ -332,6 +332,26 @@ Pool bank k (k = 0..3):
 ``u_pool4`` holds spectrum c at words ``c*64 + f``, with c = 0..5 the
 references and 6, 7 microphones 0 and 1.
 
+The SRAM view's delay and check tables end at 0.04 ns of input slew, and it
+limits the address and mask pins to that, which no sky130hd cell meets at ss
+(a ``buf_16`` gives about 0.046 ns into one bare pin). Beyond 0.04 ns the
+timer extrapolates the SRAM's arcs, so the flow keeps that short. It holds
+every data, address, mask and control input (``din0``, ``addr0``,
+``addr1``, ``wmask0``, ``csb0``, ``csb1``, ``web0``) to 0.15 ns at ss, in its
+copy of the view. A ``buf_4`` gives 0.13 ns into 24 fF at ss, which is one
+pin (6.9 fF) and about 100 um of met2, so a driver beside each pin group
+meets the limit with margin. Sign-off holds these pins to the constraints'
+0.75 ns, since the timers accept no limit on a single pin, and SRAM paths
+remain estimates.
+
+The bottom-edge pins face a channel and get their drivers from repair. The
+pins on the short edges face the gaps between columns, which have no rows,
+so each gets a ``buf_16`` of its own, fixed before repair. Side pins within
+60 um of a channel are driven from the channel corner. The address pins
+140 to 185 um up the left edge (``addr0[8:2]``) and 68 to 97 um up the
+right edge (``addr1[6:2]``) get a strip of rows 20 um wide beside them,
+outside the halo, and their drivers stand next to them.
+
 Clocks, modes and resets
 ------------------------
 
@@ -398,13 +418,23 @@ met1 rails, met4 straps and met5 straps, and the met5 straps are the
 block's supply pins, so the current comes in over the whole top of the block
 and the drop is set by the met4 and met1 segments between straps.
 
-The loudspeaker outputs have 9.433 - 0.283 - 4.2 = 4.95 ns from the clock
-edge at the port to the far end, which must cover clock insertion delay,
-clock-to-output and the output buffer. The sample inputs have 5.35 ns. The
-port registers therefore sit in the south strip under their pins, and the
-tree keeps them within the sign-off skew window of the mean arrival. Clock
-nets above the last buffer stage route on met3 and met4 only. The 30 SRAM
-clock pins are balanced against their capture registers.
+The port budgets count from the mean arrival of the port's clock at the
+block's registers, not from the clock pin. The constraints take that arrival
+from the built tree at every corner, so clock insertion delay is outside
+both budgets, and the port registers are held near the mean. The
+loudspeaker outputs have 9.433 - 0.283 - 4.2 = 4.95 ns from the mean arrival
+to the far end, which covers the register's offset from the mean,
+clock-to-output, the output buffer and the wire to the pin. The sample
+inputs have 9.433 - 0.283 - 3.8 = 5.35 ns from the pin to the registers.
+
+The chip's clock tree must therefore clock the audio hub's registers at the
+block's mean arrival of ``core_clk``, and the APB bridge's at that of
+``apb_pclk``, at every corner and within their own skew budgets. The integration notes give that arrival for each corner and
+clock. The port registers sit in the south strip under their pins, and the
+tree keeps them within the sign-off window of the mean (the larger of 3% of
+the period and 0.5 ns, with macros). Clock nets above the last buffer stage
+route on met3 and met4 only. The 30 SRAM clock pins are balanced against
+their capture registers.
 
 Floorplan
 ---------
@@ -419,7 +449,8 @@ routed layout to about 59%.
 - East of it the macros stand in a 4 by 4 grid. The two middle gaps between
   columns are 150 um and the eastern one 100 um, since every wire that
   crosses a macro row passes through them, and a 60 um channel runs along
-  the east edge. The gaps between two macros get no rows.
+  the east edge. The gaps between two macros get no rows, apart from the
+  side-pin strips (see Memories).
 - The channels between macro rows take the rest of the height in shares of
   180, 200, 140 and 80 (south to north), the channel above row 2 the most,
   since the wires out of the gaps fan out along it.

@@ -6,38 +6,22 @@ set ::clock_tree_built 1
 read_mode func
 set_propagated_clock [all_clocks]
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 log_step "padding on [apply_padding] masters"
 
 # CLOCK TRUNKS
-# Clock nets whose loads are all tree cells lie above the last buffer stage.
-# The global routes keep them on the clock layers, and the router's own
-# per-net setting (net_layers_command) holds the detailed routes there too,
-# or it takes short jogs on met2.
-set block [ord::get_db_block]
-set trunks {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set sinks 0
-    foreach term [$net getITerms] {
-        if {![$term isOutputSignal] && ![regexp {__(clkbuf|buf|clkinv|inv|sdlclkp|dlclkp)_} [[[$term getInst] getMaster] getName]]} {
-            incr sinks
-        }
-    }
-    if {$sinks == 0} {
-        lappend trunks [$net getName]
-    }
-}
-log_step "clock trunks: [llength $trunks] nets"
-if {$net_layers_command ne ""} {
-    {*}$net_layers_command $clock_routing_layers $trunks
-}
+# Clock nets above the last buffer stage keep to the clock layers, in detail
+# too through the router's own per-net setting (net_layers_command), or the
+# router takes short jogs on met2.
+source flow/rules/clock_layers.tcl
+log_step "clock trunks: [hold_clock_layers $clock_routing_layers $net_layers_command] nets"
 
 # SRAM SIDE PINS
 # The inputs on the SRAMs' short edges are met3 pins with a gate area of
 # 0.06 um2. Sign-off's antenna check counts no diode on a macro pin, so about
 # 14 um of met3 on such a net breaks the side-area ratio. These nets keep to
 # the lower layers, apart from the way into the pin.
+set block [ord::get_db_block]
 set side_nets {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue

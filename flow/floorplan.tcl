@@ -149,20 +149,72 @@ puts $plan "south strip        [format %10.2f [expr {[lindex $row_bottoms 0] - $
 puts $plan "row channels       $channel_heights um"
 puts $plan "north channel      [format %10.2f $north_channel] um"
 
+# SIDE-PIN STRIPS
+# Inputs on an SRAM's short edge that lie far from both channels get a strip
+# of rows beside them in the gap, so that each can have its driver next to
+# it (flow/place.tcl). Other side pins are driven from the channel corner.
+# A strip spans the pins' rows with a margin, and is sram_driver_strip wide
+# outside the halo.
+proc far_pin_span {inst side} {
+    global sram_pin_reach row_height
+    set macro_box [$inst getBBox]
+    set low ""
+    set high ""
+    foreach term [$inst getITerms] {
+        if {![sram_limited_pin $term]} continue
+        set pin_box [$term getBBox]
+        if {$side eq "left" && [$pin_box xMin] > [$macro_box xMin]} continue
+        if {$side eq "right" && [$pin_box xMax] < [$macro_box xMax]} continue
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        if {min($y - [$macro_box yMin], [$macro_box yMax] - $y) < [to_dbu $sram_pin_reach]} continue
+        if {$low eq "" || $y < $low} {set low $y}
+        if {$high eq "" || $y > $high} {set high $y}
+    }
+    if {$low eq ""} {
+        return {}
+    }
+    set margin [to_dbu [expr {3 * $row_height}]]
+    return [list [expr {$low - $margin}] [expr {$high + $margin}]]
+}
+
+proc macro_at {x y} {
+    global block
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+            return $inst
+        }
+    }
+    return NULL
+}
+
 # CHANNEL BLOCKAGES
 # The gaps between macro columns carry every wire that crosses a macro row,
 # and the short-edge pins. Cells there take the met2 tracks that those wires
 # need, and repair strings buffers along them, so the gaps between two macros
-# get no rows (below) and a hard blockage for the global placer. The east
-# channel keeps a soft blockage.
+# get no rows (below) and a hard blockage for the global placer, apart from
+# the side-pin strips. The east channel keeps a soft blockage.
+set strip_width [expr {$macro_halo + $sram_driver_strip}]
 set gaps {}
+set strips 0
 foreach bottom $row_bottoms {
     set top [expr {$bottom + $macro_height}]
+    set middle [to_dbu [expr {$bottom + $macro_height / 2}]]
     foreach left $column_lefts right [concat [lrange $column_lefts 1 end] $core_x1] {
         set x0 [expr {$left + $macro_width}]
         if {$right < $core_x1} {
-            odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $bottom] [to_dbu $right] [to_dbu $top]
-            lappend gaps [list $x0 $bottom $right $top]
+            set west_span {}
+            set east_span {}
+            set west [macro_at [to_dbu [expr {$x0 - 1}]] $middle]
+            set east [macro_at [to_dbu [expr {$right + 1}]] $middle]
+            if {$west ne "NULL"} {set west_span [far_pin_span $west right]}
+            if {$east ne "NULL"} {set east_span [far_pin_span $east left]}
+            set blocked_x0 [expr {[llength $west_span] ? $x0 + $strip_width : $x0}]
+            set blocked_x1 [expr {[llength $east_span] ? $right - $strip_width : $right}]
+            odb::dbBlockage_create $block [to_dbu $blocked_x0] [to_dbu $bottom] [to_dbu $blocked_x1] [to_dbu $top]
+            lappend gaps [list $x0 $bottom $right $top $west_span $east_span]
+            incr strips [expr {[llength $west_span] / 2 + [llength $east_span] / 2}]
         } else {
             set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu [expr {$bottom - $macro_halo}]] \
                 [to_dbu $right] [to_dbu [expr {$top + $macro_halo}]]]
@@ -170,6 +222,7 @@ foreach bottom $row_bottoms {
         }
     }
 }
+puts $plan "side-pin strips    $strips"
 
 # PINS
 # The south edge follows the audio hub's order, west to east, each bus LSB
@@ -250,13 +303,19 @@ proc cut_row {row x0 x1} {
     }
 }
 
+proc in_span {box span} {
+    expr {[llength $span] && [$box yMax] > [lindex $span 0] && [$box yMin] < [lindex $span 1]}
+}
+
 foreach gap $gaps {
-    lassign $gap x0 y0 x1 y1
+    lassign $gap x0 y0 x1 y1 west_span east_span
     foreach row [$block getRows] {
         set box [$row getBBox]
         if {[$box yMax] <= [to_dbu $y0] || [$box yMin] >= [to_dbu $y1]} continue
         if {[$box xMax] <= [to_dbu $x0] || [$box xMin] >= [to_dbu $x1]} continue
-        cut_row $row $x0 $x1
+        set cut_x0 [expr {[in_span $box $west_span] ? $x0 + $strip_width : $x0}]
+        set cut_x1 [expr {[in_span $box $east_span] ? $x1 - $strip_width : $x1}]
+        cut_row $row $cut_x0 $cut_x1
     }
 }
 
@@ -295,78 +354,14 @@ pdngen
 
 # RESERVED MET4 TRACKS
 # Every fourth met4 track in the gaps between the met4 straps is kept free for
-# the chip's diagnostic bus. The reservation runs the height of the core and
-# stops at the SRAM halos, since the SRAMs block met4 themselves.
-set met4 [[[ord::get_db] getTech] findLayer $reserved_layer]
-set track_grid [$block findTrackGrid $met4]
-set tracks [$track_grid getGridX]
-set half_width [expr {[$met4 getWidth] / 2}]
-set spacing [$met4 getSpacing]
-
-set straps {}
-foreach net_name [list $power_net $ground_net] {
-    foreach wire [[$block findNet $net_name] getSWires] {
-        foreach box [$wire getWires] {
-            if {[$box getTechLayer] ne $met4 || [$box isVia]} continue
-            if {[$box getDY] < 10 * [$box getDX]} continue
-            if {[$box xMin] < [to_dbu $core_x0] || [$box xMax] > [to_dbu $core_x1]} continue
-            lappend straps [list [$box xMin] [$box xMax]]
-        }
-    }
-}
-set straps [lsort -unique -integer -index 0 $straps]
-
-set keepouts {}
-foreach name $srams {
-    set box [[$block findInst $name] getBBox]
-    lappend keepouts [list [expr {[$box yMin] - [to_dbu $macro_halo]}] [expr {[$box yMax] + [to_dbu $macro_halo]}] \
-        [expr {[$box xMin] - [to_dbu $macro_halo]}] [expr {[$box xMax] + [to_dbu $macro_halo]}]]
-}
-
-proc free_spans {x y0 y1} {
-    global keepouts
-    set spans [list [list $y0 $y1]]
-    foreach keepout $keepouts {
-        lassign $keepout low high left right
-        if {$x < $left || $x > $right} continue
-        set next {}
-        foreach span $spans {
-            lassign $span a b
-            if {$high <= $a || $low >= $b} {
-                lappend next $span
-                continue
-            }
-            if {$low > $a} { lappend next [list $a $low] }
-            if {$high < $b} { lappend next [list $high $b] }
-        }
-        set spans $next
-    }
-    return $spans
-}
-
-set reserved 0
-set reserved_segments 0
-foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
-    set gap_low [expr {[lindex $left 1] + $spacing + $half_width}]
-    set gap_high [expr {[lindex $right 0] - $spacing - $half_width}]
-    set index 0
-    foreach x $tracks {
-        if {$x < $gap_low || $x > $gap_high} continue
-        incr index
-        if {$index % $reserved_track_step != 0} continue
-        incr reserved
-        foreach span [free_spans $x [to_dbu $core_y0] [to_dbu $core_y1]] {
-            lassign $span y0 y1
-            odb::dbObstruction_create $block $met4 [expr {$x - $half_width}] $y0 [expr {$x + $half_width}] $y1
-            incr reserved_segments
-        }
-    }
-}
-puts $plan "met4 straps        [llength $straps]"
+# the chip's diagnostic bus, over the core but clear of the SRAM halos.
+source flow/rules/reserved_tracks.tcl
+lassign [reserve_tracks $reserved_layer $reserved_track_step $macro_halo] strap_count reserved reserved_segments
+puts $plan "met4 straps        $strap_count"
 puts $plan "reserved tracks    $reserved ($reserved_segments segments)"
 
 # PADDING RULE
-set padded [padded_masters]
+set padded [padded_masters $pad_pin_count]
 set listing [open [report_file padded_masters.txt] w]
 puts $listing [join $padded "\n"]
 close $listing

@@ -16,19 +16,26 @@ proc write_text {path text} {
 }
 
 # SRAM LIBERTY
-# Drop the 0.04 ns max_transition on the address and mask buses. The SDC puts
-# its own limit on those pins.
-set removed 0
+# The view's delay tables end at 0.04 ns of input slew, and it limits the
+# address and mask buses to that, which no cell meets at ss. The copy holds
+# every data and control input to sram_pin_slew_limit instead, a slew that a
+# buffer beside the pins meets, so that repair puts a driver at each pin.
+set replaced 0
+set limited 0
 set lines {}
 foreach line [split [read_text $sram_lib] "\n"] {
     if {[regexp {^\s*max_transition\s*:\s*0\.04\s*;} $line]} {
-        incr removed
+        incr replaced
         continue
     }
     lappend lines $line
+    if {[regexp {^\s*(bus|pin)\((\w+)\)\s*\{} $line -> kind name] && $name in $sram_limited_pins} {
+        lappend lines "        max_transition : $sram_pin_slew_limit ;"
+        incr limited
+    }
 }
-if {$removed != 3} {
-    error "expected 3 pin slew limits of 0.04 ns in $sram_lib, found $removed"
+if {$replaced != 3 || $limited != [llength $sram_limited_pins]} {
+    error "expected 3 pin slew limits of 0.04 ns and [llength $sram_limited_pins] limited inputs in $sram_lib, found $replaced and $limited"
 }
 write_text $sram_lib_copy [join $lines "\n"]
 
@@ -76,4 +83,4 @@ if {$dropped < 1} {
     error "no diode gate area found in $kit_cell_lef"
 }
 write_text $cell_lef [join $lines "\n"]
-puts "kit views: $sram_lib_copy ($removed limits removed), $sram_lef_copy ($added input pins), $cell_lef ($dropped diode gate areas dropped)"
+puts "kit views: $sram_lib_copy ($limited inputs held to $sram_pin_slew_limit ns), $sram_lef_copy ($added input pins), $cell_lef ($dropped diode gate areas dropped)"

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/rules/cell_padding.tcl
 
 proc log_step {text} {
     puts "\[flow\] $text"
@@ -55,41 +56,14 @@ proc report_file {name} {
     return $build_dir/reports/$name
 }
 
-proc signal_pin_count {master} {
-    set count 0
-    foreach term [$master getMTerms] {
-        if {[$term getSigType] in {SIGNAL CLOCK}} {
-            incr count
-        }
-    }
-    return $count
-}
-
-# Cell masters of the kit with at least pad_pin_count signal pins (clock pins
-# count), read from the LEF as loaded.
-proc padded_masters {} {
-    global pad_pin_count
-    set names {}
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            if {[$master getType] ne "CORE"} continue
-            if {[signal_pin_count $master] >= $pad_pin_count} {
-                lappend names [$master getName]
-            }
-        }
-    }
-    return [lsort $names]
-}
-
-# Placement padding of the manufacturability rules, and the spacing that
-# keeps npc.2 clean beside some cells. It is not kept in the database, so
-# every stage that legalizes cells calls this first.
+# The padding of the manufacturability rules, and the spacing that keeps
+# npc.2 clean beside some cells. Every stage that legalizes cells calls this
+# first.
 proc apply_padding {} {
-    global pad_sites npc_padded_masters
-    set masters [padded_masters]
-    set_placement_padding -masters $masters -left $pad_sites -right $pad_sites
+    global pad_pin_count pad_sites npc_padded_masters
+    set count [pad_cells $pad_pin_count $pad_sites]
     set_placement_padding -masters $npc_padded_masters -left 1 -right 1
-    return [llength $masters]
+    return $count
 }
 
 proc report_stage_timing {stage} {
@@ -137,4 +111,11 @@ proc clock_port {net} {
         }
     }
     error "clock network deeper than 64 cells"
+}
+
+# SRAM inputs held to sram_pin_slew_limit: data, address, mask and controls.
+proc sram_limited_pin {term} {
+    global sram_limited_pins
+    regexp {^([a-z0-9]+)} [[$term getMTerm] getName] -> bus
+    expr {[$term isInputSignal] && $bus in $sram_limited_pins}
 }

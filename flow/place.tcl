@@ -8,6 +8,50 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 log_step "padding on [apply_padding] masters"
 
+# SRAM PIN DRIVERS
+# The inputs on the SRAMs' short edges face the gaps between macro columns,
+# where repair finds no rows and leaves their drivers in the channels, up to
+# 500 um away. Each gets a buffer of its own, held in place and kept by
+# repair: beside the pin in its strip where the floorplan gave one, and at
+# the nearest channel corner where the pin lies close to a channel.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round($sram_pin_reach * $dbu)}]
+set beside [expr {round(($macro_halo + $sram_driver_offset) * $dbu)}]
+set drivers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set macro_box [$inst getBBox]
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {![sram_limited_pin $term] || $net eq "NULL"} continue
+        set pin_box [$term getBBox]
+        if {[$pin_box xMin] <= [$macro_box xMin]} {
+            set x [expr {[$macro_box xMin] - $beside}]
+        } elseif {[$pin_box xMax] >= [$macro_box xMax]} {
+            set x [expr {[$macro_box xMax] + $beside}]
+        } else {
+            continue
+        }
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set below [expr {$y - [$macro_box yMin]}]
+        set above [expr {[$macro_box yMax] - $y}]
+        if {min($below, $above) < $reach} {
+            set y [expr {$below < $above ? [$macro_box yMin] - $beside : [$macro_box yMax] + $beside}]
+        }
+        lappend drivers [insert_buffer -buffer_cell $sram_driver_cell \
+            -load_pins [get_pins "[$inst getName]/[[$term getMTerm] getName]"] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name sram_pin_driver -net_name sram_pin_net]
+    }
+}
+detailed_placement
+foreach driver $drivers {
+    set inst [$block findInst [get_full_name $driver]]
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+}
+log_step "SRAM side-pin drivers: [llength $drivers]"
+
 # DESIGN RULES
 # The fanout limit builds trees on scan_en and the reset nets, which a slew
 # repair alone strings into chains across the die.

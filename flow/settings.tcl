@@ -27,13 +27,20 @@ set buffer_cell sky130_fd_sc_hd__buf_4
 
 # SRAM
 # The flow reads run-time copies of the SRAM views (flow/kit_views.tcl): the
-# Liberty without its 0.04 ns pin slew limit and the LEF with antenna gate area.
+# Liberty with its data and control inputs held to sram_pin_slew_limit in
+# place of the view's 0.04 ns, and the LEF with antenna gate area.
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_lef $kit_dir/sky130_sram_macros/lef/$sram_master.lef
 set sram_lib $kit_dir/sky130_sram_macros/lib/${sram_master}_TT_1p8V_25C.lib
 set sram_lef_copy $build_dir/kit/$sram_master.lef
 set sram_lib_copy $build_dir/kit/${sram_master}_TT_1p8V_25C.lib
 set sram_antenna_gate_area 0.06
+set sram_pin_slew_limit 0.15                   ;# ns at ss, derived in the plan
+set sram_limited_pins {din0 addr0 addr1 wmask0 csb0 csb1 web0}
+set sram_driver_cell sky130_fd_sc_hd__buf_16
+set sram_driver_offset 4.0                    ;# um beyond the halo, before legalizing
+set sram_pin_reach 60.0                       ;# side pins farther than this from a channel get a strip
+set sram_driver_strip 20.0                    ;# rows kept outside the halo, beside those pins
 
 # CELLS BARRED
 # Scan and enable flops come in only through the scan swap, so that every

@@ -83,6 +83,7 @@ class Design:
     def __init__(self):
         self.scale = 1000.0
         self.rows = []
+        self.die = None
         self.tracks = {}
         self.components = {}
         self.ports = {}
@@ -106,6 +107,10 @@ def read_def(path):
             if section is None:
                 if words[0] == "UNITS":
                     design.scale = float(words[3])
+                elif words[0] == "DIEAREA":
+                    corners = [(int(x), int(y)) for x, y in points(line)]
+                    design.die = (min(x for x, _ in corners), min(y for _, y in corners),
+                                  max(x for x, _ in corners), max(y for _, y in corners))
                 elif words[0] == "ROW":
                     design.rows.append((words[2], int(words[3]), int(words[4]), int(words[7]), int(words[11])))
                 elif words[0] == "TRACKS":
@@ -192,15 +197,16 @@ def component_box(design, macros, name):
 
 # RESERVED TRACKS
 # Every fourth track of the layer between two straps, counted from the
-# strap on the west, over the core but clear of the SRAMs and their halos.
+# strap on the west, over the height of the die, since the bus crosses the
+# margins too, but clear of the SRAMs and their halos.
 def reserved_tracks(design, layers, macros, settings):
     scale = design.scale
     layer = settings["reserved_layer"]
     step = int(settings["reserved_track_step"])
     core_x0 = min(row[1] for row in design.rows) / scale
     core_x1 = max(row[1] + row[3] * row[4] for row in design.rows) / scale
-    core_y0 = min(row[2] for row in design.rows) / scale
-    core_y1 = max(row[2] for row in design.rows) / scale + 2.72
+    if design.die is None:
+        raise SystemExit("FAIL check: no DIEAREA in the layout")
     straps = set()
     for net in (settings["power_net"], settings["ground_net"]):
         for shape_layer, width, x0, y0, x1, y1 in design.special[net]:
@@ -230,7 +236,7 @@ def reserved_tracks(design, layers, macros, settings):
             index += 1
             if index % step:
                 continue
-            spans = [(core_y0, core_y1)]
+            spans = [(design.die[1] / scale, design.die[3] / scale)]
             for kx0, ky0, kx1, ky1 in keepouts:
                 if kx0 <= x <= kx1:
                     spans = [piece for a, b in spans

@@ -49,7 +49,7 @@ reason = "answer held in core flops from core_done; the APB side reads it only o
 
 [[timing.macro_pin]]
 name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
-reason = "the SRAM view limits address and mask slew to 0.04 ns, which no sky130hd cell meets at ss; the flow reads a copy without that limit and the SDC holds these pins to 0.75 ns"
+reason = "the SRAM view limits address and mask slew to 0.04 ns, the end of its tables, which no sky130hd cell meets at ss; the flow holds these pins, and din0, csb0, csb1 and web0, to 0.15 ns at ss through its copy of the view, with a driver beside each pin group, and the SDC holds them to 0.75 ns, since the timers accept no limit on a single pin"
 
 [[allow]]
 what = "latch"
