@@ -21,7 +21,7 @@ export EXTRACTOR = $(OPENROAD) -threads $(THREADS)
 include tools/checks.mk
 include tools/equiv.mk
 
-.PHONY: all kit_views views synth floorplan scan global_place stitch place cts shift_hold global_route detail_route finish route rules rules_bad clock_report picture scan_check scan_check_bad check_floorplan check_floorplan_bad early signoff clean_flow
+.PHONY: all kit_views views synth floorplan scan global_place stitch place cts shift_hold global_route detail_route finish route rules rules_bad pin_order check_pin_order check_pin_order_bad check_abstract check_abstract_bad reserved_tracks closure_report closure_report_bad check_views check_views_bad check_timing_models check_timing_models_bad clock_report picture scan_check scan_check_bad check_floorplan check_floorplan_bad early signoff clean_flow
 all: place check_floorplan
 
 # CONTENT STAMPS
@@ -36,7 +36,7 @@ content_stamp = $(shell mkdir -p $(STAMPS); \
 
 VIEWS_STAMP     := $(call content_stamp,views,flow/kit_views.tcl flow/settings.tcl)
 SYNTH_STAMP     := $(call content_stamp,synth,$(VIEWS_STAMP) $(RTL_FILES) constraints/func.sdc $(TOOL_FILES))
-FLOORPLAN_STAMP := $(call content_stamp,floorplan,$(SYNTH_STAMP) flow/floorplan.tcl flow/lib.tcl)
+FLOORPLAN_STAMP := $(call content_stamp,floorplan,$(SYNTH_STAMP) flow/floorplan.tcl flow/lib.tcl flow/rules/cell_padding.tcl flow/rules/reserved_tracks.tcl)
 SCAN_STAMP      := $(call content_stamp,scan,$(FLOORPLAN_STAMP) flow/scan_swap.tcl)
 GLOBAL_STAMP    := $(call content_stamp,global,$(SCAN_STAMP) flow/global_place.tcl)
 STITCH_STAMP    := $(call content_stamp,stitch,$(GLOBAL_STAMP) flow/scan_stitch.tcl)
@@ -44,10 +44,10 @@ PLACE_STAMP     := $(call content_stamp,place,$(STITCH_STAMP) flow/place.tcl)
 CTS_STAMP       := $(call content_stamp,cts,$(PLACE_STAMP) flow/cts.tcl)
 SHIFT_STAMP     := $(call content_stamp,shift,$(CTS_STAMP) flow/shift_hold.tcl constraints/shift.sdc)
 GROUTE_STAMP    := $(call content_stamp,groute,$(SHIFT_STAMP) flow/global_route.tcl)
-ROUTE_STAMP     := $(call content_stamp,route,$(GROUTE_STAMP) flow/detail_route.tcl flow/extract.tcl)
+ROUTE_STAMP     := $(call content_stamp,route,$(GROUTE_STAMP) flow/detail_route.tcl flow/rules/clock_layers.tcl flow/extract.tcl)
 FINAL_STAMP     := $(call content_stamp,final,$(ROUTE_STAMP) flow/finish.tcl)
 GDS_STAMP       := $(call content_stamp,gds,$(FINAL_STAMP) flow/merge_gds.py)
-HANDOFF_STAMP   := $(call content_stamp,handoff,$(GDS_STAMP) flow/write_views.tcl flow/write_abstract.tcl)
+HANDOFF_STAMP   := $(call content_stamp,handoff,$(GDS_STAMP) flow/write_views.tcl flow/write_abstract.tcl scripts/pin_order.py scripts/reserved_tracks.tcl scripts/reserved_met4.tcl)
 
 LOGS = $(BUILD)/logs
 
@@ -128,18 +128,96 @@ route: $(BUILD)/final.gds
 VIEW_DIR = $(BUILD)/views
 $(VIEW_DIR)/done: $(HANDOFF_STAMP) | $(BUILD)/final.gds
 	@mkdir -p $(VIEW_DIR)
+	rm -f $(VIEW_DIR)/*.lib $(VIEW_DIR)/*.sdc $(VIEW_DIR)/*.v $(VIEW_DIR)/*.lef
 	for view in ss tt ff abstract netlist func shift; do \
 	    VIEW=$$view $(PNR) -log $(LOGS)/views_$$view.log flow/write_views.tcl || exit 1; done
 	cp $(BUILD)/final.gds $(BUILD)/final_ss.spef $(BUILD)/final_tt.spef $(BUILD)/final_ff.spef $(VIEW_DIR)/
+	python3 scripts/pin_order.py $(BUILD)/final.def --table $(PIN_TABLE)
+	$(OPENROAD) scripts/reserved_tracks.tcl > $(LOGS)/reserved_tracks.log
+	cp $(BUILD)/reports/reserved_tracks.txt $(VIEW_DIR)/$(DESIGN)_reserved_tracks.txt
 	ls -l $(VIEW_DIR)
 	touch $@
 views: $(VIEW_DIR)/done
+
+# HAND-OFF VIEW CHECKS
+# Each view read back on the final netlist: the parasitics of every corner,
+# the constraints of every mode, the models and the supply pins. The bad case
+# plants a renamed net, a missing pin, a sourced file and an open ground pin,
+# and must fail on those alone.
+check_views: $(VIEW_DIR)/done
+	@mkdir -p $(LOGS)
+	tclsh scripts/check_views.tcl $(VIEW_DIR) $(BUILD)/check_views 2>&1 | tee $(LOGS)/check_views.log
+
+check_views_bad: $(VIEW_DIR)/done
+	@mkdir -p $(LOGS)
+	tclsh scripts/plant_view_faults.tcl views $(VIEW_DIR) $(BUILD)/views_bad
+	@if tclsh scripts/check_views.tcl $(BUILD)/views_bad $(BUILD)/check_views_bad > $(LOGS)/check_views_bad.log 2>&1; then \
+	    echo "check_views passed $(BUILD)/views_bad, which must fail"; exit 1; fi
+	@$(call planted_only,$(LOGS)/check_views_bad.log,$(BUILD)/views_bad/faults.txt)
+	@echo "check_views failed the planted views as expected"
+
+# TIMING MODELS AGAINST FLAT TIMING
+# Setup and hold at the sample and APB inputs, clock to output at the
+# loudspeaker and APB outputs and the insertion of both clocks, from each
+# corner's model and from the flat netlist with its SPEF, one corner a
+# session. The table goes to $(BUILD)/timing_models/timing_models.rpt. The
+# bad case shifts one setup table at ss and one insertion table at ff.
+check_timing_models: $(VIEW_DIR)/done
+	@mkdir -p $(LOGS)
+	tclsh scripts/check_timing_models.tcl $(VIEW_DIR) $(BUILD)/timing_models 2>&1 | tee $(LOGS)/check_timing_models.log
+
+check_timing_models_bad: $(VIEW_DIR)/done
+	@mkdir -p $(LOGS)
+	tclsh scripts/plant_view_faults.tcl models $(VIEW_DIR) $(BUILD)/models_bad
+	@if tclsh scripts/check_timing_models.tcl $(BUILD)/models_bad $(BUILD)/timing_models_bad > $(LOGS)/check_timing_models_bad.log 2>&1; then \
+	    echo "check_timing_models passed $(BUILD)/models_bad, which must fail"; exit 1; fi
+	@$(call planted_only,$(LOGS)/check_timing_models_bad.log,$(BUILD)/models_bad/faults.txt)
+	@echo "check_timing_models failed the planted models as expected"
+
+# Every planted fault must fail, and nothing else.
+planted_only = grep '^FAIL' $(1); \
+    while read -r fault; do \
+        grep -qF "FAIL $$fault:" $(1) || { echo "missing fault: $$fault"; exit 1; }; \
+    done < $(2); \
+    if grep '^FAIL' $(1) | grep -vF -f <(sed 's/.*/FAIL &:/' $(2)); then \
+        echo "failures beyond the planted faults"; exit 1; fi
 
 # CLOCK REPORT
 # Latency and skew of each tree, SRAM clock pins against their capture
 # registers and port registers against the mean arrival, on extracted wires.
 clock_report: $(BUILD)/final.def
 	STAGE=final $(PNR) -log $(LOGS)/clock_report.log scripts/clock_report.tcl
+
+# CLOSURE REPORT
+# Worst setup paths at ss and hold paths at ff by group, with each path's
+# delay split up, and the slew at the SRAM inputs against the flow's limit,
+# on extracted wires. One corner a session. CLOSURE_TIMER='$(OPENROAD)
+# -threads $(THREADS)' times with the sign-off timer instead.
+CLOSURE_TIMER = $(PNR)
+closure_report: $(BUILD)/final.def
+	@mkdir -p $(LOGS)
+	for corner in ss ff; do \
+	    CORNER=$$corner $(CLOSURE_TIMER) -log $(LOGS)/closure_$$corner.log scripts/closure_report.tcl || exit 1; done
+
+# The bad cases must fail: a build without parasitics, and a group table
+# without the rows of the worst setup path's group, which leaves that path
+# in no group.
+CLOSURE_BAD = $(BUILD)/closure_bad
+closure_report_bad: closure_report
+	@rm -rf $(CLOSURE_BAD) && mkdir -p $(CLOSURE_BAD) $(LOGS)
+	ln -s $(abspath $(BUILD)/kit) $(abspath $(BUILD)/final.def) $(CLOSURE_BAD)/
+	@if BUILD_DIR=$(CLOSURE_BAD) CORNER=ss $(CLOSURE_TIMER) scripts/closure_report.tcl > $(LOGS)/closure_report_bad.log 2>&1; then \
+	    echo "closure_report passed a build without parasitics, which must fail"; exit 1; fi
+	@grep "^Error: missing $(CLOSURE_BAD)/final_ss.spef" $(LOGS)/closure_report_bad.log
+	group=$$(sed -nE 's/^1 +(SRAM read|SRAM write|port|crossing|APB|output filter|lane MAC) +.*/\1/p' $(BUILD)/reports/closure_ss.rpt); \
+	    [ -n "$$group" ] || { echo "no group for path 1 in $(BUILD)/reports/closure_ss.rpt"; exit 1; }; \
+	    sed -E "/^ +\{?$$group\}? +(to|from|clocks) /d" scripts/closure_report.tcl > $(CLOSURE_BAD)/closure_report.tcl; \
+	    echo "group table without $$group"
+	@if CORNER=ss CLOSURE_REPORT=$(CLOSURE_BAD)/closure_ss.rpt $(CLOSURE_TIMER) $(CLOSURE_BAD)/closure_report.tcl \
+	    >> $(LOGS)/closure_report_bad.log 2>&1; then \
+	    echo "closure_report passed a group table without the worst path's group, which must fail"; exit 1; fi
+	@grep -q "^FAIL path 1 .* is in no group" $(CLOSURE_BAD)/closure_ss.rpt || { echo "path 1 was not left out"; exit 1; }
+	@echo "closure_report failed both bad cases as expected"
 
 # PICTURE
 picture: $(BUILD)/final.def
@@ -182,6 +260,58 @@ rules_bad: $(BUILD)/final.def
 	done < $(BUILD)/rules_bad.txt
 	@echo "check_rules failed the planted copy as expected"
 
+# PIN ORDER
+# One row per signal pin of the final layout, numbered along each edge
+# counter-clockwise from the south-west corner. The check holds the south
+# edge to the audio hub's order and the APB, reset and scan pins to the west
+# edge, against the ports of the RTL.
+PIN_TABLE = $(VIEW_DIR)/$(DESIGN)_pins.txt
+pin_order: $(BUILD)/final.def
+	@mkdir -p $(VIEW_DIR)
+	python3 scripts/pin_order.py $(BUILD)/final.def --table $(PIN_TABLE)
+
+check_pin_order: $(BUILD)/final.def
+	@mkdir -p $(LOGS)
+	python3 scripts/pin_order.py $(BUILD)/final.def --check 2>&1 | tee $(LOGS)/check_pin_order.log
+
+# A copy of the final layout with two neighbouring south pins swapped must
+# fail, on those two pins.
+PIN_SWAP = 'smp_err1[3]' 'smp_err1[4]'
+check_pin_order_bad: $(BUILD)/final.def
+	@mkdir -p $(LOGS)
+	python3 scripts/plant_pin_faults.py $(BUILD)/final.def $(BUILD)/pin_order_bad.def --swap $(PIN_SWAP)
+	@if python3 scripts/pin_order.py $(BUILD)/pin_order_bad.def --check > $(LOGS)/check_pin_order_bad.log 2>&1; then \
+	    echo "the pin order check passed $(BUILD)/pin_order_bad.def, which must fail"; exit 1; fi
+	@cat $(LOGS)/check_pin_order_bad.log
+	@for pin in $(PIN_SWAP); do \
+	    grep '^FAIL south order: position' $(LOGS)/check_pin_order_bad.log | grep -qF "holds $$pin," || { echo "missing fault: $$pin"; exit 1; }; done
+	@echo "the pin order check failed the swapped pins as expected"
+
+# ABSTRACT CHECK
+# A top with the abstract placed must find every reserved met4 track free
+# where the routed layout leaves it free, and the layout's met4 under the
+# abstract's obstructions. The bloated abstract, kept by the views step,
+# must fail.
+CHECK_ABSTRACT = $(OPENROAD) scripts/check_abstract.tcl
+check_abstract: $(VIEW_DIR)/done
+	@mkdir -p $(LOGS)
+	CHECK_LEF=$(VIEW_DIR)/$(DESIGN).lef $(CHECK_ABSTRACT) 2>&1 | tee $(LOGS)/check_abstract.log
+
+check_abstract_bad: $(VIEW_DIR)/done
+	@mkdir -p $(LOGS)
+	@if CHECK_LEF=$(BUILD)/$(DESIGN)_bloated.lef $(CHECK_ABSTRACT) > $(LOGS)/check_abstract_bad.log 2>&1; then \
+	    echo "check_abstract passed $(BUILD)/$(DESIGN)_bloated.lef, which must fail"; exit 1; fi
+	@grep -E '^(tracks checked|FAIL)' $(LOGS)/check_abstract_bad.log
+	@grep -q '^FAIL free tracks' $(LOGS)/check_abstract_bad.log || { echo "missing fault: free tracks"; exit 1; }
+	@echo "check_abstract failed the bloated abstract as expected"
+
+# RESERVED TRACKS REPORT
+# Positions of the reserved met4 tracks and the stretches that the SRAM
+# columns take, from the routed layout, for the integration notes.
+reserved_tracks: $(BUILD)/final.def
+	@mkdir -p $(LOGS)
+	$(OPENROAD) scripts/reserved_tracks.tcl 2>&1 | tee $(LOGS)/reserved_tracks.log
+
 # FLOORPLAN CHECK
 CHECK_FLOORPLAN = $(OPENROAD) scripts/check_floorplan.tcl
 check_floorplan: $(BUILD)/placed.def
@@ -208,7 +338,8 @@ early: $(BUILD)/placed.def
 # A clean build to GDS, every sign-off check, then the project's own checks.
 # The own checks run even when sign-off fails, and either failure fails.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-OWN_CHECKS = check_floorplan check_floorplan_bad rules rules_bad scan_check scan_check_bad xprop xprop_bad clock_report equiv equiv_bad
+OWN_CHECKS = check_floorplan check_floorplan_bad rules rules_bad check_pin_order check_pin_order_bad scan_check scan_check_bad xprop xprop_bad clock_report closure_report closure_report_bad \
+    check_abstract check_abstract_bad check_views check_views_bad check_timing_models check_timing_models_bad equiv equiv_bad
 signoff:
 	$(MAKE) clean_flow
 	$(MAKE) route
@@ -220,7 +351,8 @@ signoff:
 clean_flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/*.gds $(BUILD)/*.spef $(BUILD)/*.png \
 	    $(BUILD)/rules_bad.txt $(STAMPS) $(BUILD)/kit $(VIEW_DIR) $(BUILD)/scan_check $(BUILD)/scan_check_bad \
-	    $(BUILD)/synth_stages $(BUILD)/equiv
+	    $(BUILD)/synth_stages $(BUILD)/equiv $(BUILD)/$(DESIGN)_bloated.lef $(CLOSURE_BAD) \
+	    $(BUILD)/views_bad $(BUILD)/models_bad $(BUILD)/check_views $(BUILD)/check_views_bad $(BUILD)/timing_models $(BUILD)/timing_models_bad $(BUILD)/func_undriven_*.sdc
 
 # LANDING CHECKS
 .PHONY: ci
