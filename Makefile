@@ -200,8 +200,9 @@ closure_report: $(BUILD)/final.def
 	    CORNER=$$corner $(CLOSURE_TIMER) -log $(LOGS)/closure_$$corner.log scripts/closure_report.tcl || exit 1; done
 
 # The bad cases must fail: a build without parasitics, and a group table
-# without the rows of the worst setup path's group, which leaves that path
-# in no group.
+# cut down to one group that the worst setup path does not belong to, which
+# leaves that path in no group. The SRAM read rows come first in the table,
+# so only an SRAM read path can match them.
 CLOSURE_BAD = $(BUILD)/closure_bad
 closure_report_bad: closure_report
 	@rm -rf $(CLOSURE_BAD) && mkdir -p $(CLOSURE_BAD) $(LOGS)
@@ -211,8 +212,11 @@ closure_report_bad: closure_report
 	@grep "^Error: missing $(CLOSURE_BAD)/final_ss.spef" $(LOGS)/closure_report_bad.log
 	group=$$(sed -nE 's/^1 +(SRAM read|SRAM write|port|crossing|APB|output filter|lane MAC) +.*/\1/p' $(BUILD)/reports/closure_ss.rpt); \
 	    [ -n "$$group" ] || { echo "no group for path 1 in $(BUILD)/reports/closure_ss.rpt"; exit 1; }; \
-	    sed -E "/^ +\{?$$group\}? +(to|from|clocks) /d" scripts/closure_report.tcl > $(CLOSURE_BAD)/closure_report.tcl; \
-	    echo "group table without $$group"
+	    kept=$$([ "$$group" = "SRAM read" ] && echo "SRAM write" || echo "SRAM read"); \
+	    awk -v kept="$$kept" '/^set path_groups \{/ {inside = 1} \
+	        inside && /^ +[{A-Za-z]/ && index($$0, "{" kept "}") != 5 {next} \
+	        inside && /^\}/ {inside = 0} {print}' scripts/closure_report.tcl > $(CLOSURE_BAD)/closure_report.tcl; \
+	    echo "path 1 is in $$group; group table cut to $$kept"
 	@if CORNER=ss CLOSURE_REPORT=$(CLOSURE_BAD)/closure_ss.rpt $(CLOSURE_TIMER) $(CLOSURE_BAD)/closure_report.tcl \
 	    >> $(LOGS)/closure_report_bad.log 2>&1; then \
 	    echo "closure_report passed a group table without the worst path's group, which must fail"; exit 1; fi

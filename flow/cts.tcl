@@ -15,7 +15,7 @@ log_step "padding on [apply_padding] masters"
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_skew $cts_max_skew -apply_ndr none
+    -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew -apply_ndr none
 report_cts -out_file [report_file cts.rpt]
 
 # PORT BUDGETS AFTER THE TREE

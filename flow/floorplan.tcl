@@ -354,7 +354,8 @@ pdngen
 
 # RESERVED MET4 TRACKS
 # Every fourth met4 track in the gaps between the met4 straps is kept free for
-# the chip's diagnostic bus, over the core but clear of the SRAM halos.
+# the chip's diagnostic bus, over the die's height but clear of the SRAM
+# halos.
 source flow/rules/reserved_tracks.tcl
 lassign [reserve_tracks $reserved_layer $reserved_track_step $macro_halo] strap_count reserved reserved_segments
 puts $plan "met4 straps        $strap_count"

@@ -156,6 +156,9 @@ set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_s
 set cts_cluster_size 24
 set cts_cluster_diameter 60.0
 set cts_max_skew 0.25
+# Sign-off holds clock pins to 150 ps at tt. On this tree the slew at ss is
+# 1.67 times that at tt, so 250 ps at ss, less a reserve for the routes.
+set cts_max_sink_slew 0.22
 set balance_clocks {core_clk apb_pclk}        ;# reference tree, tree delayed at its root
 set balance_cell sky130_fd_sc_hd__clkbuf_2
 set balance_corner ff

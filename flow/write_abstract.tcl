@@ -22,15 +22,21 @@ if {[$die xMin] != 0 || [$die yMin] != 0} {
 # Every fourth track between two met4 straps, counted from the strap on the
 # west, as the floorplan reserved them.
 set core [$block getCoreArea]
-set straps {}
+set strap_lengths [dict create]
 foreach net_name [list $power_net $ground_net] {
     foreach wire [[$block findNet $net_name] getSWires] {
         foreach box [$wire getWires] {
             if {[$box isVia] || [$box getTechLayer] ne $met4} continue
             if {[$box getDY] < 10 * [$box getDX]} continue
             if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} continue
-            lappend straps [list [$box xMin] [$box xMax]]
+            dict incr strap_lengths [list [$box xMin] [$box xMax]] [$box getDY]
         }
+    }
+}
+set straps {}
+dict for {strap length} $strap_lengths {
+    if {$length >= [$core dy] / 4} {
+        lappend straps $strap
     }
 }
 set straps [lsort -unique -integer -index 0 $straps]

@@ -207,15 +207,18 @@ def reserved_tracks(design, layers, macros, settings):
     core_x1 = max(row[1] + row[3] * row[4] for row in design.rows) / scale
     if design.die is None:
         raise SystemExit("FAIL check: no DIEAREA in the layout")
-    straps = set()
+    # A strap carries supply metal over at least a quarter of the core's
+    # height on its x, as in the floorplan's rule.
+    lengths = defaultdict(float)
     for net in (settings["power_net"], settings["ground_net"]):
         for shape_layer, width, x0, y0, x1, y1 in design.special[net]:
             if shape_layer != layer or x0 != x1 or abs(y1 - y0) < 10 * width or width == 0:
                 continue
             left, right = (x0 - width / 2) / scale, (x0 + width / 2) / scale
             if left >= core_x0 and right <= core_x1:
-                straps.add((left, right))
-    straps = sorted(straps)
+                lengths[(left, right)] += abs(y1 - y0) / scale
+    core_height = (max(row[2] for row in design.rows) - min(row[2] for row in design.rows)) / scale + 2.72
+    straps = sorted(strap for strap, length in lengths.items() if length >= core_height / 4)
     start, count, pitch = design.tracks[("X", layer)]
     tracks = [(start + index * pitch) / scale for index in range(count)]
     half = layers[layer]["width"] / 2

@@ -1,12 +1,13 @@
 # Vertical straps of the supply nets on the layer, inside the core, as
-# {xMin xMax} sorted west to east.
+# {xMin xMax} sorted west to east. A strap carries metal over at least a
+# quarter of the core's height on its x, as in the floorplan's rule.
 proc layer_straps {block layer {net_names {}}} {
     global power_net ground_net
     if {![llength $net_names]} {
         set net_names [list $power_net $ground_net]
     }
     set core [$block getCoreArea]
-    set straps {}
+    set lengths [dict create]
     foreach net_name $net_names {
         set net [$block findNet $net_name]
         if {$net eq "NULL"} {
@@ -17,8 +18,14 @@ proc layer_straps {block layer {net_names {}}} {
                 if {[$box isVia] || [$box getTechLayer] ne $layer} continue
                 if {[$box getDY] < 10 * [$box getDX]} continue
                 if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} continue
-                lappend straps [list [$box xMin] [$box xMax]]
+                dict incr lengths [list [$box xMin] [$box xMax]] [$box getDY]
             }
+        }
+    }
+    set straps {}
+    dict for {strap length} $lengths {
+        if {$length >= [$core dy] / 4} {
+            lappend straps $strap
         }
     }
     lsort -unique -integer -index 0 $straps

@@ -29,7 +29,10 @@ proc reserve_tracks {layer_name step halo} {
     set halo [expr {round($halo * [$block getDbUnitsPerMicron])}]
 
     # Straps
-    set straps {}
+    # A strap carries supply metal over at least a quarter of the core's
+    # height on its x. Short stubs that join isolated rows to the grid do
+    # not count, so they leave the pattern of the tracks as it is.
+    set lengths [dict create]
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}} continue
         foreach wire [$net getSWires] {
@@ -37,8 +40,14 @@ proc reserve_tracks {layer_name step halo} {
                 if {[$box getTechLayer] ne $layer || [$box isVia]} continue
                 if {[$box getDY] < 10 * [$box getDX]} continue
                 if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} continue
-                lappend straps [list [$box xMin] [$box xMax]]
+                dict incr lengths [list [$box xMin] [$box xMax]] [$box getDY]
             }
+        }
+    }
+    set straps {}
+    dict for {strap length} $lengths {
+        if {$length >= [$core dy] / 4} {
+            lappend straps $strap
         }
     }
     set straps [lsort -unique -integer -index 0 $straps]
