@@ -153,10 +153,12 @@ puts $plan "north channel      [format %10.2f $north_channel] um"
 # Inputs on an SRAM's short edge that lie far from both channels get a strip
 # of rows beside them in the gap, so that each can have its driver next to
 # it (flow/place.tcl). Other side pins are driven from the channel corner.
-# A strip spans the pins' rows with a margin, and is sram_driver_strip wide
-# outside the halo.
+# A strip spans the pins' rows with a margin. Outside the halo it reaches
+# past the second met4 strap, so that its rows meet a strap of each supply:
+# rails that met neither would get a short strap of their own, which would
+# land on the reserved tracks.
 proc far_pin_span {inst side} {
-    global sram_pin_reach row_height
+    global sram_pin_reach row_height core_y0
     set macro_box [$inst getBBox]
     set low ""
     set high ""
@@ -173,8 +175,12 @@ proc far_pin_span {inst side} {
     if {$low eq ""} {
         return {}
     }
-    set margin [to_dbu [expr {3 * $row_height}]]
-    return [list [expr {$low - $margin}] [expr {$high + $margin}]]
+    # Whole rows, so that the blockage beside a strip meets its row edges.
+    set origin [to_dbu $core_y0]
+    set row [to_dbu $row_height]
+    set low [expr {$origin + (($low - $origin) / $row - 3) * $row}]
+    set high [expr {$origin + (($high - $origin) / $row + 4) * $row}]
+    return [list $low $high]
 }
 
 proc macro_at {x y} {
@@ -195,7 +201,19 @@ proc macro_at {x y} {
 # need, and repair strings buffers along them, so the gaps between two macros
 # get no rows (below) and a hard blockage for the global placer, apart from
 # the side-pin strips. The east channel keeps a soft blockage.
-set strip_width [expr {$macro_halo + $sram_driver_strip}]
+proc strip_end {edge direction} {
+    global core_x0 met4_strap_pitch met4_strap_width site_width
+    set step [expr {$met4_strap_pitch / 2}]
+    set first [expr {$core_x0 + $step}]
+    set clear [expr {$met4_strap_width / 2 + 2 * $site_width}]
+    if {$direction > 0} {
+        set index [expr {int(ceil(($edge + $clear - $first) / $step))}]
+        return [expr {$first + ($index + 1) * $step + $clear}]
+    }
+    set index [expr {int(floor(($edge - $clear - $first) / $step))}]
+    return [expr {$first + ($index - 1) * $step - $clear}]
+}
+
 set gaps {}
 set strips 0
 foreach bottom $row_bottoms {
@@ -210,10 +228,28 @@ foreach bottom $row_bottoms {
             set east [macro_at [to_dbu [expr {$right + 1}]] $middle]
             if {$west ne "NULL"} {set west_span [far_pin_span $west right]}
             if {$east ne "NULL"} {set east_span [far_pin_span $east left]}
-            set blocked_x0 [expr {[llength $west_span] ? $x0 + $strip_width : $x0}]
-            set blocked_x1 [expr {[llength $east_span] ? $right - $strip_width : $right}]
-            odb::dbBlockage_create $block [to_dbu $blocked_x0] [to_dbu $bottom] [to_dbu $blocked_x1] [to_dbu $top]
-            lappend gaps [list $x0 $bottom $right $top $west_span $east_span]
+            set strip_x0 [expr {[llength $west_span] ? [strip_end [expr {$x0 + $macro_halo}] 1] : $x0}]
+            set strip_x1 [expr {[llength $east_span] ? [strip_end [expr {$right - $macro_halo}] -1] : $right}]
+            # The blockage covers the gap but the strips, one band of height
+            # at a time.
+            set cuts [list [to_dbu $bottom] [to_dbu $top]]
+            foreach span [list $west_span $east_span] {
+                foreach y $span {
+                    lappend cuts [expr {max([to_dbu $bottom], min([to_dbu $top], $y))}]
+                }
+            }
+            set cuts [lsort -integer -unique $cuts]
+            foreach low [lrange $cuts 0 end-1] high [lrange $cuts 1 end] {
+                set band [expr {($low + $high) / 2}]
+                set in_west [expr {[llength $west_span] && $band > [lindex $west_span 0] && $band < [lindex $west_span 1]}]
+                set in_east [expr {[llength $east_span] && $band > [lindex $east_span 0] && $band < [lindex $east_span 1]}]
+                if {$in_west && $in_east && $strip_x1 - $strip_x0 < $macro_column_gap / 4} {
+                    error "side-pin strips leave [format %.1f [expr {$strip_x1 - $strip_x0}]] um of the gap at x $x0"
+                }
+                odb::dbBlockage_create $block [to_dbu [expr {$in_west ? $strip_x0 : $x0}]] $low \
+                    [to_dbu [expr {$in_east ? $strip_x1 : $right}]] $high
+            }
+            lappend gaps [list $x0 $bottom $right $top $west_span $east_span $strip_x0 $strip_x1]
             incr strips [expr {[llength $west_span] / 2 + [llength $east_span] / 2}]
         } else {
             set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu [expr {$bottom - $macro_halo}]] \
@@ -308,13 +344,13 @@ proc in_span {box span} {
 }
 
 foreach gap $gaps {
-    lassign $gap x0 y0 x1 y1 west_span east_span
+    lassign $gap x0 y0 x1 y1 west_span east_span strip_x0 strip_x1
     foreach row [$block getRows] {
         set box [$row getBBox]
         if {[$box yMax] <= [to_dbu $y0] || [$box yMin] >= [to_dbu $y1]} continue
         if {[$box xMax] <= [to_dbu $x0] || [$box xMin] >= [to_dbu $x1]} continue
-        set cut_x0 [expr {[in_span $box $west_span] ? $x0 + $strip_width : $x0}]
-        set cut_x1 [expr {[in_span $box $east_span] ? $x1 - $strip_width : $x1}]
+        set cut_x0 [expr {[in_span $box $west_span] ? $strip_x0 : $x0}]
+        set cut_x1 [expr {[in_span $box $east_span] ? $strip_x1 : $x1}]
         cut_row $row $cut_x0 $cut_x1
     }
 }

@@ -40,7 +40,6 @@ set sram_limited_pins {din0 addr0 addr1 wmask0 csb0 csb1 web0}
 set sram_driver_cell sky130_fd_sc_hd__buf_16
 set sram_driver_offset 4.0                    ;# um beyond the halo, before legalizing
 set sram_pin_reach 60.0                       ;# side pins farther than this from a channel get a strip
-set sram_driver_strip 20.0                    ;# rows kept outside the halo, beside those pins
 
 # CELLS BARRED
 # Scan and enable flops come in only through the scan swap, so that every
