@@ -349,8 +349,11 @@ pins on the short edges face the gaps between columns, which have no rows,
 so each gets a ``buf_16`` of its own, fixed before repair. Side pins within
 60 um of a channel are driven from the channel corner. The address pins
 140 to 185 um up the left edge (``addr0[8:2]``) and 68 to 97 um up the
-right edge (``addr1[6:2]``) get a strip of rows 20 um wide beside them,
-outside the halo, and their drivers stand next to them.
+right edge (``addr1[6:2]``) get a strip of rows beside them, outside the
+halo, and their drivers stand next to them. A strip reaches past the second
+met4 strap from the halo (29 to 57 um), so that its rows meet a strap of
+each supply. Rows that met only one would get a short strap of their own
+from the grid generator, on the reserved tracks.
 
 Clocks, modes and resets
 ------------------------

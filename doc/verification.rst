@@ -131,6 +131,32 @@ Own checks
   wrapper run in Verilator, with vectors from the model under
   ``tests/cases/units``.
 
+The layout and the hand-off views have checks of their own, each with a
+bad case that must fail. ``make signoff`` runs them all after sign-off.
+
+=============================  ==============================================  ==========================================
+Check                          What it holds                                   Bad case
+=============================  ==============================================  ==========================================
+``make check_floorplan``       utilization, keep-outs, pin sides, macro        five faults planted in a copy of the
+                               orientation, chains, routing layers             placed DEF
+``make rules``                 no signal wire on a reserved met4 track, no     one fault of each kind in a copy of the
+                               clock trunk below met3, padding on every        final DEF
+                               listed cell
+``make check_pin_order``       the south edge in the hub's order, APB, reset   two south pins swapped
+                               and scan pins on the west edge
+``make scan_check``            a random pattern through every chain of the     chain 3 cut short by a flop
+                               final netlist
+``make closure_report``        worst paths by group at ss and ff, every        no parasitics; a group table that leaves
+                               path in a group, SRAM inputs within 0.15 ns     the worst path in no group
+``make check_abstract``        every free reserved track free in the           the bloated abstract
+                               abstract, pins, the layout's met4 covered
+``make check_views``           every netlist, SPEF and SDC read back with no   a renamed net, a missing pin, a sourced
+                               unmatched object, supply pins joined            file and an open ground pin
+``make check_timing_models``   each corner's model against flat timing         a shifted setup table and a shifted
+                               within a derived tolerance                      insertion table
+``make equiv``                 the final netlist equal to the RTL              one gate changed
+=============================  ==============================================  ==========================================
+
 Weaknesses
 ----------
 

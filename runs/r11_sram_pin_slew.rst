@@ -50,10 +50,14 @@ corner loads the driver with 0.053 to 0.057 pF:
 Fix
 ---
 
-The floorplan keeps a strip of rows 20 um wide outside the halo beside
-each group of short-edge pins that lies more than 60 um from both channels
-(``addr0[8:2]`` on the left edge, ``addr1[6:2]`` on the right), 23 strips
-in all, and the gap's blockage stops short of them. Placement puts one
+The floorplan keeps a strip of rows outside the halo beside each group of
+short-edge pins that lies more than 60 um from both channels (``addr0[8:2]``
+on the left edge, ``addr1[6:2]`` on the right), 23 strips in all, and the
+gap's blockage stops short of them. The first strips were 20 um wide. Their
+rows met a met4 strap of one supply only, so the grid generator joined the
+other rail with short met4 straps of its own (44 to 241 um), which closed
+four reserved tracks over 44 to 61 um each. A strip now reaches past the
+second strap from the halo (29 to 57 um), and the grid has no short straps. Placement puts one
 ``buf_16`` beside each of those pins and one at the channel corner for the
 other short-edge pins, 225 in all, fixed and kept from repair. The nets
 from the drivers to the pins are now under 40 um, and no limit broke after
