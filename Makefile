@@ -164,12 +164,12 @@ check_views_bad: $(VIEW_DIR)/done
 # bad case shifts one setup table at ss and one insertion table at ff.
 check_timing_models: $(VIEW_DIR)/done
 	@mkdir -p $(LOGS)
-	tclsh scripts/check_timing_models.tcl $(VIEW_DIR) $(BUILD)/timing_models 2>&1 | tee $(LOGS)/check_timing_models.log
+	LAYOUT_TIMER='$(PNR)' tclsh scripts/check_timing_models.tcl $(VIEW_DIR) $(BUILD)/timing_models 2>&1 | tee $(LOGS)/check_timing_models.log
 
 check_timing_models_bad: $(VIEW_DIR)/done
 	@mkdir -p $(LOGS)
 	tclsh scripts/plant_view_faults.tcl models $(VIEW_DIR) $(BUILD)/models_bad
-	@if tclsh scripts/check_timing_models.tcl $(BUILD)/models_bad $(BUILD)/timing_models_bad > $(LOGS)/check_timing_models_bad.log 2>&1; then \
+	@if LAYOUT_TIMER='$(PNR)' tclsh scripts/check_timing_models.tcl $(BUILD)/models_bad $(BUILD)/timing_models_bad > $(LOGS)/check_timing_models_bad.log 2>&1; then \
 	    echo "check_timing_models passed $(BUILD)/models_bad, which must fail"; exit 1; fi
 	@$(call planted_only,$(LOGS)/check_timing_models_bad.log,$(BUILD)/models_bad/faults.txt)
 	@echo "check_timing_models failed the planted models as expected"

@@ -8,11 +8,17 @@ lassign $argv view_dir work_dir
 file mkdir $work_dir
 set corners {ss tt ff}
 set session_limit 1800                        ;# seconds for one timer session
-# The models are written by the router's timer and compared in OpenSTA. On
-# the flat netlist, SPEF and comparison constraints of this check, the two
-# timers differed by up to 4.3 ps at the ports (hold at apb_paddr[3], ff,
-# with the func driver), so 5 ps is allowed for them on every figure.
+# The models are written by the layout tool's timer and compared in OpenSTA.
+# The two timers differ on the flat netlist itself, by up to 15 ps at a port
+# (hold at apb_paddr[3], ss), so each figure is also timed flat in the layout
+# tool (LAYOUT_TIMER, its command line), and the two flat figures' difference
+# is allowed at that port. timer_ps more covers the model against the flat
+# timing in its own timer, which differed by up to 3.4 ps.
 set timer_ps 5.0
+if {![info exists ::env(LAYOUT_TIMER)] || $::env(LAYOUT_TIMER) eq ""} {
+    puts "FAIL tools: LAYOUT_TIMER names no layout tool"
+    exit 1
+}
 
 set failures 0
 proc fail {what text} {
@@ -342,7 +348,7 @@ proc write_wrapper {pins path} {
 
 # One timer session a side and corner. Any warning or error, a missing end
 # line or a time-out fails it.
-proc run_session {name side corner wrapper_path ramps_path} {
+proc run_session {name side corner wrapper_path ramps_path {timer sta}} {
     global view_dir work_dir session_limit
     set log $work_dir/${name}_$corner.log
     set ::env(PORT_TIMING_CORNER) $corner
@@ -354,11 +360,17 @@ proc run_session {name side corner wrapper_path ramps_path} {
     } else {
         set ::env(PORT_TIMING_RAMPS) $ramps_path
     }
-    set status [catch {exec timeout $session_limit sta -no_splash -exit -threads 3 scripts/port_timing.tcl > $log 2>@1} message]
+    if {$timer eq "sta"} {
+        set status [catch {exec timeout $session_limit sta -no_splash -exit -threads 3 scripts/port_timing.tcl > $log 2>@1} message]
+        set trouble {^(Warning|Error)}
+    } else {
+        set status [catch {exec timeout $session_limit {*}$::env(LAYOUT_TIMER) scripts/port_timing_lef.tcl > $log 2>@1} message]
+        set trouble {^(Error|\[ERROR)}
+    }
     set channel [open $log r]
     set lines [split [read $channel] "\n"]
     close $channel
-    set problems [lsearch -all -inline -regexp $lines {^(Warning|Error)}]
+    set problems [lsearch -all -inline -regexp $lines $trouble]
     if {$status || [lsearch -exact $lines "PORT TIMING DONE $side $corner"] < 0 || [llength $problems]} {
         fail "$name $corner" "session failed ([lindex [concat $problems [list $message]] 0]), see $log"
         return {}
@@ -412,6 +424,15 @@ proc figure {name slacks period} {
     }
 }
 
+# The two timers' difference on one flat figure, none where either has no
+# path (the comparison then fails on its own).
+proc timer_gap {sta_figure layout_figure} {
+    if {$sta_figure eq "" || $layout_figure eq ""} {
+        return 0.0
+    }
+    expr {abs($sta_figure - $layout_figure)}
+}
+
 # How much more the driver moves a figure on one side than on the other,
 # from {model {driver D ramp R} flat {driver D ramp R}}.
 proc driver_gap {values} {
@@ -432,8 +453,8 @@ proc compare {group corner name port model flat parts} {
         fail "$group $corner $name $port" "model [expr {$model eq "" ? "no path" : $model}], flat [expr {$flat eq "" ? "no path" : $flat}]"
         return
     }
-    lassign $parts interpolation driver spread
-    set limit [expr {$interpolation + $driver + $spread + $timer_ps / 1000.0}]
+    lassign $parts interpolation driver spread timers
+    set limit [expr {$interpolation + $driver + $spread + $timers + $timer_ps / 1000.0}]
     set difference [expr {$model - $flat}]
     set margin [expr {$limit - abs($difference)}]
     if {![dict exists $rows $key] || $margin < [dict get $rows $key margin]} {
@@ -515,7 +536,8 @@ foreach corner $corners {
     close $channel
     set model [run_session model model $corner $wrapper_path $ramps_path]
     set flat [run_session flat flat $corner $wrapper_path $ramps_path]
-    if {![dict size $model] || ![dict size $flat]} continue
+    set layout [run_session layout flat $corner $wrapper_path $ramps_path layout]
+    if {![dict size $model] || ![dict size $flat] || ![dict size $layout]} continue
 
     foreach {clock inputs outputs} $port_groups {
         set period [dict get $periods $clock]
@@ -537,7 +559,8 @@ foreach corner $corners {
                     dict set values $side $state [lindex [dict get [set $side] clock $clock $state] $position]
                 }
             }
-            compare $clock $corner $name $clock [dict get $values model driver] [dict get $values flat driver] [list $bound [driver_gap $values] 0.0]
+            set timers [timer_gap [dict get $values flat driver] [lindex [dict get $layout clock $clock driver] $position]]
+            compare $clock $corner $name $clock [dict get $values model driver] [dict get $values flat driver] [list $bound [driver_gap $values] 0.0 $timers]
         }
 
         foreach kind {input output} {
@@ -577,7 +600,8 @@ foreach corner $corners {
                         dict set values $side $state [figure $name [dict get [set ${side}_port] $state] $period]
                     }
                 }
-                compare "inputs of $clock" $corner $name $port [dict get $values model driver] [dict get $values flat driver] [list $bound [driver_gap $values] 0.0]
+                set timers [timer_gap [dict get $values flat driver] [figure $name [dict get $layout input $port driver] $period]]
+                compare "inputs of $clock" $corner $name $port [dict get $values model driver] [dict get $values flat driver] [list $bound [driver_gap $values] 0.0 $timers]
             }
         }
 
@@ -604,7 +628,8 @@ foreach corner $corners {
                     }
                 }
                 set allowed [expr {$name eq "c2q max" ? $spread : 0.0}]
-                compare "outputs of $clock" $corner $name $port [dict get $values model driver] [dict get $values flat driver] [list $bound [driver_gap $values] $allowed]
+                set timers [timer_gap [dict get $values flat driver] [figure $name [dict get $layout output $port driver] $period]]
+                compare "outputs of $clock" $corner $name $port [dict get $values model driver] [dict get $values flat driver] [list $bound [driver_gap $values] $allowed $timers]
             }
         }
         if {$unused} {
@@ -637,17 +662,18 @@ set channel [open $report w]
 foreach target [list stdout $channel] {
     puts $target "Figures in ns, with the func driver and load at the ports. model and flat are the worst of"
     puts $target "the group and diff their difference. Each port is held to its own tolerance: port diff and"
-    puts $target "tol are at the port nearest it, tol being interp + driver + spread + $timer_ps ps for the timers."
+    puts $target "tol are at the port nearest it, tol being interp + driver + spread + timers + $timer_ps ps, timers"
+    puts $target "being the flat figure's difference between OpenSTA and the layout tool's timer."
     foreach {clock inputs outputs} $port_groups {
         puts $target "inputs of $clock: $inputs; outputs of $clock: $outputs"
     }
-    puts $target [format "%-19s %-18s %-6s %8s %8s %8s %9s %7s %7s %7s %7s  %s" \
-        group figure corner model flat diff "port diff" tol interp driver spread port]
+    puts $target [format "%-19s %-18s %-6s %8s %8s %8s %9s %7s %7s %7s %7s %7s  %s" \
+        group figure corner model flat diff "port diff" tol interp driver spread timers port]
 }
 foreach key [lsort -command row_order [dict keys $rows]] {
     lassign $key group corner name
     set row [dict get $rows $key]
-    set line [format "%-19s %-18s %-6s %8.4f %8.4f %+8.4f %+9.4f %7.4f %7.4f %7.4f %7.4f  %s" $group $name $corner \
+    set line [format "%-19s %-18s %-6s %8.4f %8.4f %+8.4f %+9.4f %7.4f %7.4f %7.4f %7.4f %7.4f  %s" $group $name $corner \
         [dict get $row model] [dict get $row flat] [expr {[dict get $row model] - [dict get $row flat]}] \
         [dict get $row difference] [dict get $row limit] {*}[dict get $row parts] [dict get $row port]]
     puts $channel $line
