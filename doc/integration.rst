@@ -2,69 +2,261 @@ Integration notes
 =================
 
 These notes are for the SoC team that places Kyle-RNC next to the audio hub.
-Ports, registers and timing of the frames are in the interface
-specification; this page covers what the chip needs around the block.
+Ports, registers and frame timing are in the interface specification. This
+page covers what the chip must provide around the block, and what comes
+with it. Figures are from the release run named in the README, on the
+final layout with extracted parasitics, unless a line says otherwise.
 
-Clocks and resets
------------------
+Clocks
+------
 
-- ``core_clk`` runs at 106 MHz (9.433 ns) and ``apb_pclk`` at 50 MHz. The
-  two are asynchronous; every path between them is bounded by a
-  ``set_max_delay`` of 9.433 ns in the block's constraints.
-- At power-up both resets must be asserted with both clocks running.
-  ``core_rst_n`` must stay low for at least 16 core cycles and 6 APB cycles,
-  ``apb_presetn`` for at least 4 APB cycles. The core reset is synchronized
-  on assertion as well as release, so it needs the clock.
-- After the core reset the block clears its history for about 520 cycles and
-  ignores frames for 1,024 cycles. ``STATUS.CORE_READY`` tells software when
-  the core is back.
+``core_clk`` runs at 106 MHz (9.433 ns) and ``apb_pclk`` at 50 MHz (20 ns).
+They are asynchronous in functional mode, and every path between them is
+bounded by a ``set_max_delay`` of 9.433 ns in the block's constraints.
 
-Software start-up
------------------
+Insertion delay from the clock pin to the registers, in ns:
 
-1. Load the 16 secondary paths through the window (banks 6 and 7). Each path
-   with its delay must fit 66 samples.
-2. Clear the weights with ``CMD.CLEAR`` and wait for ``CLEAR_DONE``, or load
-   them through the window (banks 0 to 5). A core reset does not clear them.
-3. Write ``STEP`` (``MU``, ``DSHIFT``, ``GSHIFT``) and ``LEAK``.
-4. Set ``CTRL.FILTER_EN`` and ``CTRL.ADAPT_EN``. Adaptation starts with the
-   hop that ends at frame 255 after the core reset.
+==========  ======  =======  =======  =======  ======
+Clock       Corner  Minimum  Mean     Maximum  Skew
+==========  ======  =======  =======  =======  ======
+core_clk    ss      5.474    5.649    6.003    0.529
+core_clk    tt      3.060    (none)   3.352    0.292
+core_clk    ff      1.997    2.066    2.152    0.155
+apb_pclk    ss      5.786    5.823    5.829    0.043
+apb_pclk    tt      3.177    (none)   3.202    0.026
+apb_pclk    ff      2.100    2.112    2.118    0.019
+==========  ======  =======  =======  =======  ======
 
-``GSHIFT`` sets the gain ahead of the gradient's first rounding. At 13 the
-gradient is clean for signals near -16 dBFS; lower it by one for every 6 dB
-that the references and errors fall below that.
+The ss and ff rows come from ``make clock_report`` (all registers and
+lockup latches). The tt rows give the rising-edge range of the timing
+model's clock tree, which ``make check_timing_models`` compares with flat
+timing; the mean at tt is not reported.
 
-Pins and floorplan
+The port budgets (3.8 ns input delay on the sample frame, 4.2 ns output
+delay on the loudspeaker frame, 10 ns each way on APB) count from the mean
+arrival of the port's clock at the block's registers, not from the clock
+pin. The chip's tree must therefore clock the audio hub's frame registers
+at the block's mean ``core_clk`` arrival, and the APB bridge's registers at
+the block's mean ``apb_pclk`` arrival, at every corner, within their own
+skew budgets. The block keeps its 258 ``core_clk`` port registers within
+0.5 ns of the mean and its 167 ``apb_pclk`` port registers within 0.6 ns,
+the sign-off window. On-chip variation of 5% applies to every part of the
+tree that the hub and the block do not share.
+
+In shift mode both clocks come from the tester at 25 MHz and are timed as
+one. The flow delays the root of ``apb_pclk`` with ``clkbuf_2`` cells until
+its mean arrival matches that of ``core_clk`` at ff within 0.03 ns, which is
+why the two trees have nearly the same insertion. The chip must deliver
+both shift clocks from one source with matched insertion up to the block's
+pins.
+
+Resets
+------
+
+- Both resets are asserted asynchronously and released through
+  ``rnc_rstsync``. At power-up both must be asserted with both clocks
+  running.
+- ``core_rst_n`` must stay low for at least 16 ``core_clk`` cycles and at
+  least 6 ``apb_pclk`` cycles, so that the APB side sees it.
+- ``apb_presetn`` must stay low for at least 4 ``apb_pclk`` cycles.
+- The resets may be released in either order. After an APB reset the APB
+  side waits for the core's acknowledge to fall, then sends all settings to
+  the core before it accepts the first access. After a core reset the block
+  clears its history for about 520 cycles and ignores frames for 1,024
+  cycles; ``STATUS.CORE_READY`` tells software when the core is back.
+- In ``scan_mode`` the reset synchronizers are bypassed.
+
+Supplies and power
 ------------------
 
-The south edge carries the audio hub's pins in its order, west to east:
-``smp_valid``, references 0 to 5, microphones 0 to 3, ``core_clk``,
-``spk_valid`` and loudspeakers 0 to 3, each bus LSB first. APB, reset and
-scan pins are on the west edge. Signals use met1 to met4. Met5 carries the
-power straps only, and they are the block's supply pins (``VPWR``,
-``VGND``). Every fourth met4 track between the met4 straps is left free for
-the chip's amplifier diagnostic bus.
+The block has one supply pair, ``VPWR`` and ``VGND`` at 1.8 V, whose pins
+are the met5 straps over the whole block. The SRAMs' ``vccd1`` and
+``vssd1`` join them inside the block. The chip connects its met5 (or a
+higher layer) to every strap.
 
-Timing budgets
---------------
+Power from the workload run at tt is 238.6 mW, so each rail carries
+about 133 mA on average. Of this, 178.1 mW is the SRAMs', taken
+from their typical Liberty and an estimate. Activity comes from a run
+without cell delays, so glitch power is left out.
 
-The block's ports are timed against the mean clock arrival at its port
-registers: 3.8 ns input delay on the sample frame, 4.2 ns output delay on the
-loudspeaker frame, and 10 ns each way on APB. Inputs are driven by
-``sky130_fd_sc_hd__buf_4`` and outputs loaded with 20 fF in the constraints.
-The SRAM macros have a typical timing view only; their paths carry a 10%
-derate and figures that rest on them are estimates.
+Static IR drop is 0.096% (1.73 mV) on ``VPWR`` and 0.092% (1.65 mV) on ``VGND``, with
+each SRAM counted at 6 mW and ideal supplies at the met5 pins. The chip's
+own grid, bumps and pads are not modelled, so their drop adds to the
+block's, and the specification's 3% limit is shared between the two levels.
 
-Test
+Reserved met4 tracks
+--------------------
+
+Every fourth met4 track between two met4 straps is reserved for the chip's
+amplifier diagnostic bus. The straps are 1.6 um wide on a 55.2 um pitch for
+each net, ``VPWR`` and ``VGND`` interleaved, and the met4 tracks lie at
+x = 0.46 + 0.92n um. Counted from the strap on the west, tracks 4, 8, 12,
+16, 20, 24 and 28 of each gap are reserved, which gives
+x = 51.98 + 27.6k + 3.68j um with k = 0 to 123 and j = 0 to 6, 868
+tracks in all. A strap is supply metal that covers at least a quarter of
+the core's height on its x.
+
+158 of them run the full height of the die, from y = 0 to
+2649.28 um: 62 in the west column, 33, 33 and 21 in the three gaps between macro columns, and 9 in the east channel. Over the four SRAM columns the macros block met4
+themselves, so 694 tracks are closed over each macro and its 10 um
+halo (the report lists the closed stretch of each macro), and are free in
+the channels between the rows. The block leaves every reserved track free
+wherever it is not closed by an SRAM. ``views/kyle_rnc_reserved_tracks.txt``
+lists every position and stretch, written from the routed layout by
+``scripts/reserved_tracks.tcl``.
+
+The abstract leaves each free stretch open by a minimum-width wire plus the
+minimum spacing on each side, and writes its met4 obstruction with
+``DESIGNRULEWIDTH 0.3``, so that a router does not hold wide-metal spacing
+from it. In a trial with OpenROAD's detailed router, a net given a route
+guide along a reserved track ran straight along it. Without a guide the
+global router routed round the block, so the bus will need guides or
+pre-routes.
+
+Scan
 ----
 
-Scan shift runs at 25 MHz with ``scan_en`` and ``scan_mode`` at 1, over 12
-chains on ``scan_in[11:0]`` and ``scan_out[11:0]``. ``scan_mode`` bypasses
-the reset synchronizers and ``scan_en`` enables every clock gate.
+Twelve chains run from ``scan_in[11:0]`` to ``scan_out[11:0]``, with
+``scan_en`` and ``scan_mode`` at 1 in shift:
 
-Hand-off views
+=====  =====  ==========================
+Chain  Flops  Clocks
+=====  =====  ==========================
+0      1009   ``core_clk``
+1      1008   ``core_clk``
+2      1008   ``core_clk``
+3      1008   ``core_clk``
+4      1008   ``core_clk``
+5      1008   ``core_clk``
+6      1008   ``apb_pclk``, then ``core_clk``
+7      1008   ``core_clk``
+8      1008   ``core_clk``
+9      1008   ``core_clk``
+10     1008   ``core_clk``
+11     1008   ``core_clk``
+=====  =====  ==========================
+
+Chain 6 passes from ``apb_pclk`` flops to ``core_clk`` flops through the
+lockup latch ``scan_lockup``. Shift runs at 25 MHz (40 ns) on both clocks
+from one source. ``scan_en`` enables every clock gate, and ``scan_mode``
+bypasses the reset synchronizers. ``make scan_check`` shifts a random
+pattern through every chain of the final netlist.
+
+SRAMs and estimates
+-------------------
+
+- The SRAMs have a typical-only timing view. Their delays carry a 10%
+  derate at every corner, and every figure that rests on an SRAM path is an
+  estimate.
+- The view's delay tables end at 0.04 ns of input slew. The flow holds the
+  SRAMs' data, address, mask and control inputs to 0.15 ns at ss with a
+  driver beside each pin group (worst 0.128 ns), but the arcs are still
+  extrapolated past the table. Sign-off holds these pins to the
+  constraints' 0.75 ns.
+- Read data leaves the SRAM after the falling clock edge, so each read path
+  has half a cycle plus wire to its capture register.
+- SRAM power comes from the typical Liberty, and IR drop counts each SRAM
+  at 6 mW; both are estimates.
+- The DRC deck does not look inside the SRAMs and does not check density.
+
+Timing models
+-------------
+
+The Liberty views ``kyle_rnc_func_ss``, ``_tt`` and ``_ff`` model the func
+mode only; use ss for setup and ff for hold. Their setup and hold checks
+carry the block's derates (5%, and 10% on the SRAMs). Their
+clock-to-output and clock-tree delays carry none, so the chip's own 5%
+derate applies to them as to any cell, and no cell-check derate may be put
+on the block's instance.
+
+A model takes each input's wire as a lumped capacitance on the driver. It
+is written by the layout tool's timer, which differs from OpenSTA on the
+flat netlist itself by up to 15 ps at a port (hold at ``apb_paddr[3]``,
+ss). ``make check_timing_models`` times every port flat in both timers and
+finds each model figure within the port's tolerance: table interpolation,
+the driver's effect on the lumped wire, the two timers' difference at that
+port and 5 ps. A chip path into the block that meets hold at ff by less
+than that tolerance (about 5 to 8 ps) is to be timed flat.
+
+Scan shift is not modelled. The chip times it flat, with ``kyle_rnc.v``
+read as the block's instance, ``final_ss.spef`` for setup and
+``final_ff.spef`` for hold, and the block's ports constrained as
+``kyle_rnc_shift.sdc`` does. The block's SDC files time the ports against
+its own registers, so they serve flat timing only, never the models.
+
+Rule scripts
+------------
+
+The three manufacturability rules are set up by scripts in ``flow/rules/``,
+from the technology and cells as loaded. Each defines procedures when
+sourced in OpenROAD, with the design and its power grid loaded:
+
+- ``reserved_tracks.tcl``, ``reserve_tracks met4 4 10.0``: reads the
+  layer's direction, width and spacing, the design's track grid, the supply
+  straps, the die and the block macros with the halo, and puts an
+  obstruction on every fourth track between two straps, over the die's
+  height, clear of the macro halos.
+- ``cell_padding.tcl``, ``pad_cells 6 1``: reads the cell masters as loaded,
+  counting signal and clock pins, and gives one site of placement padding
+  on each side of the masters with six or more signal pins. Padding is not
+  saved, so it is set in every session that places cells.
+- ``clock_layers.tcl``, ``hold_clock_layers met3-met4``: reads the clock
+  nets and their loads, sets ``set_routing_layers -clock``, and holds the
+  nets whose loads are all tree cells to the layers with the router's
+  per-net command where it has one.
+
+``scripts/check_rules.py DEF REPORT`` checks a routed DEF against all
+three: no signal wire on a reserved track, no clock trunk wire below met3
+away from its pins, and the padding on every listed cell. ``make rules``
+runs it on the final layout, and ``make rules_bad`` on a copy with one
+fault of each kind, which must fail.
+
+Hand-off files
 --------------
 
-``make views`` writes the GDS, a LEF abstract, Liberty for each corner, the
-final netlist, SPEF for each corner and the constraints for each mode, and
-the pin order and rule scripts are in ``flow/``.
+``make views`` writes these into ``build/kyle_rnc/views``:
+
+================================ =======================================  =============================
+File                             Use                                      Checked by
+================================ =======================================  =============================
+``final.gds``                    layout, with the SRAMs merged            sign-off ``drc`` and ``lvs``
+``kyle_rnc.lef``                 abstract; met4 free on the reserved      ``make check_abstract``
+                                 tracks
+``kyle_rnc_func_ss.lib``,        timing models, func mode                 ``make check_timing_models``
+``_tt.lib``, ``_ff.lib``
+``kyle_rnc.v``                   final netlist, fill and taps left out    ``make check_views``,
+                                                                          ``make equiv``
+``kyle_rnc_pwr.v``               netlist with supply pins, for the        ``make check_views``
+                                 chip's LVS
+``final_ss.spef``,               parasitics at ss (maximum RC), tt and    ``make check_views``
+``final_tt.spef``,               ff (minimum RC), with the netlist's
+``final_ff.spef``                names
+``kyle_rnc_func.sdc``,           constraints of each mode, written after  ``make check_views``
+``kyle_rnc_shift.sdc``           the tree
+``kyle_rnc_pins.txt``            one row per pin: order along its edge,   ``make check_pin_order``
+                                 name, edge, layer, centre
+``kyle_rnc_reserved_tracks.txt`` reserved met4 tracks and stretches       written from the routed layout
+================================ =======================================  =============================
+
+What the checks leave out:
+
+- ``make check_views`` reads every SPEF and SDC on the netlist with no
+  unmatched object and finds every loaded net annotated, and it checks the
+  supply netlist's supply pins, ports and cell count. It does not compare
+  the supply netlist's signal connections with ``kyle_rnc.v`` (both are
+  written from one database in one session), and it reads the SDC files
+  on the ss libraries only, checking names, not intent. LVS of the supply
+  netlist was not run here.
+- ``make check_timing_models`` compares setup and hold at the sample and
+  APB inputs, clock to output at the loudspeaker and APB outputs and the
+  insertion of both clocks. It leaves out the resets, the scan ports and
+  minimum-period and pulse-width arcs. Its 5 ps for the model against the
+  flat timing of its own timer was measured once and is a constant.
+- ``make check_abstract`` places the abstract in a test top and checks the
+  free stretches of every reserved track, every pin against the layout's
+  ports, and that the layout's met4 lies under the abstract's obstructions.
+  It treats spacing as square at corners. It keeps openings of any length,
+  266 of them under 5 um.
+- ``make check_pin_order`` checks the south edge's order and that the APB,
+  reset and scan pins are on the west edge; it does not check the order
+  along the west edge.

@@ -110,3 +110,66 @@ the fix.
      - 0 router, 0 deck
      - 992,384
      - ``r10_whole_signoff.rst``
+   * - r11a SRAM inputs held to 0.15 ns, limit only
+     - GDS; ``slack``, ``electrical``, ``clocks``
+     - +0.389
+     - 0
+     - +0.071 (ff)
+     - 0
+     - 0 router
+     - not recorded
+     - ``r11_sram_pin_slew.rst``
+   * - r11b driver of its own at the channel corner for each short-edge pin
+     - GDS; closure report
+     - +0.331
+     - 0
+     - +0.098 (ff)
+     - 0
+     - 0 router
+     - not recorded
+     - ``r11_sram_pin_slew.rst``
+   * - r11c 20 um strips beside the far short-edge pins
+     - GDS; ``slack``, ``electrical``, ``clocks``, ``routing``, ``antenna``, ``placement``, ``macros``
+     - +0.207
+     - 0
+     - +0.065 (ff)
+     - 0
+     - 0 router
+     - not recorded
+     - ``r11_sram_pin_slew.rst``
+   * - r12a clock gates at their registers' centroid, 100 um clusters
+     - GDS; closure and clock reports
+     - +0.387
+     - 0
+     - +0.071 (ff)
+     - 0
+     - 0 router
+     - not recorded
+     - ``r12_clock_tree.rst``
+   * - r12b, r12c 100 um clusters alone, two pairs
+     - GDS; closure and clock reports
+     - +0.230, +0.154
+     - 0
+     - +0.066, +0.044 (ff)
+     - 0
+     - 0 router
+     - not recorded
+     - ``r12_clock_tree.rst``
+   * - r13a closure layout, ``make signoff --record`` at ``09c7823``
+     - GDS; every check, SIGNOFF PASS; own checks but the timing models
+     - +0.106
+     - 0
+     - +0.052 (ff)
+     - 0
+     - 0 router, 0 deck
+     - 1,001,533
+     - ``r13_release_1_0.rst``
+   * - r13 release 1.0, ``make signoff --release`` at ``b185c04``
+     - GDS; every check with the release bars; every own check; views
+     - +0.106
+     - 0
+     - +0.052 (ff)
+     - 0
+     - 0 router, 0 deck
+     - 1,001,533
+     - ``r13_release_1_0.rst``
