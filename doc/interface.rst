@@ -69,7 +69,8 @@ read as 0 and ignore writes. Addresses outside this table complete with
 Offset   Name             Access  Reset        Fields
 =======  ===============  ======  ===========  ===========================================
 0x000    ``ID``           RO      0x524E4301   block identifier
-0x004    ``CTRL``         RW      0            bit 0 ``FILTER_EN``, bit 1 ``ADAPT_EN``
+0x004    ``CTRL``         RW      0            bit 0 ``FILTER_EN``, bit 1 ``ADAPT_EN``,
+                                               bits 7:4 ``SPK_MUTE`` (release 1.1)
 0x008    ``STEP``         RW      0            bits 14:0 ``MU``, bits 19:16 ``DSHIFT``,
                                                bits 27:24 ``GSHIFT``
 0x00C    ``LEAK``         RW      0            bits 4:0 ``LEAK``
@@ -125,6 +126,54 @@ Q30 words, tap t of speaker k at word ``4t + k`` of bank r for reference r.
 A core reset does not clear the weights. Software clears them with
 ``CMD.CLEAR`` or loads them before it sets ``FILTER_EN``.
 
+Loudspeaker mute
+----------------
+
+``CTRL.SPK_MUTE`` bit 4+k mutes loudspeaker k, so that software can take a
+channel that the amplifier diagnostics found faulty out of the control loop
+while the other three run on. It was added in release 1.1; release 1.0 reads
+bits 7:4 as 0 and ignores writes to them. While loudspeaker k is muted:
+
+- ``spk_drv<k>`` is 0 in every loudspeaker frame, and the other three drives
+  are bit for bit what they would be with no loudspeaker muted;
+- a hop commit leaves every weight of loudspeaker k unchanged, for all six
+  references and all taps, so that the filter does not wind up against a
+  channel that no longer acts. The other loudspeakers' weights are committed
+  as before, and leakage is not applied to loudspeaker k either.
+
+``SPK_MUTE`` is a setting like ``FILTER_EN``: a ``CTRL`` write sends all four
+bits to the core with the other settings, and the core takes them into use
+in two places, each at a fixed point:
+
+- the drive mask at the next accepted frame, with ``FILTER_EN``. A frame
+  whose ``smp_valid`` comes before the ``CTRL`` write completes uses the old
+  value. One that comes 1 us or more after it uses the new value, unless a
+  ``CMD`` or ``WIN_DATA`` access is waiting in the core at the time, in which
+  case the settings follow when that access completes. A frame in between
+  may use either, but all four drives of one frame use one value. The 1 us
+  covers a settings request already in flight and this one, about 350 ns
+  together.
+- the weight hold at the start of the next commit sweep, with ``LEAK``. The
+  whole sweep, and a pass that completes it, uses that one value. A mute set
+  or cleared while a hop runs therefore applies to that hop's commit if the
+  core has taken it before the commit starts, and otherwise to the next.
+
+A pass that completes a commit sweep (see the specification's Commit and pass
+handover) multiplies with the weights that the sweep writes, so a held
+loudspeaker's filter uses its unchanged weights in that frame too.
+
+The mute has no effect on anything else:
+
+- ``CMD.CLEAR`` writes every weight to 0, muted or not.
+- ``WIN_DATA`` reads and writes reach a muted loudspeaker's weights as any
+  others. A weight written while its loudspeaker is muted is kept by every
+  commit until the mute is cleared, and is used once it is.
+- With ``FILTER_EN`` at 0 every drive is 0, muted or not. With ``ADAPT_EN`` at
+  0 no hop runs and no weight changes, and ``SPK_MUTE`` keeps its value for
+  the commits that follow once adaptation resumes.
+- Gradients and deltas are still computed for a muted loudspeaker. Its deltas
+  are dropped at the commit.
+
 Transfers
 ---------
 
@@ -170,7 +219,12 @@ Frame during a commit or clear sweep            the pass completes the sweep and
 Hop end while the previous hop runs             hop skipped, ``HOP_OVERRUN`` set
 ``STEP``, ``LEAK`` or ``CTRL`` written mid-hop  taken at the next hop start (``MU``, ``DSHIFT``,
                                                 ``GSHIFT``, ``ADAPT_EN`` set), the next commit
-                                                (``LEAK``), the next frame (``FILTER_EN``)
+                                                (``LEAK``, ``SPK_MUTE`` hold), the next frame
+                                                (``FILTER_EN``, ``SPK_MUTE`` drive mask)
+``SPK_MUTE`` set or cleared during a commit     the running sweep keeps the value that it
+                                                started with; the drive mask changes at the
+                                                next frame
+``CMD.CLEAR`` with a loudspeaker muted          every weight is written 0
 ``ADAPT_EN`` cleared during phases 1 to 3       the hop is abandoned at once, without commit
 ``ADAPT_EN`` cleared during a commit            the commit completes
 Hop end while a clear is pending or running     hop skipped, no flag
@@ -192,11 +246,15 @@ Case                            Outcome
 ==============================  =================================================
 ``core_rst_n`` alone            the core resets as in the specification's Core
                                 reset section. The APB registers keep their
-                                values, except that ``CTRL``, ``HOP_COUNT`` and
+                                values, except that ``CTRL`` (``SPK_MUTE``
+                                included), ``HOP_COUNT`` and
                                 the flags ``HOP_DONE``, ``FRAME_OVERRUN``,
                                 ``HOP_OVERRUN`` and ``CLEAR_DONE`` are cleared
                                 while the reset is seen, and the ``CORE_RESET``
-                                flag is set. Events of the core's earlier state
+                                flag is set. The core's copies of
+                                ``SPK_MUTE`` are reset to 0, so no loudspeaker
+                                is muted after the release until software
+                                writes ``CTRL`` again. Events of the core's earlier state
                                 are stale, so none survives. An access to ``CMD``
                                 or ``WIN_DATA`` that is waiting or arrives while
                                 the core is in reset completes at once with
@@ -213,7 +271,9 @@ Case                            Outcome
                                 APB side starts nothing until that level and the
                                 acknowledge are low. The settings (all enables
                                 0) are then sent to the core before the first
-                                access completes. The core keeps its history and
+                                access completes, so every loudspeaker is
+                                unmuted from the next frame and the next commit
+                                after that. The core keeps its history and
                                 weights.
 Both together                   as each alone. ``CORE_RESET`` is set if the core
                                 reset is still seen after the APB reset ends.

@@ -148,6 +148,9 @@ Step size, leakage and commit
   ``sat(w - L - (d << dshift), 32)``, where ``L = w >>> leak`` for
   ``leak`` = 1 to 31 and 0 for ``leak`` = 0, and ``dshift`` is 0 to 15. The
   difference is formed in 48 bits before saturation.
+- A loudspeaker that the commit holds (``SPK_MUTE``, see Loudspeaker mute)
+  keeps ``w_rk[t]`` unchanged for every r and t: its deltas and its leakage
+  are dropped.
 
 Output filter
 ~~~~~~~~~~~~~
@@ -156,7 +159,7 @@ For frame n and speaker k,
 ``acc_k = sum over r = 0..5 and t = 0..127 of w_rk[t]*x_r(n-t)``, exact in
 58 bits, and ``spk_drv_k = sat(rnd(acc_k, 22), 24)``. Samples of frames before
 the first accepted frame count as 0. While the filter is disabled the drives
-are 0.
+are 0, and ``spk_drv_k`` is 0 while loudspeaker k is muted.
 
 Units
 -----
@@ -355,6 +358,47 @@ met4 strap from the halo (29 to 57 um), so that its rows meet a strap of
 each supply. Rows that met only one would get a short strap of their own
 from the grid generator, on the reserved tracks.
 
+Loudspeaker mute
+----------------
+
+Release 1.1 adds ``CTRL.SPK_MUTE`` (bits 7:4), one bit a loudspeaker, as a
+functional ECO on the routed 1.0 layout. Its outcomes at the ports are in the
+interface specification (Loudspeaker mute). The change keeps to the existing
+structure, so that the patch to the routed netlist stays small:
+
+- The APB side holds the four bits beside ``FILTER_EN`` and ``ADAPT_EN`` in
+  ``rnc_apb``, cleared by the APB reset and while the core reset is seen, as
+  the rest of ``CTRL``.
+- A settings request carries them in bits 3:0 of the request address, which
+  settings did not use, so the crossing gains no flop. The payload address
+  loads the mute bits when a settings request is launched and the window
+  address otherwise, under the same idle condition as before.
+- ``rnc_seq`` takes them into a core copy with the other settings, and into a
+  frame copy at each accepted frame (with ``frame_filter_en``) and a commit
+  copy at each commit start (with ``commit_leak``).
+- ``rnc_outfilt`` clears speaker k's drive with the filter enable when the
+  frame copy's bit k is set. In the update stage the commit copy's bit for
+  the word's speaker (word bits 1:0) turns off the delta and leakage terms,
+  so the sweep writes the weight back unchanged and the MACs of a pass that
+  completes the sweep use it. The clear term is not touched, so a clear still
+  writes zero.
+
+=====================  ======  ================================================
+Where                  Flops   Gates (before repair buffers)
+=====================  ======  ================================================
+``rnc_apb``            4       write and reset terms, 4 read-back terms
+``rnc_cdc``            0       4 selects ahead of the payload address bits 3:0
+``rnc_seq``            8       load enables of the core and frame copies
+``rnc_outfilt``        4       commit copy load, one drive-enable gate a
+                               loudspeaker, a 4-to-1 select and one gate on the
+                               update enable
+=====================  ======  ================================================
+
+Every new flop is a scan flop on one of the 12 chains and sits beside the
+logic that it feeds. The new delay lies on the update enable, one select and
+one gate on a path of one cycle, and on the drive registers' load term. Hop
+and speaker latency do not change.
+
 Clocks, modes and resets
 ------------------------
 
@@ -407,8 +451,8 @@ Requests from APB to the core cross by a four-phase request-acknowledge
 handshake on ``rnc_sync``, with the payload held stable. Settings (enables,
 step size, leakage, shift) reach core-domain copies through the same
 handshake. Step size, shift and the adaptation enable are taken into use at
-the next hop start, leakage at the next commit, the filter enable at the next
-frame. Core events reach the APB side as toggles and status as levels,
+the next hop start, leakage and the mute's weight hold at the next commit,
+the filter enable and the mute's drive mask at the next frame. Core events reach the APB side as toggles and status as levels,
 through ``rnc_sync``. Every crossing has a ``set_max_delay`` of 9.433 ns.
 
 Power and clock budgets
