@@ -131,48 +131,70 @@ Loudspeaker mute
 
 ``CTRL.SPK_MUTE`` bit 4+k mutes loudspeaker k, so that software can take a
 channel that the amplifier diagnostics found faulty out of the control loop
-while the other three run on. It was added in release 1.1; release 1.0 reads
-bits 7:4 as 0 and ignores writes to them. While loudspeaker k is muted:
+while the other three run on. It was added in release 1.1. Release 1.0 reads
+bits 7:4 as 0 and ignores writes to them, and ``ID`` is the same in both, so
+software tells them apart by writing ``SPK_MUTE`` with ``FILTER_EN`` and
+``ADAPT_EN`` at 0 and reading it back. A driver written for 1.0 must write
+bits 7:4 of ``CTRL`` as 0. While loudspeaker k is muted:
 
-- ``spk_drv<k>`` is 0 in every loudspeaker frame, and the other three drives
-  are bit for bit what they would be with no loudspeaker muted;
-- a hop commit leaves every weight of loudspeaker k unchanged, for all six
-  references and all taps, so that the filter does not wind up against a
-  channel that no longer acts. The other loudspeakers' weights are committed
-  as before, and leakage is not applied to loudspeaker k either.
+- ``spk_drv<k>`` is 0 from the first loudspeaker frame that uses the mask
+  (see below), and holds its last value until then. For the same
+  ``smp_ref`` and ``smp_err`` samples, the other three drives and the other
+  loudspeakers' weights are bit for bit those of a run with no loudspeaker
+  muted.
+- every hop commit leaves every weight of loudspeaker k unchanged, for all
+  six references and all taps, so that the filter does not wind up against a
+  channel that no longer acts. Neither its deltas nor leakage are applied.
+  The other loudspeakers' weights are committed as before. A commit that
+  holds every loudspeaker still runs its sweep, sets ``HOP_DONE`` and counts
+  in ``HOP_COUNT``.
 
-``SPK_MUTE`` is a setting like ``FILTER_EN``: a ``CTRL`` write sends all four
-bits to the core with the other settings, and the core takes them into use
-in two places, each at a fixed point:
+``SPK_MUTE`` is a setting like ``FILTER_EN``. Every settings request (after a
+``CTRL``, ``STEP`` or ``LEAK`` write) carries all four bits to the core with
+the other settings, and the core takes them into use in two places:
 
-- the drive mask at the next accepted frame, with ``FILTER_EN``. A frame
-  whose ``smp_valid`` comes before the ``CTRL`` write completes uses the old
-  value. One that comes 1 us or more after it uses the new value, unless a
-  ``CMD`` or ``WIN_DATA`` access is waiting in the core at the time, in which
-  case the settings follow when that access completes. A frame in between
-  may use either, but all four drives of one frame use one value. The 1 us
-  covers a settings request already in flight and this one, about 350 ns
-  together.
-- the weight hold at the start of the next commit sweep, with ``LEAK``. The
-  whole sweep, and a pass that completes it, uses that one value. A mute set
-  or cleared while a hop runs therefore applies to that hop's commit if the
-  core has taken it before the commit starts, and otherwise to the next.
+- The drive mask is taken at each accepted frame, with ``FILTER_EN``, and
+  all four drives of one frame use one value. A frame whose ``smp_valid``
+  comes before a ``CTRL`` write completes uses the value of an earlier
+  write. One that comes 1 us or more after it uses the new value. The 1 us
+  covers a settings request already in flight and this one, about 300 ns
+  together. A frame in between may use either. After an APB reset that ended
+  a ``WIN_DATA`` transfer, the core can still be serving that access for up
+  to about 34 us, and the settings follow within 1 us after it completes.
+- The weight hold is taken at the start of each hop's commit sweep, with
+  ``LEAK``. The whole sweep, and a pass that completes it, uses that one
+  value, so every held word is held and no other. A ``CTRL`` write that
+  completes 1 us or more before the ``smp_valid`` of a hop's last frame
+  applies to that hop's commit. One that completes after that hop's
+  ``HOP_DONE`` applies to the next commit. One in between applies to either.
 
 A pass that completes a commit sweep (see the specification's Commit and pass
 handover) multiplies with the weights that the sweep writes, so a held
 loudspeaker's filter uses its unchanged weights in that frame too.
+
+The hop's deltas for a muted loudspeaker are still computed, from frames in
+which it was silent, and are dropped only by a commit that holds it. So the
+first commit after the mute is cleared applies one step of the normal size
+that was computed while the loudspeaker was silent, and so may the one after
+it, whose frames reach back into the mute through the secondary paths. To
+avoid those steps, software clears ``SPK_MUTE`` in the write that clears
+``ADAPT_EN``, which abandons the hop in flight, and sets ``ADAPT_EN`` again
+after two hop ends.
 
 The mute has no effect on anything else:
 
 - ``CMD.CLEAR`` writes every weight to 0, muted or not.
 - ``WIN_DATA`` reads and writes reach a muted loudspeaker's weights as any
   others. A weight written while its loudspeaker is muted is kept by every
-  commit until the mute is cleared, and is used once it is.
+  hop commit until the mute is cleared. It is multiplied in every pass, and
+  drives loudspeaker k once the mute is cleared.
 - With ``FILTER_EN`` at 0 every drive is 0, muted or not. With ``ADAPT_EN`` at
   0 no hop runs and no weight changes, and ``SPK_MUTE`` keeps its value for
   the commits that follow once adaptation resumes.
-- Gradients and deltas are still computed for a muted loudspeaker. Its deltas
-  are dropped at the commit.
+- After either reset ``CTRL`` reads 0 and the core's copies of ``SPK_MUTE``
+  return to 0 with the other settings. Software writes ``SPK_MUTE`` in the
+  ``CTRL`` write that sets ``FILTER_EN``, or before it, so that a faulty
+  channel is never driven in between.
 
 Transfers
 ---------
@@ -271,10 +293,10 @@ Case                            Outcome
                                 APB side starts nothing until that level and the
                                 acknowledge are low. The settings (all enables
                                 0) are then sent to the core before the first
-                                access completes, so every loudspeaker is
-                                unmuted from the next frame and the next commit
-                                after that. The core keeps its history and
-                                weights.
+                                access completes, and the core's mute copies
+                                return to 0 with them. A commit already running
+                                keeps the hold that it started with. The core
+                                keeps its history and weights.
 Both together                   as each alone. ``CORE_RESET`` is set if the core
                                 reset is still seen after the APB reset ends.
 First access after a reset      waits for ``apb_pready``; not lost. The APB

@@ -375,29 +375,32 @@ structure, so that the patch to the routed netlist stays small:
   address otherwise, under the same idle condition as before.
 - ``rnc_seq`` takes them into a core copy with the other settings, and into a
   frame copy at each accepted frame (with ``frame_filter_en``) and a commit
-  copy at each commit start (with ``commit_leak``).
+  copy at each commit start (with ``commit_leak``). All three are on the
+  ungated core clock and are reset by the core reset.
 - ``rnc_outfilt`` clears speaker k's drive with the filter enable when the
-  frame copy's bit k is set. In the update stage the commit copy's bit for
-  the word's speaker (word bits 1:0) turns off the delta and leakage terms,
-  so the sweep writes the weight back unchanged and the MACs of a pass that
-  completes the sweep use it. The clear term is not touched, so a clear still
-  writes zero.
+  frame copy's bit k is set. In the update stage, the commit copy's bit for
+  the word's speaker (``tag_word[2][1:0]``) turns off the delta and leakage
+  terms, ``update_on & ~sweep_is_clear``, so a hop commit writes the weight
+  back unchanged and the MACs of a pass that completes the sweep use it. The
+  clear term, the write strobe and ``sweep_done`` are not touched, so a clear
+  still writes zero and every sweep ends as before.
 
 =====================  ======  ================================================
 Where                  Flops   Gates (before repair buffers)
 =====================  ======  ================================================
 ``rnc_apb``            4       write and reset terms, 4 read-back terms
-``rnc_cdc``            0       4 selects ahead of the payload address bits 3:0
-``rnc_seq``            8       load enables of the core and frame copies
-``rnc_outfilt``        4       commit copy load, one drive-enable gate a
-                               loudspeaker, a 4-to-1 select and one gate on the
-                               update enable
+``rnc_cdc``            0       4 selects on ``settings_pending`` ahead of the
+                               payload address bits 3:0
+``rnc_seq``            12      load enables of the core, frame and commit copies
+``rnc_outfilt``        0       one drive-enable gate a loudspeaker and leaf of
+                               the enable tree, a 4-to-1 select and one gate on
+                               the delta and leakage enable
 =====================  ======  ================================================
 
 Every new flop is a scan flop on one of the 12 chains and sits beside the
-logic that it feeds. The new delay lies on the update enable, one select and
-one gate on a path of one cycle, and on the drive registers' load term. Hop
-and speaker latency do not change.
+register whose load enable it shares. The new delay lies on the delta and
+leakage enable (one select and one gate on a path of one cycle) and on the
+drive registers' load term. Hop and speaker latency do not change.
 
 Clocks, modes and resets
 ------------------------
