@@ -3,13 +3,13 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/kyle_rnc/synth.v"
-def = "build/kyle_rnc/final.def"
-gds = "build/kyle_rnc/final.gds"
+synth = "build/kyle_rnc_1_0/synth.v"
+def = "build/kyle_rnc_1_0/final.def"
+gds = "build/kyle_rnc_1_0/final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/kyle_rnc/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "build/kyle_rnc_1_0/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[mode]]
