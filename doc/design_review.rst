@@ -256,3 +256,125 @@ assertion. It was reviewed again in the same way.
      - Power and clock section in the specification, with figures from the
        trial placement.
      - Sign-off timing and IR drop at the first full run.
+
+Review of the loudspeaker mute
+------------------------------
+
+Release 1.1 adds ``CTRL.SPK_MUTE`` as an ECO. The written change to the
+specification and the interface specification, with the 1.0 RTL that it
+touches (``rnc_apb``, ``rnc_cdc``, ``rnc_seq``, ``rnc_outfilt`` and the
+top), was read before the RTL changed, by a reader who had not written it,
+hunting faults at mode changes and resets. The specification took in every
+fix below except M-3's RTL option and M-7. Bench runs are named by their
+plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - "One gate on the update enable" had two readings, and both fail.
+       Gated at ``update_on``, the hold also keeps the clear term, so
+       ``CMD.CLEAR`` after a commit with loudspeaker 2 muted leaves its
+       words. Gated at the write tag, a mute of loudspeaker 3 drops word
+       511, so ``sweep_done`` never comes: the commit hangs, ``HOP_BUSY``
+       stays 1 and every later window access to the weights waits for ever.
+     - Serious
+     - The hold gates only the delta and leakage terms
+       (``update_on & ~sweep_is_clear``); the clear term, the write strobe
+       and ``sweep_done`` are untouched. The specification says "hop
+       commit" throughout.
+     - Bench run ``test=mute_commit`` (``clear_muted``: a clear after a held
+       commit; ``commit_all``: all four loudspeakers held, ``HOP_DONE`` and
+       ``HOP_COUNT`` still come); the fault ``commit_hold`` in sign-off.
+   * - M-2
+     - The cost table put the commit copy in ``rnc_outfilt``. On the gated
+       MAC clock, which is often stopped at a commit start, its load is lost
+       at nominal frame spacing and the hold takes an old value.
+     - Serious
+     - The commit copy is in ``rnc_seq`` on the ungated core clock, loaded
+       with ``commit_leak``; the table is corrected.
+     - Bench run ``test=mute_commit`` (``hold_mid_hop``,
+       ``hold_before_sweep``: writes between hops, read back after the
+       commit).
+   * - M-3
+     - The hold is taken at the commit start. A mute cleared between the
+       hop start and its commit lets that commit apply deltas computed while
+       the loudspeaker was silent, and the next one can too, through the
+       secondary paths.
+     - Serious
+     - Not changed in the RTL, which keeps the ECO to 16 flops: each such
+       step is one LMS step of the normal size, not an accumulation. The
+       interface specification states the effect and the way to avoid it
+       (clear the mute with ``ADAPT_EN``, set ``ADAPT_EN`` again after two
+       hop ends).
+     - Stated, not tested: the bench checks the hold as specified, not the
+       unmute step's effect in a closed loop.
+   * - M-4
+     - When the hold applies was stated by the commit start, which no port
+       shows, so no test could place a write against it.
+     - Minor
+     - Bounds at the ports: a write 1 us before the smp_valid of the hop's
+       last frame applies to that commit, one after its ``HOP_DONE`` to the
+       next, one between to either, never a mix.
+     - Bench run ``test=mute_commit`` (``hold_at_sweep_edge``,
+       ``hold_in_sweep``, ``hold_next_commit``: writes on both sides of each
+       bound, with every held word classed).
+   * - M-5
+     - "Unless a ``CMD`` or ``WIN_DATA`` access is waiting" can only occur
+       after an APB reset that ended a window transfer, and gave no bound.
+     - Minor
+     - The rule names that case and its bound (the access, up to about
+       34 us, then 1 us). The worst case of the 1 us rule was counted at
+       about 283 ns.
+     - Bench run ``test=mute`` (``mask_before_write``, ``mask_after_1us`` with
+       a ``STEP`` request in flight); the case after an APB reset that ends a
+       window transfer is not tested.
+   * - M-6
+     - Several outcomes could not be checked as written: the muted drive
+       holds its value until the first masked frame, "bit for bit" holds
+       only for the same samples, a weight written while muted is still
+       multiplied, the unmute after an APB reset shows at no port, and a
+       commit that holds every loudspeaker still counts.
+     - Minor
+     - Each outcome is reworded in the interface specification.
+     - Bench runs ``test=mute`` (``muted_drives``, ``case_drives``,
+       ``muted_window``, ``muted_write_kept``) and ``test=mute_commit``
+       (``commit_all``).
+   * - M-7
+     - ``ID`` does not change, so software tells 1.1 from 1.0 only by
+       writing the mute bits, and a 1.0 driver that writes junk to bits 7:4
+       now mutes loudspeakers.
+     - Minor
+     - Not changed, since the change request does not ask for it and it
+       costs read-mux gates in the patch. The interface specification gives
+       the probe (with both enables at 0) and says that a 1.0 driver must
+       write bits 7:4 as 0.
+     - Bench run ``test=mute`` (``ctrl_bits``: read-back of bits 7:4, bits 31:8
+       and 3:2 read 0).
+   * - M-8
+     - The payload select was not named. Selected by the registered
+       ``payload_kind``, a window access launched right after a settings
+       request would reach the mute bits as its address; loaded only for
+       ``CTRL`` writes, a ``STEP`` write would unmute every loudspeaker.
+     - Minor
+     - The select is ``settings_pending``, as for the kind and data, every
+       settings request carries the four bits, and the settings bus stays
+       30 bits wide with a separate mute bus.
+     - Bench run ``test=mute`` (``mask_after_1us`` behind a ``STEP`` write);
+       the fault ``mute_crossing`` in sign-off. A window access launched
+       right after a settings request is not aimed at by the mute runs.
+   * - M-9
+     - The new delay on the delta and leakage enable and the new APB flops
+       on port hold paths had no figures behind them.
+     - Minor
+     - Measured on the ECO layout: the worst path through a new cell is
+       ``tag_word[2][0]`` to ``update_delta``, and the APB mute flops meet
+       hold after the ECO's repair.
+     - The ECO's report of paths through new cells and sign-off ``slack`` in
+       the 1.1 runs (``runs/r15_release_1_1.rst``).

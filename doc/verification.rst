@@ -28,6 +28,16 @@ resets        each reset alone and together, mid-pass and in every cycle of a
 spacing       frames at 1,023 and 1,024 cycles, a frame in the commit sweep and
               in its prefetch, a core reset during a commit, a hop abandoned in
               phase 1, then a clear
+mute          (1.1) ``CTRL.SPK_MUTE`` read-back, each loudspeaker muted and
+              unmuted in turn over 520 frames of the ``mute`` case with every
+              unmuted drive and the final weights against the model, frames
+              aimed on both sides of the drive mask's bounds, window reads and
+              writes of muted weights, both resets with a loudspeaker muted,
+              ``FILTER_EN`` and ``ADAPT_EN`` off with a mute set
+mute_commit   (1.1) mute writes aimed before, during and after hop commits, at
+              the nominal spacing and behind a pass, with all 768 weights of
+              each loudspeaker read back and classed as held or committed
+              (never a mix), all four held, a clear after a held commit
 ============  ==================================================================
 
 The workload run measured ``hop_cycles`` 19,990 (to the rise of the
@@ -82,8 +92,22 @@ naming the case::
     BENCH FAIL: 3 failed checks in test spacing
     verilator-spacing: FAIL in ... s (exit 1, log build/tb/verilator-spacing.log)
 
+Release 1.1 runs the bench and the model from the copy of the sources with
+the ECO's patches applied (``build/kyle_rnc/src``). The two mute runs
+failed on the 1.0 RTL before the RTL changed (run r14), and the six runs of
+1.0 pass on both. The registers run no longer compares ``CTRL`` bits 7:4,
+which are read-write in 1.1; the mute run checks them.
+
 Mutants
 -------
+
+Sign-off's draw is random over the whole RTL, so for release 1.1 four
+mutants of the new logic are planted as sign-off faults
+(``eco/spk_mute/faults``), each of which must make the bench fail: the drive
+mask of loudspeaker 2 dropped, the hold's select bits of loudspeakers 1 and
+2 swapped, ``CTRL`` bit 6 reading 0, and the mute bit of loudspeaker 0 not
+crossing (the window address bit goes in its place).
+
 
 In the whole sign-off run r10, the mutation check caught 27 of 30 mutants over
 all modules (3 others proved equivalent, 1 set aside) and 20 of 20 in control
@@ -155,7 +179,13 @@ Check                          What it holds                                   B
 ``make check_timing_models``   each corner's model against flat timing         a shifted setup table and a shifted
                                within a derived tolerance                      insertion table
 ``make equiv``                 the final netlist equal to the RTL              one gate changed
+``make release_1_0``           the rebuilt 1.0 layout, the ECO's start, equal  ``make release_1_0_bad``: one cell moved
+                               to the released final DEF (SHA-256)             by a site in a copy of the DEF
 =============================  ==============================================  ==========================================
+
+The ECO stage itself stops when a start cell has moved or gone after
+legalizing, and its patch stops when a gate that it expects in the start
+netlist is not there.
 
 Weaknesses
 ----------
@@ -178,3 +208,16 @@ Weaknesses
 - ``HOP_OVERRUN`` cannot be reached at legal frame spacing and is not tested.
 - A write to ``IRQ_FLAGS`` in the same APB cycle as a new event cannot be
   aimed from the ports; the unit test of the APB side covers it.
+- The mute runs do not test a frame that arrives during a commit sweep that
+  holds a loudspeaker (the pass must filter with the unchanged weights), an
+  APB or core reset during a hop or commit with a loudspeaker muted, or the
+  drive-mask bound after an APB reset that ended a window transfer.
+- The reset cases of the mute run also pass on the 1.0 RTL: after either
+  reset only a ``CTRL`` write turns the filter or adaptation back on, and it
+  sends the mute bits again, so cleared core copies cannot be told from kept
+  ones at the ports.
+- The commit-hold cases are placed from the first hop's measured
+  ``HOP_DONE`` and a sweep lead of 532 cycles measured on 1.0, and move by
+  whole cycles only.
+- The unmute step that M-3 of the design review describes is stated in the
+  interface specification and not tested.

@@ -78,6 +78,29 @@ except = ["u_apb.ctrl[2]$_DFFE_PP0P_", "u_apb.ctrl[3]$_DFFE_PP0P_", "u_apb.ctrl[
     "u_seq.commit_spk_mute[0]$_DFFE_PP0P_", "u_seq.commit_spk_mute[1]$_DFFE_PP0P_", "u_seq.commit_spk_mute[2]$_DFFE_PP0P_", "u_seq.commit_spk_mute[3]$_DFFE_PP0P_"]
 reason = "the 16 mute registers that the ECO adds are new sinks of existing leaf nets of the clock tree; no tree cell is added, moved or removed"
 
+# The ECO's own targets: no start cell moved, removed or resized, and a patch
+# that stays small against the 105,000 placed cells (0.2% added, 1% of the
+# nets rerouted at most).
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
+
 # Mutants of the new logic, planted in the patched copy of the RTL
 [[fault]]
 patch = "eco/spk_mute/faults/drive_mask.patch"
