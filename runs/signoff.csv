@@ -14,3 +14,18 @@ kyle_rnc,setup_slack_ns,0.106386
 kyle_rnc,synth_cells,69557
 kyle_rnc,timed_endpoints,71407
 kyle_rnc,wire_length_um,6.90026e+06
+kyle_rnc_1_1,bench_hop_cycles,19990
+kyle_rnc_1_1,bench_speaker_latency,542
+kyle_rnc_1_1,cell_area_um2,1.00278e+06
+kyle_rnc_1_1,core_area_um2,9.0522e+06
+kyle_rnc_1_1,die_area_um2,9.31063e+06
+kyle_rnc_1_1,excepted_endpoints,430
+kyle_rnc_1_1,exceptions,10
+kyle_rnc_1_1,hold_slack_ns,0.051744
+kyle_rnc_1_1,max_delays_ns,9.433
+kyle_rnc_1_1,period_ns,9.433
+kyle_rnc_1_1,power_mw,238.755
+kyle_rnc_1_1,setup_slack_ns,0.106229
+kyle_rnc_1_1,synth_cells,68195
+kyle_rnc_1_1,timed_endpoints,71503
+kyle_rnc_1_1,wire_length_um,6.92319e+06
