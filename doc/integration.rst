@@ -7,6 +7,33 @@ page covers what the chip must provide around the block, and what comes
 with it. Figures are from the release run named in the README, on the
 final layout with extracted parasitics, unless a line says otherwise.
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``CTRL.SPK_MUTE`` (bits 7:4), one mute bit a loudspeaker,
+as a functional ECO on the routed 1.0 layout; the interface specification
+gives its outcomes. A driver written for 1.0 must write ``CTRL`` bits 7:4
+as 0, since they are no longer ignored. ``ID`` is unchanged.
+
+What changed in the hand-off views:
+
+- ``kyle_rnc.v``, ``kyle_rnc_pwr.v`` and the SPEF files: 105 cells added
+  (16 scan flops, 41 gates of the patch, 48 repair buffers), none removed,
+  moved or resized; 494 nets rerouted.
+- ``final.gds``: the same outline, pins, macros, power grid and placement,
+  with the new cells in the rows and their wires.
+- ``kyle_rnc.lef``, ``kyle_rnc_pins.txt`` and
+  ``kyle_rnc_reserved_tracks.txt``: pins, pin order and obstructions as in
+  1.0, rewritten from the 1.1 layout.
+- ``kyle_rnc_func_*.lib``: the same pins and arcs, with figures from the
+  1.1 layout (the ``apb_pwdata[7:4]`` setup and hold arcs now include
+  the mute registers).
+- ``kyle_rnc_func.sdc`` and ``kyle_rnc_shift.sdc``: unchanged apart from
+  the clock arrivals taken from the tree.
+- Scan: chains 5 and 6 are 4 and 12 flops longer (see Scan).
+
+The clock figures and the scan table below are those of release 1.1.
+
 Clocks
 ------
 
@@ -19,12 +46,12 @@ Insertion delay from the clock pin to the registers, in ns:
 ==========  ======  =======  =======  =======  ======
 Clock       Corner  Minimum  Mean     Maximum  Skew
 ==========  ======  =======  =======  =======  ======
-core_clk    ss      5.474    5.649    6.003    0.529
-core_clk    tt      3.060    (none)   3.352    0.292
-core_clk    ff      1.997    2.066    2.152    0.155
-apb_pclk    ss      5.786    5.823    5.829    0.043
-apb_pclk    tt      3.177    (none)   3.202    0.026
-apb_pclk    ff      2.100    2.112    2.118    0.019
+core_clk    ss      5.480    5.655    6.009    0.529
+core_clk    tt      3.064    (none)   3.357    0.293
+core_clk    ff      1.999    2.068    2.154    0.155
+apb_pclk    ss      5.787    5.832    5.849    0.062
+apb_pclk    tt      3.178    (none)   3.215    0.037
+apb_pclk    ff      2.100    2.116    2.128    0.028
 ==========  ======  =======  =======  =======  ======
 
 The ss and ff rows come from ``make clock_report`` (all registers and
@@ -74,7 +101,7 @@ are the met5 straps over the whole block. The SRAMs' ``vccd1`` and
 ``vssd1`` join them inside the block. The chip connects its met5 (or a
 higher layer) to every strap.
 
-Power from the workload run at tt is 238.6 mW, so each rail carries
+Power from the workload run at tt is 238.8 mW, so each rail carries
 about 133 mA on average. Of this, 178.1 mW is the SRAMs', taken
 from their typical Liberty and an estimate. Activity comes from a run
 without cell delays, so glitch power is left out.
@@ -127,8 +154,8 @@ Chain  Flops  Clocks
 2      1008   ``core_clk``
 3      1008   ``core_clk``
 4      1008   ``core_clk``
-5      1008   ``core_clk``
-6      1008   ``apb_pclk``, then ``core_clk``
+5      1012   ``core_clk``
+6      1020   ``apb_pclk``, then ``core_clk``
 7      1008   ``core_clk``
 8      1008   ``core_clk``
 9      1008   ``core_clk``

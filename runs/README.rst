@@ -173,3 +173,22 @@ the fix.
      - 0 router, 0 deck
      - 1,001,533
      - ``r13_release_1_0.rst``
+   * - r14 mute cases on the 1.0 RTL (bench only)
+     - bench: both mute runs fail, the six 1.0 runs pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``r14_mute_bench.rst``
+   * - r15a release 1.1 by ECO, ``make signoff --record`` at ``8897a2f``
+     - 1.0 rebuilt and compared; ECO to GDS; every check of 1.1 with
+       ``frozen``; every own check; views
+     - +0.106
+     - 0
+     - +0.052 (ff)
+     - 0
+     - 0 router, 0 deck
+     - 1,002,775
+     - ``r15_release_1_1.rst``
