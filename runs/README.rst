@@ -192,3 +192,12 @@ the fix.
      - 0 router, 0 deck
      - 1,002,775
      - ``r15_release_1_1.rst``
+   * - r15 release 1.1, ``make signoff --release`` at ``a4c415b``
+     - as r15a, with the release bars; every own check; views
+     - +0.106
+     - 0
+     - +0.052 (ff)
+     - 0
+     - 0 router, 0 deck
+     - 1,002,775
+     - ``r15_release_1_1.rst``

@@ -11,14 +11,57 @@ folder, at 8 threads:
   and ``record`` not applicable), and the figures went to
   ``runs/signoff.csv`` (``a4c415b``). Every own check passed after it.
 - r15, ``make THREADS=8 signoff SIGNOFF_ARGS=--release`` at ``a4c415b``:
-  the release run, with nothing open and the figures compared with the
-  record; its result is added here when it ends.
+  the sign-off with the release bars, so that nothing may be open and the
+  figures must match the record: ``SIGNOFF PASS kyle_rnc_1_1``, 32 checks
+  passed (``lock``, ``frozen``, ``goals``, ``faults`` and ``record`` among
+  them), ``rebuilt`` and ``levels`` not applicable. Every own check
+  passed after it, the view checks on the views written from the same
+  build among them, and the whole target took 88 minutes.
 
 In both, ``make`` first rebuilt release 1.0 from ``rtl/`` and the flow as
 released, found its final DEF equal to the released one
 (``eco/release_1_0.sha256``, ``9acda0da...``), synthesized the patched RTL
 as the reference of the equivalence runs, and ran the ECO on the 1.0
 database.
+
+Report of r15, as printed::
+
+    signoff 1.6d: kyle_rnc_1_1 (block, sky130hd); logs in build/signoff/kyle_rnc_1_1
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 18 s
+    PASS  structure    7 of 7 items passed, 66 s
+    PASS  bench        12 of 12 items passed, 92 s
+    PASS  crossings    6 of 6 items passed, 196 s
+    PASS  equiv        6 of 6 items passed, 278 s
+    PASS  coverage     3 of 3 items passed, 305 s
+    PASS  grid         7 of 7 items passed, 305 s
+    PASS  antenna      1 of 1 items passed, 355 s
+    PASS  placement    4 of 4 items passed, 393 s
+    PASS  frozen       7 of 7 items passed, 492 s
+    PASS  parasitics   3 of 3 items passed, 528 s
+    PASS  electrical   19 of 19 items passed, 529 s
+    PASS  slack        48 of 48 items passed, 532 s
+    PASS  corners      12 of 12 items passed, 533 s
+    PASS  macros       7 of 7 items passed, 610 s
+    PASS  exceptions   3 of 3 items passed, 844 s
+    PASS  clocks       16 of 16 items passed, 844 s
+    PASS  constrained  19 of 19 items passed, 844 s
+    PASS  sdc          23 of 23 items passed, 844 s
+    PASS  routing      6 of 6 items passed, 906 s
+    PASS  power        4 of 4 items passed, 920 s
+    PASS  gatesim      16 of 16 items passed, 950 s
+    PASS  ir           2 of 2 items passed, 1042 s
+    PASS  mutants      2 of 2 items passed, 1296 s
+    PASS  lvs          10 of 10 items passed, 1461 s
+    PASS  rtl          7 of 7 items passed, 1615 s
+    PASS  drc          3 of 3 items passed, 2760 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 205 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS kyle_rnc_1_1: 32 passed; not applicable: rebuilt, levels
 
 The ECO
 -------
