@@ -1,28 +1,8 @@
 DESIGN    = kyle_rnc
 THREADS   = 8
 PYTHON    = $(or $(PYTHON_EXE),python3)       # with the klayout module
-RTL_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-
-# RELEASES
-# Release 1.0 is built from rtl/ by the stages below, in BASE. Release 1.1,
-# the default, is the ECO in eco/ on the routed 1.0 database: its RTL and
-# bench are copies with the ECO's patches applied (BUILD/src), and its
-# layout comes from flow/eco.tcl. RELEASE=1.0 builds and checks 1.0 alone.
-RELEASE   = 1.1
-BASE      = build/$(DESIGN)_1_0
-ECO_DIR   = eco/spk_mute
-ECO_PATCHES = $(ECO_DIR)/rtl.patch $(ECO_DIR)/bench.patch
-ifeq ($(RELEASE),1.0)
-BUILD     = $(BASE)
-RTL_FILES = $(RTL_SOURCES)
-SOURCE_INPUTS = $(RTL_SOURCES)
-else ifeq ($(RELEASE),1.1)
 BUILD     = build/$(DESIGN)
-RTL_FILES = $(patsubst rtl/%,$(BUILD)/src/rtl/%,$(RTL_SOURCES))
-SOURCE_INPUTS = $(RTL_SOURCES) $(ECO_PATCHES)
-else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
-endif
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 SHELL       = /bin/bash
 .SHELLFLAGS = -o pipefail -c
@@ -41,7 +21,7 @@ export EXTRACTOR = $(OPENROAD) -threads $(THREADS)
 include tools/checks.mk
 include tools/equiv.mk
 
-.PHONY: all sources release_1_0 kit_views views synth floorplan scan global_place stitch place cts shift_hold global_route detail_route finish route rules rules_bad pin_order check_pin_order check_pin_order_bad check_abstract check_abstract_bad reserved_tracks closure_report closure_report_bad check_views check_views_bad check_timing_models check_timing_models_bad clock_report picture scan_check scan_check_bad check_floorplan check_floorplan_bad early signoff clean_flow
+.PHONY: all kit_views views synth floorplan scan global_place stitch place cts shift_hold global_route detail_route finish route rules rules_bad pin_order check_pin_order check_pin_order_bad check_abstract check_abstract_bad reserved_tracks closure_report closure_report_bad check_views check_views_bad check_timing_models check_timing_models_bad clock_report picture scan_check scan_check_bad check_floorplan check_floorplan_bad early signoff clean_flow
 all: route
 
 # CONTENT STAMPS
@@ -55,8 +35,7 @@ content_stamp = $(shell mkdir -p $(STAMPS); \
     echo $(STAMPS)/$(1))
 
 VIEWS_STAMP     := $(call content_stamp,views,flow/kit_views.tcl flow/settings.tcl)
-SYNTH_STAMP     := $(call content_stamp,synth,$(VIEWS_STAMP) $(SOURCE_INPUTS) constraints/func.sdc $(TOOL_FILES))
-ifeq ($(RELEASE),1.0)
+SYNTH_STAMP     := $(call content_stamp,synth,$(VIEWS_STAMP) $(RTL_FILES) constraints/func.sdc $(TOOL_FILES))
 FLOORPLAN_STAMP := $(call content_stamp,floorplan,$(SYNTH_STAMP) flow/floorplan.tcl flow/lib.tcl flow/rules/cell_padding.tcl flow/rules/reserved_tracks.tcl)
 SCAN_STAMP      := $(call content_stamp,scan,$(FLOORPLAN_STAMP) flow/scan_swap.tcl)
 GLOBAL_STAMP    := $(call content_stamp,global,$(SCAN_STAMP) flow/global_place.tcl)
@@ -68,10 +47,6 @@ GROUTE_STAMP    := $(call content_stamp,groute,$(SHIFT_STAMP) flow/global_route.
 ROUTE_STAMP     := $(call content_stamp,route,$(GROUTE_STAMP) flow/detail_route.tcl flow/rules/clock_layers.tcl flow/extract.tcl)
 FINAL_STAMP     := $(call content_stamp,final,$(ROUTE_STAMP) flow/finish.tcl)
 GDS_STAMP       := $(call content_stamp,gds,$(FINAL_STAMP) flow/merge_gds.py)
-else
-ECO_STAMP       := $(call content_stamp,eco,$(VIEWS_STAMP) eco/release_1_0.sha256 $(ECO_DIR)/netlist.tcl flow/eco.tcl flow/lib.tcl flow/rules/cell_padding.tcl flow/rules/clock_layers.tcl flow/extract.tcl)
-GDS_STAMP       := $(call content_stamp,gds,$(ECO_STAMP) flow/merge_gds.py)
-endif
 HANDOFF_STAMP   := $(call content_stamp,handoff,$(GDS_STAMP) flow/write_views.tcl flow/write_abstract.tcl scripts/pin_order.py scripts/reserved_tracks.tcl scripts/reserved_met4.tcl)
 
 LOGS = $(BUILD)/logs
@@ -84,27 +59,13 @@ $(VIEWS): $(VIEWS_STAMP)
 	touch $@
 kit_views: $(VIEWS)
 
-# SOURCES OF RELEASE 1.1
-# A copy of rtl/, tb/, model/ and tests/ with the ECO's patches applied.
-SOURCES = $(BUILD)/src/done
-SOURCES_STAMP := $(call content_stamp,sources,$(SOURCE_INPUTS) $(sort $(shell find tb model tests -type f)))
-$(SOURCES): $(SOURCES_STAMP)
-	rm -rf $(BUILD)/src && mkdir -p $(BUILD)/src
-	cp -r rtl tb model tests $(BUILD)/src/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(BUILD)/src < $$patch || exit 1; done
-	touch $@
-sources: $(SOURCES)
-
 # SYNTHESIS
-# For release 1.1 this netlist is not laid out: it is the reference of the
-# equivalence runs and of sign-off.
-$(BUILD)/synth.v: $(SYNTH_STAMP) | $(VIEWS) $(if $(filter 1.1,$(RELEASE)),$(SOURCES))
+$(BUILD)/synth.v: $(SYNTH_STAMP) | $(VIEWS)
 	@ls $(RTL_FILES) > /dev/null
 	@mkdir -p $(LOGS)
 	$(SYNTH) 2>&1 | tee $(LOGS)/synth.log
 synth: $(BUILD)/synth.v
 
-ifeq ($(RELEASE),1.0)
 # FLOORPLAN, POWER GRID AND RULES
 $(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(FLOORPLAN_STAMP) | $(BUILD)/synth.v
 	$(PNR) -log $(LOGS)/floorplan.log flow/floorplan.tcl
@@ -155,40 +116,12 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(FINAL_STAMP) | $(BUI
 	$(PNR) -log $(LOGS)/finish.log flow/finish.tcl
 finish: $(BUILD)/final.odb
 
-else
-# RELEASE 1.0 AS THE START
-# The 1.0 layout is rebuilt from rtl/ and the flow as they are, and must
-# equal the released one: the SHA-256 of its final DEF is in
-# eco/release_1_0.sha256.
-release_1_0:
-	$(MAKE) RELEASE=1.0 route
-	cd $(BASE) && sha256sum --check $(abspath eco/release_1_0.sha256)
-
-# A copy of that DEF with one cell moved by a site must fail the comparison.
-release_1_0_bad:
-	@test -f $(BASE)/final.def || { echo "no $(BASE)/final.def"; exit 1; }
-	@rm -rf $(BUILD)/release_1_0_bad && mkdir -p $(BUILD)/release_1_0_bad
-	awk '!done && /^    - .* \+ PLACED \( [0-9]+ [0-9]+ \)/ {match($$0, /\( [0-9]+ /); \
-	    x = substr($$0, RSTART + 2, RLENGTH - 3) + 460; $$0 = substr($$0, 1, RSTART + 1) x substr($$0, RSTART + RLENGTH - 1); done = 1} {print}' \
-	    $(BASE)/final.def > $(BUILD)/release_1_0_bad/final.def
-	@if (cd $(BUILD)/release_1_0_bad && sha256sum --check --quiet $(abspath eco/release_1_0.sha256)); then \
-	    echo "the comparison passed a changed 1.0 DEF, which must fail"; exit 1; fi
-	@echo "the comparison failed the changed 1.0 DEF as expected"
-
-# ECO ON THE ROUTED 1.0 DATABASE
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(ECO_STAMP) | $(VIEWS)
-	$(MAKE) release_1_0
-	@mkdir -p $(LOGS)
-	ECO_START=$(BASE)/final.odb ECO_START_CHAINS=$(BASE)/reports/scan_chains.txt ECO_PATCH=$(ECO_DIR)/netlist.tcl \
-	    $(PNR) -log $(LOGS)/eco.log flow/eco.tcl
-eco: $(BUILD)/final.odb
-endif
 
 # GDS
 $(BUILD)/final.gds: $(GDS_STAMP) | $(BUILD)/final.def
 	$(PYTHON) flow/merge_gds.py $(BUILD)/final.def $(BUILD)/final.part.gds 2>&1 | tee $(LOGS)/merge_gds.log
 	mv $(BUILD)/final.part.gds $@
-route: $(BUILD)/final.gds $(if $(filter 1.1,$(RELEASE)),$(BUILD)/synth.v)
+route: $(BUILD)/final.gds
 
 # HAND-OFF VIEWS
 # Timing views one corner a session, then the abstract with the netlist and
@@ -384,7 +317,6 @@ reserved_tracks: $(BUILD)/final.def
 	@mkdir -p $(LOGS)
 	$(OPENROAD) scripts/reserved_tracks.tcl 2>&1 | tee $(LOGS)/reserved_tracks.log
 
-ifeq ($(RELEASE),1.0)
 # FLOORPLAN CHECK
 CHECK_FLOORPLAN = $(OPENROAD) scripts/check_floorplan.tcl
 check_floorplan: $(BUILD)/placed.def
@@ -407,23 +339,15 @@ check_floorplan_bad: $(BUILD)/placed.def $(VIEWS)
 early: $(BUILD)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
 
-else
-# The floorplan and the placed design are those of release 1.0.
-check_floorplan check_floorplan_bad early:
-	$(MAKE) RELEASE=1.0 $@
-
-endif
 # SIGN-OFF
 # A clean build to GDS, every sign-off check, then the project's own checks.
 # The own checks run even when sign-off fails, and either failure fails.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. For
-# release 1.1 the clean build includes release 1.0, its start.
-SIGNOFF_CONFIG = signoff/$(DESIGN)$(if $(filter 1.1,$(RELEASE)),_1_1).toml
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 OWN_CHECKS = check_floorplan check_floorplan_bad rules rules_bad check_pin_order check_pin_order_bad scan_check scan_check_bad xprop xprop_bad clock_report closure_report closure_report_bad \
     check_abstract check_abstract_bad check_views check_views_bad check_timing_models check_timing_models_bad equiv equiv_bad
 signoff:
 	$(MAKE) clean_flow
-	$(if $(filter 1.1,$(RELEASE)),$(MAKE) RELEASE=1.0 clean_flow)
 	$(MAKE) route
 	@mkdir -p $(LOGS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log; status=$$?; \
@@ -435,7 +359,7 @@ clean_flow:
 	    $(BUILD)/rules_bad.txt $(STAMPS) $(BUILD)/kit $(VIEW_DIR) $(BUILD)/scan_check $(BUILD)/scan_check_bad \
 	    $(BUILD)/synth_stages $(BUILD)/equiv $(BUILD)/$(DESIGN)_bloated.lef $(CLOSURE_BAD) \
 	    $(BUILD)/views_bad $(BUILD)/models_bad $(BUILD)/check_views $(BUILD)/check_views_bad $(BUILD)/timing_models $(BUILD)/timing_models_bad $(BUILD)/func_undriven_*.sdc \
-	    $(BUILD)/src $(BUILD)/reports
+	    $(BUILD)/reports
 
 # LANDING CHECKS
 .PHONY: ci

@@ -61,7 +61,9 @@
       "+test=settings",
       "+test=startup +sram_fill=random +sram_seed=5",
       "+test=resets +sram_fill=random +sram_seed=9",
-      "+test=spacing"
+      "+test=spacing",
+      "+test=mute",
+      "+test=mute_commit"
     ]
   },
   "spec": "doc/plan.rst",

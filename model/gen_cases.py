@@ -257,10 +257,44 @@ def settings_case():
     return settings, sec_words, wgt_words, frames, events, drives, final_words
 
 
+def ctrl(mute, filter_en=1, adapt_en=1):
+    return filter_en | (adapt_en << 1) | (mute << 4)
+
+
+# Each loudspeaker is held through one commit: 0 at 319, 1 at 383, 2 at 447, 3 at 511
+MUTE_EVENTS = [
+    (264, 0b1100),
+    (270, 0b0001),
+    (330, 0b0010),
+    (395, 0b0000),
+    (400, 0b0100),
+    (440, 0b1111),
+    (444, 0b0100),
+    (460, 0b1000),
+    (516, 0b0000),
+]
+
+
+def mute_case():
+    settings = dict(mu=24000, dshift=14, gshift=13, leak=12, filter_en=1, adapt_en=1)
+    refs, cabin, sec_words = road_noise(seed=606, nframes=520)
+    wgt_words = np.zeros(rnc.NUM_REFS * 512, dtype=np.int64)
+    events = [(j, rnc.REG_CTRL, ctrl(mute)) for j, mute in MUTE_EVENTS]
+
+    # A write in the frame after a hop end would meet that hop's commit in the testbench
+    for j, _, _ in events:
+        if j - 1 >= rnc.FIRST_HOP_END and (j - 1) % rnc.HOP == rnc.HOP - 1:
+            raise SystemExit(f"mute: event at frame {j} follows a hop end")
+
+    frames, drives, final_words = closed_loop(settings, sec_words, wgt_words, refs, cabin, events)
+    return settings, sec_words, wgt_words, frames, events, drives, final_words
+
+
 CASES = {
     "workload": workload_case,
     "filter": filter_case,
     "settings": settings_case,
+    "mute": mute_case,
 }
 
 

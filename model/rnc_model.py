@@ -168,10 +168,17 @@ def deltas(g, mu):
     return sat(rnd(np.asarray(g, dtype=np.int64) * mu, 15), 16)
 
 
-def commit(w, d, leak, dshift):
+def commit(w, d, leak, dshift, hold=False):
     w = np.asarray(w, dtype=np.int64)
+    if hold:
+        return w.copy()
     leakage = w >> leak if leak else 0
     return sat(w - leakage - (np.asarray(d, dtype=np.int64) << dshift), 32)
+
+
+def mute_bits(value):
+    """CTRL.SPK_MUTE as one flag a loudspeaker."""
+    return np.array([(value >> (4 + k)) & 1 for k in range(NUM_SPEAKERS)], dtype=bool)
 
 
 # OUTPUT FILTER
@@ -220,6 +227,7 @@ class RncBlock:
         self.dshift = 0
         self.gshift = 0
         self.leak = 0
+        self.mute = np.zeros(NUM_SPEAKERS, dtype=bool)
         self.w_old = self.w.copy()
         self.frame_count = 0
         self.refs = np.zeros((NUM_REFS, BLOCK), dtype=np.int64)
@@ -229,6 +237,7 @@ class RncBlock:
         if offset == REG_CTRL:
             self.filter_en = value & 1
             self.adapt_en = (value >> 1) & 1
+            self.mute = mute_bits(value)
         elif offset == REG_STEP:
             self.mu = value & 0x7FFF
             self.dshift = (value >> 16) & 0xF
@@ -263,6 +272,8 @@ class RncBlock:
         else:
             drives = np.zeros(NUM_SPEAKERS, dtype=np.int64)
             drives_old = drives
+        drives = np.where(self.mute, 0, drives)
+        drives_old = np.where(self.mute, 0, drives_old)
 
         if self.adapt_en and n % HOP == HOP - 1 and n >= FIRST_HOP_END:
             self.w_old = self.w.copy()
@@ -276,11 +287,12 @@ class RncBlock:
         error_block[:, BLOCK - HOP:] = self.errs
         e_re, e_im = forward_transform(error_block)
 
+        # Deltas of a held loudspeaker are still formed, then dropped at the commit
         for k in range(NUM_SPEAKERS):
             g_re, g_im = gradient_spectra(x_re, x_im, self.s_re[k], self.s_im[k], e_re, e_im,
                                           self.gshift)
             d = deltas(inverse_transform(g_re, g_im), self.mu)
-            self.w[:, k, :] = commit(self.w[:, k, :], d, self.leak, self.dshift)
+            self.w[:, k, :] = commit(self.w[:, k, :], d, self.leak, self.dshift, self.mute[k])
 
 
 # SCENARIO

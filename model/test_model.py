@@ -221,6 +221,58 @@ def scenario_rules():
 
 
 @test
+def mute_rules():
+    settings = dict(mu=24000, dshift=14, gshift=13, leak=5, filter_en=1, adapt_en=1)
+    refs, cabin, sec_words = gen_cases.road_noise(seed=9, nframes=330)
+    zero_weights = np.zeros(rnc.NUM_REFS * 512, dtype=np.int64)
+    frames, _, _ = gen_cases.closed_loop(settings, sec_words, zero_weights, refs, cabin)
+
+    def replay(events, count=len(frames)):
+        drives, words = rnc.run_scenario(settings, sec_words, zero_weights, frames[:count], events)
+        return drives, rnc.weights_from_words(words)
+
+    plain_drives, plain_w = replay([])
+    _, first_hop_w = replay([], 256)
+    check(plain_drives[260:].all(), "a plain drive is zero after the first hop, so a mute would not show")
+
+    # Speaker 3 muted from 262 to 269 and speaker 1 from 300 to 324
+    drives, w = replay([(262, rnc.REG_CTRL, gen_cases.ctrl(0b1000)), (270, rnc.REG_CTRL, gen_cases.ctrl(0)),
+                        (300, rnc.REG_CTRL, gen_cases.ctrl(0b0010)), (325, rnc.REG_CTRL, gen_cases.ctrl(0))])
+    check(not drives[300:325, 1].any() and not drives[262:270, 3].any(), "a muted drive is not zero")
+    others = np.ones(drives.shape, dtype=bool)
+    others[300:325, 1] = False
+    others[262:270, 3] = False
+    check(np.array_equal(drives[:325][others[:325]], plain_drives[:325][others[:325]]),
+          "an unmuted drive differs from the run with no mute before the unmute")
+    for k in (0, 2, 3):
+        check(np.array_equal(w[:, k], plain_w[:, k]), f"speaker {k} weights changed by another speaker's mute")
+        check(np.array_equal(drives[:, k][others[:, k]], plain_drives[:, k][others[:, k]]),
+              f"speaker {k} drives changed by another speaker's mute")
+    check(np.array_equal(w[:, 1], first_hop_w[:, 1]), "the hop ending at 319 changed a held speaker's weights")
+    check(not np.array_equal(plain_w[:, 1], first_hop_w[:, 1]), "the hop ending at 319 changes no weight of speaker 1")
+    check(not np.array_equal(drives[325:, 1], plain_drives[325:, 1]), "speaker 1 drives show no held commit after the unmute")
+
+    # Leakage alone is dropped too
+    no_step = dict(settings, mu=0)
+    loaded = rnc.weights_to_words(first_hop_w)
+    _, leaked = rnc.run_scenario(no_step, sec_words, loaded, frames[:320], [])
+    _, held = rnc.run_scenario(no_step, sec_words, loaded, frames[:320], [(0, rnc.REG_CTRL, gen_cases.ctrl(0b0100))])
+    leaked, held = rnc.weights_from_words(leaked), rnc.weights_from_words(held)
+    check(np.array_equal(held[:, 2], first_hop_w[:, 2]), "leakage reached a held speaker")
+    check(not np.array_equal(leaked[:, 2], first_hop_w[:, 2]), "LEAK 5 changed no weight")
+    check(np.array_equal(held[:, [0, 1, 3]], leaked[:, [0, 1, 3]]), "the hold changed the leakage of another speaker")
+
+    # Filter off, adaptation off and clear with a mute set
+    drives, _ = replay([(300, rnc.REG_CTRL, gen_cases.ctrl(0b0101, filter_en=0))], 310)
+    check(not drives[300:].any(), "a drive is not zero with FILTER_EN 0 and a mute set")
+    drives, w = replay([(300, rnc.REG_CTRL, gen_cases.ctrl(0b0101, adapt_en=0))])
+    check(np.array_equal(w, first_hop_w), "weights changed with ADAPT_EN 0 and a mute set")
+    drives, w = replay([(300, rnc.REG_CTRL, gen_cases.ctrl(0b0101)), (310, rnc.REG_CMD, 1)], 319)
+    check(not w.any() and not drives[310:].any(), "CMD.CLEAR left a weight of a muted speaker")
+    return "muted drives are 0, other drives and weights bit-exact, a held speaker keeps every weight"
+
+
+@test
 def low_level_gradient():
     """A -40 dBFS tone against a -51 dBFS error: a shift of 13 rounds G to
     zero, a shift of 7 keeps it."""
@@ -270,7 +322,7 @@ def committed_cases_replay():
         drives, words = rnc.run_scenario(settings, sec_words, wgt_words, frames, events)
         check(np.array_equal(drives, expected_drives), f"{name}: drives differ from spk.hex")
         check(np.array_equal(words, expected_words), f"{name}: weights differ from wgt_end.hex")
-    return "workload, filter and settings replay from their hex files"
+    return f"{', '.join(gen_cases.CASES)} replay from their hex files"
 
 
 @test

@@ -67,6 +67,7 @@ assign scan_out = 12'd0;
 
 // APB AND CROSSING
 wire [29:0] settings;
+wire [3:0]  spk_mute;
 wire        settings_write;
 wire        access_request;
 wire [1:0]  access_kind;
@@ -102,6 +103,7 @@ rnc_apb u_apb (
   .pslverr(apb_pslverr),
   .apb_irq(apb_irq),
   .settings(settings),
+  .spk_mute(spk_mute),
   .settings_write(settings_write),
   .access_request(access_request),
   .access_kind(access_kind),
@@ -120,6 +122,7 @@ rnc_cdc u_cdc (
   .apb_pclk(apb_pclk),
   .apb_rst_n(apb_rst_n),
   .settings(settings),
+  .spk_mute(spk_mute),
   .settings_write(settings_write),
   .access_request(access_request),
   .access_kind(access_kind),
@@ -194,6 +197,8 @@ wire         sweep_clear;
 wire [4:0]   commit_leak;
 wire [3:0]   commit_dshift;
 wire         frame_filter_en;
+wire [3:0]   frame_spk_mute;
+wire [3:0]   commit_spk_mute;
 wire         weights_busy;
 wire         history_done;
 wire         sweep_done;
@@ -231,6 +236,8 @@ rnc_outfilt u_outfilt (
   .leak(commit_leak),
   .dshift(commit_dshift),
   .filter_en(frame_filter_en),
+  .spk_mute(frame_spk_mute),
+  .spk_hold(commit_spk_mute),
   .frame_number(frame_number),
   .frame_ref(frame_ref),
   .weights_busy(weights_busy),
@@ -359,6 +366,8 @@ rnc_seq u_seq (
   .commit_leak(commit_leak),
   .commit_dshift(commit_dshift),
   .frame_filter_en(frame_filter_en),
+  .frame_spk_mute(frame_spk_mute),
+  .commit_spk_mute(commit_spk_mute),
   .phase(phase),
   .drained(drained),
   .deltas_ready(deltas_ready),

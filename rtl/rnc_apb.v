@@ -12,6 +12,7 @@ module rnc_apb (
     output        pslverr,
     output        apb_irq,
     output [29:0] settings,       // {gshift, leak, dshift, mu, adapt_en, filter_en}
+    output [3:0]  spk_mute,
     output        settings_write, // pulse on a write to CTRL, STEP or LEAK
     output        access_request, // CMD or WIN_DATA access waiting for the core
     output [1:0]  access_kind,
@@ -45,7 +46,7 @@ localparam [1:0]  KIND_CLEAR = 2'd3;
 
 localparam [4:0]  FLAGS_IN_CORE_RESET = 5'b10000;
 
-reg [1:0]  ctrl;            // {adapt_en, filter_en}
+reg [5:0]  ctrl;            // {spk_mute, adapt_en, filter_en}
 reg [14:0] mu;
 reg [3:0]  dshift;
 reg [3:0]  gshift;
@@ -93,7 +94,7 @@ reg [31:0] register_value;
 always @(*) begin
     case (word)
         WORD_ID:        register_value = BLOCK_ID;
-        WORD_CTRL:      register_value = {30'd0, ctrl};
+        WORD_CTRL:      register_value = {24'd0, ctrl[5:2], 2'd0, ctrl[1:0]};
         WORD_STEP:      register_value = {4'd0, gshift, 4'd0, dshift, 1'b0, mu};
         WORD_LEAK:      register_value = {27'd0, leak};
         WORD_STATUS:    register_value = {26'd0, status};
@@ -133,11 +134,11 @@ end
 // CTRL is held at 0 while the core reset is seen, so a write in that time is lost.
 always @(posedge apb_pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
-        ctrl <= 2'd0;
+        ctrl <= 6'd0;
     end else if (core_in_reset) begin
-        ctrl <= 2'd0;
+        ctrl <= 6'd0;
     end else if (write_finish & select_ctrl) begin
-        ctrl <= pwdata[1:0];
+        ctrl <= {pwdata[7:4], pwdata[1:0]};
     end
 end
 
@@ -216,7 +217,8 @@ assign pready = ready;
 assign pslverr = error;
 assign apb_irq = |(irq_flags & irq_enable);
 
-assign settings = {gshift, leak, dshift, mu, ctrl};
+assign settings = {gshift, leak, dshift, mu, ctrl[1:0]};
+assign spk_mute = ctrl[5:2];
 assign settings_write = write_finish & (select_ctrl | select_step | select_leak);
 
 assign access_request = waiting;

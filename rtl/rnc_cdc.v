@@ -5,6 +5,7 @@ module rnc_cdc (
     input         apb_rst_n,
     input  [29:0] settings,
     input         settings_write,
+    input  [3:0]  spk_mute,
     input         access_request,
     input  [1:0]  access_kind,
     input  [12:0] access_addr,
@@ -171,6 +172,8 @@ end
 // PAYLOAD
 // No reset, so an APB reset leaves a request that the core is serving intact.
 // The payload loads only while the core side shows neither busy nor ack.
+// Settings carry the loudspeaker mute in address bits 3:0, which they do not
+// otherwise use.
 reg [1:0]  payload_kind;
 reg [12:0] payload_addr;
 reg [31:0] payload_wdata;
@@ -178,7 +181,7 @@ reg [31:0] payload_wdata;
 always @(posedge apb_pclk) begin
     if (idle) begin
         payload_kind <= settings_pending ? KIND_SETTINGS : access_kind;
-        payload_addr <= access_addr;
+        payload_addr <= {access_addr[12:4], settings_pending ? spk_mute : access_addr[3:0]};
         payload_wdata <= settings_pending ? {2'd0, settings} : access_wdata;
     end
 end

@@ -10,6 +10,8 @@ module rnc_outfilt (
   input      [4:0]   leak,
   input      [3:0]   dshift,
   input              filter_en,
+  input      [3:0]   spk_mute,         // frame copy: drives forced to 0
+  input      [3:0]   spk_hold,         // commit copy: weights kept
   input      [7:0]   frame_number,
   input      [95:0]  frame_ref,
   output             weights_busy,
@@ -285,6 +287,7 @@ wire       odd_frame = frame_number[0];
 wire [1:0] update_speaker = tag_word[2][1:0];
 wire       update_half = tag_word[2][2];
 wire       update_on = tag_update[2];
+wire       update_adapt = update_on & ~sweep_is_clear & ~spk_hold[update_speaker];
 wire       sample_half = tag_word[4][2];
 wire       sample_first = tag_word[4][8:3] == 6'd0;
 wire [1:0] acc_speaker_lo = mac_speaker[7];
@@ -323,8 +326,8 @@ generate
       end
       else begin
         update_weight <= (update_on & sweep_is_clear) ? 32'd0 : weight;
-        update_leak <= (update_on & ~sweep_is_clear & (leak != 5'd0)) ? leak_shift : 32'd0;
-        update_delta <= (update_on & ~sweep_is_clear) ? delta_wide << dshift : 32'd0;
+        update_leak <= (update_adapt & (leak != 5'd0)) ? leak_shift : 32'd0;
+        update_delta <= update_adapt ? delta_wide << dshift : 32'd0;
         update_diff <= diff;
       end
     end
@@ -468,7 +471,10 @@ always @(posedge clk or negedge rst_n) begin
   else begin
     spk_valid <= final_valid[3] & (final_speaker[3] == 2'd3);
     if (final_valid[3] && final_speaker[3] == 2'd3)
-      spk_drv <= filter_en ? {drive_sat, drive_stage[2], drive_stage[1], drive_stage[0]} : 96'd0;
+      spk_drv <= {(filter_en & ~spk_mute[3]) ? drive_sat : 24'd0,
+                  (filter_en & ~spk_mute[2]) ? drive_stage[2] : 24'd0,
+                  (filter_en & ~spk_mute[1]) ? drive_stage[1] : 24'd0,
+                  (filter_en & ~spk_mute[0]) ? drive_stage[0] : 24'd0};
   end
 end
 

@@ -31,6 +31,8 @@ module rnc_seq (
   output reg [4:0]   commit_leak,
   output reg [3:0]   commit_dshift,
   output reg         frame_filter_en,
+  output reg [3:0]   frame_spk_mute,
+  output reg [3:0]   commit_spk_mute,
   input      [1:0]   phase,
   input              drained,
   input              deltas_ready,
@@ -65,6 +67,7 @@ reg [14:0] mu;
 reg [3:0]  dshift;
 reg [4:0]  leak;
 reg [3:0]  gshift;
+reg [3:0]  spk_mute;
 
 always @(posedge clk or negedge rst_n) begin
   if (!rst_n) begin
@@ -74,6 +77,7 @@ always @(posedge clk or negedge rst_n) begin
     dshift <= 4'd0;
     leak <= 5'd0;
     gshift <= 4'd0;
+    spk_mute <= 4'd0;
   end
   else if (core_req && core_req_kind == KIND_SETTINGS) begin
     filter_en <= core_req_wdata[0];
@@ -82,6 +86,7 @@ always @(posedge clk or negedge rst_n) begin
     dshift <= core_req_wdata[20:17];
     leak <= core_req_wdata[25:21];
     gshift <= core_req_wdata[29:26];
+    spk_mute <= core_req_addr[3:0];
   end
 end
 
@@ -109,6 +114,7 @@ always @(posedge clk or negedge rst_n) begin
     frame_busy <= 1'b0;
     hop_end_pending <= 1'b0;
     frame_filter_en <= 1'b0;
+    frame_spk_mute <= 4'd0;
     pause_held <= 1'b0;
   end
   else begin
@@ -117,6 +123,7 @@ always @(posedge clk or negedge rst_n) begin
       frame_busy <= 1'b1;
       hop_end_pending <= frame_hop_end;
       frame_filter_en <= filter_en;
+      frame_spk_mute <= spk_mute;
       pause_held <= engine_loading;
     end
     else begin
@@ -165,6 +172,7 @@ always @(posedge clk or negedge rst_n) begin
     hop_gshift <= 4'd0;
     commit_dshift <= 4'd0;
     commit_leak <= 5'd0;
+    commit_spk_mute <= 4'd0;
     hop_abort <= 1'b0;
     engine_active <= 1'b0;
     commit_pending <= 1'b0;
@@ -193,6 +201,7 @@ always @(posedge clk or negedge rst_n) begin
       commit_pending <= 1'b0;
       commit_running <= 1'b1;
       commit_leak <= leak;
+      commit_spk_mute <= spk_mute;
     end
     else if (commit_running && sweep_done)
       commit_running <= 1'b0;

@@ -39,41 +39,34 @@ signoff_step() {
 }
 
 # MODEL, UNIT TESTS AND FUNCTION SIGN-OFF
-# Simulation only, on FUNCTION_JOBS cores beside the flow, on the sources of
-# release 1.1: the copy with the ECO's patches applied.
-SOURCES=build/kyle_rnc/src
-in_sources() {
-    (cd "$SOURCES" && "$@")
-}
-
+# Simulation only, on FUNCTION_JOBS cores beside the flow.
 function_chain() {
-    step sources make sources || return
-    step model in_sources python3 model/test_model.py
-    step unit_sram in_sources bash tb/unit/sram_run.sh
-    step unit_apb in_sources bash tb/unit/apb_run.sh
-    step unit_engine in_sources bash tb/unit/engine_run.sh
-    step unit_realtime in_sources bash tb/unit/rt_run.sh
+    step model python3 model/test_model.py
+    step unit_sram bash tb/unit/sram_run.sh
+    step unit_apb bash tb/unit/apb_run.sh
+    step unit_engine bash tb/unit/engine_run.sh
+    step unit_realtime bash tb/unit/rt_run.sh
     step four_state make xprop
     step four_state_bad_input make xprop_bad
-    step signoff_function signoff_step "$LOGS/signoff_function.out" signoff/kyle_rnc_1_1.toml \
+    step signoff_function signoff_step "$LOGS/signoff_function.out" signoff/kyle_rnc.toml \
         --only lock,design,bench,coverage${CI_MUTANTS:+,mutants} --out build/signoff/ci_function -j "$FUNCTION_JOBS"
 }
 
 # CHECKS OF THE PLACED DESIGN
 placed_chain() {
     step early signoff_step "$LOGS/early.out" signoff/kyle_rnc.toml \
-        --early build/kyle_rnc_1_0/placed.def --out build/signoff/ci_early -j 2
+        --early build/kyle_rnc/placed.def --out build/signoff/ci_early -j 2
     step floorplan_check make THREADS="$THREADS" check_floorplan
     step floorplan_check_bad_input make THREADS="$THREADS" check_floorplan_bad
 }
 
 # LAYOUT SIGN-OFF
-# The routed layout of release 1.1 fails CI on an unconstrained endpoint, an
-# illegal macro, an open supply, an unrouted net, a rule of the technology
-# LEF, an antenna, negative slack or a change to what the ECO keeps from 1.0,
-# unless signoff/pending lists it.
+# The routed layout fails CI on an unconstrained endpoint, an illegal macro,
+# an open supply, an unrouted net, a rule of the technology LEF, an antenna or
+# negative slack, or a change to what release 1.2 keeps from 1.1, unless the
+# open-items list holds it.
 layout_chain() {
-    step signoff_layout signoff_step "$LOGS/signoff_layout.out" signoff/kyle_rnc_1_1.toml \
+    step signoff_layout signoff_step "$LOGS/signoff_layout.out" signoff/kyle_rnc.toml \
         --only equiv,structure,crossings,frozen,placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack,electrical,clocks \
         --out build/signoff/ci_layout -j "$THREADS"
 }
@@ -100,19 +93,11 @@ equivalence_chain() {
 }
 
 # FLOW AT FULL SIZE
-# Release 1.0 is built to placement, checked there beside the rest of its
-# flow, and routed; its final DEF must equal the released one. The ECO then
-# builds release 1.1 on it, and the routed checks run side by side on 1.1.
-# Synthesis of the 1.1 RTL, the reference of the equivalence runs, runs
-# beside the 1.0 flow.
+# The placed checks run beside the rest of the flow, and the routed checks
+# side by side once it has reached GDS.
 flow_chain() {
-    step synthesis_1_1 make THREADS=4 synth &
-    local synthesis=$!
-    step flow_to_placement make THREADS="$THREADS" RELEASE=1.0 place || { wait; return; }
+    step flow_to_placement make THREADS="$THREADS" place || return
     placed_chain &
-    step release_1_0 make THREADS="$THREADS" release_1_0
-    step release_1_0_bad_input make release_1_0_bad
-    wait $synthesis
     if step flow_to_gds make THREADS="$THREADS" route; then
         layout_chain &
         rules_chain &
@@ -127,8 +112,8 @@ flow_chain &
 wait
 
 # SUMMARY
-steps="sources model unit_sram unit_apb unit_engine unit_realtime four_state four_state_bad_input signoff_function
-    synthesis_1_1 flow_to_placement early floorplan_check floorplan_check_bad_input release_1_0 release_1_0_bad_input flow_to_gds signoff_layout
+steps="model unit_sram unit_apb unit_engine unit_realtime four_state four_state_bad_input signoff_function
+    flow_to_placement early floorplan_check floorplan_check_bad_input flow_to_gds signoff_layout
     layout_rules layout_rules_bad_input pin_order pin_order_bad_input scan_chains scan_chains_bad_input equivalence equivalence_bad_input"
 passed=0
 failed=0

@@ -3,13 +3,13 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/kyle_rnc_1_0/synth.v"
-def = "build/kyle_rnc_1_0/final.def"
-gds = "build/kyle_rnc_1_0/final.gds"
+synth = "build/kyle_rnc/synth.v"
+def = "build/kyle_rnc/final.def"
+gds = "build/kyle_rnc/final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/kyle_rnc_1_0/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "build/kyle_rnc/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[mode]]
@@ -40,7 +40,7 @@ reason = "request, acknowledge and busy levels of the four-phase handshake, even
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.payload_kind", "u_cdc.payload_addr", "u_cdc.payload_wdata"]
-reason = "request payload, loaded only while the handshake is idle and held until the busy level falls; the core takes it on core_req, a pulse from the synchronized request"
+reason = "request payload, loaded only while the handshake is idle and held until the busy level falls; the core takes it on core_req, a pulse from the synchronized request. A settings request carries the loudspeaker mute in address bits 3:0"
 
 [[crossing]]
 scheme = "qualified"
@@ -66,3 +66,20 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# Mutants of the loudspeaker mute logic
+[[fault]]
+patch = "tests/faults/drive_mask.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/commit_hold.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/read_back.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mute_crossing.patch"
+fails = "bench"

@@ -181,13 +181,16 @@ module kyle_rnc_tb;
   endfunction
 
   // CASE DATA
+  localparam int CASE_FRAMES_MAX = 1024;
+
+  string        case_root = "tests/cases/";
   logic [31:0]  case_settings [0:6];
   logic [31:0]  case_sec [0:1023];
   logic [31:0]  case_wgt [0:3071];
   logic [31:0]  case_wgt_end [0:3071];
-  logic [159:0] case_frames [0:511];
-  logic [95:0]  case_spk [0:511];
-  logic [95:0]  case_spk_old [0:511];
+  logic [159:0] case_frames [0:CASE_FRAMES_MAX-1];
+  logic [95:0]  case_spk [0:CASE_FRAMES_MAX-1];
+  logic [95:0]  case_spk_old [0:CASE_FRAMES_MAX-1];
   logic [31:0]  case_events [0:190];
   int           case_frame_count = 0;
   int           case_event_count = 0;
@@ -223,7 +226,7 @@ module kyle_rnc_tb;
     int digits;
     int want;
     int lines;
-    dir = {"tests/cases/", name, "/"};
+    dir = {case_root, name, "/"};
     case_frame_count = 0;
     case_event_count = 0;
 
@@ -258,7 +261,7 @@ module kyle_rnc_tb;
       end
     end
 
-    if (case_frame_count < 1 || case_frame_count > 512 || case_event_count > 63) begin
+    if (case_frame_count < 1 || case_frame_count > CASE_FRAMES_MAX || case_event_count > 63) begin
       fail("case_files", $sformatf("%s gives %0d frames and %0d events", name, case_frame_count, case_event_count));
       case_frame_count = 0;
       case_event_count = 0;
@@ -694,6 +697,7 @@ module kyle_rnc_tb;
   int          apb_cycles = 0;
   int          apb_setup_cycle = 0;
   int          apb_done_cycle = 0;
+  real         apb_done_time = 0.0;
   int          apb_resets_at_start = 0;
 
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata, input bit start_now = 0);
@@ -746,6 +750,7 @@ module kyle_rnc_tb;
     apb_error = apb_pslverr;
     if (!apb_aborted) begin
       @(posedge apb_pclk);
+      apb_done_time = $realtime;
       if (apb_reset_count != apb_resets_at_start) apb_aborted = 1;
       #1;
       if (!apb_aborted && $isunknown(apb_error)) fail("apb_protocol", $sformatf("apb_pslverr is unknown for 0x%03h", apb_request_address));
@@ -1525,7 +1530,8 @@ module kyle_rnc_tb;
       reg_write(REG_LEAK, pattern);
       reg_write(REG_IRQ_EN, pattern);
       reg_write(REG_WIN_ADDR, pattern);
-      reg_check("register_bits", REG_CTRL, pattern & CTRL_MASK);
+      // SPK_MUTE came with release 1.1 and is checked by the mute run, so this run holds for both releases
+      reg_check("register_bits", REG_CTRL, pattern & CTRL_MASK, ~CTRL_SPK_MUTE);
       reg_check("register_bits", REG_STEP, pattern & STEP_MASK);
       reg_check("register_bits", REG_LEAK, pattern & LEAK_MASK);
       reg_check("register_bits", REG_IRQ_EN, pattern & IRQ_MASK);
@@ -2359,6 +2365,656 @@ module kyle_rnc_tb;
     require("hop_done", 4);
   endtask
 
+  // LOUDSPEAKER MUTE
+  // The commit sweep starts about SWEEP_LEAD cycles before apb_irq shows HOP_DONE (measured
+  // on the 1.0 workload). It writes 512 words, so it started at least SWEEP_CYCLES_MIN
+  // cycles before the flag, and SWEEP_SPAN_MAX bounds the sweep and the flag's crossing.
+  localparam int  SWEEP_LEAD = 532;
+  localparam int  SWEEP_CYCLES_MIN = 512;
+  localparam int  SWEEP_SPAN_MAX = 560;
+  localparam int  MID_HOP_DELAY = 6000;
+  localparam int  BEFORE_SWEEP_LEAD = 250;
+  localparam int  IN_SWEEP_DELAY = 150;
+  localparam int  EDGE_SWEEP_LEAD = 16;
+  localparam int  LATE_EDGE_SWEEP_LEAD = 4;
+  localparam int  LISTED_FAILURES = 12;
+  localparam real SETTINGS_TAKE_NS = 1000.0;
+
+  logic [3:0] mute_mask = 4'b0;        // SPK_MUTE that the core applies to the next frame
+  bit         mute_filter_en = 0;
+  int         take_cycles = 107;       // SETTINGS_TAKE_NS in core cycles
+  int         commit_cycles = 0;
+  real        frame_rise_time = 0.0;
+  int         weight_before [0:NUM_REFS-1][0:NUM_SPEAKERS-1][0:NUM_TAPS-1];
+  int         weight_read [0:NUM_REFS-1][0:NUM_SPEAKERS-1][0:NUM_TAPS-1];
+  int         weight_words = 3072;     // a variable bound keeps the weight loops rolled
+
+  always @(posedge core_clk) if (smp_valid === 1'b1) frame_rise_time = $realtime;
+
+  // Lists the first failures of a check that can fail in every frame. The rest are only
+  // counted, and not against the bench's limit of listed failures.
+  function automatic void fail_listed(input string check, input string message);
+    if (check_failures.exists(check) && check_failures[check] >= LISTED_FAILURES) begin
+      check_failures[check] = check_failures[check] + 1;
+    end else begin
+      fail(check, message);
+    end
+  endfunction
+
+  function automatic string outcome(input bit held);
+    if (held) return "held";
+    return "committed";
+  endfunction
+
+  function automatic string mask_seen(input logic [95:0] drives, input logic [95:0] old_drives, input logic [95:0] new_drives);
+    if (drives === new_drives) return "new mask";
+    if (drives === old_drives) return "old mask";
+    return "neither mask";
+  endfunction
+
+  function automatic logic [95:0] masked(input logic [95:0] drives, input logic [3:0] mute);
+    for (int k = 0; k < NUM_SPEAKERS; k++) if (mute[k]) drives[24 * k +: 24] = '0;
+    return drives;
+  endfunction
+
+  // Judges the drives of the frame just played, each muted one against 0
+  function automatic void judge_speakers(input string check, input int frame, input logic [95:0] open_drives, input logic [3:0] mute);
+    logic [23:0] got;
+    for (int k = 0; k < NUM_SPEAKERS; k++) begin
+      got = held_drives[24 * k +: 24];
+      if (mute[k]) begin
+        if (got === 24'h0) pass("muted_drives");
+        else fail_listed("muted_drives", $sformatf("frame %0d: loudspeaker %0d is muted (SPK_MUTE %b) but drives %h", frame, k, mute, got));
+      end else begin
+        if (got === open_drives[24 * k +: 24]) pass(check);
+        else fail_listed(check, $sformatf("frame %0d: loudspeaker %0d drives %h, expected %h (SPK_MUTE %b)", frame, k, got, open_drives[24 * k +: 24], mute));
+      end
+    end
+  endfunction
+
+  task automatic write_ctrl(input bit filter_en, input bit adapt_en, input logic [3:0] mute);
+    reg_write(REG_CTRL, ctrl_word(filter_en, adapt_en, mute));
+    mute_filter_en = filter_en;
+    case_adapt_en = adapt_en;
+    mute_mask = mute;
+    if (next_frame_edge < core_cycle + EVENT_SETTLE) next_frame_edge = core_cycle + EVENT_SETTLE;
+  endtask
+
+  // Case frames with their CTRL writes between frames, every drive judged
+  task automatic play_mute_case();
+    bit accepted;
+    logic [31:0] offset;
+    logic [31:0] value;
+    for (int n = 0; n < case_frame_count; n++) begin
+      for (int e = 0; e < case_event_count; e++) begin
+        if (int'(case_events[1 + 3 * e]) == n) begin
+          offset = case_events[2 + 3 * e];
+          value = case_events[3 + 3 * e];
+          wait (!frame_pending);
+          apply_event(offset, value);
+          if (offset == REG_CTRL) begin
+            mute_mask = value[7:4];
+            mute_filter_en = value[0];
+          end
+          if (next_frame_edge < core_cycle + EVENT_SETTLE) next_frame_edge = core_cycle + EVENT_SETTLE;
+        end
+      end
+      wait_for_edge(next_frame_edge);
+      send_frame(case_frames[n], n, EXPECT_ANY, case_spk[n], case_spk[n], accepted);
+      if (!accepted) fail("bench", $sformatf("case frame %0d was not placed where it is accepted", n));
+      wait (!frame_pending);
+      judge_speakers("case_drives", n, case_spk[n], mute_mask);
+      next_frame_edge = last_accept + ((case_adapt_en && is_hop_end(n)) ? NOMINAL_SPACING : MIN_SPACING);
+    end
+  endtask
+
+  // Noise frames up to frame last, judged against the bench's filter model
+  task automatic play_mute_noise(input string check, input int last);
+    bit accepted;
+    int n;
+    logic [159:0] samples;
+    logic [95:0] open_drives;
+    while (frames_since_reset <= last) begin
+      wait_for_edge(next_frame_edge);
+      n = frames_since_reset;
+      samples = noise_samples();
+      open_drives = mute_filter_en ? model_drives(samples) : '0;
+      send_frame(samples, n, EXPECT_ANY, '0, '0, accepted);
+      if (!accepted) fail("bench", $sformatf("noise frame %0d was not accepted", n));
+      wait (!frame_pending);
+      judge_speakers(check, n, open_drives, mute_mask);
+      next_frame_edge = last_accept + ((case_adapt_en && is_hop_end(n)) ? NOMINAL_SPACING : MIN_SPACING);
+    end
+  endtask
+
+  function automatic void keep_weights_before();
+    for (int i = 0; i < weight_words; i++) weight_before[i / 512][i % 4][(i % 512) / 4] = model_weight[i / 512][i % 4][(i % 512) / 4];
+  endfunction
+
+  task automatic read_weights();
+    logic [31:0] data;
+    window_seek(BANK_WGT0, 0);
+    for (int i = 0; i < weight_words; i++) begin
+      window_read(data);
+      weight_read[i / 512][i % 4][(i % 512) / 4] = int'(data);
+    end
+  endtask
+
+  // Compares every weight with the model. The model then takes the values read, so that a
+  // wrong commit fails its own check rather than every later one.
+  task automatic check_weights(input string check);
+    int r;
+    int k;
+    int t;
+    int mismatches;
+    read_weights();
+    mismatches = 0;
+    for (int i = 0; i < weight_words; i++) begin
+      r = i / 512;
+      k = i % 4;
+      t = (i % 512) / 4;
+      if (weight_read[r][k][t] != model_weight[r][k][t]) begin
+        mismatches = mismatches + 1;
+        if (mismatches <= 8) fail(check, $sformatf("bank %0d word %0d (loudspeaker %0d) read 0x%08h, expected 0x%08h", r, i % 512, k, weight_read[r][k][t], model_weight[r][k][t]));
+        model_weight[r][k][t] = weight_read[r][k][t];
+      end
+    end
+    if (mismatches == 0) pass(check);
+    else fail(check, $sformatf("%0d of 3072 weight words differ", mismatches));
+  endtask
+
+  // Sorts each loudspeaker's 768 weights after a hop into held (weight_before) and
+  // committed (model_weight after model_hop). Words equal in both count for either.
+  // A loudspeaker in either_held may come out held or committed, but never partly each.
+  task automatic judge_commit(input string check, input string edge_check, input int hop_end, input logic [3:0] want_held, input logic [3:0] either_held, output logic [3:0] held);
+    int held_words [0:NUM_SPEAKERS-1];
+    int committed_words [0:NUM_SPEAKERS-1];
+    int stray [0:NUM_SPEAKERS-1];
+    int r;
+    int k;
+    int t;
+    int value;
+    string name;
+    read_weights();
+    for (k = 0; k < NUM_SPEAKERS; k++) begin
+      held_words[k] = 0;
+      committed_words[k] = 0;
+      stray[k] = 0;
+    end
+    for (int i = 0; i < weight_words; i++) begin
+      r = i / 512;
+      k = i % 4;
+      t = (i % 512) / 4;
+      value = weight_read[r][k][t];
+      if (value != weight_before[r][k][t] && value != model_weight[r][k][t]) stray[k] = stray[k] + 1;
+      else if (value != model_weight[r][k][t]) held_words[k] = held_words[k] + 1;
+      else if (value != weight_before[r][k][t]) committed_words[k] = committed_words[k] + 1;
+      model_weight[r][k][t] = value;
+    end
+    held = 4'b0;
+    for (k = 0; k < NUM_SPEAKERS; k++) begin
+      held[k] = held_words[k] > 0 && committed_words[k] == 0;
+      name = either_held[k] ? edge_check : check;
+      if (held_words[k] == 0 && committed_words[k] == 0) begin
+        fail("bench", $sformatf("the hop ending at frame %0d leaves every weight of loudspeaker %0d as it was, so a hold cannot be told from a commit", hop_end, k));
+      end else if (stray[k] > 0) begin
+        fail(name, $sformatf("hop ending at frame %0d: %0d of 768 weights of loudspeaker %0d are neither held nor committed (%0d held, %0d committed)", hop_end, stray[k], k, held_words[k], committed_words[k]));
+      end else if (held_words[k] > 0 && committed_words[k] > 0) begin
+        fail(name, $sformatf("hop ending at frame %0d: loudspeaker %0d has %0d weights held and %0d committed, so one sweep used two SPK_MUTE values", hop_end, k, held_words[k], committed_words[k]));
+      end else if (!either_held[k] && held[k] != want_held[k]) begin
+        fail(name, $sformatf("hop ending at frame %0d: loudspeaker %0d was %s, expected %s (SPK_MUTE %b at the sweep start)", hop_end, k, outcome(held[k]), outcome(want_held[k]), want_held));
+      end else begin
+        pass(name);
+      end
+    end
+  endtask
+
+  // Plays noise frames through the next hop end and waits for its HOP_DONE. With aim at 0 or
+  // more, CTRL is written with new_mute that many cycles after the hop-end frame, and
+  // before_flag returns how many cycles before HOP_DONE that write completed.
+  task automatic commit_hop(input string check, input string drive_check, input int aim, input logic [3:0] new_mute, output int hop_end, output int before_flag);
+    int written;
+    int start;
+    hop_end = frames_since_reset | (HOP_FRAMES - 1);
+    if (hop_end < FIRST_HOP_END) hop_end = FIRST_HOP_END;
+    play_mute_noise(drive_check, hop_end);
+    keep_weights_before();
+    model_hop(hop_end, NOISE_STEP[14:0], NOISE_STEP[19:16], NOISE_STEP[27:24], NOISE_LEAK[4:0]);
+    written = last_accept;
+    if (aim >= 0) begin
+      wait_for_edge(hop_end_accept + aim);
+      if (!hop_pending) fail(check, $sformatf("HOP_DONE came before the CTRL write aimed %0d cycles after frame %0d", aim, hop_end));
+      reg_write(REG_CTRL, ctrl_word(1, 1, new_mute));
+      written = apb_done_cycle;
+      mute_mask = new_mute;
+    end
+    start = core_cycle;
+    while (hop_pending && core_cycle - start < 2 * HOP_LATENCY_MAX) @(negedge core_clk);
+    if (hop_pending) fail(check, $sformatf("no HOP_DONE for the hop ending at frame %0d", hop_end));
+    before_flag = hop_end_accept + last_hop_cycles - written;
+  endtask
+
+  function automatic void check_landing(input string check, input int before_flag, input int low, input int high, input string place);
+    $display("%s: CTRL write completed %0d cycles before HOP_DONE, %s", check, before_flag, place);
+    if (before_flag >= low && before_flag <= high) pass(check);
+    else fail(check, $sformatf("the CTRL write completed %0d cycles before HOP_DONE, outside %0d to %0d, so it was not %s", before_flag, low, high, place));
+  endfunction
+
+  // DRIVE MASK TIMING
+  // One noise frame a trial. With early set, its smp_valid is in the last core cycle
+  // before the CTRL write completes, otherwise in the first one offset_ns or more after
+  // the completing APB edge. A STEP write just ahead puts a settings request in flight.
+  task automatic mask_trial(input logic [3:0] new_mute, input bit early, input real offset_ns, input bit step_first);
+    logic [3:0] old_mute;
+    logic [159:0] samples;
+    logic [95:0] open_drives;
+    logic [95:0] old_drives;
+    logic [95:0] new_drives;
+    logic [95:0] want;
+    bit accepted;
+    real write_done;
+    real lead;
+    string check;
+    string place;
+
+    old_mute = mute_mask;
+    wait_for_edge(last_accept + MIN_SPACING + 4);
+    samples = noise_samples();
+    open_drives = model_drives(samples);
+    if (early) begin
+      fork
+        reg_write(REG_CTRL, ctrl_word(1, 0, new_mute));
+        begin
+          @(apb_setup);
+          write_done = $realtime + APB_PERIOD_NS;
+          @(negedge core_clk);
+          while ($realtime + 1.5 * core_period_ns < write_done) @(negedge core_clk);
+          send_frame(samples, frames_since_reset, EXPECT_ANY, '0, '0, accepted);
+        end
+      join
+      lead = apb_done_time - frame_rise_time;
+      place = $sformatf("%0.3f ns before the CTRL write completed", lead);
+      if (lead <= 0.0 || lead > core_period_ns) fail("bench", $sformatf("a mask trial frame meant for the last cycle before the CTRL write came %0.3f ns before it", lead));
+    end else begin
+      if (step_first) reg_write(REG_STEP, NOISE_STEP);
+      reg_write(REG_CTRL, ctrl_word(1, 0, new_mute));
+      write_done = apb_done_time;
+      @(negedge core_clk);
+      while ($realtime + 0.5 * core_period_ns < write_done + offset_ns) @(negedge core_clk);
+      send_frame(samples, frames_since_reset, EXPECT_ANY, '0, '0, accepted);
+      lead = frame_rise_time - apb_done_time;
+      place = $sformatf("%0.3f ns after the CTRL write completed", lead);
+      if (step_first) place = {place, " behind a STEP write"};
+      if (lead < offset_ns || lead > offset_ns + core_period_ns + 1.0) fail("bench", $sformatf("a mask trial frame meant for %0.1f ns after the CTRL write came %0.3f ns after it", offset_ns, lead));
+    end
+    if (!accepted) fail("bench", "a mask trial frame was not accepted");
+    wait (!frame_pending);
+    mute_mask = new_mute;
+    next_frame_edge = last_accept + MIN_SPACING;
+
+    old_drives = masked(open_drives, old_mute);
+    new_drives = masked(open_drives, new_mute);
+    if (early || lead >= SETTINGS_TAKE_NS) begin
+      check = "mask_after_1us";
+      if (early) check = "mask_before_write";
+      want = early ? old_drives : new_drives;
+      if (held_drives === want) pass(check);
+      else if (held_drives === (early ? new_drives : old_drives)) fail(check, $sformatf("frame %0d, %s, used SPK_MUTE %b, expected %b", frames_since_reset - 1, place, early ? new_mute : old_mute, early ? old_mute : new_mute));
+      else fail(check, $sformatf("frame %0d, %s: drives %h, expected %h (SPK_MUTE %b)", frames_since_reset - 1, place, held_drives, want, early ? old_mute : new_mute));
+    end else begin
+      if (held_drives === new_drives || held_drives === old_drives) pass("mask_one_value");
+      else fail("mask_one_value", $sformatf("frame %0d, %s: drives %h match neither SPK_MUTE %b (%h) nor %b (%h)", frames_since_reset - 1, place, held_drives, old_mute, old_drives, new_mute, new_drives));
+    end
+    $display("mask %b to %b, frame %s: %s", old_mute, new_mute, place, mask_seen(held_drives, old_drives, new_drives));
+  endtask
+
+  task automatic mask_trials();
+    logic [3:0] base;
+    for (int b = 0; b < 2; b++) begin
+      base = (b == 0) ? 4'b0000 : 4'b0101;
+      write_ctrl(1, 0, base);
+      mask_trial(~base, 1, 0.0, 0);
+      mask_trial(base, 1, 0.0, 0);
+      mask_trial(~base, 0, SETTINGS_TAKE_NS, 0);
+      mask_trial(base, 0, SETTINGS_TAKE_NS, 0);
+      mask_trial(~base, 0, SETTINGS_TAKE_NS, 1);
+      mask_trial(base, 0, SETTINGS_TAKE_NS, 1);
+    end
+    // The 1.1 core switches a few cycles after the write, so most trials sit near it
+    write_ctrl(1, 0, 4'b0011);
+    for (int i = 0; i < 21; i++) mask_trial(~mute_mask, 0, (i < 12) ? 5.0 * i : 100.0 * (i - 11), i % 4 == 3);
+    write_ctrl(1, 0, 4'b0000);
+  endtask
+
+  // MUTE RUN
+  task automatic mute_settings();
+    int hop_end;
+    int before_flag;
+    int r;
+    int t;
+    int kept_ref [0:17];
+    int kept_tap [0:17];
+    logic [31:0] kept_value [0:17];
+    logic [31:0] data;
+    logic [31:0] want;
+    logic [3:0] held;
+
+    // Filter off with loudspeakers 0 and 2 muted, then on with adaptation off
+    write_ctrl(0, 0, 4'b0101);
+    play_mute_noise("filter_off_muted", frames_since_reset + 1);
+    write_ctrl(1, 0, 4'b0101);
+    play_mute_noise("mute_drives", frames_since_reset + 1);
+
+    // Weights of muted loudspeaker 2 written and read through the window
+    for (int i = 0; i < 18; i++) begin
+      r = i / 3;
+      t = (i % 3 == 0) ? 3 + i : ((i % 3 == 1) ? 60 + i : 127 - i);
+      kept_ref[i] = r;
+      kept_tap[i] = t;
+      kept_value[i] = random_range(-(1 << 25), 1 << 25);
+      window_seek(BANK_WGT0 + r, 4 * t + 2);
+      window_write(kept_value[i]);
+      model_weight[r][2][t] = int'(kept_value[i]);
+      window_seek(BANK_WGT0 + r, 4 * t);
+      for (int k = 0; k < NUM_SPEAKERS; k++) begin
+        window_read(data);
+        expect_word("muted_window", $sformatf("loudspeaker %0d (muted %0d) reference %0d tap %0d", k, mute_mask[k], r, t), data, model_weight[r][k][t]);
+      end
+    end
+
+    // Adaptation off through a hop end: no hop and no weight change
+    hop_end = frames_since_reset | (HOP_FRAMES - 1);
+    play_mute_noise("mute_drives", hop_end + 2);
+    reg_check("adapt_off_muted", REG_HOP_COUNT, 32'(hops_since_reset));
+    reg_check("adapt_off_muted", REG_STATUS, 32'h0, 32'h1 << STATUS_HOP_BUSY);
+    check_weights("adapt_off_muted");
+
+    // Adaptation on again with the same mute: the commit holds 0 and 2, written words included
+    write_ctrl(1, 1, 4'b0101);
+    commit_hop("resume_hold", "mute_drives", -1, 4'b0101, hop_end, before_flag);
+    judge_commit("resume_hold", "resume_hold", hop_end, 4'b0101, 4'b0000, held);
+    for (int i = 0; i < 18; i++) begin
+      expect_word("muted_write_kept", $sformatf("weight of loudspeaker 2 reference %0d tap %0d written while muted", kept_ref[i], kept_tap[i]),
+                  weight_read[kept_ref[i]][2][kept_tap[i]], kept_value[i]);
+    end
+
+    // Unmuted, loudspeaker 2 plays the weights written while it was muted
+    write_ctrl(1, 1, 4'b0000);
+    play_mute_noise("muted_write_kept", frames_since_reset + 3);
+
+    // CMD.CLEAR with loudspeakers muted
+    write_ctrl(1, 0, 4'b1011);
+    reg_write(REG_CMD, CMD_CLEAR);
+    wait_flag(FLAG_CLEAR_DONE, 20000, "clear_muted");
+    reg_write(REG_IRQ_FLAGS, 32'h1 << FLAG_CLEAR_DONE);
+    for (int i = 0; i < weight_words; i++) model_weight[i / 512][i % 4][(i % 512) / 4] = 0;
+    check_weights("clear_muted");
+    play_mute_noise("clear_muted", frames_since_reset + 1);
+  endtask
+
+  task automatic run_mute();
+    logic [31:0] pattern;
+    take_cycles = int'($ceil(SETTINGS_TAKE_NS / core_period_ns));
+    power_on_reset();
+    wait_core_ready();
+
+    // CTRL read-back
+    for (int i = 0; i < 8; i++) begin
+      case (i)
+        0: pattern = 32'hFFFF_FFFF;
+        1: pattern = 32'h0000_00F0;
+        2: pattern = 32'hFFFF_FF0F;
+        default: pattern = (i < 7) ? (32'h10 << (i - 3)) | 32'hFFFF_FF00 : next_random();
+      endcase
+      reg_write(REG_CTRL, pattern);
+      reg_check("ctrl_bits", REG_CTRL, pattern & CTRL_MASK);
+    end
+    reg_write(REG_CTRL, 32'h0);
+    reg_check("ctrl_bits", REG_CTRL, 32'h0);
+
+    load_case("mute", 0);
+    if (case_frame_count == 0) return;
+    load_secondary_paths();
+    load_weights();
+    reg_write(REG_IRQ_EN, 32'h1 << FLAG_HOP_DONE);
+    apply_case_settings(0);
+    mute_filter_en = case_filter_en;
+    mute_mask = 4'b0;
+    hop_tracking = 1;
+    hop_watch = 1;
+    next_frame_edge = core_cycle + 64;
+
+    fork
+      apb_background(0);
+      begin
+        play_mute_case();
+        for (int i = 0; i < weight_words; i++) model_weight[i / 512][i % 4][(i % 512) / 4] = int'(case_wgt_end[i]);
+        check_weights("case_weights");
+
+        reg_write(REG_STEP, NOISE_STEP);
+        reg_write(REG_LEAK, NOISE_LEAK);
+        mask_trials();
+        mute_settings();
+        background_stop = 1;
+      end
+    join
+    require("ctrl_bits", 9);
+    require("case_drives", 3 * case_frame_count);
+    require("muted_drives", 300);
+    require("mask_before_write", 4);
+    require("mask_after_1us", 8);
+    require("mask_one_value", 21);
+    require("filter_off_muted", 4);
+    require("muted_window", 72);
+    require("adapt_off_muted", 3);
+    require("resume_hold", 4);
+    require("muted_write_kept", 30);
+    require("clear_muted", 3);
+  endtask
+
+  // MUTE COMMIT RUN
+  task automatic mute_apb_reset();
+    int hop_end;
+    int before_flag;
+    logic [3:0] held;
+
+    // Loudspeaker 0 muted when the APB reset comes; no hop is running
+    play_mute_noise("mute_drives", frames_since_reset + 1);
+    @(negedge apb_pclk);
+    #4.2;
+    apb_reset_assert();
+    #(apb_reset_min_ns);
+    apb_reset_release();
+    mute_filter_en = 0;
+    case_adapt_en = 0;
+    mute_mask = 4'b0;
+    reg_check("apb_reset_mute", REG_CTRL, 32'h0);
+    if (next_frame_edge < core_cycle + EVENT_SETTLE) next_frame_edge = core_cycle + EVENT_SETTLE;
+    play_mute_noise("apb_reset_mute", frames_since_reset + 1);
+
+    // Enables back on with no mute: all four drives, and a commit of all four
+    reg_write(REG_IRQ_EN, 32'h1 << FLAG_HOP_DONE);
+    reg_write(REG_STEP, NOISE_STEP);
+    reg_write(REG_LEAK, NOISE_LEAK);
+    write_ctrl(1, 1, 4'b0000);
+    commit_hop("apb_reset_mute", "apb_reset_mute", -1, 4'b0000, hop_end, before_flag);
+    judge_commit("apb_reset_mute", "apb_reset_mute", hop_end, 4'b0000, 4'b0000, held);
+  endtask
+
+  task automatic mute_core_reset();
+    write_ctrl(1, 0, 4'b1000);
+    play_mute_noise("mute_drives", frames_since_reset + 1);
+
+    // A CTRL write while the core reset is seen is cleared too
+    @(negedge core_clk);
+    #2.1;
+    core_reset_assert();
+    fork
+      begin
+        #(core_reset_min_ns);
+        core_reset_release();
+      end
+      begin
+        #(3 * APB_PERIOD_NS);
+        reg_write(REG_CTRL, ctrl_word(1, 1, 4'b1111));
+      end
+    join
+    mute_filter_en = 0;
+    case_adapt_en = 0;
+    mute_mask = 4'b0;
+    check_after_core_reset("core_reset_mute", NOISE_STEP, NOISE_LEAK, 32'h1 << FLAG_HOP_DONE);
+
+    next_frame_edge = core_release_edge + RESET_BLANKING + RELEASE_SLACK + 16;
+    if (next_frame_edge < core_cycle + 16) next_frame_edge = core_cycle + 16;
+    play_mute_noise("core_reset_mute", frames_since_reset + 1);
+    write_ctrl(1, 0, 4'b0000);
+    play_mute_noise("core_reset_mute", frames_since_reset + 3);
+    write_ctrl(1, 0, 4'b1000);
+    play_mute_noise("core_reset_mute", frames_since_reset + 1);
+  endtask
+
+  // The sweep cases, one hop each, all running alone
+  task automatic sweep_cases(input int sweep_aim);
+    int hop_end;
+    int before_flag;
+    int settled;
+    int aim;
+    int low;
+    int high;
+    logic [3:0] new_mute;
+    logic [3:0] want_held;
+    logic [3:0] either_held;
+    logic [3:0] held;
+    string check;
+    string edge_check;
+    string place;
+
+    settled = SWEEP_SPAN_MAX + take_cycles;
+    for (int c = 0; c < 7; c++) begin
+      either_held = 4'b0;
+      case (c)
+        0: begin  // loudspeaker 0 muted in phase 2 is held by that hop's commit
+          check = "hold_mid_hop";
+          aim = MID_HOP_DELAY;
+          new_mute = 4'b0001;
+          want_held = 4'b0001;
+          low = settled;
+          high = HOP_LATENCY_MAX;
+          place = "in the hop, 1 us ahead of the sweep";
+        end
+        1: begin  // unmuted just over 1 us ahead of the sweep, which commits it
+          check = "hold_before_sweep";
+          aim = sweep_aim - BEFORE_SWEEP_LEAD;
+          new_mute = 4'b0000;
+          want_held = 4'b0000;
+          low = settled;
+          high = SWEEP_LEAD + 2 * BEFORE_SWEEP_LEAD;
+          place = "just over 1 us ahead of the sweep";
+        end
+        2: begin  // loudspeaker 1 muted in the sweep, which keeps its starting value
+          check = "hold_in_sweep";
+          aim = sweep_aim + IN_SWEEP_DELAY;
+          new_mute = 4'b0010;
+          want_held = 4'b0000;
+          low = take_cycles;
+          high = SWEEP_CYCLES_MIN - 1;
+          place = "in the sweep, 1 us ahead of its end";
+        end
+        3: begin  // the next commit holds 1; 3 is muted at the sweep start and may go either way
+          check = "hold_next_commit";
+          aim = sweep_aim - EDGE_SWEEP_LEAD;
+          new_mute = 4'b1010;
+          want_held = 4'b0010;
+          either_held = 4'b1000;
+          low = SWEEP_CYCLES_MIN;
+          high = settled - 1;
+          place = "at the sweep start";
+        end
+        4: begin  // 1 unmuted and 2 muted by one write in the sweep: 1 and 3 held, 2 committed
+          check = "hold_in_sweep";
+          aim = sweep_aim + IN_SWEEP_DELAY;
+          new_mute = 4'b0100;
+          want_held = 4'b1010;
+          low = take_cycles;
+          high = SWEEP_CYCLES_MIN - 1;
+          place = "in the sweep, 1 us ahead of its end";
+        end
+        5: begin  // the next commit takes 1 and 3; 0 muted and 2 unmuted at the sweep start
+          check = "hold_next_commit";
+          aim = sweep_aim - LATE_EDGE_SWEEP_LEAD;
+          new_mute = 4'b0001;
+          want_held = 4'b0000;
+          either_held = 4'b0101;
+          low = SWEEP_CYCLES_MIN;
+          high = settled - 1;
+          place = "at the sweep start";
+        end
+        default: begin
+          check = "hold_next_commit";
+          aim = -1;
+          new_mute = 4'b0001;
+          want_held = 4'b0001;
+          low = 0;
+          high = 0;
+          place = "";
+        end
+      endcase
+      edge_check = check;
+      if (either_held != 4'b0) edge_check = "hold_at_sweep_edge";
+      commit_hop(check, "mute_drives", aim, new_mute, hop_end, before_flag);
+      if (aim >= 0) check_landing(edge_check, before_flag, low, high, place);
+      judge_commit(check, edge_check, hop_end, want_held, either_held, held);
+      if (either_held != 4'b0) $display("SPK_MUTE %b written at the sweep start: loudspeakers held %b", new_mute, held);
+    end
+  endtask
+
+  task automatic run_mute_commit();
+    int hop_end;
+    int before_flag;
+    logic [3:0] held;
+
+    take_cycles = int'($ceil(SETTINGS_TAKE_NS / core_period_ns));
+    power_on_reset();
+    wait_core_ready();
+    load_case("mute", 0);
+    if (case_frame_count == 0) return;
+    load_secondary_paths();
+    clear_weights();
+    for (int i = 0; i < weight_words; i++) model_weight[i / 512][i % 4][(i % 512) / 4] = 0;
+    reg_write(REG_IRQ_EN, 32'h1 << FLAG_HOP_DONE);
+    reg_write(REG_STEP, NOISE_STEP);
+    reg_write(REG_LEAK, NOISE_LEAK);
+    write_ctrl(1, 1, 4'b0000);
+    hop_tracking = 1;
+    hop_watch = 1;
+    next_frame_edge = core_cycle + 64;
+
+    fork
+      apb_background(0);
+      begin
+        // The first hop runs alone and gives the time of its commit
+        commit_hop("commit_all", "mute_drives", -1, 4'b0000, hop_end, before_flag);
+        commit_cycles = last_hop_cycles;
+        $display("hop %0d HOP_DONE after %0d cycles; the sweep cases are placed from it", hop_end, commit_cycles);
+        judge_commit("commit_all", "commit_all", hop_end, 4'b0000, 4'b0000, held);
+        sweep_cases(commit_cycles - SWEEP_LEAD);
+        mute_apb_reset();
+        mute_core_reset();
+        background_stop = 1;
+      end
+    join
+    require("commit_all", 4);
+    require("hold_mid_hop", 5);
+    require("hold_before_sweep", 5);
+    require("hold_in_sweep", 10);
+    require("hold_next_commit", 9);
+    require("hold_at_sweep_edge", 5);
+    require("apb_reset_mute", 20);
+    require("core_reset_mute", 30);
+    require("mute_drives", 1000);
+    require("muted_drives", 100);
+  endtask
+
   // WATCHDOG
   initial begin
     #(WATCHDOG_US * 1000.0);
@@ -2378,12 +3034,14 @@ module kyle_rnc_tb;
     int seed;
     wait (clocks_ready);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("cases=%s", case_root) && case_root.len() > 0 && case_root.getc(case_root.len() - 1) != "/") case_root = {case_root, "/"};
     if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
     if ($value$plusargs("aim_shift=%d", aim_shift)) $display("aimed cases moved %0d cycles later", aim_shift);
     if (random_state == 0) random_state = 32'h1;
     $display("test %s, core clock %0.3f ns", test_name, core_period_ns);
     if (test_name != "workload" && test_name != "settings" && test_name != "startup" &&
-        test_name != "registers" && test_name != "resets" && test_name != "spacing") begin
+        test_name != "registers" && test_name != "resets" && test_name != "spacing" &&
+        test_name != "mute" && test_name != "mute_commit") begin
       fail("bench", {"unknown test ", test_name});
       test_done = 1;
     end
@@ -2447,6 +3105,22 @@ module kyle_rnc_tb;
     wait (test_ready);
     if (test_name == "spacing") begin
       run_spacing();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "mute") begin
+      run_mute();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "mute_commit") begin
+      run_mute_commit();
       test_done = 1;
     end
   end

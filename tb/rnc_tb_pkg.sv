@@ -18,7 +18,7 @@ package rnc_tb_pkg;
   localparam logic [31:0] ID_VALUE = 32'h524E_4301;
 
   // WRITABLE BITS
-  localparam logic [31:0] CTRL_MASK     = 32'h0000_0003;
+  localparam logic [31:0] CTRL_MASK     = 32'h0000_00F3;
   localparam logic [31:0] STEP_MASK     = 32'h0F0F_7FFF;
   localparam logic [31:0] LEAK_MASK     = 32'h0000_001F;
   localparam logic [31:0] IRQ_MASK      = 32'h0000_001F;
@@ -27,6 +27,7 @@ package rnc_tb_pkg;
   // CTRL AND CMD FIELDS
   localparam logic [31:0] CTRL_FILTER_EN = 32'h1;
   localparam logic [31:0] CTRL_ADAPT_EN  = 32'h2;
+  localparam logic [31:0] CTRL_SPK_MUTE  = 32'hF0;
   localparam logic [31:0] CMD_CLEAR      = 32'h1;
 
   // IRQ_FLAGS BITS
@@ -69,6 +70,10 @@ package rnc_tb_pkg;
 
   function automatic logic [31:0] window_address(input int bank, input int word);
     return 32'((bank << 9) | (word & 511));
+  endfunction
+
+  function automatic logic [31:0] ctrl_word(input bit filter_en, input bit adapt_en, input logic [3:0] mute);
+    return {24'b0, mute, 2'b0, adapt_en, filter_en};
   endfunction
 
   function automatic bit is_hop_end(input int frame);

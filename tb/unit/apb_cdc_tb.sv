@@ -58,6 +58,7 @@ wire        pslverr;
 wire        apb_irq;
 
 wire [29:0] settings;
+wire [3:0]  spk_mute;
 wire        settings_write;
 wire        access_request;
 wire [1:0]  access_kind;
@@ -94,6 +95,7 @@ rnc_apb u_apb (
     .pslverr        (pslverr),
     .apb_irq        (apb_irq),
     .settings       (settings),
+    .spk_mute       (spk_mute),
     .settings_write (settings_write),
     .access_request (access_request),
     .access_kind    (access_kind),
@@ -112,6 +114,7 @@ rnc_cdc u_cdc (
     .apb_pclk       (apb_pclk),
     .apb_rst_n      (apb_rst_n),
     .settings       (settings),
+    .spk_mute       (spk_mute),
     .settings_write (settings_write),
     .access_request (access_request),
     .access_kind    (access_kind),
@@ -158,6 +161,7 @@ reg  [1:0]  stub_kind;
 reg  [12:0] stub_addr;
 reg  [31:0] stub_wdata;
 reg  [29:0] core_settings = 30'd0;
+reg  [3:0]  core_mute = 4'd0;
 integer     settings_spare_bits = 0;
 reg         core_ready;
 reg         stub_clear_done;
@@ -208,6 +212,7 @@ always @(posedge core_clk or negedge core_rst_n) begin
                 case (stub_kind)
                     2'd0: begin
                         core_settings <= stub_wdata[29:0];
+                        core_mute <= stub_addr[3:0];
                         settings_count <= settings_count + 1;
                         if (stub_wdata[31:30] != 2'd0) begin
                             settings_spare_bits <= settings_spare_bits + 1;
@@ -442,11 +447,12 @@ initial begin
     write_expect(ADDR_CTRL, 32'hFFFFFFFF, 1'b0, "CTRL write");
     write_expect(ADDR_STEP, 32'hFFFFFFFF, 1'b0, "STEP write");
     write_expect(ADDR_LEAK, 32'hFFFFFFFF, 1'b0, "LEAK write");
-    local_read(ADDR_CTRL, 32'h3, "CTRL keeps bits 1:0");
+    local_read(ADDR_CTRL, 32'hF3, "CTRL keeps bits 7:4 and 1:0");
     local_read(ADDR_STEP, 32'h0F0F7FFF, "STEP keeps MU, DSHIFT and GSHIFT");
     local_read(ADDR_LEAK, 32'h1F, "LEAK keeps bits 4:0");
     apb_cycles(40);
     check(core_settings == 30'h3FFFFFFF, "latest settings reach the core");
+    check(core_mute == 4'hF, "SPK_MUTE reaches the core in address bits 3:0");
 
     // GRADIENT SHIFT
     write_expect(ADDR_STEP, 32'h0C0D7530, 1'b0, "STEP write");
