@@ -1,24 +1,21 @@
 # TESTBENCH RUNS
 # sim-RUN and sim-all run the bench in Poppy, verilator-RUN and verilator-all in
-# Verilator, each from the repository root as sign-off runs it. Release 1.1
-# takes the bench and cases from its patched copy of the sources, and
-# RELEASE=1.0 those of release 1.0.
+# Verilator, each from the repository root as sign-off runs it.
 
-SIM_ROOT     = $(if $(filter 1.1,$(RELEASE)),$(BUILD)/src/)
-SIM_BUILD   ?= build/tb$(if $(filter 1.1,$(RELEASE)),_1_1)
+SIM_BUILD   ?= build/tb
 SIM_TOP      = kyle_rnc_tb
-SIM_PERIOD   = +period_ns=9.433 $(if $(SIM_ROOT),+cases=$(SIM_ROOT)tests/cases/)
+SIM_PERIOD   = +period_ns=9.433
 SIM_SEED    ?= 1
 SIM_THREADS ?= 4
 SIM_RTL     ?= $(or $(RTL_FILES),$(wildcard rtl/*.v))
 SIM_MODELS   = $(wildcard tb/models/*.v)
-SIM_BENCH    = $(addprefix $(SIM_ROOT),$(shell cat tb/bench.f))
+SIM_BENCH    = $(shell cat tb/bench.f)
 SIM_CELLS    = $(SIM_BUILD)/kit_cells.v
 SIM_FILES    = $(SIM_CELLS) $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 KIT_VERILOG  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 # One entry per sign-off run
-SIM_RUNS = workload registers settings startup resets spacing $(if $(SIM_ROOT),mute mute_commit)
+SIM_RUNS = workload registers settings startup resets spacing mute mute_commit
 SIM_ARGS_workload  = +test=workload
 SIM_ARGS_registers = +test=registers
 SIM_ARGS_settings  = +test=settings
@@ -47,7 +44,7 @@ $(SIM_CELLS): $(KIT_VERILOG)/sky130_fd_sc_hd.v $(KIT_VERILOG)/primitives.v
 	grep -q '^module sky130_fd_sc_hd__sdlclkp_1' $@.tmp
 	mv $@.tmp $@
 
-$(SIM_BUILD)/files.f: $(SIM_CELLS) tb/bench.f $(if $(SIM_ROOT),$(SOURCES),$(SIM_RTL) $(SIM_BENCH)) $(SIM_MODELS)
+$(SIM_BUILD)/files.f: $(SIM_CELLS) tb/bench.f $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 	printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= $(SIM_FILES) > $@
 
 # POPPY
