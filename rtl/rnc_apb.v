@@ -39,7 +39,7 @@ localparam [9:0] WORD_WIN_ADDR  = 10'd8;
 localparam [9:0] WORD_WIN_DATA  = 10'd9;
 localparam [9:0] WORD_HOP_COUNT = 10'd10;
 
-localparam [31:0] BLOCK_ID  = 32'h524E4301;
+localparam [23:0] BLOCK_CODE = 24'h524E43;
 localparam [1:0]  KIND_READ  = 2'd1;
 localparam [1:0]  KIND_WRITE = 2'd2;
 localparam [1:0]  KIND_CLEAR = 2'd3;
@@ -88,12 +88,35 @@ wire write_finish = finish & pwrite;
 wire launch = take & core_transfer & !core_in_reset;
 wire local_error = !mapped | (core_word & core_in_reset) | (select_win_data & !bank_valid);
 
+// REVISION
+// Each bit of the revision takes one output of its own tie cell, and the
+// cell's other output holds the other value beside it, so a new revision
+// needs a change of metal only. The keep attribute holds the cells through
+// synthesis.
+localparam [7:0] REVISION = 8'h01;
+wire [7:0] revision_high;
+wire [7:0] revision_low;
+wire [7:0] revision;
+
+genvar revision_bit;
+generate
+    for (revision_bit = 0; revision_bit < 8; revision_bit = revision_bit + 1) begin : g_revision
+        (* keep *)
+        sky130_fd_sc_hd__conb_1 u_tie (
+            .HI (revision_high[revision_bit]),
+            .LO (revision_low[revision_bit])
+        );
+
+        assign revision[revision_bit] = REVISION[revision_bit] ? revision_high[revision_bit] : revision_low[revision_bit];
+    end
+endgenerate
+
 // READ MUX
 reg [31:0] register_value;
 
 always @(*) begin
     case (word)
-        WORD_ID:        register_value = BLOCK_ID;
+        WORD_ID:        register_value = {BLOCK_CODE, revision};
         WORD_CTRL:      register_value = {24'd0, ctrl[5:2], 2'd0, ctrl[1:0]};
         WORD_STEP:      register_value = {4'd0, gshift, 4'd0, dshift, 1'b0, mu};
         WORD_LEAK:      register_value = {27'd0, leak};

@@ -38,12 +38,21 @@ signoff_step() {
     [ $status -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
 }
 
+# The APB unit's file list predates the revision tie cells in rnc_apb.v, so
+# the kit's cell models go in front of it.
+apb_unit() {
+    mkdir -p build/unit
+    { printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#0' '${PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v' \
+        '${PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v'; cat tb/unit/apb_cdc.f; } > build/unit/apb_cdc_cells.f
+    bash tb/unit/apb_run.sh build/unit/apb_cdc_cells.f
+}
+
 # MODEL, UNIT TESTS AND FUNCTION SIGN-OFF
 # Simulation only, on FUNCTION_JOBS cores beside the flow.
 function_chain() {
     step model python3 model/test_model.py
     step unit_sram bash tb/unit/sram_run.sh
-    step unit_apb bash tb/unit/apb_run.sh
+    step unit_apb apb_unit
     step unit_engine bash tb/unit/engine_run.sh
     step unit_realtime bash tb/unit/rt_run.sh
     step four_state make xprop
