@@ -36,12 +36,14 @@ sim_verdict = last=$$(grep '^BENCH ' $(1) | tail -n 1); \
 	  grep -m 20 'BENCH FAIL' $(1); echo "$(2): FAIL in $$seconds s (exit $$status, log $(1))"; exit 1; \
 	fi
 
-# Run-time copy of the clock-gate cell and its latch primitive
+# Run-time copy of the clock-gate cell with its latch primitive, and the tie cell
 $(SIM_CELLS): $(KIT_VERILOG)/sky130_fd_sc_hd.v $(KIT_VERILOG)/primitives.v
 	@mkdir -p $(@D)
 	{ sed -n '/^primitive sky130_fd_sc_hd__udp_dlatch\$$P (/,/^endprimitive/p' $(KIT_VERILOG)/primitives.v; \
-	  sed -n '/^`ifndef SKY130_FD_SC_HD__SDLCLKP_1_V/,/^`endif  \/\/ SKY130_FD_SC_HD__SDLCLKP_1_V/p' $(KIT_VERILOG)/sky130_fd_sc_hd.v; } > $@.tmp
+	  sed -n '/^`ifndef SKY130_FD_SC_HD__SDLCLKP_1_V/,/^`endif  \/\/ SKY130_FD_SC_HD__SDLCLKP_1_V/p' $(KIT_VERILOG)/sky130_fd_sc_hd.v; \
+	  sed -n '/^`ifndef SKY130_FD_SC_HD__CONB_1_V/,/^`endif  \/\/ SKY130_FD_SC_HD__CONB_1_V/p' $(KIT_VERILOG)/sky130_fd_sc_hd.v; } > $@.tmp
 	grep -q '^module sky130_fd_sc_hd__sdlclkp_1' $@.tmp
+	grep -q '^module sky130_fd_sc_hd__conb_1' $@.tmp
 	mv $@.tmp $@
 
 $(SIM_BUILD)/files.f: $(SIM_CELLS) tb/bench.f $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
