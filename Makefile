@@ -21,7 +21,7 @@ export EXTRACTOR = $(OPENROAD) -threads $(THREADS)
 include tools/checks.mk
 include tools/equiv.mk
 
-.PHONY: all kit_views views synth floorplan scan global_place stitch place cts shift_hold global_route detail_route finish route rules rules_bad pin_order check_pin_order check_pin_order_bad check_abstract check_abstract_bad reserved_tracks closure_report closure_report_bad check_views check_views_bad check_timing_models check_timing_models_bad clock_report picture scan_check scan_check_bad check_floorplan check_floorplan_bad early signoff clean_flow
+.PHONY: all frame_1_1 eco kit_views views synth floorplan scan global_place stitch place cts shift_hold global_route detail_route finish route rules rules_bad pin_order check_pin_order check_pin_order_bad check_abstract check_abstract_bad reserved_tracks closure_report closure_report_bad check_views check_views_bad check_timing_models check_timing_models_bad clock_report picture scan_check scan_check_bad check_floorplan check_floorplan_bad early signoff clean_flow
 all: route
 
 # CONTENT STAMPS
@@ -309,6 +309,30 @@ check_abstract_bad: $(VIEW_DIR)/done
 	@grep -E '^(tracks checked|FAIL)' $(LOGS)/check_abstract_bad.log
 	@grep -q '^FAIL free tracks' $(LOGS)/check_abstract_bad.log || { echo "missing fault: free tracks"; exit 1; }
 	@echo "check_abstract failed the bloated abstract as expected"
+
+# WHAT RELEASE 1.2 KEEPS FROM 1.1
+# Sign-off's frozen check compares the ports, pins, pin order and outline with
+# the frame of the 1.1 layout: its outline, rows, tracks, pins and SRAMs, cut
+# from the 1.1 final DEF, whose SHA-256 is in eco/release_1_1.sha256. The
+# frame is committed. To make it again, build release 1.1 from its release
+# commit and give its build folder as RELEASE_1_1_BUILD.
+RELEASE_1_1_BUILD = build/release_1_1
+frame_1_1:
+	python3 scripts/frame_def.py $(RELEASE_1_1_BUILD)/final.def eco/release_1_1_frame.def \
+	    --macro sky130_sram_2kbyte_1rw1r_32x512_8 --expect-sha256 $$(cut -d' ' -f1 eco/release_1_1.sha256)
+
+# ECO ON RELEASE 1.2
+# An ECO starts from the routed 1.2 layout, whose final DEF must equal the
+# released one (eco/release_1_2.sha256), and applies the netlist patch
+# ECO_PATCH in flow/eco.tcl. It builds in ECO_BUILD.
+ECO_BUILD = build/$(DESIGN)_eco
+eco: $(BUILD)/final.odb
+	@test -n "$(ECO_PATCH)" || { echo "give the netlist patch as ECO_PATCH"; exit 1; }
+	cd $(BUILD) && sha256sum --check $(abspath eco/release_1_2.sha256)
+	rm -rf $(ECO_BUILD) && mkdir -p $(ECO_BUILD)/logs
+	ln -s $(abspath $(BUILD)/kit) $(ECO_BUILD)/kit
+	BUILD_DIR=$(ECO_BUILD) ECO_START=$(BUILD)/final.odb ECO_START_CHAINS=$(BUILD)/reports/scan_chains.txt ECO_PATCH=$(ECO_PATCH) \
+	    $(PNR) -log $(ECO_BUILD)/logs/eco.log flow/eco.tcl
 
 # RESERVED TRACKS REPORT
 # Positions of the reserved met4 tracks and the stretches that the SRAM

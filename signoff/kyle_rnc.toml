@@ -83,3 +83,12 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/mute_crossing.patch"
 fails = "bench"
+
+# WHAT RELEASE 1.2 KEEPS FROM 1.1
+# The chip's floorplan takes 1.2 unchanged, so its ports, pins, pin order and
+# outline are those of the 1.1 layout. The start is the frame of the 1.1
+# final DEF (scripts/frame_def.py, make frame_1_1), whose SHA-256 is in
+# eco/release_1_1.sha256.
+[frozen]
+start = "eco/release_1_1_frame.def"
+keep = ["ports", "pins", "pin_order", "outline"]
