@@ -68,7 +68,8 @@ read as 0 and ignore writes. Addresses outside this table complete with
 =======  ===============  ======  ===========  ===========================================
 Offset   Name             Access  Reset        Fields
 =======  ===============  ======  ===========  ===========================================
-0x000    ``ID``           RO      0x524E4301   block identifier
+0x000    ``ID``           RO      0x524E4301   bits 31:8 block code 0x524E43,
+                                               bits 7:0 ``REVISION``
 0x004    ``CTRL``         RW      0            bit 0 ``FILTER_EN``, bit 1 ``ADAPT_EN``,
                                                bits 7:4 ``SPK_MUTE`` (release 1.1)
 0x008    ``STEP``         RW      0            bits 14:0 ``MU``, bits 19:16 ``DSHIFT``,
@@ -125,6 +126,17 @@ reference (see the specification's Gradient constraint section). Weights are
 Q30 words, tap t of speaker k at word ``4t + k`` of bank r for reference r.
 A core reset does not clear the weights. Software clears them with
 ``CMD.CLEAR`` or loads them before it sets ``FILTER_EN``.
+
+Revision
+--------
+
+``ID.REVISION`` (bits 7:0) is 0x01 in releases 1.0, 1.1 and 1.2. From release
+1.2 on, each of its bits comes from one output of its own tie cell
+(``u_apb.g_revision[b].u_tie``), whose other output holds the other value
+beside it, so a later metal-only change can give the block a new revision
+without new base layers. Software reads ``REVISION`` to tell metal revisions
+apart. Releases 1.0 and 1.1 read the same ``ID``, and are told apart as the
+next section describes.
 
 Loudspeaker mute
 ----------------
