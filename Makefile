@@ -21,7 +21,7 @@ export EXTRACTOR = $(OPENROAD) -threads $(THREADS)
 include tools/checks.mk
 include tools/equiv.mk
 
-.PHONY: all frame_1_1 eco kit_views views synth floorplan scan global_place stitch place cts shift_hold global_route detail_route finish route rules rules_bad pin_order check_pin_order check_pin_order_bad check_abstract check_abstract_bad reserved_tracks closure_report closure_report_bad check_views check_views_bad check_timing_models check_timing_models_bad clock_report picture scan_check scan_check_bad check_floorplan check_floorplan_bad early signoff clean_flow
+.PHONY: all frame_1_1 eco kit_views views synth floorplan scan spares global_place stitch place cts shift_hold global_route detail_route finish route rules rules_bad pin_order check_pin_order check_pin_order_bad check_abstract check_abstract_bad reserved_tracks closure_report closure_report_bad check_views check_views_bad check_timing_models check_timing_models_bad clock_report picture scan_check scan_check_bad check_floorplan check_floorplan_bad check_spares check_spares_bad early signoff clean_flow
 all: route
 
 # CONTENT STAMPS
@@ -38,7 +38,8 @@ VIEWS_STAMP     := $(call content_stamp,views,flow/kit_views.tcl flow/settings.t
 SYNTH_STAMP     := $(call content_stamp,synth,$(VIEWS_STAMP) $(RTL_FILES) constraints/func.sdc $(TOOL_FILES))
 FLOORPLAN_STAMP := $(call content_stamp,floorplan,$(SYNTH_STAMP) flow/floorplan.tcl flow/lib.tcl flow/rules/cell_padding.tcl flow/rules/reserved_tracks.tcl)
 SCAN_STAMP      := $(call content_stamp,scan,$(FLOORPLAN_STAMP) flow/scan_swap.tcl)
-GLOBAL_STAMP    := $(call content_stamp,global,$(SCAN_STAMP) flow/global_place.tcl)
+SPARES_STAMP    := $(call content_stamp,spares,$(SCAN_STAMP) flow/spares.tcl)
+GLOBAL_STAMP    := $(call content_stamp,global,$(SPARES_STAMP) flow/global_place.tcl)
 STITCH_STAMP    := $(call content_stamp,stitch,$(GLOBAL_STAMP) flow/scan_stitch.tcl)
 PLACE_STAMP     := $(call content_stamp,place,$(STITCH_STAMP) flow/place.tcl)
 CTS_STAMP       := $(call content_stamp,cts,$(PLACE_STAMP) flow/cts.tcl)
@@ -47,7 +48,7 @@ GROUTE_STAMP    := $(call content_stamp,groute,$(SHIFT_STAMP) flow/global_route.
 ROUTE_STAMP     := $(call content_stamp,route,$(GROUTE_STAMP) flow/detail_route.tcl flow/rules/clock_layers.tcl flow/extract.tcl)
 FINAL_STAMP     := $(call content_stamp,final,$(ROUTE_STAMP) flow/finish.tcl)
 GDS_STAMP       := $(call content_stamp,gds,$(FINAL_STAMP) flow/merge_gds.py)
-HANDOFF_STAMP   := $(call content_stamp,handoff,$(GDS_STAMP) flow/write_views.tcl flow/write_abstract.tcl scripts/pin_order.py scripts/reserved_tracks.tcl scripts/reserved_met4.tcl)
+HANDOFF_STAMP   := $(call content_stamp,handoff,$(GDS_STAMP) flow/write_views.tcl flow/write_abstract.tcl scripts/pin_order.py scripts/reserved_tracks.tcl scripts/reserved_met4.tcl scripts/spare_table.py)
 
 LOGS = $(BUILD)/logs
 
@@ -76,8 +77,13 @@ $(BUILD)/scan.odb $(BUILD)/scan.def &: $(SCAN_STAMP) | $(BUILD)/floorplan.odb
 	$(PNR) -log $(LOGS)/scan.log flow/scan_swap.tcl
 scan: $(BUILD)/scan.odb
 
+# SPARE CELLS
+$(BUILD)/spares.odb $(BUILD)/spares.def &: $(SPARES_STAMP) | $(BUILD)/scan.odb
+	$(PNR) -log $(LOGS)/spares.log flow/spares.tcl
+spares: $(BUILD)/spares.odb
+
 # GLOBAL PLACEMENT
-$(BUILD)/global.odb $(BUILD)/global.def &: $(GLOBAL_STAMP) | $(BUILD)/scan.odb
+$(BUILD)/global.odb $(BUILD)/global.def &: $(GLOBAL_STAMP) | $(BUILD)/spares.odb
 	$(PNR) -log $(LOGS)/global_place.log flow/global_place.tcl
 global_place: $(BUILD)/global.odb
 
@@ -136,6 +142,7 @@ $(VIEW_DIR)/done: $(HANDOFF_STAMP) | $(BUILD)/final.gds
 	python3 scripts/pin_order.py $(BUILD)/final.def --table $(PIN_TABLE)
 	$(OPENROAD) scripts/reserved_tracks.tcl > $(LOGS)/reserved_tracks.log
 	cp $(BUILD)/reports/reserved_tracks.txt $(VIEW_DIR)/$(DESIGN)_reserved_tracks.txt
+	python3 scripts/spare_table.py $(BUILD)/final.def $(VIEW_DIR)/$(DESIGN)_spares.txt
 	ls -l $(VIEW_DIR)
 	touch $@
 views: $(VIEW_DIR)/done
@@ -265,6 +272,25 @@ rules_bad: $(BUILD)/final.def
 	done < $(BUILD)/rules_bad.txt
 	@echo "check_rules failed the planted copy as expected"
 
+# SPARE CELLS
+# Every spare of the insertion's table in the final layout, in its place,
+# with its inputs on spare tie nets and its outputs open. SPARES_DEF may name
+# a placed or routed DEF instead. The bad case, a copy with one spare
+# removed, one moved and one output connected, must fail on exactly those.
+SPARES_DEF = $(BUILD)/final.def
+SPARES_TABLE = $(BUILD)/reports/spares.txt
+check_spares: $(SPARES_DEF) $(VIEWS)
+	@mkdir -p $(LOGS)
+	python3 scripts/check_spares.py $(SPARES_DEF) $(SPARES_TABLE) --lef $(BUILD)/kit/*.lef 2>&1 | tee $(LOGS)/check_spares.log
+
+check_spares_bad: $(SPARES_DEF) $(VIEWS)
+	@mkdir -p $(LOGS)
+	python3 scripts/plant_spare_faults.py $(SPARES_DEF) $(BUILD)/spares_bad.def $(BUILD)/spares_bad.txt --table $(SPARES_TABLE)
+	@if python3 scripts/check_spares.py $(BUILD)/spares_bad.def $(SPARES_TABLE) --lef $(BUILD)/kit/*.lef > $(LOGS)/check_spares_bad.log 2>&1; then \
+	    echo "check_spares passed $(BUILD)/spares_bad.def, which must fail"; exit 1; fi
+	@$(call planted_only,$(LOGS)/check_spares_bad.log,$(BUILD)/spares_bad.txt)
+	@echo "check_spares failed the planted copy as expected"
+
 # PIN ORDER
 # One row per signal pin of the final layout, numbered along each edge
 # counter-clockwise from the south-west corner. The check holds the south
@@ -368,7 +394,7 @@ early: $(BUILD)/placed.def
 # The own checks run even when sign-off fails, and either failure fails.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-OWN_CHECKS = check_floorplan check_floorplan_bad rules rules_bad check_pin_order check_pin_order_bad scan_check scan_check_bad xprop xprop_bad clock_report closure_report closure_report_bad \
+OWN_CHECKS = check_floorplan check_floorplan_bad check_spares check_spares_bad rules rules_bad check_pin_order check_pin_order_bad scan_check scan_check_bad xprop xprop_bad clock_report closure_report closure_report_bad \
     check_abstract check_abstract_bad check_views check_views_bad check_timing_models check_timing_models_bad equiv equiv_bad
 signoff:
 	$(MAKE) clean_flow
@@ -380,7 +406,7 @@ signoff:
 
 clean_flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/*.gds $(BUILD)/*.spef $(BUILD)/*.png \
-	    $(BUILD)/rules_bad.txt $(STAMPS) $(BUILD)/kit $(VIEW_DIR) $(BUILD)/scan_check $(BUILD)/scan_check_bad \
+	    $(BUILD)/rules_bad.txt $(BUILD)/spares_bad.txt $(STAMPS) $(BUILD)/kit $(VIEW_DIR) $(BUILD)/scan_check $(BUILD)/scan_check_bad \
 	    $(BUILD)/synth_stages $(BUILD)/equiv $(BUILD)/$(DESIGN)_bloated.lef $(CLOSURE_BAD) \
 	    $(BUILD)/views_bad $(BUILD)/models_bad $(BUILD)/check_views $(BUILD)/check_views_bad $(BUILD)/timing_models $(BUILD)/timing_models_bad $(BUILD)/func_undriven_*.sdc \
 	    $(BUILD)/reports

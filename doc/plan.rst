@@ -516,3 +516,184 @@ The audio hub fixes the south edge. Its pins, west to east, are
 ``smp_valid``, references 0 to 5, microphones 0 to 3, ``core_clk``,
 ``spk_valid`` and loudspeakers 0 to 3, each bus LSB first (259 pins). APB,
 reset and scan pins sit on the west edge.
+
+Spare cells
+-----------
+
+Release 1.1 needed new base layers, because the layout had no spare cells.
+The layout now carries groups of spare cells, spread so that every row has a
+group within 200 um, and the next fix can be made in metal alone. A spare
+has its inputs tied low and its outputs open. A fix takes the spares of the
+nearest groups, moves their inputs from the tie nets to the signals and
+connects their outputs.
+
+Mix
+~~~
+
+Each group holds the kinds of cell that the 1.1 patch used, with the scan
+flop that the design uses most (10,386 of its 12,113 flops are
+``sdfrtp_1``):
+
+==============  ==========  =======  ===========
+Cell            Per group   Inputs   Area (um2)
+==============  ==========  =======  ===========
+``sdfrtp_1``    2           10       62.6
+``a32o_1``      1           5        10.0
+``a21o_1``      1           3        7.5
+``and2_1``      1           2        6.3
+``and2b_1``     1           2        7.5
+``or2_1``       1           2        6.3
+``mux2_1``      1           3        11.3
+``mux4_1``      1           6        26.3
+``buf_4``       1           1        7.5
+``conb_1``      5 (ties)             18.8
+Group           10 + 5      34       163.6
+==============  ==========  =======  ===========
+
+We add no inverter, NAND or NOR gate. The ``HI`` output of each tie cell is
+left open for the fix to use, so ``and2b`` with ``B`` on ``HI`` is an
+inverter, and ``a21o`` with ``B1`` left on its tie is an AND gate. A spare
+flop with ``RESET_B`` on ``HI`` serves as a flop without reset.
+
+Every input of a group is tied to the ``LO`` output of a ``conb_1``, at most
+8 inputs to a tie cell, so 34 inputs take 5 ties. The bound keeps each tie
+net inside its group and short. The tie cells keep one free site on each
+side against npc.2, as every ``conb_1`` does.
+
+Spare flops stay off the scan chains and off the clock tree. Their ``CLK``,
+``D``, ``SCD``, ``SCE`` and ``RESET_B`` pins are tied low, so the flop is
+held in reset with ``Q`` low, the tree builder does not reach it from a
+clock port, and the stitch skips every cell named ``spare_*``. A fix that
+uses one connects ``CLK`` to a nearby leaf net of the tree and ``RESET_B``
+to the reset net or to ``HI``, and can take it into the chain of a
+neighbouring flop.
+
+Placement
+~~~~~~~~~
+
+Wires run along x and y, so the reach is a Manhattan distance. A point of a
+square of pitch p lies within p/2 + p/2 = p of the square's centre, so a
+grid of 200 um pitch bounds the reach to 200 um where the rows are
+continuous. The core of 3,472.1 by 2,605.8 um is cut into 18 by 14 squares
+of 192.9 by 186.1 um. The groups are then chosen in three steps:
+
+- Each square's centre goes to the nearest point of a row piece at least
+  100 um long, and a point within 100 um of an earlier one is dropped. This
+  gives 175 sites.
+- Every fourth row is sampled every 20 um, the side-pin strips and the east
+  channel included, since placement puts logic there too. A site is added
+  at the worst sample until every sample lies within 200 um of a site. This
+  adds 17 sites, in the strips and the east channel.
+- A site whose samples all lie within reach of another site is dropped, the
+  site covering the fewest samples first. This drops 50.
+
+This leaves 142 groups, with the worst sample 199.7 um from its group. Each
+group is laid out in four rows of about 19 um from its site, ties first.
+After placement every unit has its farthest cell about 200 um from the
+centre of a group (the spares run's ``placed.def``, cell origin to group
+centre):
+
+===============================  =======  ================
+Unit                             Cells    Farthest (um)
+===============================  =======  ================
+APB (``u_apb``)                  116      201.7
+Crossings (``u_cdc``)            126      207.5
+Sequencer (``u_seq``)            188      207.2
+Output filter (``u_outfilt``)    5,502    206.7
+Engine (``u_engine``)            4,919    206.4
+Front end (``u_frontend``)       442      183.8
+Gates and repair cells           86,775   208.3
+===============================  =======  ================
+
+Only registers and SRAM wrappers keep their unit's name after flat
+synthesis, so the last row holds the gates of every unit.
+
+==============================  ============  ==============
+Quantity                        Value         Share
+==============================  ============  ==============
+Groups                          142
+Spare cells                     1,420         2.10% of 67,740 cells
+Tie cells                       710
+Spare cell area                 20,610 um2
+Tie area                        2,665 um2
+Spares and ties                 23,275 um2    0.26% of the core
+==============================  ============  ==============
+
+The 17 groups for the strips and the east channel take the count just over
+2%. We keep the mix whole rather than thin it.
+
+The spares are added after the floorplan, so the outline, macros, pins and
+power grid do not change. Utilization (cell and macro area over core area)
+goes from 54.96% to 55.22% at the floorplan.
+
+We placed the same netlist with and without the stage, in the baseline run
+and the spares run, and read the place stage's log:
+
+==============================  ==============  ==============
+After placement                 Baseline run    Spares run
+==============================  ==============  ==============
+Setup WNS at ss, first repair   -2.265 ns       -1.313 ns
+Setup TNS at ss, first repair   -869.5 ns       -533.7 ns
+Setup WNS at ss, placed         +0.155 ns       +0.209 ns
+Setup TNS at ss, placed         0               0
+Cell and macro area             5,284,976 um2   5,329,625 um2
+Utilization                     58.41%          58.91%
+Utilization without spares                      58.65%
+==============================  ==============  ==============
+
+The spares cost 0.26 points of utilization. The rest of the difference
+comes from repair, which settles differently once the global placer works
+around the groups. Both runs close setup at the placed stage. In the spares
+run the tree stage ends at +0.496 ns setup at ss and +0.102 ns hold at ff,
+with 11,950 sinks on ``core_clk`` and 194 on ``apb_pclk`` (the SRAM clock
+pins and the lockup latch included), so no spare flop joined a tree. The
+spares run routes with no violation in detailed routing and ends at
++0.055 ns setup at ss and +0.087 ns hold at ff on extracted wires. Its final
+layout is at 59.19% utilization, 58.94% without the spares, and passes
+``make check_spares``, ``make rules`` (the padding of every ``conb_1``
+included) and the floorplan check. The baseline run was not routed.
+
+Stage and protection
+~~~~~~~~~~~~~~~~~~~~
+
+The stage ``flow/spares.tcl`` runs after the scan swap and before global
+placement. Nothing else is placed at that point, so the stage puts each
+spare on the free sites nearest its place in the group itself, clear of
+the taps, and sets it FIRM. The global placer then packs the design around
+the groups, and no later legalizing moves them.
+
+Repair would otherwise replace the tie cells. ``repair_tie_fanout`` gives
+every load of a tie net a tie cell of its own and removes the old one, and
+``repair_design`` buffers or resizes what it can reach. Every spare, every
+spare tie and every ``spare_tie_*`` net is therefore dont-touch, as are the
+eight revision ties of the ID register (``u_apb.g_revision[*].u_tie``) and
+their nets, so that a metal-only change can still set the revision. We
+checked on this design that ``repair_tie_fanout`` keeps a tie whose cell or
+net is dont-touch. With both cleared it replaced the eight revision ties,
+as in the layout without protection. ``flow/place.tcl`` stops if a spare or
+a revision tie is lost after the tie repair.
+
+========================  =============================================
+Names                     Pattern
+========================  =============================================
+Spare cell                ``spare_g<group>_<index>`` (``spare_g017_08``)
+Spare tie cell            ``spare_g<group>_tie<index>``
+Spare tie net             ``spare_tie_g<group>_<index>``
+========================  =============================================
+
+Checks and hand-off
+~~~~~~~~~~~~~~~~~~~
+
+The stage writes the expected table to ``reports/spares.txt``: instance,
+master, location in um, orientation and group of every spare and spare tie.
+``make check_spares`` reads the final DEF (or the DEF named by
+``SPARES_DEF``) against it and fails on a spare that is missing, moved,
+turned, resized or not FIXED, on an output on a net (the tie's ``LO`` on its
+spare tie net aside), on an input on any other net or none, and on a table
+it cannot read. It also reports utilization with and without the spares.
+``make check_spares_bad`` removes one spare, moves one by 10 sites and
+connects one output to a signal net, and must fail on exactly those three.
+
+``scripts/spare_table.py`` writes the same table from the final layout as
+the hand-off view ``views/kyle_rnc_spares.txt``. After a fix, the spares it
+used are taken out of the expected table.

@@ -1,7 +1,7 @@
 source flow/lib.tcl
 
 read_views $place_corners
-load_stage scan
+load_stage spares
 read_mode func
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer

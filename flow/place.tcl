@@ -60,6 +60,29 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1.0 sky130_fd_sc_hd__conb_1/HI
 repair_tie_fanout -separation 1.0 sky130_fd_sc_hd__conb_1/LO
+
+# HELD TIES
+# The spare ties and the revision ties are dont-touch, as are their nets, so
+# the tie repair leaves them with their loads. A tie replaced here would need
+# new base layers at the next fix.
+set table [open [report_file spares.txt]]
+set expected [expr {[llength [split [string trim [read $table]] \n]] - 1}]
+close $table
+set spares 0
+set revisions 0
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]] && [$inst isDoNotTouch]} {
+        incr spares
+    }
+    if {[string match $revision_ties [$inst getName]] && [$inst isDoNotTouch]} {
+        incr revisions
+    }
+}
+if {$spares != $expected || $revisions != $revision_tie_count} {
+    error "after tie repair: $spares of $expected spares and $revisions of $revision_tie_count revision ties held"
+}
+log_step "held: $spares spares, $revisions revision ties"
+
 detailed_placement
 report_stage_timing place_rules
 

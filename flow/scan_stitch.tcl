@@ -39,11 +39,13 @@ proc serpentine {flops} {
 }
 
 # SCAN FLOPS BY CLOCK
-# Each entry is {instance x y}.
+# Each entry is {instance x y}. Spare flops stay off the chains, with their
+# clock pins tied low.
 set domains [dict create]
 set clock_of [dict create]
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} continue
+    if {[string match ${spare_prefix}* [$inst getName]]} continue
     set port [clock_port [[$inst findITerm CLK] getNet]]
     if {$port ni $scan_clocks} {
         error "flop [$inst getName] is clocked from '$port', not from one of $scan_clocks"

@@ -140,6 +140,31 @@ set lockup_master sky130_fd_sc_hd__dlxtn_1
 set lockup_name scan_lockup                   ;# listed as an allowed latch at sign-off
 set sync_first_stage {*.stage1*}              ;# first flop of rnc_sync and rnc_rstsync
 
+# SPARE CELLS
+# Groups of spares for metal-only fixes, with every row within reach of a
+# group along x and y. Inputs are tied low and outputs stay open.
+set spare_reach 200.0                         ;# um from any row to the nearest group
+set spare_least_row 100.0                     ;# grid sites on longer row pieces only
+set spare_group_rows 4
+set spare_mix {
+    sky130_fd_sc_hd__sdfrtp_1 2
+    sky130_fd_sc_hd__a32o_1   1
+    sky130_fd_sc_hd__a21o_1   1
+    sky130_fd_sc_hd__and2_1   1
+    sky130_fd_sc_hd__and2b_1  1
+    sky130_fd_sc_hd__or2_1    1
+    sky130_fd_sc_hd__mux2_1   1
+    sky130_fd_sc_hd__mux4_1   1
+    sky130_fd_sc_hd__buf_4    1
+}
+set spare_tie_master sky130_fd_sc_hd__conb_1
+set spare_tie_fanout 8                        ;# inputs on one spare tie net at most
+set spare_prefix spare_
+# The revision of the ID register comes from these tie cells, one a bit, so
+# that a metal-only change can set it. They are held like the spare ties.
+set revision_ties {u_apb.g_revision*u_tie}
+set revision_tie_count 8
+
 # PLACEMENT
 set place_corners {ss}
 set place_density 0.55

@@ -86,6 +86,8 @@ rules_chain() {
     step layout_rules_bad_input make THREADS="$THREADS" rules_bad
     step pin_order make THREADS="$THREADS" check_pin_order
     step pin_order_bad_input make THREADS="$THREADS" check_pin_order_bad
+    step spare_cells make THREADS="$THREADS" check_spares
+    step spare_cells_bad_input make THREADS="$THREADS" check_spares_bad
 }
 
 scan_chain() {
@@ -123,7 +125,7 @@ wait
 # SUMMARY
 steps="model unit_sram unit_apb unit_engine unit_realtime four_state four_state_bad_input signoff_function
     flow_to_placement early floorplan_check floorplan_check_bad_input flow_to_gds signoff_layout
-    layout_rules layout_rules_bad_input pin_order pin_order_bad_input scan_chains scan_chains_bad_input equivalence equivalence_bad_input"
+    layout_rules layout_rules_bad_input pin_order pin_order_bad_input spare_cells spare_cells_bad_input scan_chains scan_chains_bad_input equivalence equivalence_bad_input"
 passed=0
 failed=0
 failures=()

@@ -61,6 +61,8 @@ set sinks [dict create]
 set sram_pins {}
 foreach inst [$block getInsts] {
     if {![sequential $inst]} continue
+    # Spare flops have their clock pins tied low until an ECO uses them.
+    if {[string match ${spare_prefix}* [$inst getName]]} continue
     set master [[$inst getMaster] getName]
     if {[regexp {clkp_} $master]} continue
     foreach term [clock_pins $inst] {
