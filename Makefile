@@ -15,13 +15,15 @@ export RTL_FILES
 include tools/flow.mk
 # Parasitic extraction runs in OpenROAD, as in sign-off (flow/extract.tcl).
 export EXTRACTOR = $(OPENROAD) -threads $(THREADS)
+# Shift is timed after routing in a session of its own (flow/shift_timing.tcl).
+export SHIFT_TIMER = $(PNR)
 
 # SIMULATION
 -include tools/sim.mk
 include tools/checks.mk
 include tools/equiv.mk
 
-.PHONY: all frame_1_1 eco kit_views views synth floorplan scan spares global_place stitch place cts shift_hold global_route detail_route finish route rules rules_bad pin_order check_pin_order check_pin_order_bad check_abstract check_abstract_bad reserved_tracks closure_report closure_report_bad check_views check_views_bad check_timing_models check_timing_models_bad clock_report picture scan_check scan_check_bad check_floorplan check_floorplan_bad check_spares check_spares_bad early signoff clean_flow
+.PHONY: all frame_1_1 eco kit_views views synth floorplan scan spares global_place stitch place cts shift_hold global_route detail_route finish route rules rules_bad pin_order check_pin_order check_pin_order_bad check_abstract check_abstract_bad reserved_tracks closure_report closure_report_bad compare_timing compare_timing_bad check_views check_views_bad check_timing_models check_timing_models_bad clock_report picture scan_check scan_check_bad check_floorplan check_floorplan_bad check_spares check_spares_bad early signoff clean_flow
 all: route
 
 # CONTENT STAMPS
@@ -45,7 +47,7 @@ PLACE_STAMP     := $(call content_stamp,place,$(STITCH_STAMP) flow/place.tcl)
 CTS_STAMP       := $(call content_stamp,cts,$(PLACE_STAMP) flow/cts.tcl)
 SHIFT_STAMP     := $(call content_stamp,shift,$(CTS_STAMP) flow/shift_hold.tcl constraints/shift.sdc)
 GROUTE_STAMP    := $(call content_stamp,groute,$(SHIFT_STAMP) flow/global_route.tcl)
-ROUTE_STAMP     := $(call content_stamp,route,$(GROUTE_STAMP) flow/detail_route.tcl flow/rules/clock_layers.tcl flow/extract.tcl)
+ROUTE_STAMP     := $(call content_stamp,route,$(GROUTE_STAMP) flow/detail_route.tcl flow/rules/clock_layers.tcl flow/extract.tcl flow/shift_timing.tcl)
 FINAL_STAMP     := $(call content_stamp,final,$(ROUTE_STAMP) flow/finish.tcl)
 GDS_STAMP       := $(call content_stamp,gds,$(FINAL_STAMP) flow/merge_gds.py)
 HANDOFF_STAMP   := $(call content_stamp,handoff,$(GDS_STAMP) flow/write_views.tcl flow/write_abstract.tcl scripts/pin_order.py scripts/reserved_tracks.tcl scripts/reserved_met4.tcl scripts/spare_table.py)
@@ -231,6 +233,28 @@ closure_report_bad: closure_report
 	@grep -q "^FAIL path 1 .* is in no group" $(CLOSURE_BAD)/closure_ss.rpt || { echo "path 1 was not left out"; exit 1; }
 	@echo "closure_report failed both bad cases as expected"
 
+# FLOW TIMING AGAINST SIGN-OFF
+# The closure reports' worst setup at ss and hold at ff must be within 20 ps
+# of sign-off's func figures on the same final layout. The bad case shifts
+# sign-off's setup figure by 30 ps and must fail on it alone.
+SIGNOFF_REPORT = build/signoff/$(DESIGN)/report.json
+COMPARE_TIMING = python3 scripts/compare_timing.py $(BUILD)/reports
+compare_timing:
+	@mkdir -p $(LOGS)
+	$(COMPARE_TIMING) $(SIGNOFF_REPORT) --layout $(BUILD)/final.def 2>&1 | tee $(LOGS)/compare_timing.log
+
+compare_timing_bad:
+	@mkdir -p $(LOGS)
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    report["figures"]["setup_slack_func_ss_100C_1v60_ns"] += 0.030; \
+	    json.dump(report, open(sys.argv[2], "w"), indent=1)' $(SIGNOFF_REPORT) $(BUILD)/signoff_shifted.json
+	@if $(COMPARE_TIMING) $(BUILD)/signoff_shifted.json --layout $(BUILD)/final.def > $(LOGS)/compare_timing_bad.log 2>&1; then \
+	    echo "compare_timing passed a sign-off report with setup shifted by 30 ps, which must fail"; exit 1; fi
+	@cat $(LOGS)/compare_timing_bad.log
+	@grep -q '^FAIL setup: ' $(LOGS)/compare_timing_bad.log || { echo "missing fault: setup"; exit 1; }
+	@if grep '^FAIL' $(LOGS)/compare_timing_bad.log | grep -v '^FAIL setup: '; then echo "failures beyond the planted fault"; exit 1; fi
+	@echo "compare_timing failed the shifted report as expected"
+
 # PICTURE
 picture: $(BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/picture.log flow/picture.tcl
@@ -394,7 +418,7 @@ early: $(BUILD)/placed.def
 # The own checks run even when sign-off fails, and either failure fails.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-OWN_CHECKS = check_floorplan check_floorplan_bad check_spares check_spares_bad rules rules_bad check_pin_order check_pin_order_bad scan_check scan_check_bad xprop xprop_bad clock_report closure_report closure_report_bad \
+OWN_CHECKS = check_floorplan check_floorplan_bad check_spares check_spares_bad rules rules_bad check_pin_order check_pin_order_bad scan_check scan_check_bad xprop xprop_bad clock_report closure_report closure_report_bad compare_timing compare_timing_bad \
     check_abstract check_abstract_bad check_views check_views_bad check_timing_models check_timing_models_bad equiv equiv_bad
 signoff:
 	$(MAKE) clean_flow
@@ -408,7 +432,7 @@ clean_flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/*.gds $(BUILD)/*.spef $(BUILD)/*.png \
 	    $(BUILD)/rules_bad.txt $(BUILD)/spares_bad.txt $(STAMPS) $(BUILD)/kit $(VIEW_DIR) $(BUILD)/scan_check $(BUILD)/scan_check_bad \
 	    $(BUILD)/synth_stages $(BUILD)/equiv $(BUILD)/$(DESIGN)_bloated.lef $(CLOSURE_BAD) \
-	    $(BUILD)/views_bad $(BUILD)/models_bad $(BUILD)/check_views $(BUILD)/check_views_bad $(BUILD)/timing_models $(BUILD)/timing_models_bad $(BUILD)/func_undriven_*.sdc \
+	    $(BUILD)/views_bad $(BUILD)/models_bad $(BUILD)/signoff_shifted.json $(BUILD)/check_views $(BUILD)/check_views_bad $(BUILD)/timing_models $(BUILD)/timing_models_bad $(BUILD)/func_undriven_*.sdc \
 	    $(BUILD)/reports
 
 # LANDING CHECKS

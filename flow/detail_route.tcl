@@ -60,43 +60,57 @@ proc route_in_detail {pass} {
 }
 route_in_detail first
 
-# DESIGN RULES ON EXTRACTED WIRES
+# REPAIR ON EXTRACTED WIRES
 # A net that the detailed route leads further round than its global route
-# can break the slew limit, and so can a net that the repair itself adds,
-# whose wires are only estimated until they are routed. Each round extracts
-# the routed layout in OpenROAD (flow/extract.tcl), as sign-off does, repairs
-# on those wires with a margin, and routes what changed. The rounds end when
-# the extracted layout breaks no slew or capacitance limit.
+# can break the slew limit or lose setup, and so can a net that the repair
+# itself adds, whose wires are only estimated until they are routed. Each
+# round extracts the routed layout in OpenROAD (flow/extract.tcl) at ss and
+# ff, as sign-off does, repairs on those wires with the margins, and routes
+# what changed.
 proc extract_routed {name} {
     global build_dir
     write_def $build_dir/$name.def
     set ::env(EXTRACT_DEF) $build_dir/$name.def
     set ::env(EXTRACT_OUT) $build_dir/$name
-    set ::env(EXTRACT_CORNERS) ss
+    set ::env(EXTRACT_CORNERS) {ss ff}
     exec {*}$::env(EXTRACTOR) flow/extract.tcl > $build_dir/logs/extract_$name.log 2>@1
     read_spef -corner ss $build_dir/${name}_ss.spef
+    read_spef -corner ff $build_dir/${name}_ff.spef
     file delete $build_dir/$name.def
 }
-proc rule_violations {} {
-    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-}
+set rounds [open_round_report routed_repair.rpt]
 for {set round 1} {1} {incr round} {
     extract_routed routed_round$round
-    set violations [rule_violations]
+    set figures [closure_figures]
     report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file routed_rules_$round.rpt]
-    log_step "extracted round $round: $violations slew and capacitance violations"
-    if {$round > 1 && $violations == 0} break
+    log_round $rounds "extracted" $round $figures
+    if {$round > 1 && ![llength [closure_misses $figures]]} break
     if {$round > $routed_repair_rounds} {
-        log_step "the extracted layout still breaks $violations limits after $routed_repair_rounds rounds"
+        log_step "extracted: still missed after $routed_repair_rounds rounds"
         break
     }
     global_route -start_incremental
-    repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
+    repair_rules -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
+    repair_timing -setup -setup_margin $routed_timing_margin
+    repair_timing -hold -hold_margin $routed_timing_margin
     detailed_placement
     global_route -end_incremental
     route_in_detail repair$round
 }
+close $rounds
 
 # REPORTS
 check_antennas -report_file [report_file route_antennas.rpt]
+report_control_trees routed
 save_stage routed
+
+# SHIFT MODE
+# The rounds time func alone. Shift is timed on the last round's extracted
+# wires in a session of its own, and a miss is reported, not repaired.
+set ::env(SHIFT_DB) $build_dir/routed.odb
+set ::env(SHIFT_SPEF) $build_dir/routed_round$round
+set ::env(SHIFT_STAGE) routed
+exec {*}$::env(SHIFT_TIMER) flow/shift_timing.tcl > $build_dir/logs/shift_timing_routed.log 2>@1
+set shift_report [open [report_file routed_shift_timing.rpt]]
+log_step "shift on extracted wires: [gets $shift_report]"
+close $shift_report

@@ -305,10 +305,10 @@ global_route -end_incremental -congestion_report_file [report_file eco_congestio
 estimate_parasitics -global_routing
 report_stage_timing eco_before_repair
 global_route -start_incremental
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_rules -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_rules -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 legalize
 unroute_changed
 global_route -end_incremental -congestion_report_file [report_file eco_congestion.rpt]
@@ -353,8 +353,10 @@ proc route_in_detail {pass} {
 route_in_detail first
 
 # REPAIR ON EXTRACTED WIRES
-# As in the route stage: extract, repair to the margin, route what changed,
-# until no slew or capacitance limit is broken.
+# As in the route stage: extract, repair to the margins, route what changed,
+# while a slew or capacitance limit is broken or setup or hold is negative.
+# Start cells and nets stay held, so a miss on a path of the start layout
+# is left for the report.
 proc extract_routed {name} {
     global build_dir
     write_def $build_dir/$name.def
@@ -366,32 +368,26 @@ proc extract_routed {name} {
     read_spef -corner ff $build_dir/${name}_ff.spef
     file delete $build_dir/$name.def
 }
-proc rule_violations {} {
-    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-}
-# The first round also repairs setup and hold on the new logic; start cells
-# and nets stay held, so paths of the start layout keep their slack.
+set rounds [open_round_report eco_repair.rpt]
 for {set round 1} {1} {incr round} {
     extract_routed eco_round$round
-    set violations [rule_violations]
-    set setup [worst_slack -max -corner ss]
-    set hold [worst_slack -min -corner ff]
+    set figures [closure_figures]
     report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file eco_rules_$round.rpt]
-    log_step [format "extracted round %d: %d slew and capacitance violations, setup %.3f ns at ss, hold %.3f ns at ff" \
-        $round $violations $setup $hold]
-    if {$round > 1 && $violations == 0} break
+    log_round $rounds "extracted" $round $figures
+    if {$round > 1 && ![llength [closure_misses $figures]]} break
     if {$round > $routed_repair_rounds} {
-        log_step "the extracted layout still misses after $routed_repair_rounds rounds"
+        log_step "extracted: still missed after $routed_repair_rounds rounds"
         break
     }
     global_route -start_incremental
-    repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
-    repair_timing -setup -setup_margin 0.0
-    repair_timing -hold -hold_margin 0.0
+    repair_rules -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
+    repair_timing -setup -setup_margin $routed_timing_margin
+    repair_timing -hold -hold_margin $routed_timing_margin
     legalize
     global_route -end_incremental
     route_in_detail repair$round
 }
+close $rounds
 check_antennas -report_file [report_file eco_antennas.rpt]
 save_stage eco_routed
 

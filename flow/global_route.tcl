@@ -15,18 +15,30 @@ log_step "padding on [apply_padding] masters"
 global_route -congestion_iterations $groute_iterations -congestion_report_file [report_file groute_congestion.rpt]
 
 # REPAIR ON GLOBAL ROUTES
-estimate_parasitics -global_routing
-report_stage_timing groute_before_repair
 # The design rules keep a margin for the detailed routes, and are repaired
 # again after hold repair, whose small buffers can drive long wires to the
-# SRAM pins in the gaps.
-global_route -start_incremental
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file [report_file groute_congestion.rpt]
+# SRAM pins in the gaps. The first round always runs.
+estimate_parasitics -global_routing
+report_stage_timing groute_before_repair
+set rounds [open_round_report groute_repair.rpt]
+for {set round 1} {1} {incr round} {
+    set figures [closure_figures]
+    log_round $rounds "global routes" $round $figures
+    if {$round > 1 && ![llength [closure_misses $figures]]} break
+    if {$round > $groute_repair_rounds} {
+        log_step "global routes: still missed after $groute_repair_rounds rounds"
+        break
+    }
+    global_route -start_incremental
+    repair_rules -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    repair_rules -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file [report_file groute_congestion.rpt]
+    estimate_parasitics -global_routing
+}
+close $rounds
 
 # ANTENNAS
 # The SRAM views state no antenna data of their own, and the run-time copy
@@ -69,5 +81,7 @@ report_stage_timing groute
 report_worst_slack -min -digits 3
 report_worst_slack -min -digits 3 >> [report_file groute_timing.rpt]
 report_tns -min -digits 3 >> [report_file groute_timing.rpt]
+log_step "global routes, final: [closure_summary [closure_figures]]"
+report_control_trees groute
 
 save_stage grouted

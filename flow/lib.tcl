@@ -25,15 +25,170 @@ proc read_views {corners} {
     set_extraction_rules_file [dict get $corner_rc_rules [lindex $corners 0]]
 }
 
+# The mode's SDC as sign-off reads it, case analysis included.
 proc read_mode {mode} {
-    global mode_sdc kit_dont_use free_scan_ports
+    global mode_sdc kit_dont_use
     read_sdc [dict get $mode_sdc $mode]
-    if {$mode eq "func"} {
-        foreach port $free_scan_ports {
-            unset_case_analysis [get_ports $port]
+    set_dont_use $kit_dont_use
+}
+
+# SCAN CONTROLS IN DESIGN RULE REPAIR
+# Both modes hold scan_en and scan_mode at a constant, and the timer neither
+# computes a slew on a constant net nor lets repair touch it. On the tester
+# they switch between shift and capture, so design rules are repaired and
+# counted with them free, and their values are put back for timing.
+proc free_scan_controls {} {
+    global scan_control_ports
+    set held {}
+    foreach name $scan_control_ports {
+        set port [get_ports $name]
+        set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+        if {$value in {0 1}} {
+            lappend held $name $value
+            unset_case_analysis $port
         }
     }
-    set_dont_use $kit_dont_use
+    return $held
+}
+
+proc hold_scan_controls {held} {
+    foreach {name value} $held {
+        set_case_analysis $value [get_ports $name]
+    }
+}
+
+proc repair_rules {args} {
+    set held [free_scan_controls]
+    repair_design {*}$args
+    hold_scan_controls $held
+}
+
+proc rule_violations {} {
+    set held [free_scan_controls]
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    hold_scan_controls $held
+    return $count
+}
+
+# REPAIR ROUNDS
+# A round runs while a slew or capacitance limit is broken, or setup misses
+# at the slow corner or hold at the fast one, up to the stage's limit.
+proc closure_figures {} {
+    global repair_corners
+    dict create rules [rule_violations] \
+        setup [worst_slack -max -corner [lindex $repair_corners 0]] \
+        hold [worst_slack -min -corner [lindex $repair_corners end]]
+}
+
+proc closure_misses {figures} {
+    set misses {}
+    if {[dict get $figures rules] > 0} {
+        lappend misses rules
+    }
+    foreach name {setup hold} {
+        if {[dict get $figures $name] < 0.0} {
+            lappend misses $name
+        }
+    }
+    return $misses
+}
+
+proc closure_summary {figures} {
+    global repair_corners
+    set misses [closure_misses $figures]
+    set state [lmap name {rules setup hold} {expr {$name in $misses ? "missed" : "held"}}]
+    format "slew and capacitance %s (%d violations), setup %s (%+.3f ns at %s), hold %s (%+.3f ns at %s)" \
+        [lindex $state 0] [dict get $figures rules] \
+        [lindex $state 1] [dict get $figures setup] [lindex $repair_corners 0] \
+        [lindex $state 2] [dict get $figures hold] [lindex $repair_corners end]
+}
+
+proc open_round_report {name} {
+    set report [open [report_file $name] w]
+    puts $report [format "%-6s %12s %10s %10s  %s" round violations setup hold missed]
+    return $report
+}
+
+proc log_round {report stage round figures} {
+    set misses [closure_misses $figures]
+    puts $report [format "%-6d %12d %+10.3f %+10.3f  %s" $round [dict get $figures rules] \
+        [dict get $figures setup] [dict get $figures hold] [expr {[llength $misses] ? [join $misses ,] : "none"}]]
+    flush $report
+    log_step "$stage, round $round: [closure_summary $figures]"
+}
+
+# Nets of the scan control and reset trees, from each root through buffers
+# and inverters, with their largest fanout and the worst slew at a load,
+# timed with the scan controls free. The reset roots are the cells that
+# drive the register reset pins through buffers.
+proc passes_through {inst} {
+    set cell [$inst liberty_cell]
+    expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}
+}
+
+proc output_net {inst} {
+    get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]
+}
+
+proc control_tree_rows {} {
+    global scan_control_ports
+    set held [free_scan_controls]
+    set roots {}
+    foreach name $scan_control_ports {
+        lappend roots $name [get_nets -of_objects [get_ports $name]]
+    }
+    set reset_roots [dict create]
+    foreach pin [get_pins -quiet -hierarchical */RESET_B] {
+        set net [get_nets -of_objects $pin]
+        for {set depth 0} {$depth < 64} {incr depth} {
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {$driver eq ""} break
+            set inst [get_cells -of_objects $driver]
+            if {![passes_through $inst]} {
+                dict set reset_roots [get_full_name $inst] [output_net $inst]
+                break
+            }
+            set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
+        }
+    }
+    dict for {name net} $reset_roots {
+        lappend roots $name $net
+    }
+
+    set rows {}
+    foreach {name net} $roots {
+        set nets 0
+        set most_fanout 0
+        set worst_slew 0.0
+        set queue [list $net]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            incr nets
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            set most_fanout [expr {max($most_fanout, [llength $loads])}]
+            foreach load $loads {
+                set worst_slew [expr {max($worst_slew, [get_property $load slew_max])}]
+                set inst [get_cells -of_objects $load]
+                if {[passes_through $inst]} {
+                    lappend queue [output_net $inst]
+                }
+            }
+        }
+        lappend rows [list $name $nets $most_fanout $worst_slew]
+    }
+    hold_scan_controls $held
+    return $rows
+}
+
+proc report_control_trees {stage} {
+    set path [report_file ${stage}_control_trees.rpt]
+    set report [open $path w]
+    puts $report [format "%-36s %6s %10s %10s" root nets "max fanout" "worst slew"]
+    foreach row [control_tree_rows] {
+        puts $report [format "%-36s %6d %10d %10.3f" {*}$row]
+    }
+    close $report
+    puts [exec cat $path]
 }
 
 proc load_stage {stage} {

@@ -2,10 +2,6 @@
 set design kyle_rnc
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
 set mode_sdc {func constraints/func.sdc shift constraints/shift.sdc}
-# The layout is timed with the scan controls free, although func holds them
-# at 0: repair then builds buffer trees on their loads, which sign-off holds
-# to the slew limit in every mode, and pads the shift paths for hold.
-set free_scan_ports {scan_en scan_mode}
 
 # KIT
 set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref
@@ -139,6 +135,8 @@ set stripe_height 40.0                        ;# serpentine stripes within a cha
 set lockup_master sky130_fd_sc_hd__dlxtn_1
 set lockup_name scan_lockup                   ;# listed as an allowed latch at sign-off
 set sync_first_stage {*.stage1*}              ;# first flop of rnc_sync and rnc_rstsync
+# Held by case analysis in both modes, and set free for design rule repair
+set scan_control_ports {scan_en scan_mode}
 
 # SPARE CELLS
 # Groups of spares for metal-only fixes, with every row within reach of a
@@ -146,14 +144,16 @@ set sync_first_stage {*.stage1*}              ;# first flop of rnc_sync and rnc_
 set spare_reach 200.0                         ;# um from any row to the nearest group
 set spare_least_row 100.0                     ;# grid sites on longer row pieces only
 set spare_group_rows 4
+# Three flops and two mux2 a group, so that a change of the size of 1.1's
+# (16 registers, each with a load enable) finds its flops within about
+# 400 um. An a21o with B1 low serves as the AND gate.
 set spare_mix {
-    sky130_fd_sc_hd__sdfrtp_1 2
+    sky130_fd_sc_hd__sdfrtp_1 3
     sky130_fd_sc_hd__a32o_1   1
     sky130_fd_sc_hd__a21o_1   1
-    sky130_fd_sc_hd__and2_1   1
     sky130_fd_sc_hd__and2b_1  1
     sky130_fd_sc_hd__or2_1    1
-    sky130_fd_sc_hd__mux2_1   1
+    sky130_fd_sc_hd__mux2_1   2
     sky130_fd_sc_hd__mux4_1   1
     sky130_fd_sc_hd__buf_4    1
 }
@@ -201,10 +201,15 @@ set port_register_window {0.03 0.5}
 set groute_iterations 100
 set route_slew_margin 20                      ;# percent of the limits kept for detailed routes
 set route_cap_margin 20
+set groute_repair_rounds 3                    ;# rounds at most on global routes
 # Repair on the routed layout, extracted as sign-off extracts it. The first
-# round repairs to the margin; later rounds run only while a limit is broken.
+# round repairs to the margins; later rounds run only while a slew or
+# capacitance limit is broken or setup at ss or hold at ff is negative.
 set routed_slew_margin 10                     ;# percent kept in that repair
 set routed_cap_margin 10
+# Setup and hold are repaired to 20 ps on extracted wires, the most by which
+# the flow's final timing may differ from sign-off's (make compare_timing).
+set routed_timing_margin 0.02
 set routed_repair_rounds 3                    ;# rounds at most
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30                         ;# percent kept below the antenna ratios
