@@ -92,22 +92,30 @@ naming the case::
     BENCH FAIL: 3 failed checks in test spacing
     verilator-spacing: FAIL in ... s (exit 1, log build/tb/verilator-spacing.log)
 
-Release 1.1 runs the bench and the model from the copy of the sources with
-the ECO's patches applied (``build/kyle_rnc/src``). The two mute runs
-failed on the 1.0 RTL before the RTL changed (run r14), and the six runs of
-1.0 pass on both. The registers run no longer compares ``CTRL`` bits 7:4,
-which are read-write in 1.1; the mute run checks them.
+The two mute runs came with release 1.1 and failed on the 1.0 RTL before
+the RTL changed (run r14). From release 1.2 the 1.1 bench, model and cases
+are the sources of record in ``tb/``, ``model/`` and ``tests/``, and the
+bench is held unchanged for this release. The registers run does not
+compare ``CTRL`` bits 7:4, which the mute run checks, and no bench run
+compares the ``ID`` value; the realtime unit test of the top and the APB
+unit test read it as 0x524E4301. The APB unit's file list predates the
+revision tie cells in ``rnc_apb.v``, so CI puts the kit's cell models in
+front of it.
 
 Mutants
 -------
 
-Sign-off's draw is random over the whole RTL, so for release 1.1 four
-mutants of the new logic are planted as sign-off faults
-(``eco/spk_mute/faults``), each of which must make the bench fail: the drive
-mask of loudspeaker 2 dropped, the hold's select bits of loudspeakers 1 and
-2 swapped, ``CTRL`` bit 6 reading 0, and the mute bit of loudspeaker 0 not
-crossing (the window address bit goes in its place).
-
+Sign-off's draw is random over the whole RTL, so four mutants of the mute
+logic are planted as sign-off faults (``tests/faults``), each of which must
+make the bench fail: the drive mask of loudspeaker 2 dropped, the hold's
+select bits of loudspeakers 1 and 2 swapped, ``CTRL`` bit 6 reading 0, and
+the mute bit of loudspeaker 0 not crossing (the window address bit goes in
+its place). On the 1.2 RTL, before any layout, sign-off's mutation check
+caught 27 of 30 mutants over all modules and 19 of 20 in control logic, and
+its faults check caught all four planted mutants (once the read-back fault
+was rebased on the revision change of ``rnc_apb.v``). The survivors are the
+four known ones below. The bench is held for this release, so they get no
+new case; each is argued or proved below.
 
 In the whole sign-off run r10, the mutation check caught 27 of 30 mutants over
 all modules (3 others proved equivalent, 1 set aside) and 20 of 20 in control
@@ -179,13 +187,17 @@ Check                          What it holds                                   B
 ``make check_timing_models``   each corner's model against flat timing         a shifted setup table and a shifted
                                within a derived tolerance                      insertion table
 ``make equiv``                 the final netlist equal to the RTL              one gate changed
-``make release_1_0``           the rebuilt 1.0 layout, the ECO's start, equal  ``make release_1_0_bad``: one cell moved
-                               to the released final DEF (SHA-256)             by a site in a copy of the DEF
+``make check_spares``          every spare of the insertion's table in the     one spare removed, one moved and one
+                               final DEF, in place, inputs on spare ties,      output connected, in a copy of the
+                               outputs open                                    final DEF
+``make compare_timing``        the flow's final worst setup at ss and hold     sign-off's setup figure shifted by
+                               at ff within 20 ps of sign-off's                30 ps
 =============================  ==============================================  ==========================================
 
-The ECO stage itself stops when a start cell has moved or gone after
-legalizing, and its patch stops when a gate that it expects in the start
-netlist is not there.
+The ECO stage (``make eco``) starts only from a 1.2 layout whose final DEF
+matches the recorded SHA-256, stops when a start cell has moved or gone
+after legalizing, and its patch stops when a gate that it expects in the
+start netlist is not there.
 
 Weaknesses
 ----------
