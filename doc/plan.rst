@@ -458,6 +458,22 @@ the next hop start, leakage and the mute's weight hold at the next commit,
 the filter enable and the mute's drive mask at the next frame. Core events reach the APB side as toggles and status as levels,
 through ``rnc_sync``. Every crossing has a ``set_max_delay`` of 9.433 ns.
 
+Timing modes in the flow
+------------------------
+
+The flow times each mode as sign-off does. In func, ``scan_en`` and
+``scan_mode`` are held at 0 by ``constraints/func.sdc``, so neither the
+reset bypass nor the scan inputs of the flops are timed there. Shift is
+timed in a pass of its own after the tree (``flow/shift_hold.tcl``), which
+repairs hold, and repairs slew, capacitance and fanout on the scan-control
+and reset trees with the controls set free, because the timer gives a net
+held at a constant no slew. The repair rounds after global and after
+detailed routing run while slew, capacitance, setup at ss or hold at ff
+misses, three rounds at most, and log which of them held. After routing,
+shift is timed again on the extracted wires. On the final layout the flow's
+worst setup at ss and hold at ff must agree with sign-off's within 20 ps
+(``make compare_timing``).
+
 Power and clock budgets
 -----------------------
 
