@@ -23,7 +23,7 @@ export SHIFT_TIMER = $(PNR)
 include tools/checks.mk
 include tools/equiv.mk
 
-.PHONY: all frame_1_1 eco kit_views views synth floorplan scan spares global_place stitch place cts shift_hold global_route detail_route finish route rules rules_bad pin_order check_pin_order check_pin_order_bad check_abstract check_abstract_bad reserved_tracks closure_report closure_report_bad compare_timing compare_timing_bad check_views check_views_bad check_timing_models check_timing_models_bad clock_report picture scan_check scan_check_bad check_floorplan check_floorplan_bad check_spares check_spares_bad early signoff clean_flow
+.PHONY: all frame_1_1 eco kit_views views synth floorplan scan spares global_place stitch place cts shift_hold global_route detail_route finish route rules rules_bad pin_order check_pin_order check_pin_order_bad check_abstract check_abstract_bad reserved_tracks closure_report closure_report_bad compare_timing compare_timing_bad check_views check_views_bad check_timing_models check_timing_models_bad clock_report picture clock_picture scan_check scan_check_bad check_floorplan check_floorplan_bad check_spares check_spares_bad early signoff clean_flow
 all: route
 
 # CONTENT STAMPS
@@ -259,6 +259,15 @@ compare_timing_bad:
 picture: $(BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/picture.log flow/picture.tcl
 	@ls -l $(BUILD)/final.png
+
+# CLOCK TREE PICTURE
+# The planned clock tree (trunk and branch nets, planned buffers, gates and
+# tap roots) on the latest layout of the build. Selection needs the GUI, so
+# OpenROAD runs with it, offscreen.
+clock_picture: $(BUILD)/cts.def
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit -log $(LOGS)/clock_picture.log flow/clock_picture.tcl
+	@ls -l $(BUILD)/clock_tree.png
 
 # SCAN CHAIN SIMULATION
 # Shifts a random pattern through every chain of the final netlist. The bad

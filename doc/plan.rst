@@ -502,6 +502,199 @@ the period and 0.5 ns, with macros). Clock nets above the last buffer stage
 route on met3 and met4 only. The 30 SRAM clock pins are balanced against
 their capture registers.
 
+Clock tree
+----------
+
+Release 1.1 reached its 11,900 ``core_clk`` sinks at a mean insertion of
+5.655 ns at ss with 0.529 ns of skew, 12 to 14 stages deep, and the tree
+builder's result moved by about 1 ns with the placement alone (run r12).
+The tree builder hung the two clock gates under a root tree that spanned
+the die and padded the rest to them. From this release the tree above the
+taps is planned: its buffers stand at points computed from the floorplan,
+and the tree builder works only below the taps. ``flow/cts.tcl`` builds
+it, with its settings in the CLOCK TREE section of ``flow/settings.tcl``
+(``cts_*``).
+
+Points of the plan
+~~~~~~~~~~~~~~~~~~
+
+Every point is read from the floorplan in the database, not typed in: the
+SRAM boxes give the macro columns and rows, the gaps between columns and
+the channels between rows, the core box gives the strip under row 1 and the
+channel over row 4, and the clock pins give the roots. With the present
+floorplan (``reports/floorplan.rpt``), in um:
+
+=========================  ===============================================
+Feature                    Place
+=========================  ===============================================
+``core_clk`` pin           (2171.9, 0), south edge, met2
+``apb_pclk`` pin           (0, 2544.9), west edge, met3
+gap centres (x)            1057.6 (columns 1-2), 1890.7 (2-3),
+                           2698.8 (3-4)
+bands (x)                  20.2-1057.6, -1890.7, -2698.8, -3491.9:
+                           one macro column each, cut at the gap centres
+channels (y, centre)       C0 south strip 194.8, C1 879.3 (rows 1-2),
+                           C2 1476.1 (rows 2-3), C3 2055.7 (rows 3-4),
+                           C4 2588.7 (north)
+centre of the macro grid   (1890.7, 1476.1): middle gap, middle channel
+branch points              (1057.6 or 2698.8, 879.3, 1476.1 or 2055.7):
+                           the outer gaps at the channels above rows 1, 2
+                           and 3
+=========================  ===============================================
+
+Trunk, branches and taps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Trunk: ``T0`` beside the ``core_clk`` pin drives one wire north through
+  the strip and up the middle gap to the centre of the grid (1,757 um), on
+  met4 up the gap and met3 along the strip (with ``cts_trunk_stages`` 2
+  through ``T1`` in the channel above row 1 at the middle gap). At the
+  centre stand the quadrant drivers ``Q``.
+- Branches: each quadrant driver feeds one wire along the middle channel to
+  the outer gap of its side and up or down that gap to its branch point
+  (1,413 um west, 1,389 um east), where the branch drivers ``B`` stand, one
+  for each tap of the quadrant (at most ``cts_branch_fanout`` on one
+  quadrant driver; a quadrant with more gets more drivers at the centre).
+  Each branch driver feeds one wire to its tap (up to 1,100 um). The taps
+  of the middle channel have branch points of their own in that channel at
+  the outer gaps (833 and 808 um from the centre), so that no branch wire
+  to a tap crosses a gap: on global routes the wires through the gaps came
+  0.3 to 0.4 ns later than placement estimated (run r16).
+- Taps: one for each band in each channel (C0 to C3; the few sinks of the
+  strip C0 to the north channel C4): a tap serves the sinks of its band
+  that lie nearest its channel, so the west column and the logic slot of
+  row 3 fall to the channels beside them. A group under ``cts_tap_least``
+  (16) sinks joins the nearest tap of its band; a group over
+  ``cts_tap_most`` (300) is cut into equal sub-bands with a tap each. Taps
+  of C0 and C1 hang from the south branch points, those of C2 from the
+  middle ones, those of C3 and C4 from the north ones. Every path from the
+  pin to a tap has the same three buffer stages.
+- At each tap stand its clock gates and the root of its ungated branch
+  (``U``), on the tap net and nothing else: ungated registers and SRAM
+  clock pins under ``U``, gated registers under a copy of their gate at the
+  tap. A gate gets a copy at every tap that holds at least
+  ``cts_gate_clone_least`` (8) of its registers; the few elsewhere go to
+  the nearest copy (a handful of far registers behind a copy lengthened
+  its subtree by 0.3 ns in run r16). A copy keeps the same ``GATE`` and ``SCE`` nets, so the
+  enable and scan logic is unchanged and scan still forces every copy open.
+  Gates start as ``sdlclkp_4``; the balance may take one down to add
+  delay. The leaf drivers of the SRAM clock pins, whose wires run in the
+  gaps, are taken to ``clkbuf_16``.
+- The tree builder runs only on the root nets below the taps (the nets of
+  ``U`` and of the gates), so the trunk and branches are not rebuffered.
+- Balance: the mean arrival of every root net's sinks is then measured at
+  ss on a global route of the whole design made for the purpose, and every
+  branch earlier than the latest by more than ``cts_branch_tolerance``
+  gets delay cells at its root (``cts_pad_cells``, each tried in place and
+  the longest that does not pass the latest kept, measured on the
+  placement estimate), and what is left under one cell's delay is taken up
+  by the sizes of the root (``U`` or the gate), the last pad and the
+  builder's first buffers. Gated and ungated branches and the SRAM clock pins of all taps
+  so arrive together; the skew of the whole clock is what the builder
+  leaves within a tap plus what the balance leaves between taps. From then
+  on every clock cell is kept from resizing (``set_dont_touch``) and the
+  planned ones stay where the plan put them (FIRM).
+
+With the present placement there are 49 taps (15 in the strip, 8 above
+row 1, 14 in the middle channel, 10 above row 3 and 2 in the north
+channel) of 42 to 476 sinks, 10 quadrant drivers, 49 branch drivers, 40
+ungated roots, 19 copies of the lane gate and 27 of the output-filter gate
+(the originals among them), and 86 root nets under ``core_clk``
+(``logs/cts.log`` lists each tap with its sinks). The enable nets now reach
+up to 27 gates across the die; repair buffers them. The enable is timed to
+the gate's clock at its tap, about 1.9 ns before the registers at ss
+(3 ns under the old tree), so the enable paths keep their slack.
+
+Stage delays and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock wires on met3 and met4 are estimated at 0.158 fF/um (a trunk net of
+the old tree: 0.191 pF on 1,242 um of bounding box), and their RC delay is
+under 50 ps over the longest wire, so a stage is its driver's delay into
+the wire and pins. Each planned buffer is a ``clkbuf_16`` (7.5 fF input);
+its delay and slew at ss come from the Liberty tables at the load and
+input slew of the stage:
+
+=========================  =======  =========  ==========  =========  =======
+Stage                      Wire um  Load pF    Delay ns    Slew ns    At ns
+=========================  =======  =========  ==========  =========  =======
+port (``buf_4``)           30       0.012      0.05        0.08       0.05
+``T0`` to the centre       1,757    0.316      0.55        0.49       0.60
+quadrant to branch point   1,413    0.257      0.66        0.40       1.26
+quadrant to middle branch  833      0.170      0.58        0.30       1.18
+branch to tap, C1 or C3    417      0.077      0.44        0.15       1.70
+branch to tap, C0 or C2    1,014    0.167      0.53        0.28       1.80
+=========================  =======  =========  ==========  =========  =======
+
+A second stage at the middle of the trunk would halve its load but add a
+driver's own 0.17 ns and slew, and cost about 0.25 ns in all, so the plan
+drives the trunk in one stage (``cts_trunk_stages`` 1). The estimate of
+0.49 ns of slew for it did not hold: on the routed and extracted layout
+the trunk reached 0.77 ns at ss at the quadrant drivers' inputs, over the
+design's 0.75 ns, and with ``T1`` (``cts_trunk_stages`` 2) the latest
+branch came 0.35 ns later on global routes (run r16). This is open: the
+trunk wants a rule of double spacing on met3 and met4, which lowers its
+coupling capacitance without a stage, or a place for ``T1`` that costs
+less.
+
+Below the tap the latest branch is a gated one: the gate (``sdlclkp_4``,
+0.35 ns into one root buffer) and the builder's subtree. With clusters of
+up to 24 registers within 100 um and about eight loads on each buffer above
+them, a tap of 300 sinks takes three stages of 0.35 to 0.45 ns (root,
+middle, leaf), about 1.0 to 1.3 ns. The expected mean insertion at ss is
+therefore 1.8 + 0.35 + 1.3, about 3.5 ns for a middle branch and 3.8 ns
+for the latest, under the 4.0 ns target, and every other branch is padded
+up to the latest. At ff the tree takes about 0.4 of its ss delay, about
+1.5 ns. The planned 1.8 ns do not move with the placement; only the
+builder's part does, and the balance pads every branch to the latest, so a
+change of placement that leaves the plan alone moves the mean by what it
+moves the latest tap subtree, a tenth or two of its 1.3 ns.
+
+Measured (run r16, on global routes at ss): mean insertion 3.650 ns, 3.546
+to 3.776 ns over all 11,950 sinks with the SRAM clock pins, 0.230 ns of
+skew; 1.459 ns at ff; 115 ps of clock slew at tt; on the extracted final
+layout 3.899 ns and 0.350 ns of skew at ss, 1.412 ns at ff, 116 ps at tt; 1,929 cells under
+``core_clk``, 7 to 10 from pin to sink. A placement drawn with another
+seed gave 3.840 ns: the mean follows the single latest branch, so it moved
+by 0.19 ns, within the 0.2 ns allowed but with little to spare.
+
+Slew: the planned stages are meant to keep under 0.75 ns at ss on trunk
+nets (see above for the trunk itself), and the builder holds register clock pins to
+``cts_max_sink_slew`` (0.22 ns) at ss, about 1.67 times the slew at tt,
+under sign-off's 150 ps at tt. The SRAM clock pins face the gaps, where
+leaf wires run longest and global routes detour: their leaf drivers are
+taken to ``clkbuf_16`` (one reached 149 ps at tt under a ``clkbuf_8``).
+
+``apb_pclk``
+~~~~~~~~~~~~
+
+The 194 ``apb_pclk`` sinks lie in the middle channel over the west column
+of macros, around (725, 1476). Its planned tree: ``A0`` beside the west
+pin, ``A1`` halfway along the 1,800 um way down the west column and east
+along the channel nearest the registers (155, 1793), and the tap buffer
+``A2`` at the centroid of its registers, snapped to that channel; the
+builder builds below it. Expected: 0.05 + 0.41 + 0.44 + 0.30 + about 0.9
+below the tap, about 2.1 ns at ss. The shift-mode balance then adds delay
+cells at its root until its mean arrival at ff meets that of ``core_clk``.
+
+Rules kept
+~~~~~~~~~~
+
+- Clock layers: every net of the plan above the builder's roots (pin to
+  ``T0``, trunk, branches, tap nets) has only tree cells as loads, and is
+  typed as a clock net, so ``flow/rules/clock_layers.tcl`` finds it as a
+  trunk and holds it to met3-met4 in global and detailed routing. The
+  rule's list of tree cells now names the ``clkdlybuf4s`` delay cells too,
+  as the rule check (``scripts/check_rules.py``) always did.
+- Padding: the planned cells are placed through the detailed placer after
+  the padding is set, then fixed (FIRM), so later legalisation leaves them
+  where the plan put them.
+- Reserved met4 tracks: the plan adds no wire of its own; the trunks are
+  routed by the router around the reserved tracks, as every other net.
+- SRAM halos and the gaps: planned cells go to the nearest row site, in the
+  channels, never into a gap or a halo; the wires cross the gaps on met3
+  and met4.
+
 Floorplan
 ---------
 

@@ -31,7 +31,7 @@ for {set round 1} {1} {incr round} {
     }
     global_route -start_incremental
     repair_rules -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $route_setup_margin
     repair_timing -hold -hold_margin $hold_margin
     repair_rules -slew_margin $route_slew_margin -cap_margin $route_cap_margin
     detailed_placement

@@ -178,11 +178,37 @@ set repair_corners {ss ff}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_cluster_size 24
-set cts_cluster_diameter 60.0
+# With the planned tree the builder works on taps of a few hundred sinks; at
+# 60 um its leaves took 7 to 9 registers of the 24 allowed, and the deepest
+# tap subtrees ran 4 to 5 stages.
+set cts_cluster_diameter 100.0
 set cts_max_skew 0.25
 # Sign-off holds clock pins to 150 ps at tt. On this tree the slew at ss is
 # 1.67 times that at tt, so 250 ps at ss, less a reserve for the routes.
 set cts_max_sink_slew 0.22
+# Planned tree (doc/plan.rst, Clock tree): trunk and branches of clkbuf_16 at
+# points computed from the floorplan, a tap for each band of columns in each
+# channel, the gates copied to every tap that holds this many of their
+# registers, and the tree builder below the taps only. Branches that arrive earlier than the latest by more than the
+# tolerance get delay cells at their roots, the fewest that bring them
+# within it.
+set cts_plan_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_ungated_root sky130_fd_sc_hd__clkbuf_16
+set cts_gate_clone_least 8                     ;# registers; fewer go to the nearest copy
+set cts_tap_least 16                          ;# sinks; smaller groups join the nearest tap of their band
+set cts_tap_most 300                          ;# sinks; larger groups are cut into sub-bands
+set cts_branch_fanout 6                       ;# branch drivers on one quadrant driver
+set cts_trunk_stages 1                        ;# buffers from the core_clk pin to the centre: 1 (T0) or 2 (T0, T1)
+set cts_trunk_spacing {*2}                    ;# trunk net spacing, a factor of the layer's
+set cts_pin_buffer_inset 5.44                 ;# um from the core edge to the buffer beside a clock pin
+set cts_branch_tolerance 0.03
+set cts_pad_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+set cts_root_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set cts_gate_cell sky130_fd_sc_hd__sdlclkp_4               ;# gates at the taps start at this size
+set cts_gate_sizes {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+set cts_first_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set cts_pad_most 8                            ;# delay cells at one root at most
 set balance_clocks {core_clk apb_pclk}        ;# reference tree, tree delayed at its root
 set balance_cell sky130_fd_sc_hd__clkbuf_2
 set balance_corner ff
@@ -199,6 +225,11 @@ set port_register_window {0.03 0.5}
 
 # ROUTING
 set groute_iterations 100
+# Setup slack that repair on the global routes keeps, hold repair included.
+# At 0, hold repair of the removal checks spent the recovery slack of the
+# core_rst_n paths down to +0.003 ns (r16); sign-off's aim is 1.1% of the
+# period, 0.106 ns.
+set route_setup_margin 0.12
 set route_slew_margin 20                      ;# percent of the limits kept for detailed routes
 set route_cap_margin 20
 set groute_repair_rounds 3                    ;# rounds at most on global routes

@@ -201,3 +201,13 @@ the fix.
      - 0 router, 0 deck
      - 1,002,775
      - ``r15_release_1_1.rst``
+   * - r16 planned clock tree (A8b), on the placement of 1.1
+     - routed and extracted; core_clk 3.899 ns mean, 0.350 ns skew at ss;
+       0.77 ns of slew on the trunk against 0.75 (open)
+     - +0.134
+     - 0
+     - +0.080 (ff)
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``r16_planned_clock_tree.rst``

@@ -1,7 +1,10 @@
 source flow/lib.tcl
 
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
-read_views $repair_corners
+# The typical corner is loaded as well, for the clock slew that sign-off
+# limits there.
+set slew_corner tt
+read_views [concat $repair_corners $slew_corner]
 load_stage $stage
 set ::clock_tree_built 1
 read_mode func
@@ -20,6 +23,12 @@ if {$extracted} {
     foreach corner $repair_corners {
         read_spef -corner $corner $build_dir/${stage}_$corner.spef
     }
+    if {[file exists $build_dir/${stage}_$slew_corner.spef]} {
+        read_spef -corner $slew_corner $build_dir/${stage}_$slew_corner.spef
+    }
+} elseif {$stage eq "grouted"} {
+    # Global routes are kept in the database from global routing on.
+    estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
 }
@@ -82,7 +91,7 @@ proc out {text} {
     puts $text
 }
 
-out "clock latency and skew at $stage ([expr {$extracted ? {extracted} : {estimated}}] wires), ns"
+out "clock latency and skew at $stage ([expr {$extracted ? {extracted} : ($stage eq {grouted} ? {global-route} : {placement})}] wires), ns"
 out [format "%-10s %-6s %7s %8s %8s %8s %8s" clock corner sinks min mean max skew]
 set means [dict create]
 set latencies [dict create]
@@ -101,6 +110,75 @@ foreach clock [lsort [dict keys $sinks]] {
         out [format "%-10s %-6s %7d %8.3f %8.3f %8.3f %8.3f" $clock $corner [llength $values] \
             [lindex $values 0] $mean [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
     }
+}
+
+# ALL SINKS
+# Registers, latches and SRAM clock pins together, as the tree's targets
+# count them, with the slowest rising slew at a sink at each corner.
+out ""
+out "all sinks with the SRAM clock pins, ns"
+out [format "%-10s %-6s %7s %8s %8s %8s %8s %9s" clock corner sinks min mean max skew "max slew"]
+foreach clock [lsort [dict keys $sinks]] {
+    set terms [dict get $sinks $clock]
+    foreach entry $sram_pins {
+        if {[lindex $entry 1] eq $clock} {lappend terms [lindex $entry 0]}
+    }
+    foreach corner [concat $repair_corners $slew_corner] {
+        set values {}
+        set worst_slew 0.0
+        foreach term $terms {
+            set value [latency [sta_pin $term] $corner]
+            if {$value eq ""} continue
+            lappend values $value
+            with_output_to_variable text [list report_slews -scenes $corner -digits 6 [sta_pin $term]]
+            if {[regexp {\^ ([-0-9.e]+):([-0-9.e]+)} $text -> low high]} {
+                set worst_slew [expr {max($worst_slew, $high)}]
+            }
+        }
+        set values [lsort -real $values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        dict set all_means $clock $corner $mean
+        out [format "%-10s %-6s %7d %8.3f %8.3f %8.3f %8.3f %9.3f" $clock $corner [llength $values] \
+            [lindex $values 0] $mean [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}] $worst_slew]
+    }
+}
+
+# TREE CELLS AND STAGES
+# Buffers, delay cells and gates between each clock port and its sinks, and
+# the number of cells on the way to each sink.
+proc tree_cell {inst} {
+    regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s\d+|dlygate4sd\d|sdlclkp|dlclkp)_\d+$} [[$inst getMaster] getName]
+}
+out ""
+out "tree cells and stages"
+foreach port [lsort [dict keys $sinks]] {
+    set counts [dict create]
+    set depths {}
+    set frontier [list [list [[$block findBTerm $port] getNet] 0]]
+    while {[llength $frontier]} {
+        lassign [lindex $frontier end] net depth
+        set frontier [lrange $frontier 0 end-1]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[tree_cell $inst] && [[$term getMTerm] getName] in {A CLK}} {
+                regsub {^sky130_fd_sc_hd__} $master {} short
+                dict incr counts $short
+                foreach out_term [$inst getITerms] {
+                    if {[$out_term isOutputSignal] && [$out_term getNet] ne "NULL"} {
+                        lappend frontier [list [$out_term getNet] [expr {$depth + 1}]]
+                    }
+                }
+            } else {
+                lappend depths $depth
+            }
+        }
+    }
+    set depths [lsort -integer $depths]
+    set total [tcl::mathop::+ {*}[dict values $counts]]
+    out [format "%-10s %5d cells, %d to %d stages to the sinks: %s" $port $total [lindex $depths 0] [lindex $depths end] \
+        [join [lmap {name count} [dict get $counts] {format "%s %d" $name $count}] {, }]]
 }
 
 # SRAM CLOCK PINS

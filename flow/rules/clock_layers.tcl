@@ -16,7 +16,7 @@ proc clock_trunks {} {
         if {[$net getSigType] ne "CLOCK"} continue
         set sinks 0
         foreach term [$net getITerms] {
-            if {![$term isOutputSignal] && ![regexp {__(clkbuf|buf|clkinv|inv|sdlclkp|dlclkp)_} [[[$term getInst] getMaster] getName]]} {
+            if {![$term isOutputSignal] && ![regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s\d+|sdlclkp|dlclkp)_} [[[$term getInst] getMaster] getName]]} {
                 incr sinks
             }
         }
