@@ -378,3 +378,106 @@ plusargs.
        hold after the ECO's repair.
      - The ECO's report of paths through new cells and sign-off ``slack`` in
        the 1.1 runs (``runs/r15_release_1_1.rst``).
+
+Review of release 1.2
+---------------------
+
+Release 1.2 keeps the 1.1 function and changes the base layers: a planned
+clock tree, spare cells and a revision on tie cells. The plan's new
+sections (Clock tree, Spare cells) and the interface specification's
+Revision section were read, with the trial layouts of the tree and of the
+spares, by a reader who had written none of them, working cases through
+the figures. The table gives each finding, what was done, and the run or
+check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The planned insertion left no margin. A trial reached a mean of
+       3.963 ns at ss on global routes, 37 ps under the 4.0 ns target,
+       and extraction alone added 0.2 ns. Some branch wires ran 1.4 mm
+       where the plan assumed 1.1 mm, and one tap near the centre was
+       fed over 2.7 mm.
+     - Serious
+     - Taps at every band of every channel (at most 300 sinks), branch
+       points in the channels so that no branch wire crosses a gap, a
+       copy of a gate at every tap with eight or more of its registers,
+       and the balance judged on global routes. The mean insertion is
+       given for the extracted layout.
+     - ``make clock_report`` on the final layout of the release runs;
+       r16.
+   * - R2-2
+     - Setup on global routes was +0.036 ns, under 1.1's +0.106 ns: two
+       neighbouring taps under different quadrant drivers share only the
+       trunk, so 5% OCV applies to 3.4 ns of tree at each end.
+     - Serious
+     - Repair on global routes keeps 0.12 ns of setup margin, and the
+       routed repair rounds end on setup as well as slew. The shared
+       part of the tree is the trunk alone by plan, so the OCV cost
+       stands and is bought back by repair.
+     - Sign-off ``slack`` in the release runs.
+   * - R2-3
+     - The hub's registers are balanced to the block's insertion. At 1.2
+       it falls from 5.66 to about 3.9 ns at ss and from 2.07 to about
+       1.4 ns at ff, and the ratio of the corners changes, so a hub tree
+       scaled at ss alone misses ff.
+     - Serious
+     - The integration notes give the insertion at ss, tt and ff from
+       the final layout, and say that the hub's tree must be balanced at
+       each corner again. The timing models carry the new insertion.
+     - ``make check_timing_models`` (insertion per corner against flat
+       timing); doc/integration.rst.
+   * - R2-4
+     - A planned tap root reached 0.76 ns of slew at ss, over the 0.75 ns
+       limit, and the one-stage trunk reached 0.77 ns on extracted wires,
+       where repair cannot reach the planned cells.
+     - Minor
+     - The trunk net is routed at twice the spacing. Root and pad sizes
+       are chosen within the balance, and sign-off's clock slew limit of
+       150 ps applies at the clock pins of the sinks.
+     - Sign-off ``electrical`` and ``clocks``.
+   * - R2-5
+     - Figures of the plan (tap limit, tap count, gate copies, gate
+       size, branch lengths) did not match the settings or the trial.
+     - Minor
+     - The plan takes them from the settings and the final run.
+     - doc/plan.rst, Clock tree.
+   * - R2-6
+     - Two spare flops a group and one ``mux2`` could not take a change
+       of 1.1's size (16 registers, each with a load enable) near the
+       sequencer and APB registers.
+     - Serious
+     - Three flops and two ``mux2`` a group, and no ``and2``, whose
+       function an ``a21o`` gives. The count of flops near each control
+       unit is in the plan.
+     - ``make check_spares``; doc/plan.rst, Spare cells.
+   * - R2-7
+     - Some taps have no ungated registers, so a spare flop there must
+       reach another tap's leaf about 300 um away.
+     - Minor
+     - Not changed. The integration notes tell the next ECO to take the
+       nearest ungated leaf net, or to drive the flop from a spare
+       ``buf_4`` on that net, and to time the result.
+     - doc/integration.rst, Spare cells.
+   * - R2-8
+     - The spare count is over 2% of the logic cells.
+     - Minor
+     - Kept: the reach sets the group count and the mix the cells per
+       group. The plan gives the share of the synthesized and of the
+       placed cells.
+     - doc/plan.rst, Spare cells.
+   * - R2-9
+     - New base layers with ``REVISION`` still 0x01 cannot be told from
+       1.1 by software.
+     - Minor
+     - Not changed: the release keeps the value 0x01 by request. The
+       interface specification says how 1.1 and 1.2 compare, and the
+       next metal change can set a new value.
+     - doc/interface.rst, Revision.

@@ -135,8 +135,9 @@ Revision
 (``u_apb.g_revision[b].u_tie``), whose other output holds the other value
 beside it, so a later metal-only change can give the block a new revision
 without new base layers. Software reads ``REVISION`` to tell metal revisions
-apart. Releases 1.0 and 1.1 read the same ``ID``, and are told apart as the
-next section describes.
+apart. Release 1.2 has the function of 1.1 and reads the same ``ID``, so
+software need not tell them apart. Releases 1.0 and 1.1 also read the same
+``ID``, and are told apart as the next section describes.
 
 Loudspeaker mute
 ----------------

@@ -49,6 +49,17 @@ set core_area [expr {($cell_area + $macro_area) / ($core_utilization / 100.0)}]
 set core_width [snap_up [expr {sqrt($core_area / $core_aspect)}] $site_width]
 set core_height [snap_up [expr {$core_width * $core_aspect}] $row_height]
 
+# The outline of release 1.0 is kept, since the chip's floorplan holds it.
+# The utilization that it gives must stay within the limits.
+if {[llength $core_size]} {
+    lassign $core_size core_width core_height
+    set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+    lassign $utilization_limits least most
+    if {$utilization < $least || $utilization > $most} {
+        error [format "the kept core of %.2f x %.2f um gives %.1f%% utilization, outside %s" $core_width $core_height $utilization $utilization_limits]
+    }
+}
+
 set sram [[ord::get_db] findMaster $sram_master]
 set macro_width [expr {[$sram getWidth] / double($dbu)}]
 set macro_height [expr {[$sram getHeight] / double($dbu)}]

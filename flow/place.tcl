@@ -52,6 +52,22 @@ foreach driver $drivers {
 }
 log_step "SRAM side-pin drivers: [llength $drivers]"
 
+# PORT BUFFERS
+# Setup repair takes buffers out where that gains slack, port buffers too,
+# and sign-off wants a buffer between every port and the logic. A buffer
+# that is the only load or the driver of a port's net is held.
+set port_buffers 0
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr port_buffers
+    }
+}
+log_step "port buffers held: $port_buffers"
+
 # DESIGN RULES
 # The fanout limit builds trees on scan_en and the reset nets, which a slew
 # repair alone strings into chains across the die.

@@ -55,6 +55,10 @@ set core_utilization 55.0                     ;# cell and macro area over core a
 # target; over 68% on met1 to met4 has not routed clean on sky130hd.
 set utilization_limits {50.0 68.0}
 set core_aspect 0.75                          ;# height over width
+# Core of releases 1.0 and 1.1, which the chip's floorplan holds: the size
+# that the target utilization gave for the 1.0 netlist. Empty sizes the core
+# from the netlist again.
+set core_size {3473.92 2605.76}                ;# um, width and height
 set core_margin 20.0                          ;# core to die, room for the ring
 set south_strip 350.0
 # Vertical wires between the channels pass the macro rows through the gaps
