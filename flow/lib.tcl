@@ -57,9 +57,35 @@ proc hold_scan_controls {held} {
     }
 }
 
+# Buffers that are the only load or the driver of a port's net. They are held
+# against setup repair, which would take them out, and sized by design-rule
+# repair alone.
+proc port_buffers {} {
+    set buffers {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {[regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+            lappend buffers $inst
+        }
+    }
+    return $buffers
+}
+
 proc repair_rules {args} {
     set held [free_scan_controls]
+    set buffers {}
+    foreach inst [port_buffers] {
+        if {[$inst isDoNotTouch]} {
+            lappend buffers $inst
+            $inst setDoNotTouch 0
+        }
+    }
     repair_design {*}$args
+    foreach inst $buffers {
+        $inst setDoNotTouch 1
+    }
     hold_scan_controls $held
 }
 

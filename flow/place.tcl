@@ -54,26 +54,20 @@ log_step "SRAM side-pin drivers: [llength $drivers]"
 
 # PORT BUFFERS
 # Setup repair takes buffers out where that gains slack, port buffers too,
-# and sign-off wants a buffer between every port and the logic. A buffer
-# that is the only load or the driver of a port's net is held.
-set port_buffers 0
-foreach term [$block getBTerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
-    set inst [[lindex [$net getITerms] 0] getInst]
-    if {[regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
-        $inst setDoNotTouch 1
-        incr port_buffers
-    }
+# and sign-off wants a buffer between every port and the logic. They are
+# held, and design-rule repair (repair_rules) sizes them.
+set port_buffers [port_buffers]
+foreach inst $port_buffers {
+    $inst setDoNotTouch 1
 }
-log_step "port buffers held: $port_buffers"
+log_step "port buffers held: [llength $port_buffers]"
 
 # DESIGN RULES
 # The fanout limit builds trees on scan_en and the reset nets, which a slew
 # repair alone strings into chains across the die.
 set_opt_config -default_max_fanout $max_fanout
 estimate_parasitics -placement
-repair_design
+repair_rules
 repair_tie_fanout -separation 1.0 sky130_fd_sc_hd__conb_1/HI
 repair_tie_fanout -separation 1.0 sky130_fd_sc_hd__conb_1/LO
 
@@ -111,7 +105,7 @@ improve_placement
 # Setup repair and the placement moves leave new slew and load misses, so the
 # design rules are repaired once more, and setup after them.
 estimate_parasitics -placement
-repair_design
+repair_rules
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
