@@ -7,32 +7,27 @@ page covers what the chip must provide around the block, and what comes
 with it. Figures are from the release run named in the README, on the
 final layout with extracted parasitics, unless a line says otherwise.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 adds ``CTRL.SPK_MUTE`` (bits 7:4), one mute bit a loudspeaker,
-as a functional ECO on the routed 1.0 layout; the interface specification
-gives its outcomes. A driver written for 1.0 must write ``CTRL`` bits 7:4
-as 0, since they are no longer ignored. ``ID`` is unchanged.
+Release 1.2 is a new layout of the 1.1 function: the same ports, pins, pin
+order and outline, so the chip's floorplan takes it unchanged, and new base
+layers. What changes for the chip:
 
-What changed in the hand-off views:
+- Clock insertion. ``core_clk`` now comes through a planned tree and
+  reaches its registers 1.66 ns earlier at ss and 0.61 ns earlier at ff
+  (see Clocks). The port budgets count from the mean arrival, so the
+  hub's frame registers must be balanced to the new insertion again, at
+  every corner.
+- Spare cells. 142 groups of spare gates and flops stand in the rows for a
+  metal-only fix (see Spare cells).
+- Revision. ``ID.REVISION`` reads 0x01 as before, and each of its bits now
+  comes from a tie cell that a metal-only change can rewire (see Revision).
+- Scan: the chains hold the same flops; their order follows the new
+  placement, and the spare flops are on no chain.
 
-- ``kyle_rnc.v``, ``kyle_rnc_pwr.v`` and the SPEF files: 105 cells added
-  (16 scan flops, 41 gates of the patch, 48 repair buffers), none removed,
-  moved or resized; 494 nets rerouted.
-- ``final.gds``: the same outline, pins, macros, power grid and placement,
-  with the new cells in the rows and their wires.
-- ``kyle_rnc.lef``, ``kyle_rnc_pins.txt`` and
-  ``kyle_rnc_reserved_tracks.txt``: pins, pin order and obstructions as in
-  1.0, rewritten from the 1.1 layout.
-- ``kyle_rnc_func_*.lib``: the same pins and arcs, with figures from the
-  1.1 layout (the ``apb_pwdata[7:4]`` setup and hold arcs now include
-  the mute registers).
-- ``kyle_rnc_func.sdc`` and ``kyle_rnc_shift.sdc``: unchanged apart from
-  the clock arrivals taken from the tree.
-- Scan: chains 5 and 6 are 4 and 12 flops longer (see Scan).
-
-The clock figures and the scan table below are those of release 1.1.
+Releases 1.0 and 1.1 shipped their own views; every figure below is that of
+release 1.2.
 
 Clocks
 ------
@@ -41,23 +36,25 @@ Clocks
 They are asynchronous in functional mode, and every path between them is
 bounded by a ``set_max_delay`` of 9.433 ns in the block's constraints.
 
-Insertion delay from the clock pin to the registers, in ns:
+Insertion delay from the clock pin to the registers and the SRAM clock
+pins, in ns, from ``make clock_report`` on the extracted final layout:
 
 ==========  ======  =======  =======  =======  ======
 Clock       Corner  Minimum  Mean     Maximum  Skew
 ==========  ======  =======  =======  =======  ======
-core_clk    ss      5.480    5.655    6.009    0.529
-core_clk    tt      3.064    (none)   3.357    0.293
-core_clk    ff      1.999    2.068    2.154    0.155
-apb_pclk    ss      5.787    5.832    5.849    0.062
-apb_pclk    tt      3.178    (none)   3.215    0.037
-apb_pclk    ff      2.100    2.116    2.128    0.028
+core_clk    ss      3.839    3.998    4.163    0.324
+core_clk    tt      2.133    2.225    2.329    0.196
+core_clk    ff      1.392    1.455    1.526    0.134
+apb_pclk    ss      4.029    4.082    4.104    0.075
+apb_pclk    tt      2.226    2.259    2.263    0.037
+apb_pclk    ff      1.479    1.503    1.505    0.026
 ==========  ======  =======  =======  =======  ======
 
-The ss and ff rows come from ``make clock_report`` (all registers and
-lockup latches). The tt rows give the rising-edge range of the timing
-model's clock tree, which ``make check_timing_models`` compares with flat
-timing; the mean at tt is not reported.
+Release 1.1 had a mean ``core_clk`` insertion of 5.655 ns at ss and
+2.068 ns at ff. The ratio of the corners changed little (2.73 to 2.75),
+but the hub's tree must be balanced again to these figures at each corner,
+not scaled from one. The timing models carry the same insertion
+(``make check_timing_models`` compares it with flat timing).
 
 The port budgets (3.8 ns input delay on the sample frame, 4.2 ns output
 delay on the loudspeaker frame, 10 ns each way on APB) count from the mean
@@ -149,18 +146,18 @@ Twelve chains run from ``scan_in[11:0]`` to ``scan_out[11:0]``, with
 =====  =====  ==========================
 Chain  Flops  Clocks
 =====  =====  ==========================
-0      1009   ``core_clk``
-1      1008   ``core_clk``
-2      1008   ``core_clk``
-3      1008   ``core_clk``
-4      1008   ``core_clk``
-5      1012   ``core_clk``
-6      1020   ``apb_pclk``, then ``core_clk``
-7      1008   ``core_clk``
-8      1008   ``core_clk``
-9      1008   ``core_clk``
-10     1008   ``core_clk``
-11     1008   ``core_clk``
+0      1010   ``core_clk``
+1      1010   ``core_clk``
+2      1010   ``core_clk``
+3      1010   ``core_clk``
+4      1010   ``core_clk``
+5      1009   ``core_clk``
+6      1009   ``apb_pclk``, then ``core_clk``
+7      1009   ``core_clk``
+8      1009   ``core_clk``
+9      1009   ``core_clk``
+10     1009   ``core_clk``
+11     1009   ``core_clk``
 =====  =====  ==========================
 
 Chain 6 passes from ``apb_pclk`` flops to ``core_clk`` flops through the
@@ -168,6 +165,51 @@ lockup latch ``scan_lockup``. Shift runs at 25 MHz (40 ns) on both clocks
 from one source. ``scan_en`` enables every clock gate, and ``scan_mode``
 bypasses the reset synchronizers. ``make scan_check`` shifts a random
 pattern through every chain of the final netlist.
+
+Spare cells
+-----------
+
+The layout carries 142 groups of spare cells for a metal-only fix, placed
+so that every row has a group within 200 um. A group holds three
+``sdfrtp_1`` flops, ``a32o_1``, ``a21o_1``, ``and2b_1``, ``or2_1``, two
+``mux2_1``, ``mux4_1`` and ``buf_4``, 1,562 spares in all, with five
+``conb_1`` tie cells. Every spare input is on the low output of a tie cell
+of its group, at most eight inputs to a tie, and every output is open. The
+spare flops have ``CLK``, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` tied
+low, so they are on no scan chain and no clock tree.
+
+``views/kyle_rnc_spares.txt`` lists each spare: instance, master, place in
+um, orientation and group. ``make check_spares`` holds the final DEF to the
+table and fails on a spare that is missing, moved or connected.
+
+To use a spare in a fix:
+
+- Take the nearest group from the table, move the inputs that the fix
+  needs from the tie net to their signals, and connect the output. The
+  tie cells' high outputs are open, so an input can be tied high too: an
+  ``and2b_1`` with ``B`` high is an inverter, an ``a21o_1`` with ``B1``
+  low an AND gate, and a flop with ``RESET_B`` high has no reset.
+- A spare flop takes its clock from the nearest leaf net of its domain,
+  after the gate for a gated register. Some taps of the tree have no
+  ungated registers, so the nearest ungated leaf can be about 300 um away.
+  Time the result, and drive a long clock wire through a spare ``buf_4``
+  if its slew needs it.
+- The spares, the tie cells and their nets are held against repair in the
+  layout database. ``flow/eco.tcl`` works on the routed layout; a patch
+  lifts the hold on what it rewires (``eco/revision/netlist.tcl`` shows
+  how) and the ECO's own sign-off configuration leaves the used spares out
+  of the spare check.
+
+Revision
+--------
+
+``ID.REVISION`` comes from eight tie cells, ``u_apb.g_revision[b].u_tie``
+for bit b. The bit's wire is on the cell's ``LO`` output for 0 and on
+``HI`` for 1, so 0x01 has bit 0 on ``HI`` and bits 7 to 1 on ``LO``. A new
+revision moves a bit's wire to the other output of the same cell, on metal
+alone. ``eco/revision/netlist.tcl`` is such a patch for bit 1 (0x03); it
+was run on the 1.2 layout with ``make eco`` as a trial and is not part of
+any release.
 
 SRAMs and estimates
 -------------------
@@ -263,6 +305,8 @@ File                             Use                                      Checke
 ``kyle_rnc_pins.txt``            one row per pin: order along its edge,   ``make check_pin_order``
                                  name, edge, layer, centre
 ``kyle_rnc_reserved_tracks.txt`` reserved met4 tracks and stretches       written from the routed layout
+``kyle_rnc_spares.txt``          one row per spare cell: instance,        ``make check_spares``
+                                 master, place, orientation, group
 ================================ =======================================  =============================
 
 What the checks leave out:

@@ -527,17 +527,17 @@ floorplan (``reports/floorplan.rpt``), in um:
 =========================  ===============================================
 Feature                    Place
 =========================  ===============================================
-``core_clk`` pin           (2171.9, 0), south edge, met2
+``core_clk`` pin           (2173.3, 0), south edge, met2
 ``apb_pclk`` pin           (0, 2544.9), west edge, met3
-gap centres (x)            1057.6 (columns 1-2), 1890.7 (2-3),
-                           2698.8 (3-4)
-bands (x)                  20.2-1057.6, -1890.7, -2698.8, -3491.9:
+gap centres (x)            1059.9 (columns 1-2), 1893.0 (2-3),
+                           2701.1 (3-4)
+bands (x)                  20.2-1059.9, -1893.0, -2701.1, -3494.2:
                            one macro column each, cut at the gap centres
 channels (y, centre)       C0 south strip 194.8, C1 879.3 (rows 1-2),
                            C2 1476.1 (rows 2-3), C3 2055.7 (rows 3-4),
                            C4 2588.7 (north)
-centre of the macro grid   (1890.7, 1476.1): middle gap, middle channel
-branch points              (1057.6 or 2698.8, 879.3, 1476.1 or 2055.7):
+centre of the macro grid   (1893.0, 1476.1): middle gap, middle channel
+branch points              (1059.9 or 2701.1, 879.3, 1476.1 or 2055.7):
                            the outer gaps at the channels above rows 1, 2
                            and 3
 =========================  ===============================================
@@ -595,11 +595,11 @@ Trunk, branches and taps
   on every clock cell is kept from resizing (``set_dont_touch``) and the
   planned ones stay where the plan put them (FIRM).
 
-With the present placement there are 49 taps (15 in the strip, 8 above
-row 1, 14 in the middle channel, 10 above row 3 and 2 in the north
-channel) of 42 to 476 sinks, 10 quadrant drivers, 49 branch drivers, 40
-ungated roots, 19 copies of the lane gate and 27 of the output-filter gate
-(the originals among them), and 86 root nets under ``core_clk``
+In the release layout (run r17) there are 50 taps (15 in the strip, 8
+above row 1, 14 in the middle channel, 11 above row 3 and 2 in the north
+channel) of 37 to 385 sinks, 10 quadrant drivers, 50 branch drivers, 41
+ungated roots, 21 copies of the lane gate and 27 of the output-filter gate
+(the originals among them), and 89 root nets under ``core_clk``
 (``logs/cts.log`` lists each tap with its sinks). The enable nets now reach
 up to 27 gates across the die; repair buffers them. The enable is timed to
 the gate's clock at its tap, about 1.9 ns before the registers at ss
@@ -629,13 +629,13 @@ branch to tap, C0 or C2    1,014    0.167      0.53        0.28       1.80
 A second stage at the middle of the trunk would halve its load but add a
 driver's own 0.17 ns and slew, and cost about 0.25 ns in all, so the plan
 drives the trunk in one stage (``cts_trunk_stages`` 1). The estimate of
-0.49 ns of slew for it did not hold: on the routed and extracted layout
-the trunk reached 0.77 ns at ss at the quadrant drivers' inputs, over the
-design's 0.75 ns, and with ``T1`` (``cts_trunk_stages`` 2) the latest
-branch came 0.35 ns later on global routes (run r16). This is open: the
-trunk wants a rule of double spacing on met3 and met4, which lowers its
-coupling capacitance without a stage, or a place for ``T1`` that costs
-less.
+0.49 ns of slew for it did not hold at the router's minimum spacing: on
+the routed and extracted layout of run r16 the trunk reached 0.77 ns at ss
+at the quadrant drivers' inputs, over the design's 0.75 ns, and with
+``T1`` the latest branch came 0.35 ns later. The trunk net is therefore
+routed at twice the minimum spacing (``cts_trunk_spacing``), which takes
+off most of its coupling capacitance without a stage. In run r17 no pin
+breaks the slew limit.
 
 Below the tap the latest branch is a gated one: the gate (``sdlclkp_4``,
 0.35 ns into one root buffer) and the builder's subtree. With clusters of
@@ -650,13 +650,15 @@ builder's part does, and the balance pads every branch to the latest, so a
 change of placement that leaves the plan alone moves the mean by what it
 moves the latest tap subtree, a tenth or two of its 1.3 ns.
 
-Measured (run r16, on global routes at ss): mean insertion 3.650 ns, 3.546
-to 3.776 ns over all 11,950 sinks with the SRAM clock pins, 0.230 ns of
-skew; 1.459 ns at ff; 115 ps of clock slew at tt; on the extracted final
-layout 3.899 ns and 0.350 ns of skew at ss, 1.412 ns at ff, 116 ps at tt; 1,929 cells under
-``core_clk``, 7 to 10 from pin to sink. A placement drawn with another
-seed gave 3.840 ns: the mean follows the single latest branch, so it moved
-by 0.19 ns, within the 0.2 ns allowed but with little to spare.
+Measured on the extracted final layout of run r17, over all 11,950 sinks
+with the SRAM clock pins: mean insertion 3.998 ns at ss (3.839 to
+4.163 ns), 0.324 ns of skew, 1.455 ns at ff with 0.134 ns of skew, and at
+most 106 ps of clock slew at tt; 1,642 cells under ``core_clk``, 7 to 10
+from pin to sink. The mean meets the 4.0 ns target by 2 ps. A placement
+drawn with another seed and the same plan gave a mean of 3.982 ns, which
+moved by 0.016 ns, but a skew of 0.536 ns: the skew, unlike the mean, is
+not held by the plan, since it follows the builder's subtrees and the
+balance of each placement (run r17).
 
 Slew: the planned stages are meant to keep under 0.75 ns at ss on trunk
 nets (see above for the trunk itself), and the builder holds register clock pins to

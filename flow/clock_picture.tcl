@@ -60,5 +60,5 @@ puts "clock picture: $stage, [llength $planned_nets] planned nets, [llength $pla
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 gui::fit
-save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 2400 \
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 1200 \
     [file normalize $build_dir/clock_tree.png]

@@ -211,3 +211,32 @@ the fix.
      - not recorded
      - not recorded
      - ``r16_planned_clock_tree.rst``
+   * - r17a release 1.2, ``make signoff --record`` at ``6c2497b``
+     - GDS from an empty build; every sign-off check with ``frozen``
+       against the 1.1 frame; every own check; views; core_clk 3.998 ns
+       mean, 0.324 ns skew at ss
+     - +0.416
+     - 0
+     - +0.085 (ff)
+     - 0
+     - 0 router, 0 deck
+     - 1,028,008
+     - ``r17_release_1_2.rst``
+   * - r17b placement seed 2 of r17a's flow (before the port-buffer fix)
+     - routed and extracted; core_clk 3.982 ns mean, 0.536 ns skew at ss
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 0 router
+     - not recorded
+     - ``r17_release_1_2.rst``
+   * - r17d revision 0x03 by ECO on the r17a layout (trial)
+     - ECO routed and extracted; 0 cells added, removed, moved or resized
+     - +0.415 (flow)
+     - 0
+     - +0.084 (ff, flow)
+     - not recorded
+     - 0 router
+     - not recorded
+     - ``r17_release_1_2.rst``

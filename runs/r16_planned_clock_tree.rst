@@ -31,7 +31,8 @@ channel), quadrant drivers there, branch drivers at the outer gaps, one
 branch wire to each tap. Taps sit in the channels, one for each column
 band in each channel, cut into sub-bands above ``cts_tap_most`` sinks.
 Every tap carries an ungated root and a copy of each gate that has at least
-32 registers there (same ``GATE`` and ``SCE`` nets). The tree builder runs
+``cts_gate_clone_least`` registers there (32 at first, 8 from A8), with the
+same ``GATE`` and ``SCE`` nets. The tree builder runs
 on the root nets alone (``-clk_nets``). The branches are then balanced:
 each root net's mean arrival is measured at ss, and the early ones get
 delay cells at their roots and a trim of root, pad and first-buffer sizes.
@@ -248,14 +249,10 @@ What failed
 Not done
 --------
 
-A double-spacing rule on the trunk nets, which would lower the trunk's
-coupling capacitance and its slew without a stage, was not tried for want
-of time (the builder's rules had crashed repair before). The build folder
-``build/kyle_rnc`` holds A9's layouts after this run; A8b's final layout,
-extracted wires and reports are in ``build/r8b_keep``, its tree and
-shift-hold databases in ``build/r8_keep``. The equivalence and scan checks were not rerun on the 46 gates: every copy's
-``GATE`` pin traces through buffers alone to the one enable driver of its
-original (``_094101_`` for the lanes, ``remap48109`` for the output
-filter, after repair) and its ``SCE`` to ``scan_en``, checked on
-``grouted.odb``.
-
+A double-spacing rule on the trunk net, which lowers the trunk's coupling
+capacitance and its slew without a stage, was not tried in this run; the
+release run r17 carries it. The equivalence and scan checks were not rerun
+on the 46 gates here: every copy's ``GATE`` pin traces through buffers
+alone to the one enable driver of its original and its ``SCE`` to
+``scan_en``, checked on the global-route database. r17 runs both checks on
+the release layout.
