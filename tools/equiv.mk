@@ -1,11 +1,18 @@
 # EQUIVALENCE
-# The final netlist against the RTL, with the SRAM macros as boxes compared at
-# their pins. Scan is held off (scan_en and scan_mode at 0), and scan_out, which
+# The final netlist against the RTL in two proofs: the synthesized netlist
+# against the RTL, and the final netlist against the synthesized one. Each
+# shows that every power-up of its candidate acts as some power-up of its
+# golden, so the two together show it for the final netlist and the RTL. In
+# one proof the copies of the clock gates that the clock tree places at its
+# taps broke the ladder of synthesis stages: 598 compare points in the lane
+# multipliers had no answer after 600 s. Apart, the proofs took 29 s and
+# 13 s. The SRAM macros are boxes compared at their pins. Scan is held off (scan_en and scan_mode at 0), and scan_out, which
 # the RTL ties low, is taken off both sides. The checker refuses paths through
 # a symbolic link and inputs beside its job file, so each run works in the real
 # path of its folder and reads its inputs from in/ below it.
 EQUIV_DIR       = $(BUILD)/equiv
 EQUIV_NETLIST   = $(BUILD)/final.v
+EQUIV_SYNTH     = $(BUILD)/synth.v
 EQUIV_STAGES    = $(BUILD)/synth_stages
 EQUIV_MACRO     = sky130_sram_2kbyte_1rw1r_32x512_8
 EQUIV_BOXES     = 15
@@ -53,17 +60,54 @@ hints: ['in/stages']
 endef
 export EQUIV_JOB
 
-# Reference, netlist copy and job file in folder $(1)
+# Final netlist against the synthesized one: both are cells of the library,
+# so no stage hints are needed.
+define EQUIV_GATE_JOB
+input_paths:
+  - ['in/synth.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(DESIGN)'
+verilog_design2_top: '$(DESIGN)'
+liberty_files:
+  - '$(EQUIV_CELL_LIB)'
+  - '$(EQUIV_SRAM_LIB)'
+mode: replace
+golden_x: free
+clock: ['core_clk', 'apb_pclk']
+constants: {scan_en: 0, scan_mode: 0}
+control_rule: off
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+threads: $(THREADS)
+budget_wall_s: $(EQUIV_SEARCH_S)
+budget_rss_gb: $(EQUIV_MEMORY_GB)
+endef
+export EQUIV_GATE_JOB
+
+# Reference, netlist $(2) and job file in folder $(1)
 define equiv_inputs
-	@test -f $(EQUIV_NETLIST) || { echo "EQUIV FAIL: $(EQUIV_NETLIST) is missing"; exit 1; }
+	@test -f $(2) || { echo "EQUIV FAIL: $(2) is missing"; exit 1; }
 	@test -f $(EQUIV_STAGES)/ladder.txt || { echo "EQUIV FAIL: synthesis stages $(EQUIV_STAGES) are missing"; exit 1; }
 	rm -rf $(1) && mkdir -p $(1)/in
 	cp -r $(EQUIV_STAGES) $(1)/in/stages
 	gatesyn ref --top $(DESIGN) --lib $(EQUIV_CELL_LIB) --lib $(EQUIV_SRAM_LIB) --blackbox $(EQUIV_MACRO) \
 	    --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_FILES) \
 	    > $(1)/ref.log 2>&1 || { tail -n 20 $(1)/ref.log; echo "EQUIV FAIL: no reference"; exit 1; }
-	python3 tools/equiv/prepare_netlist.py $(EQUIV_NETLIST) $(1)/in/net.v --remove-port scan_out
+	python3 tools/equiv/prepare_netlist.py $(2) $(1)/in/net.v --remove-port scan_out
 	printf '%s\n' "$$EQUIV_JOB" > $(1)/job.yaml
+endef
+
+# Synthesized netlist as the golden, final netlist and job file in folder $(1).
+# The boxes file comes from the reference of the first proof.
+define gate_inputs
+	@test -f $(EQUIV_NETLIST) || { echo "EQUIV FAIL: $(EQUIV_NETLIST) is missing"; exit 1; }
+	@test -f $(EQUIV_SYNTH) || { echo "EQUIV FAIL: $(EQUIV_SYNTH) is missing"; exit 1; }
+	@test -f $(EQUIV_DIR)/rtl_synth/in/ref.v.boxes || { echo "EQUIV FAIL: no boxes file, run make equiv first"; exit 1; }
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(EQUIV_DIR)/rtl_synth/in/ref.v.boxes $(1)/in/
+	python3 tools/equiv/prepare_netlist.py $(EQUIV_SYNTH) $(1)/in/synth.v --remove-port scan_out
+	python3 tools/equiv/prepare_netlist.py $(EQUIV_NETLIST) $(1)/in/net.v --remove-port scan_out
+	printf '%s\n' "$$EQUIV_GATE_JOB" > $(1)/job.yaml
 endef
 
 # Run in folder $(1); the verdict script reads the report
@@ -74,10 +118,13 @@ endef
 
 .PHONY: equiv equiv_bad
 equiv:
-	$(call equiv_inputs,$(EQUIV_DIR)/pass)
-	$(call equiv_run,$(EQUIV_DIR)/pass,--expect equivalent)
+	$(call equiv_inputs,$(EQUIV_DIR)/rtl_synth,$(EQUIV_SYNTH))
+	$(call equiv_run,$(EQUIV_DIR)/rtl_synth,--expect equivalent)
+	$(call gate_inputs,$(EQUIV_DIR)/synth_final)
+	$(call equiv_run,$(EQUIV_DIR)/synth_final,--expect equivalent)
 
-# Bad case: one gate in front of an APB register flop changes function. Faults
+# Bad case: one gate in front of an APB register flop of the final netlist
+# changes function, and the second proof must find it. Faults
 # there reach apb_prdata or apb_irq within a few transfers, so the checker
 # finds a trace in seconds. A fault deep in a lane ended with no answer after
 # 8 minutes, which this target counts as a failure.
@@ -85,7 +132,7 @@ EQUIV_FAULT_FLOPS = u_apb.
 EQUIV_FAULT_SEED  = 1
 
 equiv_bad:
-	$(call equiv_inputs,$(EQUIV_DIR)/bad)
+	$(call gate_inputs,$(EQUIV_DIR)/bad)
 	python3 tools/equiv/plant_fault.py $(EQUIV_DIR)/bad/in/net.v $(EQUIV_DIR)/bad/in/net.v \
 	    --flops $(EQUIV_FAULT_FLOPS) --seed $(EQUIV_FAULT_SEED) --record $(EQUIV_DIR)/bad/planted.txt
 	$(call equiv_run,$(EQUIV_DIR)/bad,--expect different --cell "$$(cat $(EQUIV_DIR)/bad/planted.txt)")
