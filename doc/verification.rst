@@ -138,18 +138,25 @@ three survivors are all of them but the ``rnc_update`` one:
 Gate level and equivalence
 --------------------------
 
-- Sign-off's ``gatesim`` ran the six bench runs on the synthesized and the
-  final netlist, each from three random start states and from all ones, and
-  all passed in r10.
-- Sign-off's ``equiv`` proved the final netlist equal to the synthesized one,
-  and its ``rtl`` check the synthesized netlist equal to the RTL, with 1,332 of
-  37,425 compare points (registers of the lane multipliers) resting on 20,000
-  random cycles rather than a proof.
+- Sign-off's ``gatesim`` ran the eight bench runs on the synthesized and
+  the final netlist, each from three random start states and from all ones,
+  and all passed in r17a.
+- Sign-off's ``equiv`` proved the final netlist equal to the synthesized one
+  (every register's next state, clock, edge and reset), and its ``rtl``
+  check the synthesized netlist equal to the RTL, with 1,369 of 37,473
+  compare points (registers of the lane multipliers) resting on 20,000
+  random cycles rather than a proof (r17a).
 - ``make equiv`` proves the final netlist equal to the RTL with the team's
-  equivalence checker in mode replace, scan held off, the SRAMs compared at
-  their pins and the synthesis stages as hints (none of which the checker
-  believes). ``make equiv_bad`` changes one gate in front of an APB register
-  flop and must end in a difference. Both run in CI.
+  equivalence checker in mode replace, scan held off and the SRAMs compared
+  at their pins, in two proofs: the synthesized netlist against the RTL,
+  with the synthesis stages as hints (none of which the checker believes),
+  and the final netlist against the synthesized one. Mode replace composes,
+  so the two show it for the final netlist. A single proof of the final
+  netlist against the RTL left 598 points in the lane multipliers without
+  an answer after 600 s once the clock gates were copied to the taps of
+  the planned tree (r17). ``make equiv_bad`` changes one gate in front of
+  an APB register flop of the final netlist and the second proof must end
+  in a difference. Both run in CI.
 - ``make scan_check`` shifts a random pattern through all 12 chains of the
   final netlist in Verilator; ``make scan_check_bad`` cuts chain 3 short by a
   flop and must fail.
