@@ -203,7 +203,7 @@ the fix.
      - ``r15_release_1_1.rst``
    * - r16 planned clock tree (A8b), on the placement of 1.1
      - routed and extracted; core_clk 3.899 ns mean, 0.350 ns skew at ss;
-       0.77 ns of slew on the trunk against 0.75 (open)
+       0.77 ns of slew on the trunk against 0.75 (fixed in r17)
      - +0.134
      - 0
      - +0.080 (ff)
@@ -215,6 +215,16 @@ the fix.
      - GDS from an empty build; every sign-off check with ``frozen``
        against the 1.1 frame; every own check; views; core_clk 3.998 ns
        mean, 0.324 ns skew at ss
+     - +0.416
+     - 0
+     - +0.085 (ff)
+     - 0
+     - 0 router, 0 deck
+     - 1,028,008
+     - ``r17_release_1_2.rst``
+   * - r17c release 1.2, ``signoff run --release`` at ``1fd2ea1`` on a
+       clean checkout's layout (equal to r17a's), own checks at ``7bfceb2``
+     - every sign-off check with the release bars; every own check
      - +0.416
      - 0
      - +0.085 (ff)
