@@ -68,8 +68,9 @@ read as 0 and ignore writes. Addresses outside this table complete with
 =======  ===============  ======  ===========  ===========================================
 Offset   Name             Access  Reset        Fields
 =======  ===============  ======  ===========  ===========================================
-0x000    ``ID``           RO      0x524E4301   bits 31:8 block code 0x524E43,
-                                               bits 7:0 ``REVISION``
+0x000    ``ID``           RO      0x524E4302   bits 31:8 block code 0x524E43,
+                                               bits 7:0 ``REVISION`` (0x01 before
+                                               release 1.3)
 0x004    ``CTRL``         RW      0            bit 0 ``FILTER_EN``, bit 1 ``ADAPT_EN``,
                                                bits 7:4 ``SPK_MUTE`` (release 1.1)
 0x008    ``STEP``         RW      0            bits 14:0 ``MU``, bits 19:16 ``DSHIFT``,
@@ -130,8 +131,8 @@ A core reset does not clear the weights. Software clears them with
 Revision
 --------
 
-``ID.REVISION`` (bits 7:0) is 0x01 in releases 1.0, 1.1 and 1.2. From release
-1.2 on, each of its bits comes from one output of its own tie cell
+``ID.REVISION`` (bits 7:0) is 0x01 in releases 1.0, 1.1 and 1.2, and 0x02
+in release 1.3, whose tie cells were rewired on metal. From release 1.2 on, each of its bits comes from one output of its own tie cell
 (``u_apb.g_revision[b].u_tie``), whose other output holds the other value
 beside it, so a later metal-only change can give the block a new revision
 without new base layers. Software reads ``REVISION`` to tell metal revisions
@@ -185,14 +186,67 @@ A pass that completes a commit sweep (see the specification's Commit and pass
 handover) multiplies with the weights that the sweep writes, so a held
 loudspeaker's filter uses its unchanged weights in that frame too.
 
-The hop's deltas for a muted loudspeaker are still computed, from frames in
-which it was silent, and are dropped only by a commit that holds it. So the
-first commit after the mute is cleared applies one step of the normal size
-that was computed while the loudspeaker was silent, and so may the one after
-it, whose frames reach back into the mute through the secondary paths. To
-avoid those steps, software clears ``SPK_MUTE`` in the write that clears
-``ADAPT_EN``, which abandons the hop in flight, and sets ``ADAPT_EN`` again
-after two hop ends.
+Hold after the mute is cleared (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hop's deltas for loudspeaker k depend on k's drives only through the
+microphone samples, which carry k's sound through the secondary paths (see
+the specification's Hold after a mute). The drive of frame j reaches the
+microphone samples of frames j+1 to j+65, and the hop ending at frame n uses
+the microphone samples of frames n-63 to n. A frame whose drive mask mutes
+k is called a muted frame of k. From release 1.3 the commit of the hop ending
+at frame n holds loudspeaker k when either holds:
+
+- ``SPK_MUTE`` bit k is set in the core at the commit start (as in 1.1 and
+  1.2);
+- any of frames n-128 to n-1 is a muted frame of k.
+
+Every muted frame therefore holds exactly the commits of the next two hop
+ends after it, wherever it lies in its hop, and the hold ends with the
+commit of the second hop end after the last muted frame. Frames with
+``n mod 64 = 63`` count as hop ends for this rule from frame 0, also before
+frame 255 where no hop runs, so a mute in the first 255 frames holds only
+the hops that its drives reach. No commit applies to loudspeaker k a delta
+computed from the microphone samples of frames that a muted drive reached.
+The references and the secondary paths do not depend on the drives, so no
+other history carries the mute. A held commit drops the deltas and the
+leakage of k, as the mute's hold does, and the other loudspeakers are
+committed as before.
+
+In release 1.2 and earlier only the first rule applies. There the first
+commit after the mute is cleared applies one step of the normal size that
+was computed while the loudspeaker was silent, and so may the one after
+it. Software for those releases avoids the steps by clearing ``SPK_MUTE`` in
+the write that clears ``ADAPT_EN``, which abandons the hop in flight, and
+setting ``ADAPT_EN`` again after two hop ends. Release 1.3 needs no such
+step, and the old sequence still works there.
+
+==============================================  =================================================
+Case (release 1.3)                              Commits that hold loudspeaker k
+==============================================  =================================================
+Mute set and cleared between two commit         the commits of the next two hop ends after the
+starts, shorter than a hop                      last muted frame; with the mute inside hop n's
+                                                frames, the hops ending at n and n+64
+Mute cleared while a commit sweep runs          the running sweep keeps the hold that it
+                                                started with; then the next two hop ends after
+                                                the last muted frame
+Mute set again while the extended hold runs     every commit that starts while muted, then the
+                                                next two hop ends after the new last muted frame
+Two loudspeakers cleared at different times     each loudspeaker by its own muted frames
+``CMD.CLEAR`` while a loudspeaker is held       every weight is written 0; held commits after it
+                                                keep k's weights at 0; the count of hop ends
+                                                is not changed
+``ADAPT_EN`` cleared and set again              hop ends count whether or not a hop runs, so a
+                                                hop skipped while adaptation was off uses up its
+                                                place in the count
+Core reset                                      no hold is left: the count restarts with frame
+                                                0, and no frame before the reset reaches a hop
+APB reset                                       the core's copies of ``SPK_MUTE`` return to 0,
+                                                and the count from the last muted frame runs on
+``WIN_DATA`` write to a held loudspeaker        the word is written; every held commit keeps
+                                                it, and passes multiply it (the loudspeaker is
+                                                driven once its drive mask no longer mutes it)
+==============================================  =================================================
 
 The mute has no effect on anything else:
 
@@ -258,7 +312,8 @@ Hop end while the previous hop runs             hop skipped, ``HOP_OVERRUN`` set
                                                 (``FILTER_EN``, ``SPK_MUTE`` drive mask)
 ``SPK_MUTE`` set or cleared during a commit     the running sweep keeps the value that it
                                                 started with; the drive mask changes at the
-                                                next frame
+                                                next frame; from release 1.3 the next two hop
+                                                ends after the last muted frame are held
 ``CMD.CLEAR`` with a loudspeaker muted          every weight is written 0
 ``ADAPT_EN`` cleared during phases 1 to 3       the hop is abandoned at once, without commit
 ``ADAPT_EN`` cleared during a commit            the commit completes
@@ -289,7 +344,9 @@ Case                            Outcome
                                 flag is set. The core's copies of
                                 ``SPK_MUTE`` are reset to 0, so no loudspeaker
                                 is muted after the release until software
-                                writes ``CTRL`` again. Events of the core's earlier state
+                                writes ``CTRL`` again. From release 1.3 the
+                                hold after a mute is cleared as well.
+                                Events of the core's earlier state
                                 are stale, so none survives. An access to ``CMD``
                                 or ``WIN_DATA`` that is waiting or arrives while
                                 the core is in reset completes at once with
@@ -308,7 +365,9 @@ Case                            Outcome
                                 0) are then sent to the core before the first
                                 access completes, and the core's mute copies
                                 return to 0 with them. A commit already running
-                                keeps the hold that it started with. The core
+                                keeps the hold that it started with. From
+                                release 1.3 the hold after the last muted
+                                frame runs on (see Loudspeaker mute). The core
                                 keeps its history and weights.
 Both together                   as each alone. ``CORE_RESET`` is set if the core
                                 reset is still seen after the APB reset ends.

@@ -402,6 +402,65 @@ register whose load enable it shares. The new delay lies on the delta and
 leakage enable (one select and one gate on a path of one cycle) and on the
 drive registers' load term. Hop and speaker latency do not change.
 
+Hold after a mute (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In 1.1 and 1.2 the hold is taken at the commit start only, so a commit that
+starts after the mute is cleared applies deltas computed while the
+loudspeaker was silent. Release 1.3 extends the hold to every commit whose
+deltas the mute reached. We derive the extent from the data flow of the
+hop ending at frame n (Algorithm):
+
+- The references ``x_r`` (frames n-255 to n) are accelerometer signals, and
+  the secondary paths ``S_km`` are loaded by software. Neither depends on
+  the drives, so the filtered references carry no trace of a mute.
+- The error block holds microphone frames n-63 to n. A drive leaves the
+  block after its frame's samples were taken, so the drive of frame j
+  reaches the microphones from frame j+1 on, and a secondary path,
+  including its delay, fits within 66 samples (Gradient constraint), so it
+  reaches them up to frame j+65.
+- A muted frame j therefore reaches the hop ending at n exactly when
+  ``j+1 <= n`` and ``n-63 <= j+65``, that is for ``j < n <= j+128``.
+
+128 frames hold exactly two hop ends, so a muted frame reaches the hops of
+the next two hop ends after it, whatever its place in its hop. The count
+starts at each muted frame and ends with the second hop end after the last
+one. The commit of the hop ending at n holds loudspeaker k if k is muted in
+the core at the commit start, as before, or if any of frames n-128 to n-1
+was a muted frame of k. Hop ends are counted from frame 0 by
+``n mod 64 = 63``, before frame 255 too, so that the rule is the same
+for every frame.
+
+``rnc_seq`` keeps three flops a loudspeaker, on the ungated core clock and
+reset by the core reset, and updates them at each accepted frame with the
+frame's mute bit (the value that the frame copy takes):
+
+=====================  ==========================================================
+Register               At an accepted frame
+=====================  ==========================================================
+``mute_seen[k]``       a muted frame since the last hop end: set by a muted
+                       frame, cleared at a hop end that is not muted
+``mute_seen_last[k]``  a muted frame in the 64 frames before that: takes
+                       ``mute_seen`` at a hop end
+``mute_hold[k]``       hold for the hop that ended last: takes
+                       ``mute_seen | mute_seen_last`` at a hop end
+=====================  ==========================================================
+
+A hop end is an accepted frame with ``frame_number[5:0] = 63``. At the hop
+end of frame n, ``mute_seen`` covers frames n-64 to n-1 and
+``mute_seen_last`` frames n-128 to n-65, so ``mute_hold`` is the rule's
+second term for that hop. The commit of that hop starts within its 26,500
+cycle latency, before the next hop end 64 frames later, and the commit copy
+takes ``spk_mute | mute_hold``. Passes, drives and the clear are unchanged.
+
+The change is made on the 1.2 layout on metal alone, from its spare cells.
+The logic maps onto one spare group a loudspeaker (three spare flops, an
+``and2b`` and an ``a21o`` for ``mute_seen``, two ``mux2`` for the loads at
+the hop end and an ``or2`` for their input), one gate a loudspeaker ahead of
+the commit copy, and three gates in the frame number's fan-out for the hop
+end. ``ID.REVISION`` goes to 0x02 by moving bits 0 and 1 between the outputs
+of their tie cells.
+
 Clocks, modes and resets
 ------------------------
 
