@@ -176,7 +176,9 @@ the other settings, and the core takes them into use in two places:
   a ``WIN_DATA`` transfer, the core can still be serving that access for up
   to about 34 us, and the settings follow within 1 us after it completes.
 - The weight hold is taken at the start of each hop's commit sweep, with
-  ``LEAK``. The whole sweep, and a pass that completes it, uses that one
+  ``LEAK``. From release 1.3 this is the first of two terms of the hold
+  (see Hold after the mute is cleared), and the bounds below give when a
+  write reaches that term. The whole sweep, and a pass that completes it, uses that one
   value, so every held word is held and no other. A ``CTRL`` write that
   completes 1 us or more before the ``smp_valid`` of a hop's last frame
   applies to that hop's commit. One that completes after that hop's
@@ -224,9 +226,10 @@ step, and the old sequence still works there.
 ==============================================  =================================================
 Case (release 1.3)                              Commits that hold loudspeaker k
 ==============================================  =================================================
-Mute set and cleared between two commit         the commits of the next two hop ends after the
-starts, shorter than a hop                      last muted frame; with the mute inside hop n's
-                                                frames, the hops ending at n and n+64
+Mute set and cleared between two commit         every hop end after the first muted frame up to
+starts, shorter than a hop                      the second after the last one: with muted frames
+                                                within n-63 to n-1 only, the hops ending at n
+                                                and n+64; a muted hop-end frame n adds n+128
 Mute cleared while a commit sweep runs          the running sweep keeps the hold that it
                                                 started with; then the next two hop ends after
                                                 the last muted frame
@@ -243,6 +246,8 @@ Core reset                                      no hold is left: the count resta
                                                 0, and no frame before the reset reaches a hop
 APB reset                                       the core's copies of ``SPK_MUTE`` return to 0,
                                                 and the count from the last muted frame runs on
+A frame within 1 us of the clearing write      the frame counts by the drive mask that it used,
+                                                which ``spk_drv<k>`` shows (0 while muted)
 ``WIN_DATA`` write to a held loudspeaker        the word is written; every held commit keeps
                                                 it, and passes multiply it (the loudspeaker is
                                                 driven once its drive mask no longer mutes it)
@@ -253,7 +258,8 @@ The mute has no effect on anything else:
 - ``CMD.CLEAR`` writes every weight to 0, muted or not.
 - ``WIN_DATA`` reads and writes reach a muted loudspeaker's weights as any
   others. A weight written while its loudspeaker is muted is kept by every
-  hop commit until the mute is cleared. It is multiplied in every pass, and
+  hop commit until the mute is cleared (from release 1.3, until the hold
+  after the mute ends). It is multiplied in every pass, and
   drives loudspeaker k once the mute is cleared.
 - With ``FILTER_EN`` at 0 every drive is 0, muted or not. With ``ADAPT_EN`` at
   0 no hop runs and no weight changes, and ``SPK_MUTE`` keeps its value for
@@ -308,7 +314,9 @@ Frame during a commit or clear sweep            the pass completes the sweep and
 Hop end while the previous hop runs             hop skipped, ``HOP_OVERRUN`` set
 ``STEP``, ``LEAK`` or ``CTRL`` written mid-hop  taken at the next hop start (``MU``, ``DSHIFT``,
                                                 ``GSHIFT``, ``ADAPT_EN`` set), the next commit
-                                                (``LEAK``, ``SPK_MUTE`` hold), the next frame
+                                                (``LEAK``, ``SPK_MUTE`` at the commit start;
+                                                from 1.3 also the frames' drive masks), the
+                                                next frame
                                                 (``FILTER_EN``, ``SPK_MUTE`` drive mask)
 ``SPK_MUTE`` set or cleared during a commit     the running sweep keeps the value that it
                                                 started with; the drive mask changes at the

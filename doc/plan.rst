@@ -432,34 +432,61 @@ was a muted frame of k. Hop ends are counted from frame 0 by
 for every frame.
 
 ``rnc_seq`` keeps three flops a loudspeaker, on the ungated core clock and
-reset by the core reset, and updates them at each accepted frame with the
-frame's mute bit (the value that the frame copy takes):
+reset by the core reset. A hop end is an accepted frame with
+``frame_number[5:0] = 63``.
 
 =====================  ==========================================================
-Register               At an accepted frame
+Register               Update
 =====================  ==========================================================
-``mute_seen[k]``       a muted frame since the last hop end: set by a muted
-                       frame, cleared at a hop end that is not muted
-``mute_seen_last[k]``  a muted frame in the 64 frames before that: takes
-                       ``mute_seen`` at a hop end
-``mute_hold[k]``       hold for the hop that ended last: takes
-                       ``mute_seen | mute_seen_last`` at a hop end
+``mute_seen[k]``       ``(frame_spk_mute[k] | mute_seen[k]) & ~hop_end``: a muted
+                       frame since the last hop end
+``mute_seen_last[k]``  takes ``mute_seen[k]`` at a hop end: a muted frame in the
+                       64 frames before that
+``mute_hold[k]``       takes ``mute_seen[k] | mute_seen_last[k]`` at a hop end:
+                       the hold for the hop that ended last
 =====================  ==========================================================
 
-A hop end is an accepted frame with ``frame_number[5:0] = 63``. At the hop
-end of frame n, ``mute_seen`` covers frames n-64 to n-1 and
-``mute_seen_last`` frames n-128 to n-65, so ``mute_hold`` is the rule's
-second term for that hop. The commit of that hop starts within its 26,500
-cycle latency, before the next hop end 64 frames later, and the commit copy
-takes ``spk_mute | mute_hold``. Passes, drives and the clear are unchanged.
+The frame copy takes a frame's mask in the cycle after the accept, so in the
+cycle of the hop end of frame n ``mute_seen`` covers frames n-64 to n-1, and
+is cleared, and the cycle after it takes frame n's mask. ``mute_seen_last``
+then covers frames n-128 to n-65, and ``mute_hold`` is the rule's second
+term for the hop ending at n. The commit of that hop starts within its
+26,500-cycle latency, before the next hop end 64 frames (at least 65,536
+cycles) later. For loudspeakers 1 to 3 the commit copy takes
+``spk_mute | mute_hold``. Loudspeaker 0's hold joins after the commit copy,
+at the update stage (``spk_hold = commit_spk_mute | mute_hold`` for that
+bit), because the metal-only change found its spare cells there (see
+below). Both give the sweep the same hold, since ``mute_hold`` does not
+change between a hop end and that hop's commit. Passes, drives and the
+clear are unchanged.
 
-The change is made on the 1.2 layout on metal alone, from its spare cells.
-The logic maps onto one spare group a loudspeaker (three spare flops, an
-``and2b`` and an ``a21o`` for ``mute_seen``, two ``mux2`` for the loads at
-the hop end and an ``or2`` for their input), one gate a loudspeaker ahead of
-the commit copy, and three gates in the frame number's fan-out for the hop
-end. ``ID.REVISION`` goes to 0x02 by moving bits 0 and 1 between the outputs
-of their tie cells.
+The change is made on the 1.2 layout on metal alone, from its spare cells
+(``eco/mute_hold/netlist.tcl``):
+
+- The hop end is formed beside the frame number registers from an ``a32o``
+  and a ``mux4`` (three-input ANDs), an ``a21o`` and a ``mux2``, and reaches
+  the four groups through three spare buffers in a chain.
+- Each loudspeaker takes one spare group for its three flops, a ``mux2`` and
+  an ``and2b`` for ``mute_seen``, a ``mux2`` for ``mute_seen_last`` and a
+  ``mux4`` for ``mute_hold``. The frame copy comes from the inverter that
+  already carries it to the output filter, so the ``mux2`` selects on its
+  inverse.
+- The ORs of loudspeakers 1 to 3 stand in the group beside the sequencer and
+  replace ``spk_mute`` at the commit copy's load term. Holds from farther
+  groups come through those groups' buffers.
+- Loudspeaker 0's OR stands beside the update stage's load of its commit
+  copy.
+- ``ID.REVISION`` goes to 0x02 by moving bits 0 and 1 between the outputs of
+  their tie cells.
+
+Only one spare group lies within 200 um of the sequencer's mute registers,
+the next three 250 to 330 um away. A buffer drives about 400 um of wire
+within the 0.75 ns slew limit, and a spare gate about 130 um. With every OR
+ahead of the commit copy, the hop end and the three holds from far groups
+would need one buffer more than the groups in reach hold. Putting
+loudspeaker 0's OR at the update stage frees its group's buffer for the hop
+end, at the cost of an OR on a path of the update stage (see the run
+record).
 
 Clocks, modes and resets
 ------------------------
@@ -807,17 +834,16 @@ flop that the design uses most (10,386 of its 12,113 flops are
 ==============  ==========  =======  ===========
 Cell            Per group   Inputs   Area (um2)
 ==============  ==========  =======  ===========
-``sdfrtp_1``    2           10       62.6
+``sdfrtp_1``    3           15       93.8
 ``a32o_1``      1           5        10.0
 ``a21o_1``      1           3        7.5
-``and2_1``      1           2        6.3
 ``and2b_1``     1           2        7.5
 ``or2_1``       1           2        6.3
-``mux2_1``      1           3        11.3
+``mux2_1``      2           6        22.5
 ``mux4_1``      1           6        26.3
 ``buf_4``       1           1        7.5
 ``conb_1``      5 (ties)             18.8
-Group           10 + 5      34       163.6
+Group           11 + 5      40       200.2
 ==============  ==========  =======  ===========
 
 We add no inverter, NAND or NOR gate. The ``HI`` output of each tie cell is
@@ -826,7 +852,7 @@ inverter, and ``a21o`` with ``B1`` left on its tie is an AND gate. A spare
 flop with ``RESET_B`` on ``HI`` serves as a flop without reset.
 
 Every input of a group is tied to the ``LO`` output of a ``conb_1``, at most
-8 inputs to a tie cell, so 34 inputs take 5 ties. The bound keeps each tie
+8 inputs to a tie cell, so 40 inputs take 5 ties. The bound keeps each tie
 net inside its group and short. The tie cells keep one free site on each
 side against npc.2, as every ``conb_1`` does.
 
@@ -882,11 +908,11 @@ synthesis, so the last row holds the gates of every unit.
 Quantity                        Value         Share
 ==============================  ============  ==============
 Groups                          142
-Spare cells                     1,420         2.10% of 67,740 cells
+Spare cells                     1,562         2.34% of 66,885 cells
 Tie cells                       710
-Spare cell area                 20,610 um2
+Spare cell area                 25,759 um2
 Tie area                        2,665 um2
-Spares and ties                 23,275 um2    0.26% of the core
+Spares and ties                 28,424 um2    0.31% of the core
 ==============================  ============  ==============
 
 The 17 groups for the strips and the east channel take the count just over

@@ -1,8 +1,14 @@
 source flow/lib.tcl
 source flow/rules/clock_layers.tcl
 
+# METAL-ONLY ECO
+# The patch rewires spare cells, tie cells and existing nets of the routed
+# start layout. No cell is added, removed, moved or resized, and fill stays,
+# so the base layers are those of the start. Nothing is repaired: a broken
+# slew, capacitance, setup or hold limit stops the stage, and the patch must
+# bring its own spare buffers.
 read_views $repair_corners
-foreach name {ECO_START ECO_PATCH ECO_START_CHAINS} {
+foreach name {ECO_START ECO_PATCH ECO_START_CHAINS ECO_START_SPARES} {
     if {![info exists ::env($name)]} {
         error "$name is not set"
     }
@@ -16,30 +22,38 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-log_step "padding on [apply_padding] masters"
 
 # START STATE
-# Every cell of the routed start, its place and status, and every net with
-# its wiring. Fill is taken out and put back at the end.
-remove_fillers
 set start_cells [dict create]
 foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [list [$inst getPlacementStatus] {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
-set start_nets [dict create]
-foreach net [$block getNets] {
-    dict set start_nets [$net getName] 1
-}
-log_step "start: [dict size $start_cells] cells, [dict size $start_nets] nets"
+log_step "start: [dict size $start_cells] cells, [llength [$block getNets]] nets"
 global_route -start_incremental
 
+# SPARE TABLE
+# The spare insertion's table of the start: instance, master, place, group.
+set spare_master [dict create]
+set spare_group [dict create]
+set group_members [dict create]
+set spare_file [open $::env(ECO_START_SPARES)]
+gets $spare_file
+while {[gets $spare_file line] >= 0} {
+    lassign $line name master x y orient group
+    dict set spare_master $name [regsub {^sky130_fd_sc_hd__} $master {}]
+    dict set spare_group $name $group
+    dict lappend group_members $group $name
+}
+close $spare_file
+log_step "spare table: [dict size $spare_master] cells in [dict size $group_members] groups"
+set spares_used [dict create]
+
 # PATCH PRIMITIVES
-# The patch adds cells and moves pins by these procedures alone, so that the
-# stage knows which cells are new and which nets lost or gained a pin.
-set eco_cells {}
-set eco_anchors [dict create]
+# The patch changes the layout through these procedures alone, so that the
+# stage knows every net that lost or gained a pin and every spare in use.
 set eco_nets [dict create]
 set eco_scan {}
+set eco_clock_nets [dict create]
 
 proc eco_inst {name} {
     set inst [$::block findInst $name]
@@ -70,22 +84,6 @@ proc eco_master_of {inst} {
     return $name
 }
 
-# The cell that drives a net, through buffers when asked.
-proc eco_driver {net {through_buffers 0}} {
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} {
-            error "patch: net [$net getName] has no driving cell"
-        }
-        set inst [$driver getInst]
-        if {!$through_buffers || ![regexp {^(buf|clkbuf|dlygate4sd\d|clkdlybuf4s\d+)_\d+$} [eco_master_of $inst]]} {
-            return $inst
-        }
-        set net [eco_pin_net $inst A]
-    }
-    error "patch: more than 16 buffers ahead of [$net getName]"
-}
-
 proc eco_expect {inst pattern} {
     if {![regexp "^($pattern)\$" [eco_master_of $inst]]} {
         error "patch: [$inst getName] is [eco_master_of $inst], where $pattern was expected"
@@ -94,6 +92,7 @@ proc eco_expect {inst pattern} {
 
 proc eco_touch {net} {
     dict set ::eco_nets [$net getName] 1
+    $net setDoNotTouch 0
 }
 
 proc eco_new_net {name} {
@@ -103,55 +102,266 @@ proc eco_new_net {name} {
     return [odb::dbNet_create $::block $name]
 }
 
-# A new cell, placed later beside the given start cells.
-proc eco_add {master name anchors} {
-    set cell [[ord::get_db] findMaster sky130_fd_sc_hd__$master]
-    if {$cell eq "NULL"} {
-        error "patch: no master $master"
-    }
-    if {[$::block findInst $name] ne "NULL"} {
-        error "patch: cell $name exists"
-    }
-    set inst [odb::dbInst_create $::block $cell $name]
-    lappend ::eco_cells $inst
-    dict set ::eco_anchors $name $anchors
-    return $inst
-}
-
 proc eco_connect {inst pin net} {
     set term [eco_term $inst $pin]
+    $inst setDoNotTouch 0
     set old [$term getNet]
     if {$old ne "NULL"} {
         eco_touch $old
         $term disconnect
     }
-    $term connect $net
     eco_touch $net
+    $term connect $net
 }
 
-# A new register: the clock, reset and scan enable of a start register
-# beside it, and a place in that register's scan chain.
-proc eco_register {master name q_net sibling} {
-    set inst [eco_add $master $name [list $sibling]]
-    foreach pin {CLK RESET_B SCE} {
-        if {[$inst findITerm $pin] ne "NULL"} {
-            eco_connect $inst $pin [eco_pin_net $sibling $pin]
+proc eco_xy {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc eco_distance {inst x y} {
+    lassign [eco_xy $inst] ix iy
+    expr {abs($ix - $x) + abs($iy - $y)}
+}
+
+# Centre of the given cells, in um.
+proc eco_centre {insts} {
+    set xs 0.0
+    set ys 0.0
+    foreach inst $insts {
+        lassign [eco_xy $inst] x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+    }
+    list [expr {$xs / [llength $insts]}] [expr {$ys / [llength $insts]}]
+}
+
+# SPARES
+# A spare is taken by master, nearest (in Manhattan distance) to the point
+# where the logic that it joins lies. eco_group takes the nearest group that
+# still holds every master of a list, so that the cells of one function
+# stay together.
+proc eco_free {name} {
+    expr {![dict exists $::spares_used $name] && [$::block findInst $name] ne "NULL"}
+}
+
+proc eco_group {masters x y} {
+    set best ""
+    set best_distance 1e30
+    dict for {group members} $::group_members {
+        set needed [lsort $masters]
+        set free {}
+        foreach name $members {
+            if {[eco_free $name]} {
+                lappend free [dict get $::spare_master $name]
+            }
+        }
+        set ok 1
+        foreach master [lsort -unique $needed] {
+            set want [llength [lsearch -all -exact $needed $master]]
+            set have [llength [lsearch -all -exact $free $master]]
+            if {$have < $want} {
+                set ok 0
+                break
+            }
+        }
+        if {!$ok} continue
+        set distance [eco_distance [eco_inst [lindex $members 0]] $x $y]
+        if {$distance < $best_distance} {
+            set best $group
+            set best_distance $distance
         }
     }
-    eco_connect $inst Q $q_net
-    lappend ::eco_scan [list $inst $sibling]
+    if {$best eq ""} {
+        error "patch: no spare group holds $masters"
+    }
+    return $best
+}
+
+proc eco_spare {master x y purpose {group ""}} {
+    set best ""
+    set best_distance 1e30
+    dict for {name spare} $::spare_master {
+        if {$spare ne $master || ![eco_free $name]} continue
+        if {$group ne "" && [dict get $::spare_group $name] ne $group} continue
+        set distance [eco_distance [eco_inst $name] $x $y]
+        if {$distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "patch: no free $master spare[expr {$group eq "" ? "" : " in $group"}]"
+    }
+    dict set ::spares_used $best [list $master [dict get $::spare_group $best] $best_distance $purpose]
+    set inst [eco_inst $best]
+    $inst setDoNotTouch 0
     return $inst
+}
+
+# A constant on a spare's input, from a tie cell of its own group. A spare's
+# inputs start on the low outputs of those ties.
+proc eco_tie {inst pin value} {
+    set group [dict get $::spare_group [$inst getName]]
+    foreach name [dict get $::group_members $group] {
+        if {[dict get $::spare_master $name] ne "conb_1"} continue
+        set tie [eco_inst $name]
+        $tie setDoNotTouch 0
+        set output [expr {$value ? "HI" : "LO"}]
+        set net [[eco_term $tie $output] getNet]
+        if {$net eq "NULL"} {
+            set net [eco_new_net ${name}_[string tolower $output]]
+            eco_connect $tie $output $net
+        }
+        eco_connect $inst $pin $net
+        return
+    }
+    error "patch: group $group has no tie cell"
+}
+
+# The copy of a signal nearest a point: the net itself or one behind
+# non-inverting buffers, judged by its nearest pin.
+proc eco_near_copy {net x y} {
+    set best $net
+    set best_distance 1e30
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach term [$current getITerms] {
+            set inst [$term getInst]
+            set distance [eco_distance $inst $x $y]
+            if {$distance < $best_distance} {
+                set best $current
+                set best_distance $distance
+            }
+            if {[$term isInputSignal] && [regexp {^buf_\d+$} [eco_master_of $inst]]} {
+                lappend queue [eco_pin_net $inst X]
+            }
+        }
+    }
+    return $best
+}
+
+# The inverse of a signal from an inverter behind it (through non-inverting
+# buffers), the strongest one if there are several.
+proc eco_inverted_copy {net} {
+    set best ""
+    set best_drive 0
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach term [$current getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            set master [eco_master_of $inst]
+            if {[regexp {^inv_(\d+)$} $master -> drive] && $drive > $best_drive} {
+                set best [eco_pin_net $inst Y]
+                set best_drive $drive
+            } elseif {[regexp {^buf_\d+$} $master]} {
+                lappend queue [eco_pin_net $inst X]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "patch: no inverter behind [$net getName]"
+    }
+    return $best
+}
+
+# CLOCK, RESET AND SCAN OF A SPARE FLOP
+# The clock comes from the nearest leaf net of the ungated roots of the
+# planned tree (ctsplan_U*), which run in every cycle. The reset is the
+# nearest of the nets that reset the given registers.
+proc eco_clock_leaf {inst} {
+    lassign [eco_xy $inst] x y
+    set best ""
+    set best_distance 1e30
+    foreach net [$::block getNets] {
+        if {![string match clknet_leaf_*_ctsplan_U*_net [$net getName]]} continue
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set distance [eco_distance [$term getInst] $x $y]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "patch: no ungated leaf net"
+    }
+    if {[clock_port $best] ne "core_clk"} {
+        error "patch: leaf [$best getName] is not on core_clk"
+    }
+    return $best
+}
+
+proc eco_reset_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(buf|clkbuf)_\d+$} [eco_master_of $inst]]} {
+            return [$inst getName]
+        }
+        set net [eco_pin_net $inst A]
+    }
+    error "patch: reset tree deeper than 32 buffers"
+}
+
+# The reset of a spare flop is the nearest leaf of the tree that resets the
+# given register.
+proc eco_flop {x y purpose reset_like {group ""}} {
+    set flop [eco_spare sdfrtp_1 $x $y $purpose $group]
+    set clock [eco_clock_leaf $flop]
+    eco_connect $flop CLK $clock
+    dict set ::eco_clock_nets [$flop getName] [$clock getName]
+
+    if {![info exists ::reset_leaves]} {
+        set root [eco_reset_root [eco_pin_net [eco_inst $reset_like] RESET_B]]
+        set ::reset_leaves {}
+        foreach net [$::block getNets] {
+            if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+            set reset_terms {}
+            foreach term [$net getITerms] {
+                if {[[$term getMTerm] getName] eq "RESET_B" && ![string match spare_* [[$term getInst] getName]]} {
+                    lappend reset_terms $term
+                }
+            }
+            if {[llength $reset_terms] && [eco_reset_root $net] eq $root} {
+                lappend ::reset_leaves [list $net [lmap term $reset_terms {$term getInst}]]
+            }
+        }
+        log_step "reset: [llength $::reset_leaves] leaf nets under $root"
+    }
+    lassign [eco_xy $flop] fx fy
+    set reset ""
+    set best_distance 1e30
+    foreach leaf $::reset_leaves {
+        lassign $leaf net insts
+        foreach inst $insts {
+            set distance [eco_distance $inst $fx $fy]
+            if {$distance < $best_distance} {
+                set reset $net
+                set best_distance $distance
+            }
+        }
+    }
+    eco_connect $flop RESET_B $reset
+    lappend ::eco_scan $flop
+    return $flop
 }
 
 # PATCH
 source $::env(ECO_PATCH)
-log_step "patch: [llength $eco_cells] cells added, [dict size $eco_nets] nets with changed pins"
+log_step "patch: [dict size $spares_used] spares used, [dict size $eco_nets] nets with changed pins"
 
 # SCAN CHAINS
-# Each new register joins the chain of its sibling, next to it and between
-# two registers of the same clock, so that no chain gains a change of clock.
-# It takes over the scan input of the register after it, hold buffers
-# included, and that register now shifts from the new one.
+# Each new flop goes between two neighbouring core_clk registers of a chain,
+# the pair nearest to it. The chain keeps a single clock, and the lengths change by the
+# new flops alone.
 set chains {}
 set chain_file [open $::env(ECO_START_CHAINS)]
 while {[gets $chain_file line] >= 0} {
@@ -160,31 +370,63 @@ while {[gets $chain_file line] >= 0} {
 close $chain_file
 set start_lengths [lmap chain $chains {llength $chain}]
 
-proc chain_position {name} {
-    set index 0
-    foreach chain $::chains {
-        set position [lsearch -exact $chain $name]
-        if {$position >= 0} {
-            return [list $index $position]
+# The scan enable of a new flop is the nearest leaf of the scan enable tree
+# that no other new flop has taken, so that no leaf gains more than one load.
+set scan_enable_taken [dict create]
+proc eco_scan_enable {flop} {
+    lassign [eco_xy $flop] x y
+    set best ""
+    set best_distance 1e30
+    foreach inst [$::block getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
+        set term [$inst findITerm SCE]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+        set net [$term getNet]
+        if {[dict exists $::scan_enable_taken [$net getName]]} continue
+        set distance [eco_distance $inst $x $y]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
         }
-        incr index
     }
-    error "scan: $name is in no chain"
+    if {$best eq ""} {
+        error "scan: no scan enable leaf for [$flop getName]"
+    }
+    dict set ::scan_enable_taken [$best getName] 1
+    return $best
 }
 
-foreach entry $eco_scan {
-    lassign $entry flop sibling
-    lassign [chain_position [$sibling getName]] chain position
-    set members [lindex $chains $chain]
-    set next [lindex $members [expr {$position + 1}]]
-    set sibling_clock [clock_port [eco_pin_net $sibling CLK]]
-    if {$next eq "" || [clock_port [eco_pin_net [eco_inst $next] CLK]] ne $sibling_clock} {
-        error "scan: [$sibling getName] is not followed by a register of $sibling_clock in chain $chain"
+foreach flop $eco_scan {
+    lassign [eco_xy $flop] x y
+    set best ""
+    set best_distance 1e30
+    set chain_index 0
+    foreach chain $chains {
+        for {set position 0} {$position < [llength $chain] - 1} {incr position} {
+            set name [lindex $chain $position]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [$inst findITerm SCE] eq "NULL"} continue
+            set distance [eco_distance $inst $x $y]
+            if {$distance >= $best_distance} continue
+            set next [$block findInst [lindex $chain [expr {$position + 1}]]]
+            if {$next eq "NULL" || [$next findITerm SCD] eq "NULL"} continue
+            set distance [expr {$distance + [eco_distance $next $x $y]}]
+            if {$distance >= $best_distance} continue
+            if {[clock_port [eco_pin_net $inst CLK]] ne "core_clk" || [clock_port [eco_pin_net $next CLK]] ne "core_clk"} continue
+            set best [list $chain_index $position $inst $next]
+            set best_distance $distance
+        }
+        incr chain_index
     }
-    set next_inst [eco_inst $next]
-    eco_connect $flop SCD [eco_pin_net $next_inst SCD]
-    eco_connect $next_inst SCD [eco_pin_net $flop Q]
-    lset chains $chain [linsert $members [expr {$position + 1}] [$flop getName]]
+    if {$best eq ""} {
+        error "scan: no place in a chain for [$flop getName]"
+    }
+    lassign $best chain_index position sibling next
+    eco_connect $flop SCE [eco_scan_enable $flop]
+    eco_connect $flop SCD [eco_pin_net $next SCD]
+    eco_connect $next SCD [eco_pin_net $flop Q]
+    lset chains $chain_index [linsert [lindex $chains $chain_index] [expr {$position + 1}] [$flop getName]]
+    log_step [format "scan: %s into chain %d after %s (%.1f um)" [$flop getName] $chain_index [$sibling getName] $best_distance]
 }
 set chain_list [open [report_file scan_chains.txt] w]
 set chain_report [open [report_file scan_chains_eco.rpt] w]
@@ -197,125 +439,40 @@ foreach chain $chains {
 }
 close $chain_list
 close $chain_report
-log_step "scan chains: [exec cat [report_file scan_chains_eco.rpt]]"
+log_step "scan chains:\n[exec cat [report_file scan_chains_eco.rpt]]"
 
-# PLACEMENT
-# A new cell starts at the centre of its anchors, the start cells that it
-# feeds or sits beside, and is legalized with every start cell locked.
-foreach inst $eco_cells {
-    set xs {}
-    set ys {}
-    foreach anchor [dict get $eco_anchors [$inst getName]] {
-        lassign [$anchor getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
-    set y [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+# SPARE REPORT
+set report [open [report_file eco_spares.rpt] w]
+puts $report [format "%-24s %-8s %-6s %10s  %s" spare master group distance purpose]
+dict for {name entry} $spares_used {
+    lassign $entry master group distance purpose
+    puts $report [format "%-24s %-8s %-6s %10.1f  %s" $name $master $group $distance $purpose]
 }
-global_connect
+puts $report ""
+puts $report "clock leaf nets of the new flops:"
+dict for {name net} $eco_clock_nets {
+    puts $report "  $name $net"
+}
+close $report
+log_step "spares:\n[exec cat [report_file eco_spares.rpt]]"
 
-# Locking goes by the status that each start cell had in the start
-# database: repair can leave a tap cell marked PLACED where it was FIXED.
-proc lock_start_cells {} {
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $::start_cells $name]} continue
-        set status [lindex [dict get $::start_cells $name] 0]
-        $inst setPlacementStatus [expr {$status eq "PLACED" ? "LOCKED" : $status}]
+# ROUTING
+# The nets whose pins changed lose their wiring and are routed again. The
+# router routes only those, and may move a neighbour's wire to clear a
+# violation, which the sign-off's count of rerouted nets shows.
+set unrouted 0
+foreach name [dict keys $eco_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
     }
 }
-proc unlock_start_cells {} {
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $::start_cells $name]} {
-            $inst setPlacementStatus [lindex [dict get $::start_cells $name] 0]
-        }
-    }
-}
-proc moved_start_cells {} {
-    set moved {}
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $::start_cells $name]} continue
-        lassign [dict get $::start_cells $name] status x y
-        lassign [$inst getLocation] x1 y1
-        if {$x1 != $x || $y1 != $y} {
-            lappend moved "$name ([$inst getPlacementStatus] $x $y to $x1 $y1)"
-        }
-    }
-    return $moved
-}
-proc legalize {} {
-    set moved [moved_start_cells]
-    if {[llength $moved]} {
-        error "start cells moved ahead of legalizing: [join [lrange $moved 0 9] {, }]"
-    }
-    lock_start_cells
-    detailed_placement
-    unlock_start_cells
-    set moved [moved_start_cells]
-    log_step "legalized: [llength $moved] start cells moved [join [lrange $moved 0 9] {, }]"
-}
-legalize
-
-# REPAIR
-# Repair may buffer new nets and nets whose pins changed, and size new
-# cells. Every other start cell and net is held as it is.
-proc hold_start_design {} {
-    set cells {}
-    foreach inst [$::block getInsts] {
-        if {[dict exists $::start_cells [$inst getName]]} {
-            lappend cells [$inst getName]
-        }
-    }
-    set nets {}
-    foreach net [$::block getNets] {
-        set name [$net getName]
-        if {[dict exists $::start_nets $name] && ![dict exists $::eco_nets $name] && [$net getSigType] eq "SIGNAL"} {
-            lappend nets $name
-        }
-    }
-    set_dont_touch [get_cells $cells]
-    set_dont_touch [get_nets $nets]
-    return [list [llength $cells] [llength $nets]]
-}
-lassign [hold_start_design] held_cells held_nets
-log_step "held: $held_cells start cells, $held_nets start nets"
-
-# Nets whose pins changed lose their wiring and are routed again.
-proc unroute_changed {} {
-    set count 0
-    foreach name [dict keys $::eco_nets] {
-        set net [$::block findNet $name]
-        if {$net eq "NULL"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr count
-        }
-    }
-    return $count
-}
-log_step "unrouted: [unroute_changed] nets"
+log_step "unrouted: $unrouted nets"
 global_route -end_incremental -congestion_report_file [report_file eco_congestion.rpt]
 
-estimate_parasitics -global_routing
-report_stage_timing eco_before_repair
-global_route -start_incremental
-repair_rules -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-repair_rules -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-legalize
-unroute_changed
-global_route -end_incremental -congestion_report_file [report_file eco_congestion.rpt]
-estimate_parasitics -global_routing
-report_stage_timing eco_global_route
-
-# ROUTING RULES
 log_step "clock trunks: [hold_clock_layers $clock_routing_layers $net_layers_command] nets"
 set side_nets {}
 foreach inst [$block getInsts] {
@@ -336,76 +493,27 @@ if {$net_layers_command ne ""} {
     {*}$net_layers_command $sram_side_net_layers [lsort -unique $side_nets]
 }
 
-# DETAILED ROUTE
-# Only nets without wiring are routed; the router may still move a
-# neighbour's wire to clear a violation.
-proc route_in_detail {pass} {
-    global min_routing_layer max_routing_layer droute_iterations droute_tool_options
-    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-        -droute_end_iter $droute_iterations -output_drc [report_file eco_route_drc_$pass.rpt] {*}$droute_tool_options
-    set violations [detailed_route_num_drvs]
-    log_step "detailed route, $pass: $violations violations"
-    if {$violations > 0} {
-        save_stage eco_failed
-        error "detailed routing left $violations violations, see [report_file eco_route_drc_$pass.rpt]"
-    }
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -droute_end_iter $droute_iterations -output_drc [report_file eco_route_drc.rpt] {*}$droute_tool_options
+set violations [detailed_route_num_drvs]
+log_step "detailed route: $violations violations"
+if {$violations > 0} {
+    save_stage eco_failed
+    error "detailed routing left $violations violations, see [report_file eco_route_drc.rpt]"
 }
-route_in_detail first
-
-# REPAIR ON EXTRACTED WIRES
-# As in the route stage: extract, repair to the margins, route what changed,
-# while a slew or capacitance limit is broken or setup or hold is negative.
-# Start cells and nets stay held, so a miss on a path of the start layout
-# is left for the report.
-proc extract_routed {name} {
-    global build_dir
-    write_def $build_dir/$name.def
-    set ::env(EXTRACT_DEF) $build_dir/$name.def
-    set ::env(EXTRACT_OUT) $build_dir/$name
-    set ::env(EXTRACT_CORNERS) {ss ff}
-    exec {*}$::env(EXTRACTOR) flow/extract.tcl > $build_dir/logs/extract_$name.log 2>@1
-    read_spef -corner ss $build_dir/${name}_ss.spef
-    read_spef -corner ff $build_dir/${name}_ff.spef
-    file delete $build_dir/$name.def
-}
-set rounds [open_round_report eco_repair.rpt]
-for {set round 1} {1} {incr round} {
-    extract_routed eco_round$round
-    set figures [closure_figures]
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file eco_rules_$round.rpt]
-    log_round $rounds "extracted" $round $figures
-    if {$round > 1 && ![llength [closure_misses $figures]]} break
-    if {$round > $routed_repair_rounds} {
-        log_step "extracted: still missed after $routed_repair_rounds rounds"
-        break
-    }
-    global_route -start_incremental
-    repair_rules -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
-    repair_timing -setup -setup_margin $routed_timing_margin
-    repair_timing -hold -hold_margin $routed_timing_margin
-    legalize
-    global_route -end_incremental
-    route_in_detail repair$round
-}
-close $rounds
 check_antennas -report_file [report_file eco_antennas.rpt]
-save_stage eco_routed
 
 # CHANGES
-# Cells added and nets rerouted, against the start.
-set report [open [report_file eco_changes.rpt] w]
+# Against the start: no cell may be added, removed, moved or resized.
 set added {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_cells $name]} {
-        lappend added "$name [eco_master_of $inst]"
-    }
-}
 set moved {}
 set resized {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $start_cells $name]} continue
+    if {![dict exists $start_cells $name]} {
+        lappend added $name
+        continue
+    }
     lassign [dict get $start_cells $name] status x y master
     lassign [$inst getLocation] x1 y1
     if {$x1 != $x || $y1 != $y} {
@@ -415,36 +523,35 @@ foreach inst [$block getInsts] {
         lappend resized $name
     }
 }
-set removed 0
+set removed {}
 dict for {name entry} $start_cells {
-    if {[$block findInst $name] eq "NULL" && ![string match *__fill_* [lindex $entry 3]]} {
-        incr removed
+    if {[$block findInst $name] eq "NULL"} {
+        lappend removed $name
     }
 }
-puts $report "cells added: [llength $added]"
-puts $report "start cells removed, fill aside: $removed"
-puts $report "start cells moved: [llength $moved] [join $moved { }]"
-puts $report "start cells resized: [llength $resized] [join $resized { }]"
+set report [open [report_file eco_changes.rpt] w]
+puts $report "cells added: [llength $added] [join $added { }]"
+puts $report "cells removed: [llength $removed] [join $removed { }]"
+puts $report "cells moved: [llength $moved] [join $moved { }]"
+puts $report "cells resized: [llength $resized] [join $resized { }]"
+puts $report "spares used: [dict size $spares_used]"
 puts $report "nets with changed pins: [dict size $eco_nets]"
-puts $report ""
-puts $report [join $added \n]
+puts $report [join [lsort [dict keys $eco_nets]] \n]
 close $report
-log_step "changes: [llength $added] cells added, $removed removed, [llength $moved] moved, [llength $resized] resized"
-if {[llength $moved] || $removed} {
+log_step "changes: [llength $added] cells added, [llength $removed] removed, [llength $moved] moved, [llength $resized] resized"
+if {[llength $added] || [llength $removed] || [llength $moved] || [llength $resized]} {
     save_stage eco_failed
-    error "the ECO moved or removed start cells, see [report_file eco_changes.rpt]"
+    error "the ECO changed the base layers, see [report_file eco_changes.rpt]"
 }
 
-# FILL
-filler_placement $filler_masters
-global_connect
-check_placement
-
 # FINAL DATABASE AND NETLIST
+global_connect
 save_stage final
 write_verilog $build_dir/final.v
 
 # PARASITICS AND TIMING
+# Extracted as sign-off does. A slew, capacitance, setup or hold miss in func
+# stops the stage here, and one in shift after the shift session below.
 set ::env(EXTRACT_DEF) $build_dir/final.def
 set ::env(EXTRACT_OUT) $build_dir/final
 set ::env(EXTRACT_CORNERS) {ss tt ff}
@@ -457,12 +564,39 @@ report_tns -max -digits 3 >> $path
 report_checks -path_delay min -corner ff -group_path_count 5 -digits 3 >> $path
 report_tns -min -digits 3 >> $path
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
+
+# Paths through every used spare, at both corners.
 set through [open [report_file eco_paths.rpt] w]
 close $through
-foreach inst $eco_cells {
-    report_checks -path_delay max -corner ss -through [get_cells [$inst getName]] -digits 3 >> [report_file eco_paths.rpt]
-    report_checks -path_delay min -corner ff -through [get_cells [$inst getName]] -digits 3 >> [report_file eco_paths.rpt]
+dict for {name entry} $spares_used {
+    if {[lindex $entry 0] eq "conb_1"} continue
+    report_checks -path_delay max -corner ss -through [get_cells $name] -digits 3 >> [report_file eco_paths.rpt]
+    report_checks -path_delay min -corner ff -through [get_cells $name] -digits 3 >> [report_file eco_paths.rpt]
 }
-log_step [format "final: setup slack at ss %.3f ns, hold slack at ff %.3f ns" \
-    [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
+
+set figures [closure_figures]
+set summary [closure_summary $figures]
+log_step "final, func: $summary"
+set report [open [report_file eco_timing.rpt] w]
+puts $report "func: $summary"
+close $report
+if {[llength [closure_misses $figures]]} {
+    error "the ECO misses in func: $summary"
+}
 report_design_area
+
+# SHIFT MODE
+set ::env(SHIFT_DB) $build_dir/final.odb
+set ::env(SHIFT_SPEF) $build_dir/final
+set ::env(SHIFT_STAGE) final
+exec {*}$::env(SHIFT_TIMER) flow/shift_timing.tcl > $build_dir/logs/shift_timing_final.log 2>@1
+set shift_report [open [report_file final_shift_timing.rpt]]
+set shift_summary [gets $shift_report]
+close $shift_report
+log_step "final, shift: $shift_summary"
+set report [open [report_file eco_timing.rpt] a]
+puts $report "shift: $shift_summary"
+close $report
+if {[string match *missed* $shift_summary]} {
+    error "the ECO misses in shift: $shift_summary"
+}
