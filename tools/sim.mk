@@ -8,14 +8,17 @@ SIM_PERIOD   = +period_ns=9.433
 SIM_SEED    ?= 1
 SIM_THREADS ?= 4
 SIM_RTL     ?= $(or $(RTL_FILES),$(wildcard rtl/*.v))
-SIM_MODELS   = $(wildcard tb/models/*.v)
-SIM_BENCH    = $(shell cat tb/bench.f)
+# Release 1.3 runs the patched bench and cases of its source copy.
+SIM_ROOT    ?= $(if $(filter 1.3,$(RELEASE)),$(BUILD)/src,.)
+SIM_MODELS   = $(wildcard $(SIM_ROOT)/tb/models/*.v)
+SIM_BENCH    = $(addprefix $(SIM_ROOT)/,$(shell cat $(SIM_ROOT)/tb/bench.f 2>/dev/null))
+SIM_CASES    = +cases=$(SIM_ROOT)/tests/cases
 SIM_CELLS    = $(SIM_BUILD)/kit_cells.v
 SIM_FILES    = $(SIM_CELLS) $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 KIT_VERILOG  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 # One entry per sign-off run
-SIM_RUNS = workload registers settings startup resets spacing mute mute_commit
+SIM_RUNS = workload registers settings startup resets spacing mute mute_commit $(if $(filter 1.3,$(RELEASE)),unmute unmute_cases unmute_resets)
 SIM_ARGS_workload  = +test=workload
 SIM_ARGS_registers = +test=registers
 SIM_ARGS_settings  = +test=settings
@@ -24,6 +27,9 @@ SIM_ARGS_resets    = +test=resets +sram_fill=random +sram_seed=9
 SIM_ARGS_spacing   = +test=spacing
 SIM_ARGS_mute      = +test=mute
 SIM_ARGS_mute_commit = +test=mute_commit
+SIM_ARGS_unmute = +test=unmute
+SIM_ARGS_unmute_cases = +test=unmute_cases
+SIM_ARGS_unmute_resets = +test=unmute_resets
 
 # A run passes when it exits 0, its last bench line is BENCH PASS and no line says
 # BENCH FAIL. Both simulators print their own lines after the bench's last one
@@ -46,13 +52,13 @@ $(SIM_CELLS): $(KIT_VERILOG)/sky130_fd_sc_hd.v $(KIT_VERILOG)/primitives.v
 	grep -q '^module sky130_fd_sc_hd__conb_1' $@.tmp
 	mv $@.tmp $@
 
-$(SIM_BUILD)/files.f: $(SIM_CELLS) tb/bench.f $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+$(SIM_BUILD)/files.f: $(SIM_CELLS) $(SIM_ROOT)/tb/bench.f $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 	printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= $(SIM_FILES) > $@
 
 # POPPY
 sim-%: $(SIM_BUILD)/files.f
 	@start=$$(date +%s.%N); \
-	poppy sim -f $< --top $(SIM_TOP) --seed $(SIM_SEED) --threads 1 $(SIM_ARGS_$*) $(SIM_PERIOD) > $(SIM_BUILD)/sim-$*.log 2>&1; \
+	poppy sim -f $< --top $(SIM_TOP) --seed $(SIM_SEED) --threads 1 $(SIM_ARGS_$*) $(SIM_CASES) $(SIM_PERIOD) > $(SIM_BUILD)/sim-$*.log 2>&1; \
 	status=$$?; seconds=$$(echo "$$(date +%s.%N) - $$start" | bc | xargs printf '%.1f'); \
 	$(call sim_verdict,$(SIM_BUILD)/sim-$*.log,sim-$*)
 
@@ -71,7 +77,7 @@ verilator-build: $(SIM_VERILATOR)
 
 verilator-%: $(SIM_VERILATOR)
 	@start=$$(date +%s.%N); \
-	$(SIM_VERILATOR) $(SIM_ARGS_$*) $(SIM_PERIOD) > $(SIM_BUILD)/verilator-$*.log 2>&1; \
+	$(SIM_VERILATOR) $(SIM_ARGS_$*) $(SIM_CASES) $(SIM_PERIOD) > $(SIM_BUILD)/verilator-$*.log 2>&1; \
 	status=$$?; seconds=$$(echo "$$(date +%s.%N) - $$start" | bc | xargs printf '%.1f'); \
 	$(call sim_verdict,$(SIM_BUILD)/verilator-$*.log,verilator-$*)
 
