@@ -1,8 +1,32 @@
 DESIGN    = kyle_rnc
 THREADS   = 8
 PYTHON    = $(or $(PYTHON_EXE),python3)       # with the klayout module
-BUILD     = build/$(DESIGN)
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# RELEASES
+# Release 1.3, the default, is a metal-only ECO on the routed 1.2 layout. Its
+# RTL, model, cases and bench are copies of rtl/, model/, tests/ and tb/ with
+# the patches of eco/mute_hold applied (BUILD/src), and its layout comes from
+# flow/eco.tcl on the 1.2 layout, which make rebuilds from the frozen sources
+# in BASE and checks against eco/release_1_2.sha256. RELEASE=1.2 builds and
+# checks 1.2 alone.
+RELEASE     = 1.3
+BASE        = build/$(DESIGN)
+ECO_DIR     = eco/mute_hold
+ECO_PATCHES = $(ECO_DIR)/rtl.patch $(ECO_DIR)/model.patch $(ECO_DIR)/cases.patch $(ECO_DIR)/bench.patch
+RTL_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(RELEASE),1.2)
+BUILD       = $(BASE)
+RTL_FILES   = $(RTL_SOURCES)
+SOURCE_INPUTS = $(RTL_SOURCES)
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+else ifeq ($(RELEASE),1.3)
+BUILD       = build/$(DESIGN)_1_3
+RTL_FILES   = $(patsubst rtl/%,$(BUILD)/src/rtl/%,$(RTL_SOURCES))
+SOURCE_INPUTS = $(RTL_SOURCES) $(ECO_DIR)/rtl.patch
+SIGNOFF_CONFIG = signoff/$(DESIGN)_1_3.toml
+else
+$(error RELEASE is 1.2 or 1.3, not $(RELEASE))
+endif
 
 SHELL       = /bin/bash
 .SHELLFLAGS = -o pipefail -c
@@ -23,7 +47,7 @@ export SHIFT_TIMER = $(PNR)
 include tools/checks.mk
 include tools/equiv.mk
 
-.PHONY: all frame_1_1 eco kit_views views synth floorplan scan spares global_place stitch place cts shift_hold global_route detail_route finish route rules rules_bad pin_order check_pin_order check_pin_order_bad check_abstract check_abstract_bad reserved_tracks closure_report closure_report_bad compare_timing compare_timing_bad check_views check_views_bad check_timing_models check_timing_models_bad clock_report picture clock_picture scan_check scan_check_bad check_floorplan check_floorplan_bad check_spares check_spares_bad early signoff clean_flow
+.PHONY: all frame_1_1 eco sources release_1_2 mask_layers eco_picture kit_views views synth floorplan scan spares global_place stitch place cts shift_hold global_route detail_route finish route rules rules_bad pin_order check_pin_order check_pin_order_bad check_abstract check_abstract_bad reserved_tracks closure_report closure_report_bad compare_timing compare_timing_bad check_views check_views_bad check_timing_models check_timing_models_bad clock_report picture clock_picture scan_check scan_check_bad check_floorplan check_floorplan_bad check_spares check_spares_bad early signoff clean_flow
 all: route
 
 # CONTENT STAMPS
@@ -37,7 +61,7 @@ content_stamp = $(shell mkdir -p $(STAMPS); \
     echo $(STAMPS)/$(1))
 
 VIEWS_STAMP     := $(call content_stamp,views,flow/kit_views.tcl flow/settings.tcl)
-SYNTH_STAMP     := $(call content_stamp,synth,$(VIEWS_STAMP) $(RTL_FILES) constraints/func.sdc $(TOOL_FILES))
+SYNTH_STAMP     := $(call content_stamp,synth,$(VIEWS_STAMP) $(SOURCE_INPUTS) constraints/func.sdc $(TOOL_FILES))
 FLOORPLAN_STAMP := $(call content_stamp,floorplan,$(SYNTH_STAMP) flow/floorplan.tcl flow/lib.tcl flow/rules/cell_padding.tcl flow/rules/reserved_tracks.tcl)
 SCAN_STAMP      := $(call content_stamp,scan,$(FLOORPLAN_STAMP) flow/scan_swap.tcl)
 SPARES_STAMP    := $(call content_stamp,spares,$(SCAN_STAMP) flow/spares.tcl)
@@ -49,7 +73,8 @@ SHIFT_STAMP     := $(call content_stamp,shift,$(CTS_STAMP) flow/shift_hold.tcl c
 GROUTE_STAMP    := $(call content_stamp,groute,$(SHIFT_STAMP) flow/global_route.tcl)
 ROUTE_STAMP     := $(call content_stamp,route,$(GROUTE_STAMP) flow/detail_route.tcl flow/rules/clock_layers.tcl flow/extract.tcl flow/shift_timing.tcl)
 FINAL_STAMP     := $(call content_stamp,final,$(ROUTE_STAMP) flow/finish.tcl)
-GDS_STAMP       := $(call content_stamp,gds,$(FINAL_STAMP) flow/merge_gds.py)
+ECO_STAMP       := $(call content_stamp,eco,$(VIEWS_STAMP) eco/release_1_2.sha256 $(ECO_DIR)/netlist.tcl flow/eco.tcl flow/lib.tcl flow/settings.tcl flow/rules/cell_padding.tcl flow/rules/clock_layers.tcl flow/extract.tcl flow/shift_timing.tcl)
+GDS_STAMP       := $(call content_stamp,gds,$(if $(filter 1.3,$(RELEASE)),$(ECO_STAMP),$(FINAL_STAMP)) flow/merge_gds.py)
 HANDOFF_STAMP   := $(call content_stamp,handoff,$(GDS_STAMP) flow/write_views.tcl flow/write_abstract.tcl scripts/pin_order.py scripts/reserved_tracks.tcl scripts/reserved_met4.tcl scripts/spare_table.py)
 
 LOGS = $(BUILD)/logs
@@ -62,13 +87,27 @@ $(VIEWS): $(VIEWS_STAMP)
 	touch $@
 kit_views: $(VIEWS)
 
+# RELEASE 1.3 SOURCES
+# A copy of rtl/, tb/, model/ and tests/ with the ECO's patches applied.
+SOURCES = $(BUILD)/src/done
+SOURCES_STAMP := $(call content_stamp,sources,$(RTL_SOURCES) $(ECO_PATCHES) $(sort $(shell find tb model tests -type f)))
+$(SOURCES): $(SOURCES_STAMP)
+	rm -rf $(BUILD)/src && mkdir -p $(BUILD)/src
+	cp -r rtl tb model tests $(BUILD)/src/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(BUILD)/src < $$patch || exit 1; done
+	touch $@
+sources: $(SOURCES)
+
 # SYNTHESIS
-$(BUILD)/synth.v: $(SYNTH_STAMP) | $(VIEWS)
+# For release 1.3 this netlist is not laid out: it is the reference of the
+# equivalence runs and of sign-off.
+$(BUILD)/synth.v: $(SYNTH_STAMP) | $(VIEWS) $(if $(filter 1.3,$(RELEASE)),$(SOURCES))
 	@ls $(RTL_FILES) > /dev/null
 	@mkdir -p $(LOGS)
 	$(SYNTH) 2>&1 | tee $(LOGS)/synth.log
 synth: $(BUILD)/synth.v
 
+ifeq ($(RELEASE),1.2)
 # FLOORPLAN, POWER GRID AND RULES
 $(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(FLOORPLAN_STAMP) | $(BUILD)/synth.v
 	$(PNR) -log $(LOGS)/floorplan.log flow/floorplan.tcl
@@ -125,11 +164,27 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(FINAL_STAMP) | $(BUI
 finish: $(BUILD)/final.odb
 
 
+else
+# ECO ON THE ROUTED 1.2 LAYOUT
+# The 1.2 layout is rebuilt from its frozen sources and its final DEF checked
+# against the released one before the ECO starts from it.
+release_1_2:
+	$(MAKE) RELEASE=1.2 route
+	cd $(BASE) && sha256sum --check $(abspath eco/release_1_2.sha256)
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(ECO_STAMP) | $(VIEWS)
+	$(MAKE) release_1_2
+	@mkdir -p $(LOGS)
+	ECO_START=$(BASE)/final.odb ECO_START_CHAINS=$(BASE)/reports/scan_chains.txt ECO_START_SPARES=$(BASE)/reports/spares.txt \
+	    ECO_PATCH=$(ECO_DIR)/netlist.tcl $(PNR) -log $(LOGS)/eco.log flow/eco.tcl
+eco: $(BUILD)/final.odb
+endif
+
 # GDS
 $(BUILD)/final.gds: $(GDS_STAMP) | $(BUILD)/final.def
 	$(PYTHON) flow/merge_gds.py $(BUILD)/final.def $(BUILD)/final.part.gds 2>&1 | tee $(LOGS)/merge_gds.log
 	mv $(BUILD)/final.part.gds $@
-route: $(BUILD)/final.gds
+route: $(BUILD)/final.gds $(if $(filter 1.3,$(RELEASE)),$(BUILD)/synth.v)
 
 # HAND-OFF VIEWS
 # Timing views one corner a session, then the abstract with the netlist and
@@ -260,6 +315,14 @@ picture: $(BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/picture.log flow/picture.tcl
 	@ls -l $(BUILD)/final.png
 
+# ECO PICTURE
+# The final layout of release 1.3 with the used spares and the nets whose pins
+# the ECO changed, whole and zoomed to the spares.
+eco_picture: $(BUILD)/final.def
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit -log $(LOGS)/eco_picture.log flow/eco_picture.tcl
+	@ls -l $(BUILD)/eco.png $(BUILD)/eco_spares.png
+
 # CLOCK TREE PICTURE
 # The planned clock tree (trunk and branch nets, planned buffers, gates and
 # tap roots) on the latest layout of the build. Selection needs the GUI, so
@@ -380,19 +443,6 @@ frame_1_1:
 	python3 scripts/frame_def.py $(RELEASE_1_1_BUILD)/final.def eco/release_1_1_frame.def \
 	    --macro sky130_sram_2kbyte_1rw1r_32x512_8 --expect-sha256 $$(cut -d' ' -f1 eco/release_1_1.sha256)
 
-# ECO ON RELEASE 1.2
-# An ECO starts from the routed 1.2 layout, whose final DEF must equal the
-# released one (eco/release_1_2.sha256), and applies the netlist patch
-# ECO_PATCH in flow/eco.tcl. It builds in ECO_BUILD.
-ECO_BUILD = build/$(DESIGN)_eco
-eco: $(BUILD)/final.odb
-	@test -n "$(ECO_PATCH)" || { echo "give the netlist patch as ECO_PATCH"; exit 1; }
-	cd $(BUILD) && sha256sum --check $(abspath eco/release_1_2.sha256)
-	rm -rf $(ECO_BUILD) && mkdir -p $(ECO_BUILD)/logs
-	ln -s $(abspath $(BUILD)/kit) $(ECO_BUILD)/kit
-	BUILD_DIR=$(ECO_BUILD) ECO_START=$(BUILD)/final.odb ECO_START_CHAINS=$(BUILD)/reports/scan_chains.txt ECO_PATCH=$(ECO_PATCH) \
-	    $(PNR) -log $(ECO_BUILD)/logs/eco.log flow/eco.tcl
-
 # RESERVED TRACKS REPORT
 # Positions of the reserved met4 tracks and the stretches that the SRAM
 # columns take, from the routed layout, for the integration notes.
@@ -401,16 +451,19 @@ reserved_tracks: $(BUILD)/final.def
 	$(OPENROAD) scripts/reserved_tracks.tcl 2>&1 | tee $(LOGS)/reserved_tracks.log
 
 # FLOORPLAN CHECK
+# Release 1.3 keeps the placement of 1.2, whose placed DEF it checks.
 CHECK_FLOORPLAN = $(OPENROAD) scripts/check_floorplan.tcl
-check_floorplan: $(BUILD)/placed.def
-	CHECK_DEF=$(BUILD)/placed.def $(CHECK_FLOORPLAN) 2>&1 | tee $(LOGS)/check_floorplan.log
+PLACED_DEF = $(BASE)/placed.def
+check_floorplan: $(PLACED_DEF)
+	@mkdir -p $(LOGS)
+	CHECK_DEF=$(PLACED_DEF) $(CHECK_FLOORPLAN) 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # The bad case, a copy of the placed DEF with five faults planted, must fail,
 # and on those faults.
 BAD_CASE = $(BUILD)/floorplan_bad.def
-check_floorplan_bad: $(BUILD)/placed.def $(VIEWS)
+check_floorplan_bad: $(PLACED_DEF) $(VIEWS)
 	@mkdir -p $(LOGS)
-	python3 scripts/plant_floorplan_faults.py $(BUILD)/placed.def $(BAD_CASE) --lef $(BUILD)/kit/*.lef
+	python3 scripts/plant_floorplan_faults.py $(PLACED_DEF) $(BAD_CASE) --lef $(BUILD)/kit/*.lef
 	@if CHECK_DEF=$(BAD_CASE) $(CHECK_FLOORPLAN) > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 	    echo "check_floorplan passed $(BAD_CASE), which must fail"; exit 1; fi
 	@grep -E '^FAIL' $(LOGS)/check_floorplan_bad.log
@@ -419,18 +472,18 @@ check_floorplan_bad: $(BUILD)/placed.def $(VIEWS)
 	@echo "check_floorplan failed $(BAD_CASE) as expected"
 
 # EARLY SIGN-OFF
-early: $(BUILD)/placed.def
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # SIGN-OFF
 # A clean build to GDS, every sign-off check, then the project's own checks.
 # The own checks run even when sign-off fails, and either failure fails.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 OWN_CHECKS = check_floorplan check_floorplan_bad check_spares check_spares_bad rules rules_bad check_pin_order check_pin_order_bad scan_check scan_check_bad xprop xprop_bad clock_report closure_report closure_report_bad compare_timing compare_timing_bad \
     check_abstract check_abstract_bad check_views check_views_bad check_timing_models check_timing_models_bad equiv equiv_bad
 signoff:
 	$(MAKE) clean_flow
+	$(if $(filter 1.3,$(RELEASE)),$(MAKE) RELEASE=1.2 clean_flow)
 	$(MAKE) route
 	@mkdir -p $(LOGS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log; status=$$?; \
@@ -442,7 +495,7 @@ clean_flow:
 	    $(BUILD)/rules_bad.txt $(BUILD)/spares_bad.txt $(STAMPS) $(BUILD)/kit $(VIEW_DIR) $(BUILD)/scan_check $(BUILD)/scan_check_bad \
 	    $(BUILD)/synth_stages $(BUILD)/equiv $(BUILD)/$(DESIGN)_bloated.lef $(CLOSURE_BAD) \
 	    $(BUILD)/views_bad $(BUILD)/models_bad $(BUILD)/signoff_shifted.json $(BUILD)/check_views $(BUILD)/check_views_bad $(BUILD)/timing_models $(BUILD)/timing_models_bad $(BUILD)/func_undriven_*.sdc \
-	    $(BUILD)/reports
+	    $(BUILD)/reports $(BUILD)/src $(BUILD)/mask_layers.txt
 
 # LANDING CHECKS
 .PHONY: ci

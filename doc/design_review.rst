@@ -481,3 +481,106 @@ check that covers it.
        interface specification says how 1.1 and 1.2 compare, and the
        next metal change can set a new value.
      - doc/interface.rst, Revision.
+
+Review of release 1.3
+---------------------
+
+Release 1.3 fixes the unmute step of M-3 as a metal-only ECO on the 1.2
+layout. The plan of the release (its RTL and tests as patches under
+``eco/``, the ECO stage and sign-off configuration of its own) was read
+against the requirements and the 1.2 records (E-1 to E-4). The written
+change to the specification and the interface specification, with the 1.2
+RTL of the sequencer and front end, was then read before the RTL patch by a
+reader who had not written it, working cases through the rule and the
+three-flop scheme (R3-1 to R3-5). The last row comes from the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - With the 1.3 RTL in ``rtl/``, make lays out 1.3 from scratch as the
+       ECO's start, and the SHA-256 check against the 1.2 final DEF fails.
+     - Serious
+     - ``rtl/``, ``tb/``, ``model/`` and ``tests/`` stay at 1.2; the
+       release is a set of patches under ``eco/mute_hold`` applied to a
+       copy in the build folder.
+     - ``make release_1_2`` (SHA-256 check) in every 1.3 build; sign-off
+       ``lock``.
+   * - E-2
+     - The ECO stage's repair would insert or resize cells on changed
+       nets (the block's worst hold is under the repair margin), breaking
+       ``base_layers``; it also timed func only.
+     - Serious
+     - The ECO stage repairs nothing. Slew, capacitance, setup and hold
+       in func and shift are met by the patch's own spare buffers, and a
+       miss stops the stage.
+     - ``flow/eco.tcl`` reports; sign-off ``frozen`` and goals.
+   * - E-3
+     - The clock report skipped every spare, so the used spare flops
+       never entered the insertion and skew figures.
+     - Serious
+     - Used spare flops count as sinks; no spare buffer went onto a clock
+       net.
+     - ``make clock_report`` on the 1.3 layout.
+   * - E-4
+     - "The README opens with release 1.3" contradicts the README's
+       required opening.
+     - Minor
+     - The release comes first after the description, picture and targets.
+     - The README.
+   * - R3-1
+     - The outcome row for a short mute named the hops ending at n and
+       n+64; a mute on frame 319 alone holds 383 and 447, and one on
+       frames 318 and 319 holds 319, 383 and 447.
+     - Serious
+     - The row gives every hop end after the first muted frame up to the
+       second after the last, with a muted hop-end frame adding n+128.
+     - Bench run ``test=unmute_cases`` (mutes at and before hop ends,
+       before frame 255).
+   * - R3-2
+     - Sentences of 1.2 (the bounds of a write against a commit, weights
+       kept "until the mute is cleared") read as if the commit start alone
+       decided the hold.
+     - Minor
+     - They now govern the first term of the hold and point to the 1.3
+       rule.
+     - Bench run ``test=mute_commit`` with the 1.3 expectations.
+   * - R3-3
+     - The model, cases and bench still encoded 1.2, so the patched RTL
+       failed the ``mute`` and ``mute_commit`` runs, and ``ID`` was
+       expected as 0x524E4301.
+     - Serious
+     - Model, cases and bench follow 1.3 in the release's patches; the
+       mute case is regenerated and the unmute case added.
+     - ``model/test_model.py`` in the copy; bench runs ``mute``,
+       ``mute_commit``, ``registers``, ``unmute``.
+   * - R3-4
+     - The plan's spare mix table still showed two flops and one ``mux2``
+       a group, under which the 1.3 mapping could not be built.
+     - Minor
+     - The table gives the mix as built (three flops, two ``mux2``).
+     - ``make check_spares``; doc/plan.rst, Spare cells.
+   * - R3-5
+     - A clearing write within 1 us of a hop-end frame leaves that frame's
+       mask open, and the table gave no outcome.
+     - Minor
+     - A row: the frame counts by the mask it used, which its drive
+       shows.
+     - Not aimed at by a bench run.
+   * - R3-6
+     - With every OR ahead of the commit copy, the hop end and the holds
+       of three far spare groups need one buffer more than the groups in
+       reach hold; the last hop-end net came to 194 fF and a 0.91 ns slew
+       against the 0.75 ns limit.
+     - Serious
+     - Loudspeaker 0's hold joins at the update stage, beside its group,
+       which frees that group's buffer for the hop end. The OR lies on an
+       update-stage path, whose slack falls to about 0.7 ns.
+     - ``flow/eco.tcl`` timing report; the run record of release 1.3; the
+       1 ns target for the new logic is listed as open.

@@ -38,6 +38,13 @@ signoff_step() {
     [ $status -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
 }
 
+# RELEASE 1.3
+# The model, the unit tests and the four-state check run in the patched
+# source copy of release 1.3, and sign-off reads its configuration. The flow
+# rebuilds the 1.2 layout and applies the ECO.
+CONFIG=signoff/kyle_rnc_1_3.toml
+SOURCE=build/kyle_rnc_1_3/src
+
 # The APB unit's file list predates the revision tie cells in rnc_apb.v, so
 # the kit's cell models go in front of it.
 apb_unit() {
@@ -47,23 +54,29 @@ apb_unit() {
     bash tb/unit/apb_run.sh build/unit/apb_cdc_cells.f
 }
 
+in_source() {
+    (cd "$SOURCE" && "$@")
+}
+
 # MODEL, UNIT TESTS AND FUNCTION SIGN-OFF
 # Simulation only, on FUNCTION_JOBS cores beside the flow.
 function_chain() {
-    step model python3 model/test_model.py
-    step unit_sram bash tb/unit/sram_run.sh
-    step unit_apb apb_unit
-    step unit_engine bash tb/unit/engine_run.sh
-    step unit_realtime bash tb/unit/rt_run.sh
+    step sources make sources || return
+    step model in_source python3 model/test_model.py
+    step unit_sram in_source bash tb/unit/sram_run.sh
+    step unit_apb in_source apb_unit
+    step unit_engine in_source bash tb/unit/engine_run.sh
+    step unit_realtime in_source bash tb/unit/rt_run.sh
     step four_state make xprop
     step four_state_bad_input make xprop_bad
-    step signoff_function signoff_step "$LOGS/signoff_function.out" signoff/kyle_rnc.toml \
+    step signoff_function signoff_step "$LOGS/signoff_function.out" $CONFIG \
         --only lock,design,bench,coverage${CI_MUTANTS:+,mutants} --out build/signoff/ci_function -j "$FUNCTION_JOBS"
 }
 
 # CHECKS OF THE PLACED DESIGN
+# Release 1.3 keeps the placement of 1.2.
 placed_chain() {
-    step early signoff_step "$LOGS/early.out" signoff/kyle_rnc.toml \
+    step early signoff_step "$LOGS/early.out" $CONFIG \
         --early build/kyle_rnc/placed.def --out build/signoff/ci_early -j 2
     step floorplan_check make THREADS="$THREADS" check_floorplan
     step floorplan_check_bad_input make THREADS="$THREADS" check_floorplan_bad
@@ -72,10 +85,10 @@ placed_chain() {
 # LAYOUT SIGN-OFF
 # The routed layout fails CI on an unconstrained endpoint, an illegal macro,
 # an open supply, an unrouted net, a rule of the technology LEF, an antenna or
-# negative slack, or a change to what release 1.2 keeps from 1.1, unless the
+# negative slack, or a change to what release 1.3 keeps from 1.2, unless the
 # open-items list holds it.
 layout_chain() {
-    step signoff_layout signoff_step "$LOGS/signoff_layout.out" signoff/kyle_rnc.toml \
+    step signoff_layout signoff_step "$LOGS/signoff_layout.out" $CONFIG \
         --only equiv,structure,crossings,frozen,placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack,electrical,clocks \
         --out build/signoff/ci_layout -j "$THREADS"
 }
@@ -107,7 +120,7 @@ equivalence_chain() {
 # The placed checks run beside the rest of the flow, and the routed checks
 # side by side once it has reached GDS.
 flow_chain() {
-    step flow_to_placement make THREADS="$THREADS" place || return
+    step flow_to_placement make THREADS="$THREADS" RELEASE=1.2 place || return
     placed_chain &
     if step flow_to_gds make THREADS="$THREADS" route; then
         layout_chain &
@@ -123,7 +136,7 @@ flow_chain &
 wait
 
 # SUMMARY
-steps="model unit_sram unit_apb unit_engine unit_realtime four_state four_state_bad_input signoff_function
+steps="sources model unit_sram unit_apb unit_engine unit_realtime four_state four_state_bad_input signoff_function
     flow_to_placement early floorplan_check floorplan_check_bad_input flow_to_gds signoff_layout
     layout_rules layout_rules_bad_input pin_order pin_order_bad_input spare_cells spare_cells_bad_input scan_chains scan_chains_bad_input equivalence equivalence_bad_input"
 passed=0
