@@ -13,6 +13,10 @@
 EQUIV_DIR       = $(BUILD)/equiv
 EQUIV_NETLIST   = $(BUILD)/final.v
 EQUIV_SYNTH     = $(BUILD)/synth.v
+# The spare flops that a metal-only ECO used take the names of their
+# registers in the synthesized netlist of the patched RTL, so that the second
+# proof pairs them. Without that the search found no relation in 600 s.
+EQUIV_SPARES    = $(wildcard $(BUILD)/reports/eco_spares.rpt)
 EQUIV_STAGES    = $(BUILD)/synth_stages
 EQUIV_MACRO     = sky130_sram_2kbyte_1rw1r_32x512_8
 EQUIV_BOXES     = 15
@@ -106,7 +110,9 @@ define gate_inputs
 	rm -rf $(1) && mkdir -p $(1)/in
 	cp $(EQUIV_DIR)/rtl_synth/in/ref.v.boxes $(1)/in/
 	python3 tools/equiv/prepare_netlist.py $(EQUIV_SYNTH) $(1)/in/synth.v --remove-port scan_out
-	python3 tools/equiv/prepare_netlist.py $(EQUIV_NETLIST) $(1)/in/net.v --remove-port scan_out
+	$(if $(EQUIV_SPARES),python3 tools/equiv/spare_names.py $(EQUIV_SPARES) $(EQUIV_SYNTH) $(1)/spare_names.txt)
+	python3 tools/equiv/prepare_netlist.py $(EQUIV_NETLIST) $(1)/in/net.v --remove-port scan_out \
+	    $(if $(EQUIV_SPARES),--rename $(1)/spare_names.txt)
 	printf '%s\n' "$$EQUIV_GATE_JOB" > $(1)/job.yaml
 endef
 
