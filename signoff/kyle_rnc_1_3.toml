@@ -81,7 +81,9 @@ except = ["spare_g047_00", "spare_g047_01", "spare_g047_02", "spare_g051_00", "s
 reason = "the 12 flops of the hold after a mute are spare flops of 1.2 whose clock pins the ECO moves from a tie cell to the nearest ungated leaf net of the tree, so they are new sinks of existing leaf nets; no tree cell is added, moved or removed"
 
 # The ECO's own targets: no cell added, removed, moved or resized, and the
-# rerouted nets bounded by the patch (see runs/ for the count and its parts).
+# rerouted nets bounded by the patch: its 113 nets whose pins changed and at
+# most four neighbours of each that the router may move to clear spacing,
+# 565 nets or 0.55% of the layout's 102,720.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -100,7 +102,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 565
 
 # Faults of the hold after a mute, and the four of the mute logic of 1.1, in
 # the patched copy of the RTL
