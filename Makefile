@@ -47,7 +47,7 @@ export SHIFT_TIMER = $(PNR)
 include tools/checks.mk
 include tools/equiv.mk
 
-.PHONY: all frame_1_1 eco sources release_1_2 mask_layers eco_picture kit_views views synth floorplan scan spares global_place stitch place cts shift_hold global_route detail_route finish route rules rules_bad pin_order check_pin_order check_pin_order_bad check_abstract check_abstract_bad reserved_tracks closure_report closure_report_bad compare_timing compare_timing_bad check_views check_views_bad check_timing_models check_timing_models_bad clock_report picture clock_picture scan_check scan_check_bad check_floorplan check_floorplan_bad check_spares check_spares_bad early signoff clean_flow
+.PHONY: all frame_1_1 eco sources release_1_2 mask_layers mask_layers_bad eco_picture kit_views views synth floorplan scan spares global_place stitch place cts shift_hold global_route detail_route finish route rules rules_bad pin_order check_pin_order check_pin_order_bad check_abstract check_abstract_bad reserved_tracks closure_report closure_report_bad compare_timing compare_timing_bad check_views check_views_bad check_timing_models check_timing_models_bad clock_report picture clock_picture scan_check scan_check_bad check_floorplan check_floorplan_bad check_spares check_spares_bad early signoff clean_flow
 all: route
 
 # CONTENT STAMPS
@@ -199,7 +199,7 @@ $(VIEW_DIR)/done: $(HANDOFF_STAMP) | $(BUILD)/final.gds
 	python3 scripts/pin_order.py $(BUILD)/final.def --table $(PIN_TABLE)
 	$(OPENROAD) scripts/reserved_tracks.tcl > $(LOGS)/reserved_tracks.log
 	cp $(BUILD)/reports/reserved_tracks.txt $(VIEW_DIR)/$(DESIGN)_reserved_tracks.txt
-	python3 scripts/spare_table.py $(BUILD)/final.def $(VIEW_DIR)/$(DESIGN)_spares.txt
+	python3 scripts/spare_table.py $(BUILD)/final.def $(VIEW_DIR)/$(DESIGN)_spares.txt $(SPARES_USED)
 	ls -l $(VIEW_DIR)
 	touch $@
 views: $(VIEW_DIR)/done
@@ -292,7 +292,7 @@ closure_report_bad: closure_report
 # The closure reports' worst setup at ss and hold at ff must be within 20 ps
 # of sign-off's func figures on the same final layout. The bad case shifts
 # sign-off's setup figure by 30 ps and must fail on it alone.
-SIGNOFF_REPORT = build/signoff/$(DESIGN)/report.json
+SIGNOFF_REPORT = build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/report.json
 COMPARE_TIMING = python3 scripts/compare_timing.py $(BUILD)/reports
 compare_timing:
 	@mkdir -p $(LOGS)
@@ -373,19 +373,42 @@ rules_bad: $(BUILD)/final.def
 # with its inputs on spare tie nets and its outputs open. SPARES_DEF may name
 # a placed or routed DEF instead. The bad case, a copy with one spare
 # removed, one moved and one output connected, must fail on exactly those.
+# Release 1.3 keeps the spare table of 1.2 and names the spares it used.
 SPARES_DEF = $(BUILD)/final.def
-SPARES_TABLE = $(BUILD)/reports/spares.txt
+SPARES_TABLE = $(BASE)/reports/spares.txt
+SPARES_USED = $(if $(filter 1.3,$(RELEASE)),--used $(BUILD)/reports/eco_spares.rpt)
 check_spares: $(SPARES_DEF) $(VIEWS)
 	@mkdir -p $(LOGS)
-	python3 scripts/check_spares.py $(SPARES_DEF) $(SPARES_TABLE) --lef $(BUILD)/kit/*.lef 2>&1 | tee $(LOGS)/check_spares.log
+	python3 scripts/check_spares.py $(SPARES_DEF) $(SPARES_TABLE) --lef $(BUILD)/kit/*.lef $(SPARES_USED) 2>&1 | tee $(LOGS)/check_spares.log
 
 check_spares_bad: $(SPARES_DEF) $(VIEWS)
 	@mkdir -p $(LOGS)
-	python3 scripts/plant_spare_faults.py $(SPARES_DEF) $(BUILD)/spares_bad.def $(BUILD)/spares_bad.txt --table $(SPARES_TABLE)
-	@if python3 scripts/check_spares.py $(BUILD)/spares_bad.def $(SPARES_TABLE) --lef $(BUILD)/kit/*.lef > $(LOGS)/check_spares_bad.log 2>&1; then \
+	python3 scripts/plant_spare_faults.py $(SPARES_DEF) $(BUILD)/spares_bad.def $(BUILD)/spares_bad.txt --table $(SPARES_TABLE) $(SPARES_USED)
+	@if python3 scripts/check_spares.py $(BUILD)/spares_bad.def $(SPARES_TABLE) --lef $(BUILD)/kit/*.lef $(SPARES_USED) > $(LOGS)/check_spares_bad.log 2>&1; then \
 	    echo "check_spares passed $(BUILD)/spares_bad.def, which must fail"; exit 1; fi
 	@$(call planted_only,$(LOGS)/check_spares_bad.log,$(BUILD)/spares_bad.txt)
 	@echo "check_spares failed the planted copy as expected"
+
+# MASK LAYERS
+# The GDS layers on which release 1.3 differs from the 1.2 layout, each layer
+# compared by XOR where its cells, placements or shapes differ. It fails on a
+# change to a layer below li1. The bad cases: the layout against itself must
+# show no difference, and a copy with a poly and a met1 box added must fail
+# on poly alone.
+MASK_BASE = $(BASE)/final.gds
+mask_layers: $(BUILD)/final.gds
+	@mkdir -p $(LOGS)
+	$(PYTHON) scripts/mask_layers.py $(MASK_BASE) $(BUILD)/final.gds --metal-only --threads 4 2>&1 | tee $(LOGS)/mask_layers.log
+
+mask_layers_bad: $(BUILD)/final.gds
+	@mkdir -p $(LOGS)
+	$(PYTHON) scripts/mask_layers.py $(BUILD)/final.gds $(BUILD)/final.gds --threads 4 > $(LOGS)/mask_layers_self.log
+	grep -qx 'layers that differ: none' $(LOGS)/mask_layers_self.log
+	$(PYTHON) scripts/plant_mask_faults.py $(BUILD)/final.gds $(BUILD)/mask_bad.gds $(BUILD)/mask_bad.txt
+	@if $(PYTHON) scripts/mask_layers.py $(BUILD)/final.gds $(BUILD)/mask_bad.gds --metal-only --threads 4 > $(LOGS)/mask_layers_bad.log 2>&1; then \
+	    echo "mask_layers passed $(BUILD)/mask_bad.gds, which must fail"; exit 1; fi
+	@$(call planted_only,$(LOGS)/mask_layers_bad.log,$(BUILD)/mask_bad.txt)
+	@echo "mask_layers failed the planted copy as expected"
 
 # PIN ORDER
 # One row per signal pin of the final layout, numbered along each edge
@@ -480,7 +503,8 @@ early: $(PLACED_DEF)
 # The own checks run even when sign-off fails, and either failure fails.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 OWN_CHECKS = check_floorplan check_floorplan_bad check_spares check_spares_bad rules rules_bad check_pin_order check_pin_order_bad scan_check scan_check_bad xprop xprop_bad clock_report closure_report closure_report_bad compare_timing compare_timing_bad \
-    check_abstract check_abstract_bad check_views check_views_bad check_timing_models check_timing_models_bad equiv equiv_bad
+    check_abstract check_abstract_bad check_views check_views_bad check_timing_models check_timing_models_bad equiv equiv_bad \
+    $(if $(filter 1.3,$(RELEASE)),mask_layers mask_layers_bad eco_picture)
 signoff:
 	$(MAKE) clean_flow
 	$(if $(filter 1.3,$(RELEASE)),$(MAKE) RELEASE=1.2 clean_flow)
@@ -495,7 +519,7 @@ clean_flow:
 	    $(BUILD)/rules_bad.txt $(BUILD)/spares_bad.txt $(STAMPS) $(BUILD)/kit $(VIEW_DIR) $(BUILD)/scan_check $(BUILD)/scan_check_bad \
 	    $(BUILD)/synth_stages $(BUILD)/equiv $(BUILD)/$(DESIGN)_bloated.lef $(CLOSURE_BAD) \
 	    $(BUILD)/views_bad $(BUILD)/models_bad $(BUILD)/signoff_shifted.json $(BUILD)/check_views $(BUILD)/check_views_bad $(BUILD)/timing_models $(BUILD)/timing_models_bad $(BUILD)/func_undriven_*.sdc \
-	    $(BUILD)/reports $(BUILD)/src $(BUILD)/mask_layers.txt
+	    $(BUILD)/reports $(BUILD)/src $(BUILD)/mask_bad.gds $(BUILD)/mask_bad.txt
 
 # LANDING CHECKS
 .PHONY: ci

@@ -210,7 +210,7 @@ proc eco_tie {inst pin value} {
         set output [expr {$value ? "HI" : "LO"}]
         set net [[eco_term $tie $output] getNet]
         if {$net eq "NULL"} {
-            set net [eco_new_net ${name}_[string tolower $output]]
+            set net [eco_new_net spare_tie_${name}_[string tolower $output]]
             eco_connect $tie $output $net
         }
         eco_connect $inst $pin $net

@@ -7,6 +7,7 @@ SPARE = re.compile(r"^spare_(g\d+)_")
 TIE_NET = re.compile(r"^spare_tie_")
 FILL = re.compile(r"__fill_\d+$")
 COLUMNS = ["instance", "master", "x", "y", "orient", "group"]
+USED_COLUMNS = ["spare", "master", "group", "distance", "purpose"]
 
 
 # LEF
@@ -123,6 +124,42 @@ def read_table(path):
     return rows
 
 
+def read_used(path, table):
+    """Spares that an ECO used: {instance: (master, group, distance, purpose)}, or an error."""
+    with open(path) as used:
+        lines = used.read().splitlines()
+    if not lines or lines[0].split() != USED_COLUMNS:
+        raise ValueError(f"{path}: the first line must name the columns {' '.join(USED_COLUMNS)}")
+    rows = {}
+    for number, line in enumerate(lines[1:], start=2):
+        if not line.strip():
+            break
+        words = line.split(None, 4)
+        if len(words) < 5:
+            raise ValueError(f"{path}:{number}: {len(words)} fields, {len(USED_COLUMNS)} expected")
+        name, master, group, distance, purpose = words
+        try:
+            distance = float(distance)
+        except ValueError:
+            raise ValueError(f"{path}:{number}: distance '{words[3]}' is not a number")
+        if not SPARE.match(name) or SPARE.match(name).group(1) != group:
+            raise ValueError(f"{path}:{number}: {name} is not a spare of group {group}")
+        if name not in table:
+            raise ValueError(f"{path}:{number}: {name} is not in the spare table")
+        if not same_master(table[name][0], master):
+            raise ValueError(f"{path}:{number}: {name} is a {master}, the table has {table[name][0]}")
+        if name in rows:
+            raise ValueError(f"{path}:{number}: {name} listed twice")
+        rows[name] = (master, group, distance, purpose.strip())
+    if not rows:
+        raise ValueError(f"{path}: no used spares listed")
+    return rows
+
+
+def same_master(full, short):
+    return full == short or full.endswith("__" + short)
+
+
 def utilization(components, macros, box, skip):
     area = 0.0
     for name, (master, *_rest) in components.items():
@@ -139,12 +176,14 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("table")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--used", help="spares that an ECO used, as its eco_spares.rpt lists them")
     args = parser.parse_args()
 
     try:
         macros = read_lef(args.lef)
         components, nets, box = read_def(args.def_file)
         expected = read_table(args.table)
+        used = read_used(args.used, expected) if args.used else {}
     except (OSError, ValueError, IndexError) as error:
         print(f"FAIL input: {error}")
         print("spares: could not be checked")
@@ -175,7 +214,9 @@ def main():
 
     # CONNECTIONS
     # Inputs take a spare tie net and outputs stay open, apart from the LO pin
-    # of a spare tie cell, which drives its spare tie net.
+    # of a spare tie cell, which drives its spare tie net. After an ECO the HI
+    # pin may drive one too, and a used spare has every output in use and its
+    # inputs on any net.
     pins_of = {}
     for net, pins in nets.items():
         for inst, pin in pins:
@@ -194,6 +235,16 @@ def main():
             if pin in ("VPWR", "VGND", "VPB", "VNB"):
                 continue
             net = connected.get(pin)
+            if name in used:
+                if net is None:
+                    fail("open", name, f"{direction.lower()} {pin} on no net")
+                elif direction == "OUTPUT" and len(nets[net]) < 2:
+                    fail("open", name, f"output {pin} on net {net} with no other pin")
+                continue
+            if used and "__conb_" in master and pin == "HI":
+                if net is not None and not TIE_NET.match(net):
+                    fail("connected", name, f"output {pin} on net {net}, not a spare tie net")
+                continue
             tie_output = "__conb_" in master and pin == "LO"
             if direction == "OUTPUT" and not tie_output:
                 if net is not None:
@@ -206,6 +257,10 @@ def main():
     # UTILIZATION
     cells = [name for name in expected if "__conb_" not in expected[name][0]]
     print(f"spares: {len(cells)} cells and {len(expected) - len(cells)} ties in {len({row[4] for row in expected.values()})} groups")
+    if args.used:
+        flops = sum(1 for name in used if "__sdf" in expected[name][0])
+        print(f"used: {len(used)} spares, {flops} of them flops, in {len({row[1] for row in used.values()})} groups; "
+              f"{len(cells) - len(used)} cells unused")
     if box is not None:
         try:
             with_area, with_spares = utilization(components, macros, box, lambda name: False)

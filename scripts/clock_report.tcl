@@ -63,19 +63,34 @@ proc sta_pin {term} {
     get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
 }
 
+# A clock pin held by a tie cell, or on a net without a driver or port.
+proc tied_off {net} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        return [expr {[llength [$net getBTerms]] == 0}]
+    }
+    regexp {__conb_} [[[$driver getInst] getMaster] getName]
+}
+
 # SINKS
 # Registers and lockup latches count for the mean and the skew. Clock gates
 # and SRAM clock pins are reported apart.
 set sinks [dict create]
 set sram_pins {}
+set used_spares {}
 foreach inst [$block getInsts] {
     if {![sequential $inst]} continue
-    # Spare flops have their clock pins tied low until an ECO uses them.
-    if {[string match ${spare_prefix}* [$inst getName]]} continue
     set master [[$inst getMaster] getName]
     if {[regexp {clkp_} $master]} continue
+    set spare [string match ${spare_prefix}* [$inst getName]]
     foreach term [clock_pins $inst] {
+        # Spare flops have their clock pins tied low until an ECO puts them
+        # on the tree, and then they count as any register.
+        if {$spare && [tied_off [$term getNet]]} continue
         set clock [clock_port [$term getNet]]
+        if {$spare} {
+            lappend used_spares [list $term $clock]
+        }
         if {[[$inst getMaster] isBlock]} {
             lappend sram_pins [list $term $clock]
         } else {
@@ -109,6 +124,26 @@ foreach clock [lsort [dict keys $sinks]] {
         dict set means $clock $corner $mean
         out [format "%-10s %-6s %7d %8.3f %8.3f %8.3f %8.3f" $clock $corner [llength $values] \
             [lindex $values 0] $mean [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+    }
+}
+
+# USED SPARE FLOPS
+# Spare flops that an ECO put on a tree, among the sinks above, against the
+# mean of their clock.
+out ""
+out "spare flops on a clock tree, counted as sinks: [llength $used_spares]"
+if {[llength $used_spares]} {
+    out [format "%-22s %-10s %-6s %8s %8s" flop clock corner latency offset]
+}
+foreach entry [lsort -index 0 [lmap entry $used_spares {list [[[lindex $entry 0] getInst] getName] {*}$entry}]] {
+    lassign $entry name term clock
+    foreach corner $repair_corners {
+        set value [latency [sta_pin $term] $corner]
+        if {$value eq ""} {
+            out [format "%-22s %-10s %-6s no arrival" $name $clock $corner]
+            continue
+        }
+        out [format "%-22s %-10s %-6s %8.3f %+8.3f" $name $clock $corner $value [expr {$value - [dict get $means $clock $corner]}]]
     }
 }
 
