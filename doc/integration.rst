@@ -7,6 +7,35 @@ page covers what the chip must provide around the block, and what comes
 with it. Figures are from the release run named in the README, on the
 final layout with extracted parasitics, unless a line says otherwise.
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only change of the 1.2 layout: the same base layers
+(every cell, its place and the fill), ports, pins, pin order, outline and
+clock tree. The chip keeps the 1.2 base masks and takes new metal and via
+masks. What changes:
+
+- Software. After a loudspeaker's mute is cleared, the commits of the next
+  two hop ends after its last muted frame still hold that loudspeaker (the
+  interface specification, Hold after the mute is cleared), so no commit
+  applies a step computed while it was silent. Release 1.3 needs no
+  software workaround; the sequence for 1.2 (clear ``SPK_MUTE`` with
+  ``ADAPT_EN`` and set ``ADAPT_EN`` again after two hop ends) still works.
+  ``ID.REVISION`` reads 0x02, so software tells 1.3 from 1.2.
+- Masks. The layers that differ from 1.2 are mcon, met1, via, met2, via2,
+  met3, via3 and met4 (``make mask_layers``, XOR of each layer against the
+  1.2 GDS). li1, poly, diffusion, wells, implants, via4 and met5 are those
+  of 1.2.
+- Spare cells. 41 spares of five groups are used (see Spare cells); the
+  table view says which.
+- Scan. Chains 5 and 8 take the 12 new flops (1,018 and 1,012 flops); the
+  others keep 1,009 or 1,010.
+- Timing views, the abstract, the netlist and the SPEF are written again
+  from the 1.3 layout. The clock insertion is that of 1.2 within 1 ps.
+
+The SHA-256 of the 1.3 final DEF is in ``eco/release_1_3.sha256``, for the
+next ECO's start.
+
 Release 1.2
 -----------
 
@@ -26,8 +55,8 @@ layers. What changes for the chip:
 - Scan: the chains hold the same flops; their order follows the new
   placement, and the spare flops are on no chain.
 
-Releases 1.0 and 1.1 shipped their own views; every figure below is that of
-release 1.2.
+Releases 1.0 and 1.1 shipped their own views. Every figure below is that of
+release 1.3, which equals 1.2's unless a line says otherwise.
 
 Clocks
 ------
@@ -195,10 +224,19 @@ To use a spare in a fix:
   Time the result, and drive a long clock wire through a spare ``buf_4``
   if its slew needs it.
 - The spares, the tie cells and their nets are held against repair in the
-  layout database. ``flow/eco.tcl`` works on the routed layout; a patch
-  lifts the hold on what it rewires (``eco/revision/netlist.tcl`` shows
-  how) and the ECO's own sign-off configuration leaves the used spares out
-  of the spare check.
+  layout database. ``flow/eco.tcl`` works on the routed layout in a
+  metal-only mode and gives a patch procedures that take a spare by master
+  and distance, tie an input high or low, and connect a flop's clock,
+  reset, scan enable and chain place; ``eco/mute_hold/netlist.tcl`` is the
+  patch of release 1.3.
+
+Release 1.3 used 41 spares in groups g046, g047, g051, g057 and g063,
+beside the front end and the sequencer: 12 flops, 9 ``mux2``, 5 ``mux4``,
+4 ``and2b``, 2 ``or2``, 2 ``a21o``, 2 ``a32o`` and 5 ``buf_4``, with tie
+cells of those groups driving the inputs held high. ``views/kyle_rnc_spares.txt`` marks them in its last column
+(``use_in_1.3``); the other 1,521 are free. The groups near the sequencer
+now have no flop or buffer left, and the next groups are 400 um or more
+away from it.
 
 Revision
 --------
@@ -207,9 +245,8 @@ Revision
 for bit b. The bit's wire is on the cell's ``LO`` output for 0 and on
 ``HI`` for 1, so 0x01 has bit 0 on ``HI`` and bits 7 to 1 on ``LO``. A new
 revision moves a bit's wire to the other output of the same cell, on metal
-alone. ``eco/revision/netlist.tcl`` is such a patch for bit 1 (0x03); it
-was run on the 1.2 layout with ``make eco`` as a trial and is not part of
-any release.
+alone. Release 1.3 moved bit 0 to ``LO`` and bit 1 to ``HI``, which reads
+0x02.
 
 SRAMs and estimates
 -------------------
