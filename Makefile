@@ -168,10 +168,15 @@ else
 # ECO ON THE ROUTED 1.2 LAYOUT
 # The 1.2 layout is rebuilt from its frozen sources and its final DEF checked
 # against the released one before the ECO starts from it.
+# The router's result depends on its thread count, so both stages run at a
+# fixed count: 1.2 at the 7 threads it was released with, the ECO at 8.
+BASE_THREADS = 7
+ECO_THREADS  = 8
 release_1_2:
-	$(MAKE) RELEASE=1.2 route
+	$(MAKE) RELEASE=1.2 THREADS=$(BASE_THREADS) route
 	cd $(BASE) && sha256sum --check $(abspath eco/release_1_2.sha256)
 
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: override THREADS = $(ECO_THREADS)
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(ECO_STAMP) | $(VIEWS)
 	$(MAKE) release_1_2
 	@mkdir -p $(LOGS)
