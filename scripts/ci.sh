@@ -120,7 +120,9 @@ equivalence_chain() {
 # The placed checks run beside the rest of the flow, and the routed checks
 # side by side once it has reached GDS.
 flow_chain() {
-    step flow_to_placement make THREADS="$THREADS" RELEASE=1.2 place || return
+    # 1.2 is rebuilt at the thread count it was released with (BASE_THREADS
+    # in the Makefile), so that its final DEF matches the released one.
+    step flow_to_placement make THREADS=7 RELEASE=1.2 place || return
     placed_chain &
     if step flow_to_gds make THREADS="$THREADS" route; then
         layout_chain &
