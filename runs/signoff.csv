@@ -29,3 +29,18 @@ kyle_rnc_1_1,setup_slack_ns,0.106229
 kyle_rnc_1_1,synth_cells,68195
 kyle_rnc_1_1,timed_endpoints,71503
 kyle_rnc_1_1,wire_length_um,6.92319e+06
+kyle_rnc_1_3,bench_hop_cycles,19990
+kyle_rnc_1_3,bench_speaker_latency,542
+kyle_rnc_1_3,cell_area_um2,1.02801e+06
+kyle_rnc_1_3,core_area_um2,9.0522e+06
+kyle_rnc_1_3,die_area_um2,9.31063e+06
+kyle_rnc_1_3,excepted_endpoints,430
+kyle_rnc_1_3,exceptions,10
+kyle_rnc_1_3,hold_slack_ns,0.084508
+kyle_rnc_1_3,max_delays_ns,9.433
+kyle_rnc_1_3,period_ns,9.433
+kyle_rnc_1_3,power_mw,247.39
+kyle_rnc_1_3,setup_slack_ns,0.415882
+kyle_rnc_1_3,synth_cells,67485
+kyle_rnc_1_3,timed_endpoints,71667
+kyle_rnc_1_3,wire_length_um,7.0243e+06
