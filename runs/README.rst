@@ -250,3 +250,34 @@ the fix.
      - 0 router
      - not recorded
      - ``r17_release_1_2.rst``
+   * - r18t ECO trials T1 to T7 of the 1.3 patch on the r17a layout
+     - ECO routed and extracted; T1 to T5 broke the slew limit, T6 and T7
+       held every limit
+     - +0.415 (T7, flow)
+     - 0
+     - +0.084 (ff, flow)
+     - not recorded
+     - 0 router
+     - 1,028,008
+     - ``r18_release_1_3.rst``
+   * - r18a release 1.3, ``signoff run --record`` on the layout of
+       ``make route`` (``e9101b3`` with ``def161e``'s patch)
+     - every sign-off check with ``frozen`` against the 1.2 final DEF;
+       every own check; 0 cells changed, 455 nets rerouted
+     - +0.416
+     - 0
+     - +0.085 (ff)
+     - 0
+     - 0 router, 0 deck
+     - 1,028,008
+     - ``r18_release_1_3.rst``
+   * - r18b release 1.3, clean clone of ``17807e7`` to GDS (final DEF equal
+       to r18a's), ``signoff run --release`` at ``5af1419``
+     - RELEASE_ROW
+     - +0.416
+     - 0
+     - +0.085 (ff)
+     - 0
+     - 0 router
+     - 1,028,008
+     - ``r18_release_1_3.rst``
