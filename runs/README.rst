@@ -273,7 +273,7 @@ the fix.
      - ``r18_release_1_3.rst``
    * - r18b release 1.3, clean clone of ``17807e7`` to GDS (final DEF equal
        to r18a's), ``signoff run --release`` at ``5af1419``
-     - every sign-off check with the release bars; drc and faults unfinished when written
+     - every sign-off check with the release bars (32 passed); every own check
      - +0.416
      - 0
      - +0.085 (ff)

@@ -26,7 +26,7 @@ Runs
   with every own check beside it. It was not one ``make signoff
   --release``: the release bars compare with the record, which must come
   from a run of its own, and a second whole run after r18a did not fit the
-  session. Result: the release run r18b (``signoff run --release`` at ``5af1419`` on a clean clone's rebuild, whose final DEF equals r18a's) had passed every check it had finished (lvs, gatesim, ir, routing, slack, frozen and the rest), with ``drc`` and ``faults`` still running, when this was written (``runs/r18_release_1_3.rst``).
+  session. Result: the release run r18b (``signoff run --release`` at ``5af1419`` on a clean clone's rebuild, whose final DEF equals r18a's) gave ``SIGNOFF PASS kyle_rnc_1_3`` with 32 checks passed (``record`` 17 of 17 and ``faults`` 8 of 8 among them) and nothing open, and every own check passed on that build (``make compare_timing`` within 1 ps); it took 74 min after the 24 min rebuild (``runs/r18_release_1_3.rst``).
 
 The 1.2 layout used by both is r17a's: its final DEF matched
 ``eco/release_1_2.sha256`` before every ECO.
