@@ -84,3 +84,31 @@ verilator-%: $(SIM_VERILATOR)
 verilator-all: $(addprefix verilator-,$(SIM_RUNS))
 
 .PHONY: sim-all verilator-all verilator-build
+
+# UNIT TESTS IN THE SIMULATOR
+# unit-NAME runs the unit bench NAME_tb from tb/unit/NAME.f of SIM_ROOT, in
+# SIM_ROOT, since the lists and the benches' vector files count from there.
+# The kit's cell models go in front of a list that lacks them (the APB
+# unit's predates the revision tie cells). Verilator 5.046 reads the output
+# HI of the kit's tie-cell model as 0 on a bit of a vector, so the units
+# that read ID run here, where the model's pull-up holds. A unit passes when
+# the run exits 0 and its last summary line says 0 failed.
+UNIT_SIM_BUILD ?= $(BUILD)/unit_sim
+
+unit-%:
+	@mkdir -p $(UNIT_SIM_BUILD)
+	@list=$(SIM_ROOT)/tb/unit/$*.f; log=$(abspath $(UNIT_SIM_BUILD))/$*.log; \
+	test -f $$list || { echo "unit-$*: no file list $$list"; exit 1; }; \
+	{ grep -q 'sky130_fd_sc_hd\.v' $$list || printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#0' \
+	    $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v; cat $$list; } > $(UNIT_SIM_BUILD)/$*.f; \
+	start=$$(date +%s.%N); \
+	(cd $(SIM_ROOT) && poppy sim -f $(abspath $(UNIT_SIM_BUILD))/$*.f --top $*_tb --seed $(SIM_SEED) --threads 1) > $$log 2>&1; \
+	status=$$?; seconds=$$(echo "$$(date +%s.%N) - $$start" | bc | xargs printf '%.1f'); \
+	summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ -n "$$summary" ] && [ "$${summary#*, }" = "0 failed" ]; then \
+	  echo "unit-$*: $$summary, PASS in $$seconds s"; \
+	else \
+	  grep -E -m 20 '^FAIL|^ +(read|waits|offset)|Error|FAIL:' $$log; \
+	  echo "unit-$*: $${summary:-no summary line}, FAIL in $$seconds s (exit $$status, log $$log)"; exit 1; \
+	fi
+
