@@ -45,17 +45,21 @@ signoff_step() {
 CONFIG=signoff/kyle_rnc_1_3.toml
 SOURCE=build/kyle_rnc_1_3/src
 
-# The APB unit's file list predates the revision tie cells in rnc_apb.v, so
-# the kit's cell models go in front of it.
-apb_unit() {
-    mkdir -p build/unit
-    { printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#0' '${PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v' \
-        '${PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v'; cat tb/unit/apb_cdc.f; } > build/unit/apb_cdc_cells.f
-    bash tb/unit/apb_run.sh build/unit/apb_cdc_cells.f
-}
-
 in_source() {
     (cd "$SOURCE" && "$@")
+}
+
+# The units that read ID run in the simulator, which reads the kit's tie
+# cell as it is; Verilator reads its HI output as 0 on a bit of a vector
+# (tools/sim.mk, unit-NAME). The output filter's unit and its vector check
+# stay as tb/unit/rt_run.sh runs them; the top's vectors are checked here.
+realtime_unit() {
+    mkdir -p build/unit
+    rm -rf build/unit/top.vectors
+    in_source python3 tb/unit/rt_top_vectors.py "$PWD/build/unit/top.vectors" || return
+    diff -rq "$SOURCE/tests/cases/units/top" build/unit/top.vectors || { echo "rt_top: vectors differ from the reference model"; return 1; }
+    in_source env RT_TESTS=outfilt bash tb/unit/rt_run.sh || return
+    make unit-rt_top
 }
 
 # MODEL, UNIT TESTS AND FUNCTION SIGN-OFF
@@ -64,9 +68,9 @@ function_chain() {
     step sources make sources || return
     step model in_source python3 model/test_model.py
     step unit_sram in_source bash tb/unit/sram_run.sh
-    step unit_apb in_source apb_unit
+    step unit_apb make unit-apb_cdc
     step unit_engine in_source bash tb/unit/engine_run.sh
-    step unit_realtime in_source bash tb/unit/rt_run.sh
+    step unit_realtime realtime_unit
     step four_state make xprop
     step four_state_bad_input make xprop_bad
     step signoff_function signoff_step "$LOGS/signoff_function.out" $CONFIG \

@@ -1,5 +1,7 @@
 Testbench for release 1.3: ID 0x524E4302, the hold after a mute in every commit judged by the
-mute runs, and the runs +test=unmute, +test=unmute_cases and +test=unmute_resets.
+mute runs, and the runs +test=unmute, +test=unmute_cases and +test=unmute_resets; the
+unit tests of the APB side and of the top expect ID 0x524E4302, and the realtime
+units' script runs the units that RT_TESTS names.
 Apply after rtl.patch with patch -p1 -d build/kyle_rnc_1_3/src.
 
 diff -ruN a/tb/kyle_rnc_tb.sv b/tb/kyle_rnc_tb.sv
@@ -490,3 +492,58 @@ diff -ruN a/tb/rnc_tb_pkg.sv b/tb/rnc_tb_pkg.sv
  
    // RESET LENGTHS
    localparam int CORE_RESET_CORE_CYCLES = 16;
+diff -ruN a/tb/unit/apb_cdc_tb.sv b/tb/unit/apb_cdc_tb.sv
+--- a/tb/unit/apb_cdc_tb.sv
++++ b/tb/unit/apb_cdc_tb.sv
+@@ -430,7 +430,7 @@
+     write_expect(ADDR_IRQ_FLAGS, 32'h1F, 1'b0, "W1C write all");
+ 
+     // RESET VALUES
+-    local_read(ADDR_ID, 32'h524E4301, "ID reset value, no wait state");
++    local_read(ADDR_ID, 32'h524E4302, "ID reset value, no wait state");
+     local_read(ADDR_CTRL, 32'd0, "CTRL reset value");
+     local_read(ADDR_STEP, 32'd0, "STEP reset value");
+     local_read(ADDR_LEAK, 32'd0, "LEAK reset value");
+@@ -440,7 +440,7 @@
+     local_read(ADDR_WIN_ADDR, 32'd0, "WIN_ADDR reset value");
+     local_read(ADDR_HOP_COUNT, 32'd0, "HOP_COUNT reset value");
+     local_read(ADDR_CMD, 32'd0, "CMD reads 0");
+-    local_read(ADDR_ID | 12'h003, 32'h524E4301, "address bits 1:0 ignored");
++    local_read(ADDR_ID | 12'h003, 32'h524E4302, "address bits 1:0 ignored");
+     check(!apb_irq, "no interrupt after reset");
+ 
+     // SETTINGS
+@@ -475,7 +475,7 @@
+     check(core_settings == {4'hA, 5'd7, 4'd5, 15'h123, 2'b01}, "settings packing");
+     check(settings_count - start >= 1 && settings_count - start <= 3, "settings writes coalesce");
+     write_expect(ADDR_ID, 32'h0, 1'b0, "ID ignores writes");
+-    local_read(ADDR_ID, 32'h524E4301, "ID unchanged");
++    local_read(ADDR_ID, 32'h524E4302, "ID unchanged");
+ 
+     // UNMAPPED ADDRESSES
+     read_expect(12'h02C, 32'd0, 1'b1, "unmapped read 0x02C");
+diff -ruN a/tb/unit/rt_top_tb.sv b/tb/unit/rt_top_tb.sv
+--- a/tb/unit/rt_top_tb.sv
++++ b/tb/unit/rt_top_tb.sv
+@@ -233,7 +233,7 @@
+   apb_presetn = 1'b1;
+ 
+   apb_read(REG_ID);
+-  check(read_value == 32'h524E4301 && !read_error, "ID");
++  check(read_value == 32'h524E4302 && !read_error, "ID");
+   read_value = 0;
+   while (!read_value[0])
+     apb_read(REG_STATUS);
+diff -ruN a/tb/unit/rt_run.sh b/tb/unit/rt_run.sh
+--- a/tb/unit/rt_run.sh
++++ b/tb/unit/rt_run.sh
+@@ -6,7 +6,8 @@
+ passed=0
+ failed=0
+ 
+-for test in outfilt top; do
++# RT_TESTS picks the units (both by default).
++for test in ${RT_TESTS:-outfilt top}; do
+   case $test in
+     outfilt) generator=tb/unit/rt_vectors.py; vectors=tests/cases/units/outfilt ;;
+     top) generator=tb/unit/rt_top_vectors.py; vectors=tests/cases/units/top ;;
