@@ -281,3 +281,13 @@ the fix.
      - 0 router
      - 1,028,008
      - ``r18_release_1_3.rst``
+   * - r19 CI of release 1.3 on a machine to itself, clean clone of
+       ``677e50a``: 25 steps passed in 41 min 22 s
+     - layout sign-off subset (15 checks passed) and every CI step
+     - +0.416
+     - 0
+     - +0.085 (ff)
+     - 0
+     - 0 router
+     - 1,028,008
+     - ``r19_ci_alone.rst``

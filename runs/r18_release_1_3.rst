@@ -216,7 +216,7 @@ Router DRC, antennas               0, 0            0, 0
 Coverage, lines / branches         98.9 / 97.2%    99.0 / 97.5%
 Mutants                            27 of 30        27 of 30 (20 of 20 control)
 Faults planted                     4 of 4          8 of 8
-CI                                 47 min 51 s     not timed alone
+CI                                 47 min 51 s     41 min 22 s alone (r19)
 =================================  ==============  ==============
 
 The bench's closed-loop ``unmute`` case fails on the 1.2 RTL with 35 failed
@@ -226,8 +226,8 @@ on both netlists.
 Not run or open
 ---------------
 
-- CI was not timed on a machine to itself (``tb/pending``,
-  ``ci_time_alone``).
+- CI took 41 min 22 s on a machine to itself, against the 30-minute aim
+  (r19, ``runs/r19_ci_alone.rst``; ``tb/pending``, ``ci_time_alone``).
 - The 1 ns aim for the new logic's setup slack (``new_logic_setup``).
 - No second placement seed: 1.3 keeps 1.2's base layers, so r17b's
   0.536 ns skew stands for them.
