@@ -41,3 +41,7 @@ The 30-minute aim is missed by 11 min 22 s; ``tb/pending`` lists
 ``ci_time_alone`` with this figure. The path is the 1.2 rebuild, which
 must run at its release thread count of 7 to match its SHA-256, followed
 by the ECO and the layout sign-off subset, which needs the routed layout.
+The subset already runs its checks side by side (``slack`` ended 539 s
+into it, ``routing`` last at 1,030 s), so splitting it into two runs was
+not tried; with the rebuild and the ECO at about 24 min, the aim would
+leave the subset 6 min, under what ``slack`` alone took.
