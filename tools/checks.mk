@@ -4,18 +4,15 @@
 CHECK_SIM = poppy sim
 
 .PHONY: xprop xprop_bad
-# Release 1.3 runs it in its patched source copy, whose file list names the
-# patched RTL.
-XPROP_ROOT = $(if $(filter 1.3,$(RELEASE)),$(BUILD)/src,.)
 XPROP_LOGS = $(abspath build/checks)
-xprop: $(if $(filter 1.3,$(RELEASE)),$(SOURCES))
+xprop:
 	@mkdir -p $(XPROP_LOGS)
-	cd $(XPROP_ROOT) && $(CHECK_SIM) -f tb/unit/xprop.f --top xprop_tb --seed 1 > $(XPROP_LOGS)/xprop.log 2>&1 || { tail -n 20 $(XPROP_LOGS)/xprop.log; exit 1; }
+	$(CHECK_SIM) -f tb/unit/xprop.f --top xprop_tb --seed 1 > $(XPROP_LOGS)/xprop.log 2>&1 || { tail -n 20 $(XPROP_LOGS)/xprop.log; exit 1; }
 	@grep -E '^1 passed, 0 failed$$' $(XPROP_LOGS)/xprop.log
 
-xprop_bad: $(if $(filter 1.3,$(RELEASE)),$(SOURCES))
+xprop_bad:
 	@mkdir -p $(XPROP_LOGS)
-	@if cd $(XPROP_ROOT) && $(CHECK_SIM) -f tb/unit/xprop.f --top xprop_tb --seed 1 +skip_reset > $(XPROP_LOGS)/xprop_bad.log 2>&1; then \
+	@if $(CHECK_SIM) -f tb/unit/xprop.f --top xprop_tb --seed 1 +skip_reset > $(XPROP_LOGS)/xprop_bad.log 2>&1; then \
 	    echo "the four-state check passed without a reset, which must fail"; exit 1; fi
 	@grep -q 'control outputs unknown after reset' $(XPROP_LOGS)/xprop_bad.log
 	@echo "the four-state check failed without a reset, as expected"

@@ -8,8 +8,7 @@ SIM_PERIOD   = +period_ns=9.433
 SIM_SEED    ?= 1
 SIM_THREADS ?= 4
 SIM_RTL     ?= $(or $(RTL_FILES),$(wildcard rtl/*.v))
-# Release 1.3 runs the patched bench and cases of its source copy.
-SIM_ROOT    ?= $(if $(filter 1.3,$(RELEASE)),$(BUILD)/src,.)
+SIM_ROOT    ?= .
 SIM_MODELS   = $(wildcard $(SIM_ROOT)/tb/models/*.v)
 SIM_BENCH    = $(addprefix $(SIM_ROOT)/,$(shell cat $(SIM_ROOT)/tb/bench.f 2>/dev/null))
 SIM_CASES    = +cases=$(SIM_ROOT)/tests/cases
@@ -18,7 +17,7 @@ SIM_FILES    = $(SIM_CELLS) $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 KIT_VERILOG  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 # One entry per sign-off run
-SIM_RUNS = workload registers settings startup resets spacing mute mute_commit $(if $(filter 1.3,$(RELEASE)),unmute unmute_cases unmute_resets)
+SIM_RUNS = workload registers settings startup resets spacing mute mute_commit unmute unmute_cases unmute_resets
 SIM_ARGS_workload  = +test=workload
 SIM_ARGS_registers = +test=registers
 SIM_ARGS_settings  = +test=settings
