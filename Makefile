@@ -2,31 +2,14 @@ DESIGN    = kyle_rnc
 THREADS   = 8
 PYTHON    = $(or $(PYTHON_EXE),python3)       # with the klayout module
 
-# RELEASES
-# Release 1.3, the default, is a metal-only ECO on the routed 1.2 layout. Its
-# RTL, model, cases and bench are copies of rtl/, model/, tests/ and tb/ with
-# the patches of eco/mute_hold applied (BUILD/src), and its layout comes from
-# flow/eco.tcl on the 1.2 layout, which make rebuilds from the frozen sources
-# in BASE and checks against eco/release_1_2.sha256. RELEASE=1.2 builds and
-# checks 1.2 alone.
-RELEASE     = 1.3
-BASE        = build/$(DESIGN)
-ECO_DIR     = eco/mute_hold
-ECO_PATCHES = $(ECO_DIR)/rtl.patch $(ECO_DIR)/model.patch $(ECO_DIR)/cases.patch $(ECO_DIR)/bench.patch
-RTL_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-ifeq ($(RELEASE),1.2)
-BUILD       = $(BASE)
-RTL_FILES   = $(RTL_SOURCES)
-SOURCE_INPUTS = $(RTL_SOURCES)
+# RELEASE 1.4
+# The router's result depends on its thread count, so the release layout is
+# built at a fixed count, and its final DEF matches eco/release_1_4.sha256
+# only at that count.
+RELEASE_THREADS = 8
+BUILD       = build/$(DESIGN)
+RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-else ifeq ($(RELEASE),1.3)
-BUILD       = build/$(DESIGN)_1_3
-RTL_FILES   = $(patsubst rtl/%,$(BUILD)/src/rtl/%,$(RTL_SOURCES))
-SOURCE_INPUTS = $(RTL_SOURCES) $(ECO_DIR)/rtl.patch
-SIGNOFF_CONFIG = signoff/$(DESIGN)_1_3.toml
-else
-$(error RELEASE is 1.2 or 1.3, not $(RELEASE))
-endif
 
 SHELL       = /bin/bash
 .SHELLFLAGS = -o pipefail -c
@@ -47,7 +30,7 @@ export SHIFT_TIMER = $(PNR)
 include tools/checks.mk
 include tools/equiv.mk
 
-.PHONY: all frame_1_1 eco sources release_1_2 mask_layers mask_layers_bad eco_picture kit_views views synth floorplan scan spares global_place stitch place cts shift_hold global_route detail_route finish route rules rules_bad pin_order check_pin_order check_pin_order_bad check_abstract check_abstract_bad reserved_tracks closure_report closure_report_bad compare_timing compare_timing_bad check_views check_views_bad check_timing_models check_timing_models_bad clock_report picture clock_picture scan_check scan_check_bad check_floorplan check_floorplan_bad check_spares check_spares_bad early signoff clean_flow
+.PHONY: all frame_1_3 release_1_4 kit_views views synth floorplan scan spares global_place stitch place cts shift_hold global_route detail_route finish route rules rules_bad pin_order check_pin_order check_pin_order_bad check_abstract check_abstract_bad reserved_tracks closure_report closure_report_bad compare_timing compare_timing_bad check_views check_views_bad check_timing_models check_timing_models_bad clock_report picture clock_picture scan_check scan_check_bad check_floorplan check_floorplan_bad check_spares check_spares_bad early signoff clean_flow
 all: route
 
 # CONTENT STAMPS
@@ -61,7 +44,7 @@ content_stamp = $(shell mkdir -p $(STAMPS); \
     echo $(STAMPS)/$(1))
 
 VIEWS_STAMP     := $(call content_stamp,views,flow/kit_views.tcl flow/settings.tcl)
-SYNTH_STAMP     := $(call content_stamp,synth,$(VIEWS_STAMP) $(SOURCE_INPUTS) constraints/func.sdc $(TOOL_FILES))
+SYNTH_STAMP     := $(call content_stamp,synth,$(VIEWS_STAMP) $(RTL_FILES) constraints/func.sdc $(TOOL_FILES))
 FLOORPLAN_STAMP := $(call content_stamp,floorplan,$(SYNTH_STAMP) flow/floorplan.tcl flow/lib.tcl flow/rules/cell_padding.tcl flow/rules/reserved_tracks.tcl)
 SCAN_STAMP      := $(call content_stamp,scan,$(FLOORPLAN_STAMP) flow/scan_swap.tcl)
 SPARES_STAMP    := $(call content_stamp,spares,$(SCAN_STAMP) flow/spares.tcl)
@@ -73,8 +56,7 @@ SHIFT_STAMP     := $(call content_stamp,shift,$(CTS_STAMP) flow/shift_hold.tcl c
 GROUTE_STAMP    := $(call content_stamp,groute,$(SHIFT_STAMP) flow/global_route.tcl)
 ROUTE_STAMP     := $(call content_stamp,route,$(GROUTE_STAMP) flow/detail_route.tcl flow/rules/clock_layers.tcl flow/extract.tcl flow/shift_timing.tcl)
 FINAL_STAMP     := $(call content_stamp,final,$(ROUTE_STAMP) flow/finish.tcl)
-ECO_STAMP       := $(call content_stamp,eco,$(VIEWS_STAMP) eco/release_1_2.sha256 $(ECO_DIR)/netlist.tcl flow/eco.tcl flow/lib.tcl flow/settings.tcl flow/rules/cell_padding.tcl flow/rules/clock_layers.tcl flow/extract.tcl flow/shift_timing.tcl)
-GDS_STAMP       := $(call content_stamp,gds,$(if $(filter 1.3,$(RELEASE)),$(ECO_STAMP),$(FINAL_STAMP)) flow/merge_gds.py)
+GDS_STAMP       := $(call content_stamp,gds,$(FINAL_STAMP) flow/merge_gds.py)
 HANDOFF_STAMP   := $(call content_stamp,handoff,$(GDS_STAMP) flow/write_views.tcl flow/write_abstract.tcl scripts/pin_order.py scripts/reserved_tracks.tcl scripts/reserved_met4.tcl scripts/spare_table.py)
 
 LOGS = $(BUILD)/logs
@@ -87,27 +69,13 @@ $(VIEWS): $(VIEWS_STAMP)
 	touch $@
 kit_views: $(VIEWS)
 
-# RELEASE 1.3 SOURCES
-# A copy of rtl/, tb/, model/ and tests/ with the ECO's patches applied.
-SOURCES = $(BUILD)/src/done
-SOURCES_STAMP := $(call content_stamp,sources,$(RTL_SOURCES) $(ECO_PATCHES) $(sort $(shell find tb model tests -type f)))
-$(SOURCES): $(SOURCES_STAMP)
-	rm -rf $(BUILD)/src && mkdir -p $(BUILD)/src
-	cp -r rtl tb model tests $(BUILD)/src/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(BUILD)/src < $$patch || exit 1; done
-	touch $@
-sources: $(SOURCES)
-
 # SYNTHESIS
-# For release 1.3 this netlist is not laid out: it is the reference of the
-# equivalence runs and of sign-off.
-$(BUILD)/synth.v: $(SYNTH_STAMP) | $(VIEWS) $(if $(filter 1.3,$(RELEASE)),$(SOURCES))
+$(BUILD)/synth.v: $(SYNTH_STAMP) | $(VIEWS)
 	@ls $(RTL_FILES) > /dev/null
 	@mkdir -p $(LOGS)
 	$(SYNTH) 2>&1 | tee $(LOGS)/synth.log
 synth: $(BUILD)/synth.v
 
-ifeq ($(RELEASE),1.2)
 # FLOORPLAN, POWER GRID AND RULES
 $(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(FLOORPLAN_STAMP) | $(BUILD)/synth.v
 	$(PNR) -log $(LOGS)/floorplan.log flow/floorplan.tcl
@@ -164,32 +132,17 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(FINAL_STAMP) | $(BUI
 finish: $(BUILD)/final.odb
 
 
-else
-# ECO ON THE ROUTED 1.2 LAYOUT
-# The 1.2 layout is rebuilt from its frozen sources and its final DEF checked
-# against the released one before the ECO starts from it.
-# The router's result depends on its thread count, so both stages run at a
-# fixed count: 1.2 at the 7 threads it was released with, the ECO at 8.
-BASE_THREADS = 7
-ECO_THREADS  = 8
-release_1_2:
-	$(MAKE) RELEASE=1.2 THREADS=$(BASE_THREADS) route
-	cd $(BASE) && sha256sum --check $(abspath eco/release_1_2.sha256)
-
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: override THREADS = $(ECO_THREADS)
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(ECO_STAMP) | $(VIEWS)
-	$(MAKE) release_1_2
-	@mkdir -p $(LOGS)
-	ECO_START=$(BASE)/final.odb ECO_START_CHAINS=$(BASE)/reports/scan_chains.txt ECO_START_SPARES=$(BASE)/reports/spares.txt \
-	    ECO_PATCH=$(ECO_DIR)/netlist.tcl $(PNR) -log $(LOGS)/eco.log flow/eco.tcl
-eco: $(BUILD)/final.odb
-endif
-
 # GDS
 $(BUILD)/final.gds: $(GDS_STAMP) | $(BUILD)/final.def
 	$(PYTHON) flow/merge_gds.py $(BUILD)/final.def $(BUILD)/final.part.gds 2>&1 | tee $(LOGS)/merge_gds.log
 	mv $(BUILD)/final.part.gds $@
-route: $(BUILD)/final.gds $(if $(filter 1.3,$(RELEASE)),$(BUILD)/synth.v)
+route: $(BUILD)/final.gds
+
+# RELEASE CHECK
+# The final DEF of a build at RELEASE_THREADS against the released one.
+release_1_4:
+	$(MAKE) THREADS=$(RELEASE_THREADS) route
+	cd $(BUILD) && sha256sum --check $(abspath eco/release_1_4.sha256)
 
 # HAND-OFF VIEWS
 # Timing views one corner a session, then the abstract with the netlist and
@@ -204,7 +157,7 @@ $(VIEW_DIR)/done: $(HANDOFF_STAMP) | $(BUILD)/final.gds
 	python3 scripts/pin_order.py $(BUILD)/final.def --table $(PIN_TABLE)
 	$(OPENROAD) scripts/reserved_tracks.tcl > $(LOGS)/reserved_tracks.log
 	cp $(BUILD)/reports/reserved_tracks.txt $(VIEW_DIR)/$(DESIGN)_reserved_tracks.txt
-	python3 scripts/spare_table.py $(BUILD)/final.def $(VIEW_DIR)/$(DESIGN)_spares.txt $(SPARES_USED)
+	python3 scripts/spare_table.py $(BUILD)/final.def $(VIEW_DIR)/$(DESIGN)_spares.txt
 	ls -l $(VIEW_DIR)
 	touch $@
 views: $(VIEW_DIR)/done
@@ -320,14 +273,6 @@ picture: $(BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/picture.log flow/picture.tcl
 	@ls -l $(BUILD)/final.png
 
-# ECO PICTURE
-# The final layout of release 1.3 with the used spares and the nets whose pins
-# the ECO changed, whole and zoomed to the spares.
-eco_picture: $(BUILD)/final.def
-	@mkdir -p $(LOGS)
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit -log $(LOGS)/eco_picture.log flow/eco_picture.tcl
-	@ls -l $(BUILD)/eco.png $(BUILD)/eco_spares.png
-
 # CLOCK TREE PICTURE
 # The planned clock tree (trunk and branch nets, planned buffers, gates and
 # tap roots) on the latest layout of the build. Selection needs the GUI, so
@@ -378,42 +323,19 @@ rules_bad: $(BUILD)/final.def
 # with its inputs on spare tie nets and its outputs open. SPARES_DEF may name
 # a placed or routed DEF instead. The bad case, a copy with one spare
 # removed, one moved and one output connected, must fail on exactly those.
-# Release 1.3 keeps the spare table of 1.2 and names the spares it used.
 SPARES_DEF = $(BUILD)/final.def
-SPARES_TABLE = $(BASE)/reports/spares.txt
-SPARES_USED = $(if $(filter 1.3,$(RELEASE)),--used $(BUILD)/reports/eco_spares.rpt)
+SPARES_TABLE = $(BUILD)/reports/spares.txt
 check_spares: $(SPARES_DEF) $(VIEWS)
 	@mkdir -p $(LOGS)
-	python3 scripts/check_spares.py $(SPARES_DEF) $(SPARES_TABLE) --lef $(BUILD)/kit/*.lef $(SPARES_USED) 2>&1 | tee $(LOGS)/check_spares.log
+	python3 scripts/check_spares.py $(SPARES_DEF) $(SPARES_TABLE) --lef $(BUILD)/kit/*.lef 2>&1 | tee $(LOGS)/check_spares.log
 
 check_spares_bad: $(SPARES_DEF) $(VIEWS)
 	@mkdir -p $(LOGS)
-	python3 scripts/plant_spare_faults.py $(SPARES_DEF) $(BUILD)/spares_bad.def $(BUILD)/spares_bad.txt --table $(SPARES_TABLE) $(SPARES_USED)
-	@if python3 scripts/check_spares.py $(BUILD)/spares_bad.def $(SPARES_TABLE) --lef $(BUILD)/kit/*.lef $(SPARES_USED) > $(LOGS)/check_spares_bad.log 2>&1; then \
+	python3 scripts/plant_spare_faults.py $(SPARES_DEF) $(BUILD)/spares_bad.def $(BUILD)/spares_bad.txt --table $(SPARES_TABLE)
+	@if python3 scripts/check_spares.py $(BUILD)/spares_bad.def $(SPARES_TABLE) --lef $(BUILD)/kit/*.lef > $(LOGS)/check_spares_bad.log 2>&1; then \
 	    echo "check_spares passed $(BUILD)/spares_bad.def, which must fail"; exit 1; fi
 	@$(call planted_only,$(LOGS)/check_spares_bad.log,$(BUILD)/spares_bad.txt)
 	@echo "check_spares failed the planted copy as expected"
-
-# MASK LAYERS
-# The GDS layers on which release 1.3 differs from the 1.2 layout, each layer
-# compared by XOR where its cells, placements or shapes differ. It fails on a
-# change to a layer below li1. The bad cases: the layout against itself must
-# show no difference, and a copy with a poly and a met1 box added must fail
-# on poly alone.
-MASK_BASE = $(BASE)/final.gds
-mask_layers: $(BUILD)/final.gds
-	@mkdir -p $(LOGS)
-	$(PYTHON) scripts/mask_layers.py $(MASK_BASE) $(BUILD)/final.gds --metal-only --threads 4 2>&1 | tee $(LOGS)/mask_layers.log
-
-mask_layers_bad: $(BUILD)/final.gds
-	@mkdir -p $(LOGS)
-	$(PYTHON) scripts/mask_layers.py $(BUILD)/final.gds $(BUILD)/final.gds --threads 4 > $(LOGS)/mask_layers_self.log
-	grep -qx 'layers that differ: none' $(LOGS)/mask_layers_self.log
-	$(PYTHON) scripts/plant_mask_faults.py $(BUILD)/final.gds $(BUILD)/mask_bad.gds $(BUILD)/mask_bad.txt
-	@if $(PYTHON) scripts/mask_layers.py $(BUILD)/final.gds $(BUILD)/mask_bad.gds --metal-only --threads 4 > $(LOGS)/mask_layers_bad.log 2>&1; then \
-	    echo "mask_layers passed $(BUILD)/mask_bad.gds, which must fail"; exit 1; fi
-	@$(call planted_only,$(LOGS)/mask_layers_bad.log,$(BUILD)/mask_bad.txt)
-	@echo "mask_layers failed the planted copy as expected"
 
 # PIN ORDER
 # One row per signal pin of the final layout, numbered along each edge
@@ -460,16 +382,16 @@ check_abstract_bad: $(VIEW_DIR)/done
 	@grep -q '^FAIL free tracks' $(LOGS)/check_abstract_bad.log || { echo "missing fault: free tracks"; exit 1; }
 	@echo "check_abstract failed the bloated abstract as expected"
 
-# WHAT RELEASE 1.2 KEEPS FROM 1.1
+# WHAT RELEASE 1.4 KEEPS FROM 1.3
 # Sign-off's frozen check compares the ports, pins, pin order and outline with
-# the frame of the 1.1 layout: its outline, rows, tracks, pins and SRAMs, cut
-# from the 1.1 final DEF, whose SHA-256 is in eco/release_1_1.sha256. The
-# frame is committed. To make it again, build release 1.1 from its release
-# commit and give its build folder as RELEASE_1_1_BUILD.
-RELEASE_1_1_BUILD = build/release_1_1
-frame_1_1:
-	python3 scripts/frame_def.py $(RELEASE_1_1_BUILD)/final.def eco/release_1_1_frame.def \
-	    --macro sky130_sram_2kbyte_1rw1r_32x512_8 --expect-sha256 $$(cut -d' ' -f1 eco/release_1_1.sha256)
+# the frame of the 1.3 layout: its outline, rows, tracks, pins and SRAMs, cut
+# from the 1.3 final DEF, whose SHA-256 is in eco/release_1_3.sha256. The
+# frame is committed. To make it again, build release 1.3 from its release
+# commit and give its build folder as RELEASE_1_3_BUILD.
+RELEASE_1_3_BUILD = build/release_1_3
+frame_1_3:
+	python3 scripts/frame_def.py $(RELEASE_1_3_BUILD)/final.def eco/release_1_3_frame.def \
+	    --macro sky130_sram_2kbyte_1rw1r_32x512_8 --expect-sha256 $$(cut -d' ' -f1 eco/release_1_3.sha256)
 
 # RESERVED TRACKS REPORT
 # Positions of the reserved met4 tracks and the stretches that the SRAM
@@ -479,9 +401,8 @@ reserved_tracks: $(BUILD)/final.def
 	$(OPENROAD) scripts/reserved_tracks.tcl 2>&1 | tee $(LOGS)/reserved_tracks.log
 
 # FLOORPLAN CHECK
-# Release 1.3 keeps the placement of 1.2, whose placed DEF it checks.
 CHECK_FLOORPLAN = $(OPENROAD) scripts/check_floorplan.tcl
-PLACED_DEF = $(BASE)/placed.def
+PLACED_DEF = $(BUILD)/placed.def
 check_floorplan: $(PLACED_DEF)
 	@mkdir -p $(LOGS)
 	CHECK_DEF=$(PLACED_DEF) $(CHECK_FLOORPLAN) 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -508,12 +429,10 @@ early: $(PLACED_DEF)
 # The own checks run even when sign-off fails, and either failure fails.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 OWN_CHECKS = check_floorplan check_floorplan_bad check_spares check_spares_bad rules rules_bad check_pin_order check_pin_order_bad scan_check scan_check_bad xprop xprop_bad clock_report closure_report closure_report_bad compare_timing compare_timing_bad \
-    check_abstract check_abstract_bad check_views check_views_bad check_timing_models check_timing_models_bad equiv equiv_bad \
-    $(if $(filter 1.3,$(RELEASE)),mask_layers mask_layers_bad eco_picture)
+    check_abstract check_abstract_bad check_views check_views_bad check_timing_models check_timing_models_bad equiv equiv_bad
 signoff:
 	$(MAKE) clean_flow
-	$(if $(filter 1.3,$(RELEASE)),$(MAKE) RELEASE=1.2 clean_flow)
-	$(MAKE) route
+	$(MAKE) THREADS=$(RELEASE_THREADS) route
 	@mkdir -p $(LOGS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log; status=$$?; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
@@ -524,7 +443,7 @@ clean_flow:
 	    $(BUILD)/rules_bad.txt $(BUILD)/spares_bad.txt $(STAMPS) $(BUILD)/kit $(VIEW_DIR) $(BUILD)/scan_check $(BUILD)/scan_check_bad \
 	    $(BUILD)/synth_stages $(BUILD)/equiv $(BUILD)/$(DESIGN)_bloated.lef $(CLOSURE_BAD) \
 	    $(BUILD)/views_bad $(BUILD)/models_bad $(BUILD)/signoff_shifted.json $(BUILD)/check_views $(BUILD)/check_views_bad $(BUILD)/timing_models $(BUILD)/timing_models_bad $(BUILD)/func_undriven_*.sdc \
-	    $(BUILD)/reports $(BUILD)/src $(BUILD)/mask_bad.gds $(BUILD)/mask_bad.txt
+	    $(BUILD)/reports
 
 # LANDING CHECKS
 .PHONY: ci

@@ -63,7 +63,10 @@
       "+test=resets +sram_fill=random +sram_seed=9",
       "+test=spacing",
       "+test=mute",
-      "+test=mute_commit"
+      "+test=mute_commit",
+      "+test=unmute",
+      "+test=unmute_cases",
+      "+test=unmute_resets"
     ]
   },
   "spec": "doc/plan.rst",

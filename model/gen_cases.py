@@ -171,13 +171,13 @@ class Cabin:
         self.played[:, -1] = drives
 
 
-def closed_loop(settings, sec_words, wgt_words, refs, cabin, events=()):
+def closed_loop(settings, sec_words, wgt_words, refs, cabin, events=(), revision=rnc.REVISION):
     """Runs the block inside the cabin and returns the frames it saw, its drives and weights.
 
     The secondary paths have no tap at zero delay, so the errors of frame n
     depend only on drives up to frame n-1.
     """
-    block = rnc.RncBlock(sec_words, wgt_words)
+    block = rnc.RncBlock(sec_words, wgt_words, revision)
     for offset, value in rnc.setup_writes(settings):
         block.write(offset, value)
 
@@ -261,7 +261,8 @@ def ctrl(mute, filter_en=1, adapt_en=1):
     return filter_en | (adapt_en << 1) | (mute << 4)
 
 
-# Each loudspeaker is held through one commit: 0 at 319, 1 at 383, 2 at 447, 3 at 511
+# Commit-start holds: 0 at 319, 1 at 383, 2 at 447, 3 at 511. The muted frames hold
+# every loudspeaker from 383 on and all but loudspeaker 1 at 319.
 MUTE_EVENTS = [
     (264, 0b1100),
     (270, 0b0001),
@@ -280,13 +281,40 @@ def mute_case():
     refs, cabin, sec_words = road_noise(seed=606, nframes=520)
     wgt_words = np.zeros(rnc.NUM_REFS * 512, dtype=np.int64)
     events = [(j, rnc.REG_CTRL, ctrl(mute)) for j, mute in MUTE_EVENTS]
+    check_event_frames("mute", events)
+    frames, drives, final_words = closed_loop(settings, sec_words, wgt_words, refs, cabin, events)
+    return settings, sec_words, wgt_words, frames, events, drives, final_words
 
+
+def check_event_frames(name, events):
     # A write in the frame after a hop end would meet that hop's commit in the testbench
     for j, _, _ in events:
         if j - 1 >= rnc.FIRST_HOP_END and (j - 1) % rnc.HOP == rnc.HOP - 1:
-            raise SystemExit(f"mute: event at frame {j} follows a hop end")
+            raise SystemExit(f"{name}: event at frame {j} follows a hop end")
 
-    frames, drives, final_words = closed_loop(settings, sec_words, wgt_words, refs, cabin, events)
+
+# Loudspeaker 1 is muted over two commits and cleared inside the hop ending at 447,
+# 3 for ten frames between two commit starts, and 2 for the eleven frames before
+# the hop end at 511
+UNMUTE_EVENTS = [
+    (270, 0b0010),
+    (330, 0b1010),
+    (340, 0b0010),
+    (400, 0b0000),
+    (500, 0b0100),
+    (511, 0b0000),
+]
+UNMUTE_FRAMES = 650
+
+
+def unmute_case(revision=rnc.REVISION):
+    settings = dict(mu=24000, dshift=14, gshift=13, leak=12, filter_en=1, adapt_en=1)
+    refs, cabin, sec_words = road_noise(seed=707, nframes=UNMUTE_FRAMES)
+    wgt_words = np.zeros(rnc.NUM_REFS * 512, dtype=np.int64)
+    events = [(j, rnc.REG_CTRL, ctrl(mute)) for j, mute in UNMUTE_EVENTS]
+    check_event_frames("unmute", events)
+    frames, drives, final_words = closed_loop(settings, sec_words, wgt_words, refs, cabin, events,
+                                              revision)
     return settings, sec_words, wgt_words, frames, events, drives, final_words
 
 
@@ -295,6 +323,7 @@ CASES = {
     "filter": filter_case,
     "settings": settings_case,
     "mute": mute_case,
+    "unmute": unmute_case,
 }
 
 

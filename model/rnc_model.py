@@ -10,7 +10,11 @@ NUM_BINS = 64
 BLOCK = 256
 HOP = 64
 FIRST_HOP_END = 255
+MUTE_REACH = 2 * HOP
+BLOCK_CODE = 0x524E43
+REVISION = 0x02
 
+REG_ID = 0x000
 REG_CTRL = 0x004
 REG_STEP = 0x008
 REG_LEAK = 0x00C
@@ -181,6 +185,16 @@ def mute_bits(value):
     return np.array([(value >> (4 + k)) & 1 for k in range(NUM_SPEAKERS)], dtype=bool)
 
 
+def held_by_mute(hop_end, last_muted):
+    """Loudspeakers that a muted frame holds in the commit of the hop ending at hop_end.
+
+    last_muted[k] is the latest muted frame of k before hop_end, or None. A muted
+    drive reaches the error block of the hops ending at frames j+1 to j+128.
+    """
+    return np.array([j is not None and hop_end - MUTE_REACH <= j < hop_end for j in last_muted],
+                    dtype=bool)
+
+
 # OUTPUT FILTER
 
 def output_filter(w, recent):
@@ -218,7 +232,7 @@ def paths_to_words(s_re, s_im):
 # BLOCK
 
 class RncBlock:
-    def __init__(self, sec_words, wgt_words):
+    def __init__(self, sec_words, wgt_words, revision=REVISION):
         self.s_re, self.s_im = paths_from_words(sec_words)
         self.w = weights_from_words(wgt_words)
         self.filter_en = 0
@@ -228,10 +242,26 @@ class RncBlock:
         self.gshift = 0
         self.leak = 0
         self.mute = np.zeros(NUM_SPEAKERS, dtype=bool)
+        self.revision = revision
+        self.last_muted = [None] * NUM_SPEAKERS
         self.w_old = self.w.copy()
         self.frame_count = 0
         self.refs = np.zeros((NUM_REFS, BLOCK), dtype=np.int64)
         self.errs = np.zeros((NUM_MICS, HOP), dtype=np.int64)
+
+    def read(self, offset):
+        if offset == REG_ID:
+            return (BLOCK_CODE << 8) | self.revision
+        raise ValueError(f"no model for reading register 0x{offset:03x}")
+
+    def hold(self, hop_end):
+        """Loudspeakers that the commit of the hop ending at hop_end keeps as they are.
+
+        Release 1.2 and earlier hold only what SPK_MUTE mutes at the commit.
+        """
+        if self.revision < 2:
+            return self.mute.copy()
+        return self.mute | held_by_mute(hop_end, self.last_muted)
 
     def write(self, offset, value):
         if offset == REG_CTRL:
@@ -277,11 +307,15 @@ class RncBlock:
 
         if self.adapt_en and n % HOP == HOP - 1 and n >= FIRST_HOP_END:
             self.w_old = self.w.copy()
-            self.hop()
+            self.hop(self.hold(n))
+
+        # Frame n counts for later hops only
+        for k in np.flatnonzero(self.mute):
+            self.last_muted[k] = n
         self.drives_old = drives_old
         return drives
 
-    def hop(self):
+    def hop(self, hold):
         x_re, x_im = forward_transform(self.refs)
         error_block = np.zeros((NUM_MICS, BLOCK), dtype=np.int64)
         error_block[:, BLOCK - HOP:] = self.errs
@@ -292,7 +326,7 @@ class RncBlock:
             g_re, g_im = gradient_spectra(x_re, x_im, self.s_re[k], self.s_im[k], e_re, e_im,
                                           self.gshift)
             d = deltas(inverse_transform(g_re, g_im), self.mu)
-            self.w[:, k, :] = commit(self.w[:, k, :], d, self.leak, self.dshift, self.mute[k])
+            self.w[:, k, :] = commit(self.w[:, k, :], d, self.leak, self.dshift, hold[k])
 
 
 # SCENARIO
@@ -303,13 +337,13 @@ def setup_writes(settings):
     return [(REG_STEP, step), (REG_LEAK, settings["leak"]), (REG_CTRL, ctrl)]
 
 
-def run_scenario(settings, sec_words, wgt_words, frames, events=(), with_old=False):
+def run_scenario(settings, sec_words, wgt_words, frames, events=(), with_old=False, revision=REVISION):
     """Drives (frames, speakers) and final weight words for one test case.
 
     frames[n] holds ref0..5 then err0..3, and events are (j, offset, value)
     register writes made just before frame j.
     """
-    block = RncBlock(sec_words, wgt_words)
+    block = RncBlock(sec_words, wgt_words, revision)
     for offset, value in setup_writes(settings):
         block.write(offset, value)
 

@@ -242,12 +242,12 @@ def mute_rules():
     others = np.ones(drives.shape, dtype=bool)
     others[300:325, 1] = False
     others[262:270, 3] = False
-    check(np.array_equal(drives[:325][others[:325]], plain_drives[:325][others[:325]]),
-          "an unmuted drive differs from the run with no mute before the unmute")
-    for k in (0, 2, 3):
+    check(np.array_equal(drives[:320][others[:320]], plain_drives[:320][others[:320]]),
+          "an unmuted drive differs from the run with no mute before the hop ending at 319")
+    for k in (0, 2):
         check(np.array_equal(w[:, k], plain_w[:, k]), f"speaker {k} weights changed by another speaker's mute")
-        check(np.array_equal(drives[:, k][others[:, k]], plain_drives[:, k][others[:, k]]),
-              f"speaker {k} drives changed by another speaker's mute")
+        check(np.array_equal(drives[:, k], plain_drives[:, k]), f"speaker {k} drives changed by another speaker's mute")
+    check(np.array_equal(w[:, 3], first_hop_w[:, 3]), "frames 262 to 269 did not hold speaker 3 at 319")
     check(np.array_equal(w[:, 1], first_hop_w[:, 1]), "the hop ending at 319 changed a held speaker's weights")
     check(not np.array_equal(plain_w[:, 1], first_hop_w[:, 1]), "the hop ending at 319 changes no weight of speaker 1")
     check(not np.array_equal(drives[325:, 1], plain_drives[325:, 1]), "speaker 1 drives show no held commit after the unmute")
@@ -270,6 +270,87 @@ def mute_rules():
     drives, w = replay([(300, rnc.REG_CTRL, gen_cases.ctrl(0b0101)), (310, rnc.REG_CMD, 1)], 319)
     check(not w.any() and not drives[310:].any(), "CMD.CLEAR left a weight of a muted speaker")
     return "muted drives are 0, other drives and weights bit-exact, a held speaker keeps every weight"
+
+
+class HoldLog(rnc.RncBlock):
+    def hop(self, hold):
+        self.holds[self.frame_count - 1] = hold.copy()
+        super().hop(hold)
+
+
+def hold_log(mute_spans, nframes=720, revision=rnc.REVISION):
+    """Commit holds of a run with random frames and each speaker muted over its spans.
+
+    mute_spans[k] lists (first, last) frames; the writes land before those frames.
+    """
+    rng = np.random.default_rng(31)
+    frames = rng.integers(-3000, 3000, size=(nframes, rnc.NUM_REFS + rnc.NUM_MICS))
+    block = HoldLog(np.zeros(1024, dtype=np.int64), np.zeros(rnc.NUM_REFS * 512, dtype=np.int64), revision)
+    block.holds = {}
+    for offset, value in rnc.setup_writes(CONVERGENCE_SETTINGS):
+        block.write(offset, value)
+    for n in range(nframes):
+        mute = sum(1 << k for k, spans in enumerate(mute_spans) for first, last in spans if first <= n <= last)
+        if n == 0 or mute != previous:
+            block.write(rnc.REG_CTRL, gen_cases.ctrl(mute))
+        previous = mute
+        block.frame(frames[n, :rnc.NUM_REFS], frames[n, rnc.NUM_REFS:])
+    return block.holds
+
+
+def next_hop_ends(frame, count=2):
+    """The hop-end frames (n mod 64 = 63, counted from frame 0) after frame."""
+    first = frame | (rnc.HOP - 1)
+    if first == frame:
+        first += rnc.HOP
+    return [first + i * rnc.HOP for i in range(count)]
+
+
+@test
+def hold_after_mute():
+    check(rnc.RncBlock([0] * 1024, [0] * 3072).read(rnc.REG_ID) == 0x524E4302, "ID is not 0x524E4302")
+
+    # One muted frame at several places in a hop, and before the first hop
+    places = [0, 62, 63, 100, 191, 192, 200, 254, 255, 256, 300, 318, 319, 320, 350, 382, 446]
+    for frame in places:
+        holds = hold_log([[(frame, frame)], [], [], []])
+        muted_at_end = [frame] if frame % rnc.HOP == rnc.HOP - 1 else []
+        want = [n for n in muted_at_end + next_hop_ends(frame) if n >= rnc.FIRST_HOP_END]
+        got = [n for n, hold in sorted(holds.items()) if hold[0]]
+        check(got == want, f"a mute at frame {frame} holds the hops ending at {got}, expected {want}")
+        check(not any(hold[1:].any() for hold in holds.values()), f"a mute of speaker 0 at frame {frame} held another")
+
+    # The window ends with the second hop end after the last muted frame
+    holds = hold_log([[(260, 300)], [(330, 340), (400, 401)], [(383, 383)], [(200, 447)]])
+    want = {255: 0b1000, 319: 0b1001, 383: 0b1111, 447: 0b1110, 511: 0b1110, 575: 0b1000, 639: 0b0000}
+    for n, mask in want.items():
+        got = sum(int(bit) << k for k, bit in enumerate(holds[n]))
+        check(got == mask, f"hop ending at {n} holds {got:04b}, expected {mask:04b}")
+
+    # Release 1.2 holds only what is muted at the hop end
+    holds = hold_log([[(260, 300)], [(330, 383)], [], []], revision=1)
+    got = {n: sum(int(bit) << k for k, bit in enumerate(hold)) for n, hold in holds.items()}
+    check(got[319] == 0 and got[383] == 0b0010 and not any(got[n] for n in got if n not in (383,)),
+          f"release 1.2 holds {got}")
+    return f"single muted frames at {len(places)} places hold the next two hop ends from 255 on"
+
+
+@test
+def unmute_case_rules():
+    case = gen_cases.unmute_case()
+    old = gen_cases.unmute_case(revision=1)
+    w = rnc.weights_from_words(case[6])
+    w_old = rnc.weights_from_words(old[6])
+    for k in range(rnc.NUM_SPEAKERS):
+        check(not np.array_equal(w[:, k], w_old[:, k]), f"speaker {k} ends with the 1.2 weights")
+
+    # Replaying the 1.3 frames with the 1.2 rule first differs at the held commits
+    settings, sec_words, wgt_words, frames, events, drives, _ = case
+    replay, _ = rnc.run_scenario(settings, sec_words, wgt_words, frames, events, revision=1)
+    differ = replay != drives
+    first = [int(np.argmax(differ[:, k])) if differ[:, k].any() else None for k in range(rnc.NUM_SPEAKERS)]
+    check(first == [None, 448, 512, 384], f"the 1.2 rule first changes the drives at frames {first}")
+    return f"replayed with the 1.2 rule, the drives of speakers 1 to 3 first differ at frames {first[1:]}"
 
 
 @test

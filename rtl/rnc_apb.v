@@ -93,7 +93,7 @@ wire local_error = !mapped | (core_word & core_in_reset) | (select_win_data & !b
 // cell's other output holds the other value beside it, so a new revision
 // needs a change of metal only. The keep attribute holds the cells through
 // synthesis.
-localparam [7:0] REVISION = 8'h01;
+localparam [7:0] REVISION = 8'h02;
 wire [7:0] revision_high;
 wire [7:0] revision_low;
 wire [7:0] revision;

@@ -137,6 +137,33 @@ always @(posedge clk or negedge rst_n) begin
   end
 end
 
+// HOLD AFTER A MUTE
+// A muted drive reaches the microphones for 65 frames, so it reaches the
+// deltas of the next two hop ends. Hop ends are counted from frame 0 by the
+// frame number, before the first hop too. mute_seen follows the frame copy
+// of the mask, which takes a frame's value in the cycle after its accept, so
+// at a hop end it covers the 64 frames before it and mute_seen_last the 64
+// before those.
+reg  [3:0] mute_seen;
+reg  [3:0] mute_seen_last;
+reg  [3:0] mute_hold;
+wire       hop_boundary = frame_accept & (frame_number[5:0] == 6'd63);
+
+always @(posedge clk or negedge rst_n) begin
+  if (!rst_n) begin
+    mute_seen <= 4'd0;
+    mute_seen_last <= 4'd0;
+    mute_hold <= 4'd0;
+  end
+  else begin
+    mute_seen <= (frame_spk_mute | mute_seen) & ~{4{hop_boundary}};
+    if (hop_boundary) begin
+      mute_seen_last <= mute_seen;
+      mute_hold <= mute_seen | mute_seen_last;
+    end
+  end
+end
+
 // HOPS
 // A hop starts once its last frame is in history. It is skipped when
 // adaptation is off, a clear is pending or running, or the previous hop still
@@ -201,7 +228,7 @@ always @(posedge clk or negedge rst_n) begin
       commit_pending <= 1'b0;
       commit_running <= 1'b1;
       commit_leak <= leak;
-      commit_spk_mute <= spk_mute;
+      commit_spk_mute <= spk_mute | mute_hold;
     end
     else if (commit_running && sweep_done)
       commit_running <= 1'b0;

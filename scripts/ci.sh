@@ -38,16 +38,7 @@ signoff_step() {
     [ $status -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
 }
 
-# RELEASE 1.3
-# The model, the unit tests and the four-state check run in the patched
-# source copy of release 1.3, and sign-off reads its configuration. The flow
-# rebuilds the 1.2 layout and applies the ECO.
-CONFIG=signoff/kyle_rnc_1_3.toml
-SOURCE=build/kyle_rnc_1_3/src
-
-in_source() {
-    (cd "$SOURCE" && "$@")
-}
+CONFIG=signoff/kyle_rnc.toml
 
 # The units that read ID run in the simulator, which reads the kit's tie
 # cell as it is; Verilator reads its HI output as 0 on a bit of a vector
@@ -56,20 +47,19 @@ in_source() {
 realtime_unit() {
     mkdir -p build/unit
     rm -rf build/unit/top.vectors
-    in_source python3 tb/unit/rt_top_vectors.py "$PWD/build/unit/top.vectors" || return
-    diff -rq "$SOURCE/tests/cases/units/top" build/unit/top.vectors || { echo "rt_top: vectors differ from the reference model"; return 1; }
-    in_source env RT_TESTS=outfilt bash tb/unit/rt_run.sh || return
+    python3 tb/unit/rt_top_vectors.py "$PWD/build/unit/top.vectors" || return
+    diff -rq tests/cases/units/top build/unit/top.vectors || { echo "rt_top: vectors differ from the reference model"; return 1; }
+    RT_TESTS=outfilt bash tb/unit/rt_run.sh || return
     make unit-rt_top
 }
 
 # MODEL, UNIT TESTS AND FUNCTION SIGN-OFF
 # Simulation only, on FUNCTION_JOBS cores beside the flow.
 function_chain() {
-    step sources make sources || return
-    step model in_source python3 model/test_model.py
-    step unit_sram in_source bash tb/unit/sram_run.sh
+    step model python3 model/test_model.py
+    step unit_sram bash tb/unit/sram_run.sh
     step unit_apb make unit-apb_cdc
-    step unit_engine in_source bash tb/unit/engine_run.sh
+    step unit_engine bash tb/unit/engine_run.sh
     step unit_realtime realtime_unit
     step four_state make xprop
     step four_state_bad_input make xprop_bad
@@ -78,7 +68,6 @@ function_chain() {
 }
 
 # CHECKS OF THE PLACED DESIGN
-# Release 1.3 keeps the placement of 1.2.
 placed_chain() {
     step early signoff_step "$LOGS/early.out" $CONFIG \
         --early build/kyle_rnc/placed.def --out build/signoff/ci_early -j 2
@@ -89,7 +78,7 @@ placed_chain() {
 # LAYOUT SIGN-OFF
 # The routed layout fails CI on an unconstrained endpoint, an illegal macro,
 # an open supply, an unrouted net, a rule of the technology LEF, an antenna or
-# negative slack, or a change to what release 1.3 keeps from 1.2, unless the
+# negative slack, or a change to what release 1.4 keeps from 1.3, unless the
 # open-items list holds it.
 layout_chain() {
     step signoff_layout signoff_step "$LOGS/signoff_layout.out" $CONFIG \
@@ -124,9 +113,7 @@ equivalence_chain() {
 # The placed checks run beside the rest of the flow, and the routed checks
 # side by side once it has reached GDS.
 flow_chain() {
-    # 1.2 is rebuilt at the thread count it was released with (BASE_THREADS
-    # in the Makefile), so that its final DEF matches the released one.
-    step flow_to_placement make THREADS=7 RELEASE=1.2 place || return
+    step flow_to_placement make THREADS="$THREADS" place || return
     placed_chain &
     if step flow_to_gds make THREADS="$THREADS" route; then
         layout_chain &
@@ -142,7 +129,7 @@ flow_chain &
 wait
 
 # SUMMARY
-steps="sources model unit_sram unit_apb unit_engine unit_realtime four_state four_state_bad_input signoff_function
+steps="model unit_sram unit_apb unit_engine unit_realtime four_state four_state_bad_input signoff_function
     flow_to_placement early floorplan_check floorplan_check_bad_input flow_to_gds signoff_layout
     layout_rules layout_rules_bad_input pin_order pin_order_bad_input spare_cells spare_cells_bad_input scan_chains scan_chains_bad_input equivalence equivalence_bad_input"
 passed=0

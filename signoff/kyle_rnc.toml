@@ -67,7 +67,7 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
-# Mutants of the loudspeaker mute logic
+# Planted faults of the mute logic and of the hold after a mute
 [[fault]]
 patch = "tests/faults/drive_mask.patch"
 fails = "bench"
@@ -84,11 +84,27 @@ fails = "bench"
 patch = "tests/faults/mute_crossing.patch"
 fails = "bench"
 
-# WHAT RELEASE 1.2 KEEPS FROM 1.1
-# The chip's floorplan takes 1.2 unchanged, so its ports, pins, pin order and
-# outline are those of the 1.1 layout. The start is the frame of the 1.1
-# final DEF (scripts/frame_def.py, make frame_1_1), whose SHA-256 is in
-# eco/release_1_1.sha256.
+[[fault]]
+patch = "tests/faults/hold_not_extended.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hold_one_short.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/short_mute_missed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hold_wrong_speaker.patch"
+fails = "bench"
+
+# WHAT RELEASE 1.4 KEEPS FROM 1.3
+# The chip's floorplan takes 1.4 unchanged, so its ports, pins, pin order and
+# outline are those of the 1.3 layout. The start is the frame of the 1.3
+# final DEF (scripts/frame_def.py, make frame_1_3), whose SHA-256 is in
+# eco/release_1_3.sha256.
 [frozen]
-start = "eco/release_1_1_frame.def"
+start = "eco/release_1_3_frame.def"
 keep = ["ports", "pins", "pin_order", "outline"]

@@ -15,7 +15,7 @@ package rnc_tb_pkg;
   localparam logic [11:0] REG_WIN_DATA  = 12'h024;
   localparam logic [11:0] REG_HOP_COUNT = 12'h028;
 
-  localparam logic [31:0] ID_VALUE = 32'h524E_4301;
+  localparam logic [31:0] ID_VALUE = 32'h524E_4302;
 
   // WRITABLE BITS
   localparam logic [31:0] CTRL_MASK     = 32'h0000_00F3;
@@ -62,6 +62,7 @@ package rnc_tb_pkg;
   localparam int RESET_BLANKING = 1024;
   localparam int SPEAKER_LATENCY_MAX = 560;
   localparam int HOP_LATENCY_MAX = 26500;
+  localparam int MUTE_REACH = 128;        // frames after a muted frame whose hop ends it holds
 
   // RESET LENGTHS
   localparam int CORE_RESET_CORE_CYCLES = 16;

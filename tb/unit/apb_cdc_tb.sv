@@ -430,7 +430,7 @@ initial begin
     write_expect(ADDR_IRQ_FLAGS, 32'h1F, 1'b0, "W1C write all");
 
     // RESET VALUES
-    local_read(ADDR_ID, 32'h524E4301, "ID reset value, no wait state");
+    local_read(ADDR_ID, 32'h524E4302, "ID reset value, no wait state");
     local_read(ADDR_CTRL, 32'd0, "CTRL reset value");
     local_read(ADDR_STEP, 32'd0, "STEP reset value");
     local_read(ADDR_LEAK, 32'd0, "LEAK reset value");
@@ -440,7 +440,7 @@ initial begin
     local_read(ADDR_WIN_ADDR, 32'd0, "WIN_ADDR reset value");
     local_read(ADDR_HOP_COUNT, 32'd0, "HOP_COUNT reset value");
     local_read(ADDR_CMD, 32'd0, "CMD reads 0");
-    local_read(ADDR_ID | 12'h003, 32'h524E4301, "address bits 1:0 ignored");
+    local_read(ADDR_ID | 12'h003, 32'h524E4302, "address bits 1:0 ignored");
     check(!apb_irq, "no interrupt after reset");
 
     // SETTINGS
@@ -475,7 +475,7 @@ initial begin
     check(core_settings == {4'hA, 5'd7, 4'd5, 15'h123, 2'b01}, "settings packing");
     check(settings_count - start >= 1 && settings_count - start <= 3, "settings writes coalesce");
     write_expect(ADDR_ID, 32'h0, 1'b0, "ID ignores writes");
-    local_read(ADDR_ID, 32'h524E4301, "ID unchanged");
+    local_read(ADDR_ID, 32'h524E4302, "ID unchanged");
 
     // UNMAPPED ADDRESSES
     read_expect(12'h02C, 32'd0, 1'b1, "unmapped read 0x02C");

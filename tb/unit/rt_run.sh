@@ -6,7 +6,8 @@ mkdir -p "$BUILD"
 passed=0
 failed=0
 
-for test in outfilt top; do
+# RT_TESTS picks the units (both by default).
+for test in ${RT_TESTS:-outfilt top}; do
   case $test in
     outfilt) generator=tb/unit/rt_vectors.py; vectors=tests/cases/units/outfilt ;;
     top) generator=tb/unit/rt_top_vectors.py; vectors=tests/cases/units/top ;;

@@ -233,7 +233,7 @@ initial begin
   apb_presetn = 1'b1;
 
   apb_read(REG_ID);
-  check(read_value == 32'h524E4301 && !read_error, "ID");
+  check(read_value == 32'h524E4302 && !read_error, "ID");
   read_value = 0;
   while (!read_value[0])
     apb_read(REG_STATUS);
