@@ -8,6 +8,10 @@ PYTHON    = $(or $(PYTHON_EXE),python3)       # with the klayout module
 # only at that count.
 RELEASE_THREADS = 8
 BUILD       = build/$(DESIGN)
+# Another placement seed of the same plan goes to a build folder of its own,
+# for example make PLACE_SEED=2 BUILD=build/seed2 route.
+PLACE_SEED  = 1
+export PLACE_SEED
 RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
@@ -30,7 +34,7 @@ export SHIFT_TIMER = $(PNR)
 include tools/checks.mk
 include tools/equiv.mk
 
-.PHONY: all frame_1_3 release_1_4 kit_views views synth floorplan scan spares global_place stitch place cts shift_hold global_route detail_route finish route rules rules_bad pin_order check_pin_order check_pin_order_bad check_abstract check_abstract_bad reserved_tracks closure_report closure_report_bad compare_timing compare_timing_bad check_views check_views_bad check_timing_models check_timing_models_bad clock_report picture clock_picture scan_check scan_check_bad check_floorplan check_floorplan_bad check_spares check_spares_bad early signoff clean_flow
+.PHONY: all frame_1_3 release_1_4 kit_views views synth floorplan scan spares global_place stitch place cts shift_hold global_route detail_route finish route rules rules_bad pin_order check_pin_order check_pin_order_bad check_abstract check_abstract_bad reserved_tracks closure_report closure_report_bad worst_paths worst_paths_bad clock_power clock_power_bad compare_timing compare_timing_bad check_views check_views_bad check_timing_models check_timing_models_bad clock_report picture clock_picture scan_check scan_check_bad check_floorplan check_floorplan_bad check_spares check_spares_bad early signoff clean_flow
 all: route
 
 # CONTENT STAMPS
@@ -245,6 +249,51 @@ closure_report_bad: closure_report
 	    echo "closure_report passed a group table without the worst path's group, which must fail"; exit 1; fi
 	@grep -q "^FAIL path 1 .* is in no group" $(CLOSURE_BAD)/closure_ss.rpt || { echo "path 1 was not left out"; exit 1; }
 	@echo "closure_report failed both bad cases as expected"
+
+# WORST SETUP PATHS AND CLOCK DERATE
+# The ten worst setup paths of core_clk at ss in func, each with its clock
+# latencies as derated and at derate 1.0, the pin where launch and capture
+# part, the derate charged below that pin and the CRPR credit. The target
+# times the final layout as it stands and builds nothing, so that it can run
+# on a build folder linked to a release.
+worst_paths:
+	@mkdir -p $(LOGS)
+	$(PNR) -log $(LOGS)/worst_paths.log scripts/worst_paths.tcl
+
+# A build folder with the layout and no parasitics must fail.
+WORST_PATHS_BAD = $(BUILD)/worst_paths_bad
+worst_paths_bad:
+	@rm -rf $(WORST_PATHS_BAD) && mkdir -p $(WORST_PATHS_BAD) $(LOGS)
+	ln -s $(abspath $(BUILD)/kit) $(abspath $(BUILD)/final.def) $(WORST_PATHS_BAD)/
+	@if BUILD_DIR=$(WORST_PATHS_BAD) $(PNR) scripts/worst_paths.tcl > $(LOGS)/worst_paths_bad.log 2>&1; then \
+	    echo "worst_paths passed a build without parasitics, which must fail"; exit 1; fi
+	@grep "^Error: missing $(WORST_PATHS_BAD)/final_ss.spef" $(LOGS)/worst_paths_bad.log
+	@echo "worst_paths failed the build without parasitics as expected"
+
+# CLOCK POWER BREAKDOWN
+# Sign-off's clock power at the workload (tt), by tree level, cell size and
+# gate, with each gate's enabled share and the ungated registers that hold
+# their value, from the power run of a whole sign-off (its instance table,
+# clock group and activity) and the final layout. CLOCK_POWER_RUN may name
+# another sign-off folder whose layout is the same. The bad case adds a
+# clock cell that the layout lacks and must fail on it.
+CLOCK_POWER_RUN = build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+CLOCK_POWER = python3 scripts/clock_power.py --activity $(CLOCK_POWER_RUN)/activity/activity.tcl \
+    --def $(BUILD)/final.def --spef $(CLOCK_POWER_RUN)/parasitics/tt_025C_1v80.spef \
+    --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+clock_power:
+	@mkdir -p $(BUILD)/reports
+	$(CLOCK_POWER) --power $(CLOCK_POWER_RUN)/power | tee $(BUILD)/reports/clock_power.rpt
+
+clock_power_bad:
+	@rm -rf $(BUILD)/clock_power_bad && mkdir -p $(BUILD)/clock_power_bad $(LOGS)
+	cp $(CLOCK_POWER_RUN)/power/instances.tsv $(CLOCK_POWER_RUN)/power/clocks.log $(BUILD)/clock_power_bad/
+	echo "GROUP clock no_such_clock_cell" >> $(BUILD)/clock_power_bad/clocks.log
+	@if $(CLOCK_POWER) --power $(BUILD)/clock_power_bad > $(LOGS)/clock_power_bad.log 2>&1; then \
+	    echo "clock_power passed a clock group with a cell that the layout lacks, which must fail"; exit 1; fi
+	@grep "^FAIL 1 clock cells of the power run are not in the layout" $(LOGS)/clock_power_bad.log
+	@echo "clock_power failed the planted clock cell as expected"
 
 # FLOW TIMING AGAINST SIGN-OFF
 # The closure reports' worst setup at ss and hold at ff must be within 20 ps
