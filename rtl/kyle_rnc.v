@@ -169,6 +169,7 @@ wire [63:0] front_his_din0;
 rnc_frontend u_frontend (
   .clk(core_clk),
   .rst_n(core_logic_rst_n),
+  .scan_en(scan_en),
   .bank_hold(bank_hold),
   .smp_valid(smp_valid),
   .smp_ref({smp_ref5, smp_ref4, smp_ref3, smp_ref2, smp_ref1, smp_ref0}),
@@ -391,198 +392,277 @@ rnc_seq u_seq (
 // chip select is active. Weight port 0: sweep write-back, then the window.
 // History port 0: frame writes and clear, engine reads, then the window.
 // History and pool port 1: passes and sweeps, then the engine.
+wire [14:0] bank_csb0;
+wire [14:0] bank_web0;
+wire [14:0] bank_csb1;
+wire [14:0] bank_clk;
+
+assign bank_csb0[0] = filter_wgt_csb0 & window_csb0[0];
+assign bank_csb0[1] = filter_wgt_csb0 & window_csb0[1];
+assign bank_csb0[2] = filter_wgt_csb0 & window_csb0[2];
+assign bank_csb0[3] = filter_wgt_csb0 & window_csb0[3];
+assign bank_csb0[4] = filter_wgt_csb0 & window_csb0[4];
+assign bank_csb0[5] = filter_wgt_csb0 & window_csb0[5];
+assign bank_csb0[6] = window_csb0[6];
+assign bank_csb0[7] = window_csb0[7];
+assign bank_csb0[8] = front_his_csb0[0] & engine_his_csb0[0] & window_csb0[8];
+assign bank_csb0[9] = front_his_csb0[1] & engine_his_csb0[1] & window_csb0[9];
+assign bank_csb0[10] = engine_pool_csb0[0];
+assign bank_csb0[11] = engine_pool_csb0[1];
+assign bank_csb0[12] = engine_pool_csb0[2];
+assign bank_csb0[13] = engine_pool_csb0[3];
+assign bank_csb0[14] = engine_pool_csb0[4];
+
+assign bank_web0[0] = filter_wgt_csb0 & window_web0;
+assign bank_web0[1] = filter_wgt_csb0 & window_web0;
+assign bank_web0[2] = filter_wgt_csb0 & window_web0;
+assign bank_web0[3] = filter_wgt_csb0 & window_web0;
+assign bank_web0[4] = filter_wgt_csb0 & window_web0;
+assign bank_web0[5] = filter_wgt_csb0 & window_web0;
+assign bank_web0[6] = window_web0;
+assign bank_web0[7] = window_web0;
+assign bank_web0[8] = front_his_csb0[0] & (~engine_his_csb0[0] | window_web0);
+assign bank_web0[9] = front_his_csb0[1] & (~engine_his_csb0[1] | window_web0);
+assign bank_web0[10] = engine_pool_web0[0];
+assign bank_web0[11] = engine_pool_web0[1];
+assign bank_web0[12] = engine_pool_web0[2];
+assign bank_web0[13] = engine_pool_web0[3];
+assign bank_web0[14] = engine_pool_web0[4];
+
+assign bank_csb1[0] = filter_wgt_csb1;
+assign bank_csb1[1] = filter_wgt_csb1;
+assign bank_csb1[2] = filter_wgt_csb1;
+assign bank_csb1[3] = filter_wgt_csb1;
+assign bank_csb1[4] = filter_wgt_csb1;
+assign bank_csb1[5] = filter_wgt_csb1;
+assign bank_csb1[6] = engine_sec_csb1[0];
+assign bank_csb1[7] = engine_sec_csb1[1];
+assign bank_csb1[8] = filter_his_csb1 & engine_his_csb1[0];
+assign bank_csb1[9] = filter_his_csb1 & engine_his_csb1[1];
+assign bank_csb1[10] = filter_pool_csb1[0] & engine_pool_csb1[0];
+assign bank_csb1[11] = filter_pool_csb1[1] & engine_pool_csb1[1];
+assign bank_csb1[12] = filter_pool_csb1[2] & engine_pool_csb1[2];
+assign bank_csb1[13] = filter_pool_csb1[3] & engine_pool_csb1[3];
+assign bank_csb1[14] = engine_pool_csb1[4];
+
+// BANK CLOCKS
+// Banks in the order u_wgt0 to u_wgt5, u_sec0, u_sec1, u_his0, u_his1,
+// u_pool0 to u_pool4. A bank's macro and capture registers get a clock edge only in a cycle
+// with an access on either port and in the cycle after a read, when the
+// capture register takes the data. The wrapper's read tracking is repeated
+// here for that second cycle.
+reg [14:0] bank_read_pending;
+
+always @(posedge core_clk or negedge core_logic_rst_n) begin
+  if (!core_logic_rst_n)
+    bank_read_pending <= 15'd0;
+  else
+    bank_read_pending <= (~bank_csb0 & bank_web0) | ~bank_csb1;
+end
+
+genvar bank;
+generate
+  for (bank = 0; bank < 15; bank = bank + 1) begin : g_bank
+    rnc_clkgate u_gate (
+      .clk(core_clk),
+      .enable(~bank_csb0[bank] | ~bank_csb1[bank] | bank_read_pending[bank]),
+      .test_enable(scan_en),
+      .gclk(bank_clk[bank])
+    );
+  end
+endgenerate
 
 rnc_sram u_wgt0 (
-  .clk(core_clk),
-  .csb0(filter_wgt_csb0 & window_csb0[0]),
-  .web0(filter_wgt_csb0 & window_web0),
+  .clk(bank_clk[0]),
+  .csb0(bank_csb0[0]),
+  .web0(bank_web0[0]),
   .wmask0(4'b1111),
   .addr0(filter_wgt_csb0 ? window_addr0 : filter_wgt_addr0),
   .din0(filter_wgt_csb0 ? window_din0 : filter_wgt_din0[31:0]),
   .dout0(wgt_dout0[31:0]),
-  .csb1(filter_wgt_csb1),
+  .csb1(bank_csb1[0]),
   .addr1(filter_wgt_addr1),
   .dout1(wgt_dout1[31:0])
 );
 
 rnc_sram u_wgt1 (
-  .clk(core_clk),
-  .csb0(filter_wgt_csb0 & window_csb0[1]),
-  .web0(filter_wgt_csb0 & window_web0),
+  .clk(bank_clk[1]),
+  .csb0(bank_csb0[1]),
+  .web0(bank_web0[1]),
   .wmask0(4'b1111),
   .addr0(filter_wgt_csb0 ? window_addr0 : filter_wgt_addr0),
   .din0(filter_wgt_csb0 ? window_din0 : filter_wgt_din0[63:32]),
   .dout0(wgt_dout0[63:32]),
-  .csb1(filter_wgt_csb1),
+  .csb1(bank_csb1[1]),
   .addr1(filter_wgt_addr1),
   .dout1(wgt_dout1[63:32])
 );
 
 rnc_sram u_wgt2 (
-  .clk(core_clk),
-  .csb0(filter_wgt_csb0 & window_csb0[2]),
-  .web0(filter_wgt_csb0 & window_web0),
+  .clk(bank_clk[2]),
+  .csb0(bank_csb0[2]),
+  .web0(bank_web0[2]),
   .wmask0(4'b1111),
   .addr0(filter_wgt_csb0 ? window_addr0 : filter_wgt_addr0),
   .din0(filter_wgt_csb0 ? window_din0 : filter_wgt_din0[95:64]),
   .dout0(wgt_dout0[95:64]),
-  .csb1(filter_wgt_csb1),
+  .csb1(bank_csb1[2]),
   .addr1(filter_wgt_addr1),
   .dout1(wgt_dout1[95:64])
 );
 
 rnc_sram u_wgt3 (
-  .clk(core_clk),
-  .csb0(filter_wgt_csb0 & window_csb0[3]),
-  .web0(filter_wgt_csb0 & window_web0),
+  .clk(bank_clk[3]),
+  .csb0(bank_csb0[3]),
+  .web0(bank_web0[3]),
   .wmask0(4'b1111),
   .addr0(filter_wgt_csb0 ? window_addr0 : filter_wgt_addr0),
   .din0(filter_wgt_csb0 ? window_din0 : filter_wgt_din0[127:96]),
   .dout0(wgt_dout0[127:96]),
-  .csb1(filter_wgt_csb1),
+  .csb1(bank_csb1[3]),
   .addr1(filter_wgt_addr1),
   .dout1(wgt_dout1[127:96])
 );
 
 rnc_sram u_wgt4 (
-  .clk(core_clk),
-  .csb0(filter_wgt_csb0 & window_csb0[4]),
-  .web0(filter_wgt_csb0 & window_web0),
+  .clk(bank_clk[4]),
+  .csb0(bank_csb0[4]),
+  .web0(bank_web0[4]),
   .wmask0(4'b1111),
   .addr0(filter_wgt_csb0 ? window_addr0 : filter_wgt_addr0),
   .din0(filter_wgt_csb0 ? window_din0 : filter_wgt_din0[159:128]),
   .dout0(wgt_dout0[159:128]),
-  .csb1(filter_wgt_csb1),
+  .csb1(bank_csb1[4]),
   .addr1(filter_wgt_addr1),
   .dout1(wgt_dout1[159:128])
 );
 
 rnc_sram u_wgt5 (
-  .clk(core_clk),
-  .csb0(filter_wgt_csb0 & window_csb0[5]),
-  .web0(filter_wgt_csb0 & window_web0),
+  .clk(bank_clk[5]),
+  .csb0(bank_csb0[5]),
+  .web0(bank_web0[5]),
   .wmask0(4'b1111),
   .addr0(filter_wgt_csb0 ? window_addr0 : filter_wgt_addr0),
   .din0(filter_wgt_csb0 ? window_din0 : filter_wgt_din0[191:160]),
   .dout0(wgt_dout0[191:160]),
-  .csb1(filter_wgt_csb1),
+  .csb1(bank_csb1[5]),
   .addr1(filter_wgt_addr1),
   .dout1(wgt_dout1[191:160])
 );
 
 rnc_sram u_sec0 (
-  .clk(core_clk),
-  .csb0(window_csb0[6]),
-  .web0(window_web0),
+  .clk(bank_clk[6]),
+  .csb0(bank_csb0[6]),
+  .web0(bank_web0[6]),
   .wmask0(4'b1111),
   .addr0(window_addr0),
   .din0(window_din0),
   .dout0(sec_dout0[31:0]),
-  .csb1(engine_sec_csb1[0]),
+  .csb1(bank_csb1[6]),
   .addr1(engine_sec_addr1[8:0]),
   .dout1(sec_dout1[31:0])
 );
 
 rnc_sram u_sec1 (
-  .clk(core_clk),
-  .csb0(window_csb0[7]),
-  .web0(window_web0),
+  .clk(bank_clk[7]),
+  .csb0(bank_csb0[7]),
+  .web0(bank_web0[7]),
   .wmask0(4'b1111),
   .addr0(window_addr0),
   .din0(window_din0),
   .dout0(sec_dout0[63:32]),
-  .csb1(engine_sec_csb1[1]),
+  .csb1(bank_csb1[7]),
   .addr1(engine_sec_addr1[17:9]),
   .dout1(sec_dout1[63:32])
 );
 
 rnc_sram u_his0 (
-  .clk(core_clk),
-  .csb0(front_his_csb0[0] & engine_his_csb0[0] & window_csb0[8]),
-  .web0(front_his_csb0[0] & (~engine_his_csb0[0] | window_web0)),
+  .clk(bank_clk[8]),
+  .csb0(bank_csb0[8]),
+  .web0(bank_web0[8]),
   .wmask0(front_his_csb0[0] ? 4'b1111 : front_his_wmask0),
   .addr0(~front_his_csb0[0] ? front_his_addr0 : (~engine_his_csb0[0] ? engine_his_addr0[8:0] : window_addr0)),
   .din0(front_his_csb0[0] ? window_din0 : front_his_din0[31:0]),
   .dout0(his_dout0[31:0]),
-  .csb1(filter_his_csb1 & engine_his_csb1[0]),
+  .csb1(bank_csb1[8]),
   .addr1(filter_his_csb1 ? engine_his_addr1[8:0] : filter_his_addr1),
   .dout1(his_dout1[31:0])
 );
 
 rnc_sram u_his1 (
-  .clk(core_clk),
-  .csb0(front_his_csb0[1] & engine_his_csb0[1] & window_csb0[9]),
-  .web0(front_his_csb0[1] & (~engine_his_csb0[1] | window_web0)),
+  .clk(bank_clk[9]),
+  .csb0(bank_csb0[9]),
+  .web0(bank_web0[9]),
   .wmask0(front_his_csb0[1] ? 4'b1111 : front_his_wmask0),
   .addr0(~front_his_csb0[1] ? front_his_addr0 : (~engine_his_csb0[1] ? engine_his_addr0[17:9] : window_addr0)),
   .din0(front_his_csb0[1] ? window_din0 : front_his_din0[63:32]),
   .dout0(his_dout0[63:32]),
-  .csb1(filter_his_csb1 & engine_his_csb1[1]),
+  .csb1(bank_csb1[9]),
   .addr1(filter_his_csb1 ? engine_his_addr1[17:9] : filter_his_addr1),
   .dout1(his_dout1[63:32])
 );
 
 rnc_sram u_pool0 (
-  .clk(core_clk),
-  .csb0(engine_pool_csb0[0]),
-  .web0(engine_pool_web0[0]),
+  .clk(bank_clk[10]),
+  .csb0(bank_csb0[10]),
+  .web0(bank_web0[10]),
   .wmask0(engine_pool_wmask0[3:0]),
   .addr0(engine_pool_addr0[8:0]),
   .din0(engine_pool_din0[31:0]),
   .dout0(pool_dout0[31:0]),
-  .csb1(filter_pool_csb1[0] & engine_pool_csb1[0]),
+  .csb1(bank_csb1[10]),
   .addr1(filter_pool_csb1[0] ? engine_pool_addr1[8:0] : filter_pool_addr1[8:0]),
   .dout1(pool_dout1[31:0])
 );
 
 rnc_sram u_pool1 (
-  .clk(core_clk),
-  .csb0(engine_pool_csb0[1]),
-  .web0(engine_pool_web0[1]),
+  .clk(bank_clk[11]),
+  .csb0(bank_csb0[11]),
+  .web0(bank_web0[11]),
   .wmask0(engine_pool_wmask0[7:4]),
   .addr0(engine_pool_addr0[17:9]),
   .din0(engine_pool_din0[63:32]),
   .dout0(pool_dout0[63:32]),
-  .csb1(filter_pool_csb1[1] & engine_pool_csb1[1]),
+  .csb1(bank_csb1[11]),
   .addr1(filter_pool_csb1[1] ? engine_pool_addr1[17:9] : filter_pool_addr1[17:9]),
   .dout1(pool_dout1[63:32])
 );
 
 rnc_sram u_pool2 (
-  .clk(core_clk),
-  .csb0(engine_pool_csb0[2]),
-  .web0(engine_pool_web0[2]),
+  .clk(bank_clk[12]),
+  .csb0(bank_csb0[12]),
+  .web0(bank_web0[12]),
   .wmask0(engine_pool_wmask0[11:8]),
   .addr0(engine_pool_addr0[26:18]),
   .din0(engine_pool_din0[95:64]),
   .dout0(pool_dout0[95:64]),
-  .csb1(filter_pool_csb1[2] & engine_pool_csb1[2]),
+  .csb1(bank_csb1[12]),
   .addr1(filter_pool_csb1[2] ? engine_pool_addr1[26:18] : filter_pool_addr1[26:18]),
   .dout1(pool_dout1[95:64])
 );
 
 rnc_sram u_pool3 (
-  .clk(core_clk),
-  .csb0(engine_pool_csb0[3]),
-  .web0(engine_pool_web0[3]),
+  .clk(bank_clk[13]),
+  .csb0(bank_csb0[13]),
+  .web0(bank_web0[13]),
   .wmask0(engine_pool_wmask0[15:12]),
   .addr0(engine_pool_addr0[35:27]),
   .din0(engine_pool_din0[127:96]),
   .dout0(pool_dout0[127:96]),
-  .csb1(filter_pool_csb1[3] & engine_pool_csb1[3]),
+  .csb1(bank_csb1[13]),
   .addr1(filter_pool_csb1[3] ? engine_pool_addr1[35:27] : filter_pool_addr1[35:27]),
   .dout1(pool_dout1[127:96])
 );
 
 rnc_sram u_pool4 (
-  .clk(core_clk),
-  .csb0(engine_pool_csb0[4]),
-  .web0(engine_pool_web0[4]),
+  .clk(bank_clk[14]),
+  .csb0(bank_csb0[14]),
+  .web0(bank_web0[14]),
   .wmask0(engine_pool_wmask0[19:16]),
   .addr0(engine_pool_addr0[44:36]),
   .din0(engine_pool_din0[159:128]),
   .dout0(pool_dout0[159:128]),
-  .csb1(engine_pool_csb1[4]),
+  .csb1(bank_csb1[14]),
   .addr1(engine_pool_addr1[44:36]),
   .dout1(pool_dout1[159:128])
 );

@@ -2,6 +2,7 @@
 module rnc_frontend (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input             bank_hold,
   input             smp_valid,
   input      [95:0] smp_ref,           // reference r in bits 16r+15:16r
@@ -23,19 +24,46 @@ module rnc_frontend (
   output reg [63:0] his_din0
 );
 
+// CLOCK GATES
+// The sample and frame registers load once a frame, so their clocks stop in
+// the other cycles. The sample registers load only with smp_valid, which
+// leaves what the frame register takes unchanged.
+wire accept;
+wire sample_clk;
+wire frame_clk;
+
+rnc_clkgate u_sample_gate (
+  .clk(clk),
+  .enable(smp_valid),
+  .test_enable(scan_en),
+  .gclk(sample_clk)
+);
+
+rnc_clkgate u_frame_gate (
+  .clk(clk),
+  .enable(accept),
+  .test_enable(scan_en),
+  .gclk(frame_clk)
+);
+
 // INPUT REGISTERS
 reg        valid_in;
 reg [95:0] ref_in;
 reg [63:0] err_in;
 
 always @(posedge clk or negedge rst_n) begin
-  if (!rst_n) begin
+  if (!rst_n)
     valid_in <= 1'b0;
+  else
+    valid_in <= smp_valid;
+end
+
+always @(posedge sample_clk or negedge rst_n) begin
+  if (!rst_n) begin
     ref_in <= 96'd0;
     err_in <= 64'd0;
   end
   else begin
-    valid_in <= smp_valid;
     ref_in <= smp_ref;
     err_in <= smp_err;
   end
@@ -51,7 +79,7 @@ reg  [10:0] spacing_count;
 reg         frame_seen;
 reg         overrun_reported;
 wire        spacing_ok = spacing_count[10];
-wire        accept = valid_in & spacing_ok;
+assign      accept = valid_in & spacing_ok;
 wire        overrun = valid_in & ~spacing_ok & frame_seen;
 wire [7:0]  next_number = frame_seen ? frame_number + 8'd1 : 8'd0;
 wire        next_ready = history_ready | (next_number == 8'd255);
@@ -74,14 +102,9 @@ always @(posedge clk or negedge rst_n) begin
   if (!rst_n) begin
     frame_accept <= 1'b0;
     frame_hop_end <= 1'b0;
-    frame_number <= 8'd0;
-    frame_seen <= 1'b0;
-    frame_ref <= 96'd0;
-    frame_err <= 64'd0;
     frame_overrun <= 1'b0;
     overrun_event <= 1'b0;
     overrun_reported <= 1'b0;
-    history_ready <= 1'b0;
   end
   else begin
     frame_accept <= accept;
@@ -92,13 +115,23 @@ always @(posedge clk or negedge rst_n) begin
       overrun_reported <= 1'b0;
     else if (overrun)
       overrun_reported <= 1'b1;
-    if (accept) begin
-      frame_number <= next_number;
-      frame_seen <= 1'b1;
-      frame_ref <= ref_in;
-      frame_err <= err_in;
-      history_ready <= next_ready;
-    end
+  end
+end
+
+always @(posedge frame_clk or negedge rst_n) begin
+  if (!rst_n) begin
+    frame_number <= 8'd0;
+    frame_seen <= 1'b0;
+    frame_ref <= 96'd0;
+    frame_err <= 64'd0;
+    history_ready <= 1'b0;
+  end
+  else begin
+    frame_number <= next_number;
+    frame_seen <= 1'b1;
+    frame_ref <= ref_in;
+    frame_err <= err_in;
+    history_ready <= next_ready;
   end
 end
 
