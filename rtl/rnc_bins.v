@@ -2,6 +2,7 @@
 module rnc_bins (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input             start,
   input             abort,
   input             pause,
@@ -238,7 +239,19 @@ always @(posedge clk or negedge rst_n) begin
   end
 end
 
-always @(posedge clk or negedge rst_n) begin
+// SPECTRUM REGISTERS
+// These load a few words a bin and hold in the rest of the hop, so their
+// clock stops outside the cycles in which one of them loads.
+wire spectrum_clk;
+
+rnc_clkgate u_spectrum_gate (
+  .clk(clk),
+  .enable(reference_delay[2] | error0_delay[2] | error1_delay[2] | error_pair_delay[2]),
+  .test_enable(scan_en),
+  .gclk(spectrum_clk)
+);
+
+always @(posedge spectrum_clk or negedge rst_n) begin
   if (!rst_n) begin
     reference_spectrum <= 32'd0;
     error0 <= 32'd0;

@@ -248,6 +248,7 @@ wire [3:0]  path_load_odd;
 rnc_bins u_bins (
   .clk                (clk),
   .rst_n              (rst_n),
+  .scan_en            (scan_en),
   .start              (start_bins),
   .abort              (abort),
   .pause              (pause),
