@@ -753,6 +753,56 @@ under sign-off's 150 ps at tt. The SRAM clock pins face the gaps, where
 leaf wires run longest and global routes detour: their leaf drivers are
 taken to ``clkbuf_16`` (one reached 149 ps at tt under a ``clkbuf_8``).
 
+Sizes, gates and balance (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3 the tree took 30.0 mW at the workload (run r20). The
+builder had taken ``clkbuf_16`` for 1,252 of its cells whatever they
+drove, and those alone took 27.0 mW; the builder's leaves took 16.0 mW and
+its inner buffers 7.5 mW, while the planned trunk, quadrant and branch
+drivers took 4.5 mW. 2,653 sinks hung from ungated roots, many of them
+registers that change their value in under 1% of cycles. Release 1.4
+changes the tree in five ways:
+
+- Sizes by load. Under each ``core_clk`` root, the builder's cells of one
+  level and the ungated root at the tap take one size, the smallest of
+  ``clkbuf_2`` to ``clkbuf_16`` that keeps the slew at every pin they drive
+  within ``cts_size_slew`` (0.18 ns at ss on the placement estimate, which
+  routed wires raise by about 1.2 times, under sign-off's 150 ps at tt).
+  One size a level keeps the balance that the builder made inside its
+  subtree. A cell whose net spans over ``cts_size_long_wire`` (150 um)
+  stays at ``clkbuf_16``. The deepest level is sized first.
+- Strong latest branch. Every branch is padded up to the latest, so the
+  latest sets the mean insertion. The latest branch gets its builder cells
+  back at ``clkbuf_16``, and this repeats until the latest branch is one
+  already at full size.
+- New gates. The front end's sample registers (160) load only with
+  ``smp_valid`` and its frame registers (170) only on an accepted frame;
+  the bin stage's spectrum registers (160) only when one of them loads; and
+  every SRAM bank, macro and capture registers together, gets a clock only
+  in a cycle with an access and in the cycle after a read. Each is an
+  ``rnc_clkgate`` with ``scan_en`` as test enable, and the tree copies it
+  like the two gates of earlier releases.
+- SRAM clock pins behind a gate. A macro's clock pins face the gaps,
+  often on the far side of the macro from the bank's registers. Each pin
+  gets a copy of its bank's gate at the row site nearest the pin, on the
+  net of the pin's tap; from a copy at the tap the builder needed four
+  stages to reach the pin (run r21c).
+- Balance on global routes. After the pads, the design is routed globally
+  once more, each branch's mean is taken on those routes, and every branch
+  more than ``cts_branch_tolerance`` from the sink-weighted mean of all
+  branches less ``cts_route_lead`` (0.02 ns) is trimmed by the sizes of
+  its root, its last pad and its first buffers. In run r21c, balanced on
+  the placement estimate alone, the branch means on the final global
+  routes spread over 0.26 ns.
+
+What holds the skew is then the plan's own structure: the builder's
+subtrees, each sized one level at a time so that its internal balance
+stays; the taps' loads, with the ungated root sized to its tap; and the
+delay cells and trims, chosen on global routes of the placement at hand.
+None of these is a number taken from one placement, so another placement
+seed is balanced by the same steps (runs r22b and r22c).
+
 ``apb_pclk``
 ~~~~~~~~~~~~
 
@@ -791,8 +841,13 @@ synthesized cell area and 4.27 mm2 of macros at 55% utilization (cell and
 macro area over core area). Taps, scan, the clock tree and repair bring the
 routed layout to about 59%.
 
-- A west column about 280 um wide holds APB, crossings, sequencer, reset and
-  scan logic, and the lanes.
+- A west column about 280 um wide was planned for APB, crossings,
+  sequencer, reset and scan logic, and the lanes. The placer does not keep
+  them there: in the 1.3 and 1.4 layouts the APB slave and the crossings
+  sit in the channel above row 2 over the west macro column, and the
+  sequencer spreads over the channels on both sides of row 2 and the
+  side-pin strips of the first gap. The spare regions (see Spare cells)
+  follow the placed units, not this column.
 - East of it the macros stand in a 4 by 4 grid. The two middle gaps between
   columns are 150 um and the eastern one 100 um, since every wire that
   crosses a macro row passes through them, and a 60 um channel runs along
@@ -817,44 +872,61 @@ reset and scan pins sit on the west edge.
 Spare cells
 -----------
 
-Release 1.1 needed new base layers, because the layout had no spare cells.
-The layout now carries groups of spare cells, spread so that every row has a
-group within 200 um, and the next fix can be made in metal alone. A spare
-has its inputs tied low and its outputs open. A fix takes the spares of the
-nearest groups, moves their inputs from the tie nets to the signals and
-connects their outputs.
+The layout carries groups of spare cells, so that a fix can be made in metal
+alone. Every row has a group within 200 um, and the regions where 1.3's fix
+ran short have denser groups with more flops. A spare has its inputs tied low
+and its outputs open. A fix takes the spares of the nearest groups, moves
+their inputs from the tie nets to the signals and connects their outputs.
+
+Release 1.3 used 41 of the 1,562 spares for the hold after a mute, and
+showed three weak points of the 1.3 plan:
+
+- Only one group lay within 200 um of the sequencer's mute registers, the
+  next three 250 to 330 um away, and the groups by the sequencer were left
+  with no flop or buffer afterwards.
+- The hop end was one buffer short. A 194 fF net reached 0.91 ns of slew
+  through a ``buf_4`` against the 0.75 ns limit, and every group in reach
+  held a single ``buf_4``.
+- Coverage was measured on every fourth row only.
 
 Mix
 ~~~
 
-Each group holds the kinds of cell that the 1.1 patch used, with the scan
-flop that the design uses most (10,386 of its 12,113 flops are
-``sdfrtp_1``):
+Groups come in two kinds. Groups outside the regions below take the base
+mix, groups inside them the dense mix:
 
-==============  ==========  =======  ===========
-Cell            Per group   Inputs   Area (um2)
-==============  ==========  =======  ===========
-``sdfrtp_1``    3           15       93.8
-``a32o_1``      1           5        10.0
-``a21o_1``      1           3        7.5
-``and2b_1``     1           2        7.5
-``or2_1``       1           2        6.3
-``mux2_1``      2           6        22.5
-``mux4_1``      1           6        26.3
-``buf_4``       1           1        7.5
-``conb_1``      5 (ties)             18.8
-Group           11 + 5      40       200.2
-==============  ==========  =======  ===========
+==============  ======  =======  =======  ===========
+Cell            Base    Dense    Inputs   Area (um2)
+==============  ======  =======  =======  ===========
+``sdfrtp_1``    2       3        5        31.3
+``a32o_1``              1        5        10.0
+``and2b_1``             1        2        7.5
+``mux2_1``      2       2        3        11.3
+``mux4_1``              1        6        26.3
+``buf_4``       1       1        1        7.5
+``buf_8``       1       1        1        15.0
+``conb_1``      3       5                 3.8
+Group           6 + 3   10 + 5   18, 36   119, 202
+==============  ======  =======  =======  ===========
 
-We add no inverter, NAND or NOR gate. The ``HI`` output of each tie cell is
-left open for the fix to use, so ``and2b`` with ``B`` on ``HI`` is an
-inverter, and ``a21o`` with ``B1`` left on its tie is an AND gate. A spare
-flop with ``RESET_B`` on ``HI`` serves as a flop without reset.
+Every group has two buffers, and one of them is a ``buf_8``, which drives
+about twice the load of a ``buf_4`` at the same slew, so a chain like the
+hop end's finds twice the buffers in the same reach. We have not timed the
+194 fF net of 1.3 through a ``buf_8``.
+
+Every group keeps flops. A dense group holds the three flops of one
+loudspeaker's hold in 1.3 (``mute_seen``, ``mute_seen_last``,
+``mute_hold``) and the gates that went with them. The base mix drops the
+``a21o``, ``a32o``, ``and2b``, ``or2`` and ``mux4`` of 1.3 to pay for the
+buffers and the denser regions. With the ``HI`` and ``LO`` outputs of the
+tie cells a ``mux2`` serves as an AND gate, an OR gate or an inverter, and
+``and2b`` with ``B`` on ``HI`` is an inverter. A spare flop with ``RESET_B``
+on ``HI`` serves as a flop without reset.
 
 Every input of a group is tied to the ``LO`` output of a ``conb_1``, at most
-8 inputs to a tie cell, so 40 inputs take 5 ties. The bound keeps each tie
-net inside its group and short. The tie cells keep one free site on each
-side against npc.2, as every ``conb_1`` does.
+8 inputs to a tie cell. The bound keeps each tie net inside its group and
+short. The tie cells keep one free site on each side against npc.2, as
+every ``conb_1`` does.
 
 Spare flops stay off the scan chains and off the clock tree. Their ``CLK``,
 ``D``, ``SCD``, ``SCE`` and ``RESET_B`` pins are tied low, so the flop is
@@ -864,90 +936,122 @@ uses one connects ``CLK`` to a nearby leaf net of the tree and ``RESET_B``
 to the reset net or to ``HI``, and can take it into the chain of a
 neighbouring flop.
 
+Regions
+~~~~~~~
+
+The stage runs before global placement, so the regions are boxes between
+edges of the floorplan: the core edges and the edges of the SRAM rows and
+columns, read from the placed SRAMs. We chose them from where the placer
+put each unit in the 1.3 layout and in the 1.4 placement:
+
+- The APB (``u_apb``) and the crossings (``u_cdc``) are placed in the
+  channel above SRAM row 2, over the west SRAM column. The west column of
+  the floorplan holds none of their registers.
+- The sequencer (``u_seq``) spreads over the channels on both sides of SRAM
+  row 2 and the side-pin strips in the first gap. In the 1.4 placement its
+  mute registers sit in the channel below row 2, east of the first gap.
+- The front end (``u_frontend``) is placed in the south strip under its
+  pins, west of the third SRAM column, with a few registers in the channel
+  above row 1.
+
+====================  ==========================================  ========
+Region                Box (south, north, west, east)              Reach
+====================  ==========================================  ========
+Sequencer             row 1 top, row 3 bottom, column 1 east,     120 um
+                      column 2 east
+APB and crossings     row 2 top, row 3 bottom, core west,         150 um
+                      column 1 east
+Front end             core south, row 1 bottom, core west,        160 um
+                      column 2 east
+Rest of the core                                                  200 um
+====================  ==========================================  ========
+
+Where regions overlap, the smaller reach applies. A group takes the dense
+mix when the centre of its first row lies in a region.
+
 Placement
 ~~~~~~~~~
 
-Wires run along x and y, so the reach is a Manhattan distance. A point of a
-square of pitch p lies within p/2 + p/2 = p of the square's centre, so a
-grid of 200 um pitch bounds the reach to 200 um where the rows are
-continuous. The core of 3,472.1 by 2,605.8 um is cut into 18 by 14 squares
-of 192.9 by 186.1 um. The groups are then chosen in three steps:
+Wires run along x and y, so the reach is a Manhattan distance from a point
+of a row to the nearest piece of a group. The rows are cut at the region
+edges into segments, each with one reach. The groups are chosen in four
+steps:
 
-- Each square's centre goes to the nearest point of a row piece at least
-  100 um long, and a point within 100 um of an earlier one is dropped. This
-  gives 175 sites.
-- Every fourth row is sampled every 20 um, the side-pin strips and the east
-  channel included, since placement puts logic there too. A site is added
-  at the worst sample until every sample lies within 200 um of a site. This
-  adds 17 sites, in the strips and the east channel.
+- Each region, then the core, is cut into squares of its reach, and each
+  square's centre goes to the nearest point of a row piece at least 100 um
+  long (inside the region for a region). A site within half a reach of an
+  earlier one is dropped.
+- Every row is sampled every 20 um. A site is added at the sample that most
+  exceeds its reach until every sample is within reach.
 - A site whose samples all lie within reach of another site is dropped, the
-  site covering the fewest samples first. This drops 50.
+  site covering the fewest samples first.
+- The reach between samples is then measured exactly. Along a row the
+  distance is the least of one trough per site, so its greatest value lies
+  at a segment end, a trough end or where the sides of two troughs meet.
+  Every such point is measured, and a site is added at the worst point
+  until every segment is within its reach.
 
-This leaves 142 groups, with the worst sample 199.7 um from its group. Each
-group is laid out in four rows of about 19 um from its site, ties first.
-After placement every unit has its farthest cell about 200 um from the
-centre of a group (the spares run's ``placed.def``, cell origin to group
-centre):
+Each group is laid out in four rows from its site, ties first, on the free
+sites nearest its place.
 
-===============================  =======  ================
-Unit                             Cells    Farthest (um)
-===============================  =======  ================
-APB (``u_apb``)                  116      201.7
-Crossings (``u_cdc``)            126      207.5
-Sequencer (``u_seq``)            188      207.2
-Output filter (``u_outfilt``)    5,502    206.7
-Engine (``u_engine``)            4,919    206.4
-Front end (``u_frontend``)       442      183.8
-Gates and repair cells           86,775   208.3
-===============================  =======  ================
+==============================  ============  ============
+Quantity                        1.3 plan      1.4 plan
+==============================  ============  ============
+Groups                          142           180
+Spare cells                     1,562         1,332
+Share of logic cells            2.29%         1.96%
+Tie cells                       710           666
+Spare cell area                 25,762 um2    24,098 um2
+Spares and ties, share of core  0.31%         0.29%
+Worst reach                     196.8 um      196.1 um
+Rows measured                   every fourth  every row
+==============================  ============  ============
 
-Only registers and SRAM wrappers keep their unit's name after flat
-synthesis, so the last row holds the gates of every unit.
+Both plans were run on the 1.4 netlist. The share is of the 68,073 logic
+cells that the stage counts (taps and spares left out). The 1.4 groups split by region as follows:
 
-==============================  ============  ==============
-Quantity                        Value         Share
-==============================  ============  ==============
-Groups                          142
-Spare cells                     1,562         2.34% of 66,885 cells
-Tie cells                       710
-Spare cell area                 25,759 um2
-Tie area                        2,665 um2
-Spares and ties                 28,424 um2    0.31% of the core
-==============================  ============  ==============
+====================  ========  ====================
+Region                Groups    Worst reach on rows
+====================  ========  ====================
+Sequencer             24        114.2 um of 120
+APB and crossings     9         140.9 um of 150
+Front end             30        148.6 um of 160
+Rest of the core      117       196.1 um of 200
+====================  ========  ====================
 
-The 17 groups for the strips and the east channel take the count just over
-2%. We keep the mix whole rather than thin it.
+============================  ======
+Master                        1.4
+============================  ======
+``sdfrtp_1``                  423
+``mux2_1``                    360
+``buf_4``                     180
+``buf_8``                     180
+``a32o_1``                    63
+``and2b_1``                   63
+``mux4_1``                    63
+``conb_1`` (ties)             666
+============================  ======
 
-The spares are added after the floorplan, so the outline, macros, pins and
-power grid do not change. Utilization (cell and macro area over core area)
-goes from 54.96% to 55.22% at the floorplan.
-
-We placed the same netlist with and without the stage, in the baseline run
-and the spares run, and read the place stage's log:
+The 1.4 layout was judged at placement (``placed.def`` of the build). Four
+groups with 12 flops and 8 buffers lie within 200 um of the centre of the
+sequencer's mute registers, against one group in 1.3, and ten groups within
+400 um. The farthest register of each unit from the centre of a group is
+151.3 um for the APB, 146.3 um for the crossings, 177.9 um for the sequencer
+and 135.5 um for the front end. Only registers keep their unit's name after
+flat synthesis, so gates are not counted by unit.
 
 ==============================  ==============  ==============
-After placement                 Baseline run    Spares run
+Utilization                     1.3             1.4
 ==============================  ==============  ==============
-Setup WNS at ss, first repair   -2.265 ns       -1.313 ns
-Setup TNS at ss, first repair   -869.5 ns       -533.7 ns
-Setup WNS at ss, placed         +0.155 ns       +0.209 ns
-Setup TNS at ss, placed         0               0
-Cell and macro area             5,284,976 um2   5,329,625 um2
-Utilization                     58.41%          58.91%
-Utilization without spares                      58.65%
+Placed, with spares             58.91%          58.63%
+Placed, without spares          58.65%          58.34%
+Final layout                    59.19%          not routed
 ==============================  ==============  ==============
 
-The spares cost 0.26 points of utilization. The rest of the difference
-comes from repair, which settles differently once the global placer works
-around the groups. Both runs close setup at the placed stage. In the spares
-run the tree stage ends at +0.496 ns setup at ss and +0.102 ns hold at ff,
-with 11,950 sinks on ``core_clk`` and 194 on ``apb_pclk`` (the SRAM clock
-pins and the lockup latch included), so no spare flop joined a tree. The
-spares run routes with no violation in detailed routing and ends at
-+0.055 ns setup at ss and +0.087 ns hold at ff on extracted wires. Its final
-layout is at 59.19% utilization, 58.94% without the spares, and passes
-``make check_spares``, ``make rules`` (the padding of every ``conb_1``
-included) and the floorplan check. The baseline run was not routed.
+Utilization here is cell and macro area over core area. The legalizer's own
+figure for the placed 1.4 layout is 59.2%. Placement closes setup at ss with +0.296 ns and no
+negative slack, and the legalizer reports no failure. The 1.4 layout has
+not been taken through the clock tree and routing with this plan.
 
 Stage and protection
 ~~~~~~~~~~~~~~~~~~~~

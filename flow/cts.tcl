@@ -303,7 +303,7 @@ foreach gate $gates {
     foreach tap $taps {
         set count 0
         foreach sink [dict get $tap_sinks $tap] {
-            if {[lindex $sink 1] eq $gate} {incr count}
+            if {[lindex $sink 1] eq $gate && ![[[[lindex $sink 0] getInst] getMaster] isBlock]} {incr count}
         }
         if {$count} {lappend counts [list $tap $count]}
     }
@@ -341,6 +341,34 @@ foreach gate $gates {
     }
     lappend gate_report "[$gate getName]: [llength $homes] at [join [lmap entry $counts {join $entry =}] { }]"
 }
+# SRAM CLOCK PINS BEHIND A GATE
+# A bank's gate also clocks the macro, whose clock pins face the gaps,
+# often far from the registers' tap. From a copy at the tap the builder took
+# four stages to reach such a pin, 0.5 ns after the other branches (run
+# r21c). Each such pin gets a copy of its gate at the row site nearest the
+# pin, on the net of the pin's tap.
+set pin_copies 0
+foreach tap $taps {
+    foreach sink [dict get $tap_sinks $tap] {
+        lassign $sink term gate
+        if {$gate eq "" || ![[[$term getInst] getMaster] isBlock]} continue
+        set box [$term getBBox]
+        set x [to_um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+        set y [to_um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        set name [$gate getName]_pin[incr pin_copies]
+        set copy [plan_cell $name $cts_gate_cell $x $y]
+        foreach pin {GATE SCE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$copy findITerm CLK] connect [dict get $tap_net $tap]
+        set net [plan_net ${name}_gclk]
+        [$copy findITerm GCLK] connect $net
+        move_term $term $net
+        lappend root_nets [$net getName]
+    }
+}
+log_step "SRAM clock pins behind a gate: $pin_copies, each on a copy of its gate beside the pin"
+
 set moved 0
 foreach tap $taps {
     set ungated {}
@@ -350,6 +378,7 @@ foreach tap $taps {
             lappend ungated $term
             continue
         }
+        if {[[[$term getInst] getMaster] isBlock]} continue
         set homes [dict get $gate_home $gate]
         if {[dict exists $homes $tap]} {
             set net [dict get $homes $tap]
@@ -447,6 +476,89 @@ clock_tree_synthesis -clk_nets $root_nets -root_buf $cts_root_buffer -buf_list $
 report_cts -out_file [report_file cts.rpt]
 set_propagated_clock [all_clocks]
 
+# CELL SIZES BY LOAD
+# The builder takes clkbuf_16 for nearly every cell whatever it drives, and
+# in 1.2 and 1.3 that set most of the clock power. Under each core_clk root
+# the builder's cells of one level, and the ungated root at the tap, are
+# taken together to the smallest size that keeps the slew at every pin they
+# drive within cts_size_slew at ss. One size a level keeps the balance that
+# the builder made within the subtree, which sizing cell by cell broke by
+# up to 0.3 ns on routed wires (run r21b). The deepest level goes first, so
+# that a level is sized for the sizes below it. cts_size_slew leaves room
+# for what routed wires add to the placement estimate.
+proc root_cell {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {return [$term getInst]}
+    }
+}
+proc clock_output {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {return [$term getNet]}
+    }
+}
+proc worst_load_slew {insts} {
+    set worst 0.0
+    foreach inst $insts {
+        foreach term [[clock_output $inst] getITerms] {
+            if {[$term isOutputSignal]} continue
+            set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+estimate_parasitics -placement
+set size_groups [dict create]
+foreach name $root_nets {
+    if {$name eq [$apb_tap getName]} continue
+    set net [$block findNet $name]
+    set root [root_cell $net]
+    if {[string match ctsplan_U* [$root getName]]} {
+        dict lappend size_groups [list $name 0] $root
+    }
+    set front [list [list $net 0]]
+    while {[llength $front]} {
+        set front [lassign $front entry]
+        lassign $entry net level
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set inst [$term getInst]
+            if {[regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} {
+                dict lappend size_groups [list $name [expr {$level + 1}]] $inst
+                lappend front [list [clock_output $inst] [expr {$level + 1}]]
+            }
+        }
+    }
+}
+set resized [dict create]
+foreach group [lsort -integer -decreasing -index 1 [dict keys $size_groups]] {
+    set insts [dict get $size_groups $group]
+    foreach cell $cts_size_cells {
+        foreach inst $insts {
+            replace_cell [$inst getName] $cell
+        }
+        if {[worst_load_slew $insts] <= $cts_size_slew} break
+    }
+    dict incr resized [regsub {sky130_fd_sc_hd__} $cell {}] [llength $insts]
+}
+log_step "clock cells sized by load: [dict size $size_groups] levels, $resized"
+
+# A cell whose net spans more than cts_size_long_wire stays at full size:
+# a leaf of one far register reached 0.26 ns of slew at ss on routed wires
+# against 0.18 ns estimated (run r21c).
+set long_wires 0
+dict for {group insts} $size_groups {
+    foreach inst $insts {
+        set box [[clock_output $inst] getTermBBox]
+        set span [to_um [expr {[$box dx] + [$box dy]}]]
+        if {$span > $cts_size_long_wire} {
+            replace_cell [$inst getName] $cts_plan_buffer
+            incr long_wires
+        }
+    }
+}
+log_step "clock cells kept at full size for nets over $cts_size_long_wire um: $long_wires"
+
 # SRAM CLOCK PINS
 # The SRAM clock pins face the gaps between macros, where the builder's
 # leaf wires run longest and global routes detour most: their leaf drivers
@@ -472,6 +584,23 @@ estimate_parasitics -placement
 # at ss. Branches earlier than the latest get delay cells at their root.
 proc tree_buffer {inst} {
     regexp {__(clkbuf|buf|clkdlybuf4s\d+)_\d+$} [[$inst getMaster] getName]
+}
+proc branch_buffers {net} {
+    set buffers {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set inst [$term getInst]
+            if {[tree_buffer $inst]} {
+                lappend buffers $inst
+                set next [[$inst findITerm X] getNet]
+                if {$next ne "NULL"} {lappend nets $next}
+            }
+        }
+    }
+    return $buffers
 }
 proc branch_sinks {net} {
     set sinks {}
@@ -566,6 +695,32 @@ proc balance_branches {roots tolerance} {
     }
     set branches $routed
     estimate_parasitics -placement
+
+    # Every branch is padded up to the latest, so the latest sets the mean
+    # insertion. The latest branch gets its builder cells back at the
+    # strongest size, which the sizing by load took down, and its mean is
+    # taken again on the placement estimate, with the difference that the
+    # global routes showed. This repeats until the latest is a branch that
+    # is already strong.
+    set strong {}
+    while {[llength $strong] < $::cts_strong_most} {
+        set latest [lindex [lsort -real -decreasing -index 3 $branches] 0]
+        lassign $latest name driver sinks mean
+        if {$name in $strong} break
+        set before [branch_mean $sinks ss]
+        set cells 0
+        foreach inst [branch_buffers [$block findNet $name]] {
+            if {[string match clkbuf_* [$inst getName]]} {
+                replace_cell [$inst getName] $::cts_plan_buffer
+                incr cells
+            }
+        }
+        set after [branch_mean $sinks ss]
+        set index [lsearch -exact -index 0 $branches $name]
+        lset branches $index 3 [expr {$mean + $after - $before}]
+        lappend strong $name
+        log_step [format "branch %-40s latest at %.3f ns, %d builder cells at full size, %.3f ns" $name $mean $cells [expr {$mean + $after - $before}]]
+    }
     set target [tcl::mathfunc::max {*}[lmap branch $branches {lindex $branch 3}]]
     set pads 0
     foreach branch $branches {
@@ -666,8 +821,110 @@ proc balance_branches {roots tolerance} {
     return [list $target $pads]
 }
 set apb_tap_name [$apb_tap getName]
+# The root drivers stay through the balance; a root net may not, where a
+# pad that was tried is taken out again.
+set root_drivers {}
+foreach name $root_nets {
+    if {$name ne $apb_tap_name} {
+        lappend root_drivers [root_driver [$block findNet $name]]
+    }
+}
 lassign [balance_branches $root_nets $cts_branch_tolerance] target pads
 log_step [format "branch balance: latest branch %.3f ns at ss, %d pad cells" $target $pads]
+detailed_placement
+foreach name $plan_cells {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus FIRM
+}
+
+# BALANCE ON GLOBAL ROUTES
+# The pads are chosen on the placement estimate, with the difference that
+# each branch showed on global routes before them taken as fixed. On the
+# routes of the finished layout that left the branch means 0.26 ns apart
+# (run r21c). The design is routed globally once more, and every branch
+# more than the tolerance away from the sink-weighted mean of all branches,
+# less cts_route_lead, is trimmed on those routes by the sizes of its root,
+# its last pad and its first buffers.
+proc branch_chain {driver} {
+    set net [driven_net $driver]
+    set last_pad ""
+    while 1 {
+        set loads {}
+        foreach term [$net getITerms] {
+            if {![$term isOutputSignal]} {lappend loads [$term getInst]}
+        }
+        if {[llength $loads] != 1 || ![string match ctsplan_pad* [[lindex $loads 0] getName]]} break
+        set last_pad [lindex $loads 0]
+        set net [driven_net $last_pad]
+    }
+    set firsts {}
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal] && [tree_buffer [$term getInst]]} {
+            lappend firsts [$term getInst]
+        }
+    }
+    list $driver $last_pad $firsts
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set route_branches {}
+set weighted 0.0
+set counted 0
+foreach driver $root_drivers {
+    set sinks [branch_sinks [driven_net $driver]]
+    set mean [branch_mean $sinks ss]
+    lappend route_branches [list $driver $sinks $mean]
+    set weighted [expr {$weighted + $mean * [llength $sinks]}]
+    incr counted [llength $sinks]
+}
+set route_target [expr {$weighted / $counted - $cts_route_lead}]
+set trimmed 0
+set spread {}
+foreach branch $route_branches {
+    lassign $branch driver sinks mean
+    set need [expr {$route_target - $mean}]
+    if {abs($need) > $cts_branch_tolerance} {
+        lassign [branch_chain $driver] driver last_pad firsts
+        set sink [lindex $sinks 0]
+        set start [pin_latency $sink ss]
+        set slew_bound [expr {max($cts_max_sink_slew, [pin_slew $sink ss])}]
+        set root_master [[$driver getMaster] getName]
+        set root_sizes [expr {[regexp {__sdlclkp_} $root_master] ? $cts_gate_sizes : $cts_root_sizes}]
+        set pad_sizes [expr {$last_pad ne "" ? $cts_pad_cells : [list ""]}]
+        set first_sizes [expr {[llength $firsts] ? $cts_first_sizes : [list ""]}]
+        set best [list $root_master [expr {$last_pad ne "" ? [[$last_pad getMaster] getName] : ""}] \
+            [expr {[llength $firsts] ? [[[lindex $firsts 0] getMaster] getName] : ""}]]
+        set best_miss [expr {abs($need)}]
+        set choices [list $root_sizes $pad_sizes $first_sizes]
+        for {set round 0} {$round < 2} {incr round} {
+            foreach position {1 0 2} {
+                foreach size [lindex $choices $position] {
+                    set trial [lreplace $best $position $position $size]
+                    lassign $trial root_size pad_size first_size
+                    replace_cell [$driver getName] $root_size
+                    if {$pad_size ne ""} {replace_cell [$last_pad getName] $pad_size}
+                    foreach first $firsts {replace_cell [$first getName] $first_size}
+                    if {[pin_slew $sink ss] > $slew_bound} continue
+                    set miss [expr {abs($need - ([pin_latency $sink ss] - $start))}]
+                    if {$miss < $best_miss} {
+                        set best $trial
+                        set best_miss $miss
+                    }
+                }
+            }
+        }
+        lassign $best root_size pad_size first_size
+        replace_cell [$driver getName] $root_size
+        if {$pad_size ne ""} {replace_cell [$last_pad getName] $pad_size}
+        foreach first $firsts {replace_cell [$first getName] $first_size}
+        set mean [expr {$mean + [pin_latency $sink ss] - $start}]
+        incr trimmed
+    }
+    lappend spread $mean
+}
+log_step [format "balance on global routes: target %.3f ns, %d branches trimmed, means %.3f to %.3f ns" \
+    $route_target $trimmed [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+estimate_parasitics -placement
 detailed_placement
 foreach name $plan_cells {
     set inst [$block findInst $name]

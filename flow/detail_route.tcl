@@ -91,7 +91,7 @@ for {set round 1} {1} {incr round} {
     }
     global_route -start_incremental
     repair_rules -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
-    repair_timing -setup -setup_margin $routed_timing_margin
+    repair_timing -setup -setup_margin $routed_setup_margin
     repair_timing -hold -hold_margin $routed_timing_margin
     detailed_placement
     global_route -end_incremental

@@ -148,18 +148,38 @@ set scan_control_ports {scan_en scan_mode}
 set spare_reach 200.0                         ;# um from any row to the nearest group
 set spare_least_row 100.0                     ;# grid sites on longer row pieces only
 set spare_group_rows 4
-# Three flops and two mux2 a group, so that a change of the size of 1.1's
-# (16 registers, each with a load enable) finds its flops within about
-# 400 um. An a21o with B1 low serves as the AND gate.
+set spare_sample_step 20.0                    ;# um along a row while groups are chosen
+# Two flops and two mux2 a group, which with the tie outputs make an AND,
+# OR or inverter, and a buf_4 and a buf_8 for long nets: in 1.3 a 194 fF net
+# reached 0.91 ns through a buf_4.
 set spare_mix {
+    sky130_fd_sc_hd__sdfrtp_1 2
+    sky130_fd_sc_hd__mux2_1   2
+    sky130_fd_sc_hd__buf_4    1
+    sky130_fd_sc_hd__buf_8    1
+}
+# Groups in the regions below take three flops, so that a change of the
+# size of 1.3's (three registers a loudspeaker) finds its flops in one group.
+set spare_dense_mix {
     sky130_fd_sc_hd__sdfrtp_1 3
     sky130_fd_sc_hd__a32o_1   1
-    sky130_fd_sc_hd__a21o_1   1
     sky130_fd_sc_hd__and2b_1  1
-    sky130_fd_sc_hd__or2_1    1
     sky130_fd_sc_hd__mux2_1   2
     sky130_fd_sc_hd__mux4_1   1
     sky130_fd_sc_hd__buf_4    1
+    sky130_fd_sc_hd__buf_8    1
+}
+# Regions of denser groups, each a box between floorplan edges (south,
+# north, west, east) and its reach. Edges are core_<side>, row<n>_<bottom or
+# top> of the SRAM rows counted from the south and column<n>_<west or east>
+# of the SRAM columns counted from the west. The placer puts the sequencer
+# in the channels on both sides of SRAM row 2 and in the strips of the first
+# gap between them, the APB and crossings in the channel above row 2, west
+# of the first gap, and the front end in the south strip.
+set spare_regions {
+    sequencer {row1_top row3_bottom column1_east column2_east} 120.0
+    apb       {row2_top row3_bottom core_west column1_east}    150.0
+    front_end {core_south row1_bottom core_west column2_east}  160.0
 }
 set spare_tie_master sky130_fd_sc_hd__conb_1
 set spare_tie_fanout 8                        ;# inputs on one spare tie net at most
@@ -172,7 +192,9 @@ set revision_tie_count 8
 # PLACEMENT
 set place_corners {ss}
 set place_density 0.55
-set place_seed 1
+# PLACE_SEED gives another global placement of the same plan, for the
+# stability of the clock tree; releases are built with seed 1.
+set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
 set setup_margin 0.0
 set max_fanout 16
 
@@ -190,6 +212,13 @@ set cts_max_skew 0.25
 # Sign-off holds clock pins to 150 ps at tt. On this tree the slew at ss is
 # 1.67 times that at tt, so 250 ps at ss, less a reserve for the routes.
 set cts_max_sink_slew 0.22
+# Builder levels and ungated roots are sized to their load, smallest size
+# first. On routed wires the slew at ss came to about 1.2 times the
+# placement estimate (run r21b), so 0.18 ns here keeps sign-off's 150 ps at
+# tt.
+set cts_size_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_size_slew 0.18
+set cts_size_long_wire 150.0                   ;# um of bounding box, half perimeter
 # Planned tree (doc/plan.rst, Clock tree): trunk and branches of clkbuf_16 at
 # points computed from the floorplan, a tap for each band of columns in each
 # channel, the gates copied to every tap that holds this many of their
@@ -213,6 +242,8 @@ set cts_gate_cell sky130_fd_sc_hd__sdlclkp_4               ;# gates at the taps 
 set cts_gate_sizes {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
 set cts_first_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 set cts_pad_most 8                            ;# delay cells at one root at most
+set cts_strong_most 12                        ;# latest branches given back full-size builder cells, at most
+set cts_route_lead 0.02                        ;# ns below the weighted mean that the trim on global routes aims at
 set balance_clocks {core_clk apb_pclk}        ;# reference tree, tree delayed at its root
 set balance_cell sky130_fd_sc_hd__clkbuf_2
 set balance_corner ff
@@ -231,9 +262,9 @@ set port_register_window {0.03 0.5}
 set groute_iterations 100
 # Setup slack that repair on the global routes keeps, hold repair included.
 # At 0, hold repair of the removal checks spent the recovery slack of the
-# core_rst_n paths down to +0.003 ns (r16); sign-off's aim is 1.1% of the
-# period, 0.106 ns.
-set route_setup_margin 0.12
+# core_rst_n paths down to +0.003 ns (r16). Release 1.4 must keep the
+# +0.416 ns of 1.3 at ss, so repair aims above it.
+set route_setup_margin 0.45
 set route_slew_margin 20                      ;# percent of the limits kept for detailed routes
 set route_cap_margin 20
 set groute_repair_rounds 3                    ;# rounds at most on global routes
@@ -242,9 +273,11 @@ set groute_repair_rounds 3                    ;# rounds at most on global routes
 # capacitance limit is broken or setup at ss or hold at ff is negative.
 set routed_slew_margin 10                     ;# percent kept in that repair
 set routed_cap_margin 10
-# Setup and hold are repaired to 20 ps on extracted wires, the most by which
-# the flow's final timing may differ from sign-off's (make compare_timing).
+# Hold is repaired to 20 ps on extracted wires, the most by which the flow's
+# final timing may differ from sign-off's (make compare_timing), and setup
+# to the margin kept on the global routes.
 set routed_timing_margin 0.02
+set routed_setup_margin 0.45
 set routed_repair_rounds 3                    ;# rounds at most
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30                         ;# percent kept below the antenna ratios
