@@ -31,17 +31,17 @@ def read_def(path):
                 section = None
                 continue
             if section == "COMPONENTS" and words[0] == "-":
-                masters[words[1]] = words[2]
+                masters[words[1].replace("\\", "")] = words[2]
             elif section == "PINS" and words[0] == "-":
                 entry = words
-                pins[words[1]] = words[4] if len(words) > 4 and words[2] == "+" and words[3] == "NET" else words[1]
+                pins[words[1]] = words[4].replace("\\", "") if len(words) > 4 and words[2] == "+" and words[3] == "NET" else words[1]
             elif section == "NETS":
                 entry.extend(words)
                 if words[-1] == ";":
                     if entry[0] == "-":
                         name = entry[1]
                         terms = re.findall(r"\( (\S+) (\S+) \)", " ".join(entry[2:]).split(" + ROUTED")[0].split(" + USE")[0])
-                        nets[name] = terms
+                        nets[name.replace("\\", "")] = [(inst.replace("\\", ""), pin) for inst, pin in terms]
                     entry = []
     if not masters or not nets:
         fail(f"no components or nets in {path}")
@@ -278,10 +278,10 @@ def main():
     apb_sinks = sum(1 for (gate, port) in sink_gate.values() if port == "apb_pclk")
     print(f"{'core_clk, ungated':<44} {ungated_sinks:>6} {'1.000':>8} {'':>8}")
     print(f"{'apb_pclk':<44} {apb_sinks:>6} {'':>8} {'':>8}")
-    print(f"{'ungated tree cells (both clocks)':<44} {'':>6} {'':>8} {below[None][1] * 1e3:>8.2f}")
+    print(f"{'cells above the gates, ungated roots':<44} {'':>6} {'':>8} {below[None][1] * 1e3:>8.2f}")
     families = collections.OrderedDict()
     for gate in gates:
-        family = re.sub(r"_tap\w+$", "", gate)
+        family = re.sub(r"_(tap\w+|pin\d+)$", "", gate)
         rate_in = activity.get(f"{gate}.CLK", (0.0, 0.0))[0]
         rate_out = activity.get(f"{gate}.GCLK", (0.0, 0.0))[0]
         if rate_in <= 0:
@@ -308,10 +308,9 @@ def main():
         parts = inst.replace("\\", "").split(".")
         module = ".".join(parts[:2]) if len(parts) > 2 else parts[0]
         module = re.sub(r"\[\d+\]", "", module)
-        plain = inst.replace("\\", "")
-        rate = activity.get(f"{plain}.Q", activity.get(f"{plain}.Q_N", (None, 0.0)))[0]
+        rate = activity.get(f"{inst}.Q", activity.get(f"{inst}.Q_N", (None, 0.0)))[0]
         if rate is None:
-            fail(f"no activity at {plain}.Q")
+            fail(f"no activity at {inst}.Q")
         entry = modules[module]
         entry[0] += 1
         entry[1] += rate / cycles
