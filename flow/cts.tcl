@@ -865,6 +865,11 @@ proc branch_chain {driver} {
     }
     list $driver $last_pad $firsts
 }
+# The planned cells are set free for the trims, whose sizes change their
+# widths, and legalized and fixed again after them.
+foreach name $plan_cells {
+    [$block findInst $name] setPlacementStatus PLACED
+}
 global_route -allow_congestion
 estimate_parasitics -global_routing
 set route_branches {}
