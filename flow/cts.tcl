@@ -308,9 +308,19 @@ foreach gate $gates {
         if {$count} {lappend counts [list $tap $count]}
     }
     set counts [lsort -decreasing -integer -index 1 $counts]
+    # A tap also gets a copy where the nearest copy so far is more than
+    # cts_gate_clone_reach away: on another placement seed a bank's
+    # registers lay over five taps, the stragglers of four joined one copy,
+    # and its branch came 1.5 ns after the rest (run r21e).
     set homes {}
     foreach entry $counts {
-        if {[lindex $entry 1] >= $cts_gate_clone_least || ![llength $homes]} {
+        lassign [dict get $tap_xy [lindex $entry 0]] x y
+        set nearest Inf
+        foreach home $homes {
+            lassign [dict get $tap_xy $home] hx hy
+            set nearest [expr {min($nearest, abs($hx - $x) + abs($hy - $y))}]
+        }
+        if {[lindex $entry 1] >= $cts_gate_clone_least || $nearest > $cts_gate_clone_reach} {
             lappend homes [lindex $entry 0]
         }
     }

@@ -228,6 +228,7 @@ set cts_size_long_wire 150.0                   ;# um of bounding box, half perim
 set cts_plan_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_ungated_root sky130_fd_sc_hd__clkbuf_16
 set cts_gate_clone_least 8                     ;# registers; fewer go to the nearest copy
+set cts_gate_clone_reach 400.0                ;# um; a tap farther than this from every copy gets its own
 set cts_tap_least 16                          ;# sinks; smaller groups join the nearest tap of their band
 set cts_tap_most 300                          ;# sinks; larger groups are cut into sub-bands
 set cts_branch_fanout 6                       ;# branch drivers on one quadrant driver
