@@ -584,3 +584,151 @@ three-flop scheme (R3-1 to R3-5). The last row comes from the layout.
        update-stage path, whose slack falls to about 0.7 ns.
      - ``flow/eco.tcl`` timing report; the run record of release 1.3; the
        1 ns target for the new logic is listed as open.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps the function and registers of 1.3 and changes the base
+layers again: the clock tree sized to its loads, clock gates for registers
+that hold, a new spare plan and a corrected reading of the worst paths. One
+reader, who had written none of it, read the plan against the requirements,
+the 1.2 and 1.3 run records, the constraints and the locked testbench
+(rows P-1 to P-6). The rows C-1 to C-7 come from the trial layouts of the
+plan and from our own reading of the new gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - The README and the 1.2 and 1.3 records said that the ten worst
+       setup paths launch about 0.45 ns after their gated capture. Path 1
+       of r17 shows launch 4.209 ns and capture 3.773 ns, but with the
+       late 1.05 and early 0.95 derates these are 4.009 and 3.972 ns, 37 ps
+       apart, and path 7, between two lane registers, shows the same
+       0.45 ns.
+     - Serious
+     - The paths are read with plain and derated latency, the pin where
+       their clock paths part and the derate left on the unshared part
+       after the CRPR credit (``make worst_paths``). What a shared tree
+       would gain is estimated before any change is made for it.
+     - ``make worst_paths`` on the 1.3 layout (r20) and on the 1.4
+       release layout; the README and the run records.
+   * - P-2
+     - A new tree moves the mean insertion that the chip balances the
+       audio hub and the APB bridge to. A shift of 0.3 ns at ss costs the
+       chip that much of the 3.8 ns and 4.2 ns frame budgets, and the
+       block's sign-off cannot see it.
+     - Serious
+     - The mean of each clock stays within 0.10 ns of 1.3's at ss and
+       0.05 ns at ff, or the integration notes give the new figure per
+       corner and the balance the chip must change, and the README lists
+       it.
+     - ``make clock_report`` per corner against 1.3 in the integration
+       notes.
+   * - P-3
+     - Synthesis infers no clock gate, so a register given an enable
+       stays on its running leaf and the clock power does not move. A new
+       gate could also break a locked unit bench that lists files or
+       builds the design itself.
+     - Minor
+     - New gates are instances of ``rnc_clkgate`` with ``scan_en`` as test
+       enable, in ``rnc_frontend`` and in the top. No module file is added,
+       and ``rnc_frontend``, whose ports gain ``scan_en``, is instantiated
+       by no unit bench.
+     - The locked bench, the unit benches, the four-state check, the
+       planted faults, mutants and equivalence on the 1.4 RTL.
+   * - P-4
+     - Without the 1.2 rebuild and the ECO, r19's path is still the flow
+       to GDS (about 19 min) and the layout sign-off subset (17 min), about
+       36 min.
+     - Minor
+     - What would bring it within 30 minutes is named, with every check
+       that CI must run kept, or ``ci_time_alone`` stays open with the
+       figure.
+     - The CI time of the landing; ``tb/pending``.
+   * - P-5
+     - The "before" figures were never measured on 1.3: r18a gives only
+       the 30.0 mW total, and the only other placement seed, r17b, is a
+       1.2 build.
+     - Minor
+     - 1.3 is rebuilt at ``5af1419`` and checked against its SHA-256, and
+       the clock power is broken down on that layout; r17b is labelled as
+       1.2's.
+     - r20 and its breakdown (``make clock_power``).
+   * - P-6
+     - 1.2's README command, ``make route`` at the default 8 threads,
+       does not give its SHA-256, which was made at 7.
+     - Minor
+     - Every rebuild command gives its thread count, and 1.4's count is
+       pinned in the Makefile (``RELEASE_THREADS``) beside its SHA-256.
+     - The README; ``make release_1_4``.
+   * - C-1
+     - Sizing each builder cell to its own load took light leaves to
+       ``clkbuf_2`` and heavy ones to ``clkbuf_8`` and broke the balance
+       that the builder had made inside each subtree: on routed wires the
+       skew at ss came to 0.519 ns and the clock slew at tt to 158 ps.
+     - Serious
+     - All cells of one level under one root take one size, the smallest
+       that holds the slew of every pin they drive within 0.18 ns at ss on
+       the placement estimate, which left room for the 1.2 times that
+       routed wires gave.
+     - r21b (the failure) and the 1.4 release layout and seeds
+       (``make clock_report``).
+   * - C-2
+     - Smaller cells slow the latest branch, and every branch is padded
+       up to the latest, so the mean insertion rises with it: in a trial
+       the latest branch moved from 3.769 to 3.871 ns on global routes.
+     - Serious
+     - The latest branch gets its builder cells back at full size, and
+       this repeats until the latest is a branch already at full size.
+     - ``logs/cts.log`` (the branches given full size) and ``make
+       clock_report``.
+   * - C-3
+     - A bank clocked only in cycles with an access would miss the edge on
+       which its capture register takes the read data, one cycle after
+       the read.
+     - Serious
+     - The gate's enable adds a flop that repeats the wrapper's read
+       tracking, so the gate is open in the cycle after every read.
+     - Every bench run (weights, history and pool data all pass through
+       the capture registers); gate-level simulation.
+   * - C-4
+     - The sample registers now load only with ``smp_valid``, so a frame
+       ignored for spacing also loads them.
+     - Minor
+     - The frame register takes them only on an accepted frame, as
+       before, so what reaches history and the filter is unchanged.
+     - Bench run ``test=spacing``.
+   * - C-5
+     - ``smp_valid`` now also reaches the gate copies at the taps, whose
+       clock arrives about 1.9 ns before the registers' at ss, so the
+       port's 3.8 ns input delay leaves less for that path than for a
+       register.
+     - Minor
+     - None needed: the path is timed with the port group, and its slack
+       is in the closure report.
+     - ``make closure_report`` (port group) on the release layout.
+   * - C-6
+     - The dense spare regions come from where the placer put the
+       sequencer, the APB and the front end. A placement that moves the
+       sequencer out of its box leaves its registers at the ordinary
+       reach, as a first box did with the mute registers.
+     - Minor
+     - The regions are boxes between floorplan edges wide enough to hold
+       the sequencer's channels on both sides of row 2; the reach is
+       checked over every row.
+     - ``make check_spares``; the spare report of each placement.
+   * - C-7
+     - The wrapper's port-collision assertion arms on a clock edge with
+       both ports deselected, which now comes only in the cycle after a
+       read, so it starts later after a reset.
+     - Minor
+     - None: the assertion still covers every access once armed, and the
+       unit benches of the wrapper are unchanged.
+     - Listed in the verification notes as a weakness.

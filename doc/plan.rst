@@ -460,8 +460,10 @@ below). Both give the sweep the same hold, since ``mute_hold`` does not
 change between a hop end and that hop's commit. Passes, drives and the
 clear are unchanged.
 
-The change is made on the 1.2 layout on metal alone, from its spare cells
-(``eco/mute_hold/netlist.tcl``):
+Release 1.3 made the change on the 1.2 layout on metal alone, from its
+spare cells (``eco/mute_hold/netlist.tcl`` at ``5af1419``). From release
+1.4 the hold is ordinary RTL in ``rnc_seq`` and joins at the commit copy
+for all four loudspeakers. The 1.3 netlist change was:
 
 - The hop end is formed beside the frame number registers from an ``a32o``
   and a ``mux4`` (three-input ANDs), an ``a21o`` and a ``mux2``, and reaches

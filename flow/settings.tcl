@@ -274,11 +274,12 @@ set groute_repair_rounds 3                    ;# rounds at most on global routes
 # capacitance limit is broken or setup at ss or hold at ff is negative.
 set routed_slew_margin 10                     ;# percent kept in that repair
 set routed_cap_margin 10
-# Hold is repaired to 20 ps on extracted wires, the most by which the flow's
-# final timing may differ from sign-off's (make compare_timing), and setup
-# to the margin kept on the global routes.
+# Setup and hold are repaired to 20 ps on extracted wires, the most by which
+# the flow's final timing may differ from sign-off's (make compare_timing).
+# Repair to the 0.45 ns kept on global routes made each routed round worse
+# on the release placement (+0.684, -0.040, -0.257, -1.608 ns, run r22).
 set routed_timing_margin 0.02
-set routed_setup_margin 0.45
+set routed_setup_margin 0.02
 set routed_repair_rounds 3                    ;# rounds at most
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30                         ;# percent kept below the antenna ratios

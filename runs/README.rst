@@ -291,3 +291,79 @@ the fix.
      - 0 router
      - 1,028,008
      - ``r19_ci_alone.rst``
+   * - r20 release 1.3 rebuilt at ``5af1419`` (final DEF equal to
+       ``eco/release_1_3.sha256``), clock power broken down from r18a's
+       power run
+     - GDS; ``make clock_power``, ``make worst_paths``
+     - +0.416
+     - 0
+     - +0.085 (ff)
+     - 0
+     - 0 router
+     - 1,028,008
+     - ``r20_clock_power_1_3.rst``
+   * - r21a 1.4 sources, the 1.2 flow unchanged
+     - GDS
+     - +0.408
+     - 0
+     - +0.096 (ff)
+     - 0
+     - 0 router
+     - not taken
+     - ``r21_clock_trials.rst``
+   * - r21b builder cells sized one by one, front-end gates, new spares
+     - GDS; clock skew 0.519 ns at ss, 158 ps slew at tt (rejected)
+     - +0.112
+     - 0
+     - +0.092 (ff)
+     - 0
+     - 0 router
+     - not taken
+     - ``r21_clock_trials.rst``
+   * - r21c sizes by level, bank gates, gate copies beside SRAM pins
+     - GDS; clock 23.33 mW, mean 4.006 ns, skew 0.363 ns, 163 ps at tt
+     - +0.452
+     - 0
+     - +0.089 (ff)
+     - 0
+     - 0 router
+     - not taken
+     - ``r21_clock_trials.rst``
+   * - r21d trims on global routes, two attempts
+     - clock tree stage failed (a merged root net; 27 overlaps of fixed
+       cells)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not taken
+     - ``r21_clock_trials.rst``
+   * - r21e placement seeds 2 and 3 with the trims
+     - global route; seed 3 mean arrival 5.25 ns at ss (one bank's
+       stragglers on one copy)
+     - +0.416 (seed 2, global routes)
+     - not taken
+     - not taken
+     - not taken
+     - not run
+     - not taken
+     - ``r21_clock_trials.rst``
+   * - r22a record run of 1.4 at ``dfedce6``, clean clone, 8 threads
+     - detailed route; routed repair diverged, stopped before sign-off
+     - -1.608
+     - not taken
+     - +0.094 (ff)
+     - not taken
+     - 0 router
+     - not taken
+     - ``r22_release_1_4_attempt.rst``
+   * - r22b, r22c placement seeds 2 and 3 at ``dfedce6``, 3 threads
+     - GDS; skew 0.324 and 0.336 ns, mean 3.840 and 4.001 ns at ss
+     - +0.445, +0.603
+     - 0
+     - +0.101, +0.103 (ff)
+     - 0
+     - 0 router
+     - not taken
+     - ``r22_release_1_4_attempt.rst``
