@@ -7,6 +7,40 @@ page covers what the chip must provide around the block, and what comes
 with it. Figures are from the release run named in the README, on the
 final layout with extracted parasitics, unless a line says otherwise.
 
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of the 1.3 function for the chip's next full
+mask set: new base layers, with the ports, pins, pin order and outline of
+1.3, so the chip's floorplan takes it unchanged. What changes for the
+chip:
+
+- Software. Nothing: the registers and their behaviour are those of 1.3,
+  and 1.3's rules for the mute and the hold after it apply.
+- ``ID``. ``ID.REVISION`` still reads 0x02, so software cannot tell 1.4
+  from 1.3. The interface specification ties ``REVISION`` to what software
+  sees, and 1.4 changes nothing that software sees (as 1.2 kept 1.1's
+  0x01). The layouts are told apart by the SHA-256 of their final DEF.
+- Masks. Every layer is new.
+- Clocks. Clock gates now stop the SRAM banks, the front end's sample and
+  frame registers and the bin stage's spectrum registers when they hold,
+  and the tree is sized to its loads. The mean insertion moves with the placement
+  (3.840 and 4.001 ns at ss on two placement seeds against 1.3's 3.998 ns)
+  and is not yet measured on the release layout; the table under Clocks is
+  still 1.3's.
+- Power. On a trial build (r21c, before the bin stage's gate) the block
+  took 167.4 mW at the workload (1.3: 247.4 mW) and the clock tree
+  23.33 mW (1.3: 30.0 mW). A gated SRAM sees no clock edge while it is not
+  accessed, and its Liberty charges its internal power per edge, so the
+  SRAM share fell to 109.4 mW (estimate).
+- Spare cells. A new plan (see Spare cells); no spare is used.
+- Scan. 12 chains as before; the order follows the new placement.
+
+Release 1.4 is not signed off yet (see the README), so it has no released
+final DEF and no SHA-256 yet. Its layout is built at 8 threads
+(``RELEASE_THREADS`` in the Makefile), and ``make release_1_4`` will check
+it against ``eco/release_1_4.sha256`` once that is written.
+
 Release 1.3
 -----------
 
@@ -55,8 +89,9 @@ layers. What changes for the chip:
 - Scan: the chains hold the same flops; their order follows the new
   placement, and the spare flops are on no chain.
 
-Releases 1.0 and 1.1 shipped their own views. Every figure below is that of
-release 1.3, which equals 1.2's unless a line says otherwise.
+Releases 1.0 to 1.3 shipped their own views. Every figure below is that of
+release 1.3, which equals 1.2's unless a line says otherwise; the spare
+cells are those of the 1.4 plan.
 
 Clocks
 ------
@@ -198,14 +233,25 @@ pattern through every chain of the final netlist.
 Spare cells
 -----------
 
-The layout carries 142 groups of spare cells for a metal-only fix, placed
-so that every row has a group within 200 um. A group holds three
-``sdfrtp_1`` flops, ``a32o_1``, ``a21o_1``, ``and2b_1``, ``or2_1``, two
-``mux2_1``, ``mux4_1`` and ``buf_4``, 1,562 spares in all, with five
-``conb_1`` tie cells. Every spare input is on the low output of a tie cell
-of its group, at most eight inputs to a tie, and every output is open. The
-spare flops have ``CLK``, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` tied
-low, so they are on no scan chain and no clock tree.
+The 1.4 layout carries 180 groups of spare cells for a metal-only fix,
+1,332 spares with 666 ``conb_1`` tie cells, placed so that every row has a
+group within 200 um. Groups are denser where the changes of 1.1 and 1.3
+fell: within 120 um of any row of the sequencer's region (the channels on
+both sides of SRAM row 2 and the strips of the first gap), 150 um in the
+APB and crossings region and 160 um in the front end's strip.
+
+============  ==========================================================
+Group         Cells
+============  ==========================================================
+base (117)    two ``sdfrtp_1``, two ``mux2_1``, ``buf_4``, ``buf_8``
+dense (63)    three ``sdfrtp_1``, ``a32o_1``, ``and2b_1``, two ``mux2_1``,
+              ``mux4_1``, ``buf_4``, ``buf_8``
+============  ==========================================================
+
+Every spare input is on the low output of a tie cell of its group, at most
+eight inputs to a tie, and every output is open. The spare flops have
+``CLK``, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` tied low, so they are on
+no scan chain and no clock tree.
 
 ``views/kyle_rnc_spares.txt`` lists each spare: instance, master, place in
 um, orientation and group. ``make check_spares`` holds the final DEF to the
@@ -216,27 +262,18 @@ To use a spare in a fix:
 - Take the nearest group from the table, move the inputs that the fix
   needs from the tie net to their signals, and connect the output. The
   tie cells' high outputs are open, so an input can be tied high too: an
-  ``and2b_1`` with ``B`` high is an inverter, an ``a21o_1`` with ``B1``
-  low an AND gate, and a flop with ``RESET_B`` high has no reset.
+  ``and2b_1`` with ``B`` high is an inverter, a ``mux2_1`` with a select
+  tied is a buffer and with a data input tied an AND or OR gate, and a
+  flop with ``RESET_B`` high has no reset.
 - A spare flop takes its clock from the nearest leaf net of its domain,
-  after the gate for a gated register. Some taps of the tree have no
-  ungated registers, so the nearest ungated leaf can be about 300 um away.
-  Time the result, and drive a long clock wire through a spare ``buf_4``
-  if its slew needs it.
+  after the gate for a gated register. Time the result, and drive a long
+  wire through a spare ``buf_8`` (a 194 fF net reached 0.91 ns of slew
+  through a ``buf_4`` in 1.3).
 - The spares, the tie cells and their nets are held against repair in the
-  layout database. ``flow/eco.tcl`` works on the routed layout in a
-  metal-only mode and gives a patch procedures that take a spare by master
-  and distance, tie an input high or low, and connect a flop's clock,
-  reset, scan enable and chain place; ``eco/mute_hold/netlist.tcl`` is the
-  patch of release 1.3.
-
-Release 1.3 used 41 spares in groups g046, g047, g051, g057 and g063,
-beside the front end and the sequencer: 12 flops, 9 ``mux2``, 5 ``mux4``,
-4 ``and2b``, 2 ``or2``, 2 ``a21o``, 2 ``a32o`` and 5 ``buf_4``, with tie
-cells of those groups driving the inputs held high. ``views/kyle_rnc_spares.txt`` marks them in its last column
-(``use_in_1.3``); the other 1,521 are free. The groups near the sequencer
-now have no flop or buffer left, and the next groups are 400 um or more
-away from it.
+  layout database. The metal-only ECO stage of release 1.3
+  (``flow/eco.tcl`` at ``5af1419``) takes a spare by master and distance
+  and works on the routed layout without inserting or resizing a cell; it
+  starts from a final DEF checked against its SHA-256.
 
 Revision
 --------
@@ -246,7 +283,8 @@ for bit b. The bit's wire is on the cell's ``LO`` output for 0 and on
 ``HI`` for 1, so 0x01 has bit 0 on ``HI`` and bits 7 to 1 on ``LO``. A new
 revision moves a bit's wire to the other output of the same cell, on metal
 alone. Release 1.3 moved bit 0 to ``LO`` and bit 1 to ``HI``, which reads
-0x02.
+0x02. Release 1.4 keeps 0x02 on new base layers, with bit 1 on ``HI`` and
+the other bits on ``LO`` from synthesis on.
 
 SRAMs and estimates
 -------------------
