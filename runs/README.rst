@@ -367,3 +367,12 @@ the fix.
      - 0 router
      - not taken
      - ``r22_release_1_4_attempt.rst``
+   * - r23 release placement at ``95c0f1f``, routed rounds at 20 ps
+     - GDS; 4 slew violations left; CI's layout checks
+     - -1.511
+     - not taken
+     - +0.094 (ff)
+     - not taken
+     - 0 router
+     - not taken
+     - ``r22_release_1_4_attempt.rst``

@@ -54,3 +54,26 @@ routed rounds now repair setup to 20 ps again, as in 1.3, and keep the
 is r23.
 
 Not run: sign-off on r22a, and sign-off's power check on the seeds.
+
+r23: the release placement with 20 ps in the routed rounds
+-----------------------------------------------------------
+
+``make route`` at ``95c0f1f`` (8 threads), the same tree and global routes
+as r22a, with the routed rounds repairing setup to 20 ps. The rounds still
+diverged::
+
+    extracted, round 1: slew and capacitance missed (18 violations), setup held (+0.684 ns at ss)
+    extracted, round 2: slew and capacitance missed (17 violations), setup missed (-0.119 ns at ss)
+    extracted, round 3: slew and capacitance missed (7 violations), setup missed (-0.445 ns at ss)
+    extracted, round 4: slew and capacitance missed (4 violations), setup missed (-1.511 ns at ss)
+    shift on extracted wires: slew and capacitance missed (4 violations), setup held (+15.118 ns at ss), hold held (+0.034 ns at ff)
+
+So the margin was not the cause. What starts it is the 26 slew violations
+on data nets that global routing leaves after its three rounds on this
+placement (0 on both seeds); each routed round buffers them and reroutes,
+and the new routes detour further. Not yet found: which region or nets
+drive it, and whether the gate copies beside the SRAM clock pins, which
+put cells and enable wires into the side-pin strips of the gaps, take the
+routes that these nets need. Release 1.4 stays unsigned until this is
+mended; ``signoff run --only`` with the layout checks of CI ran on this
+layout so that its failures are listed.
