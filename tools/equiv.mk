@@ -66,6 +66,18 @@ export EQUIV_JOB
 
 # Final netlist against the synthesized one: both are cells of the library,
 # so no stage hints are needed.
+# Power-up: the clock tree copies each clock gate beside the loads that it
+# drives, and in release 1.4 the gates of the SRAM banks have a copy at each
+# clock pin of their macro. Each copy's latch powers up on its own, so the
+# two clock pins of one macro may see different edges on the first tick,
+# which no power-up of the single gate in the synthesized netlist gives;
+# without an allowance the checker answered 'no-reset' (exit 2). The latch is
+# open while its clock is low, so every copy holds its enable once its clock
+# has ticked. The job lets one tick of core_clk and then one of apb_pclk pass
+# after power-up before ports count (settle_ticks, settle_on); the pass line
+# names it. Naming the resets instead (core_rst_n and apb_presetn, 2 or 3
+# cycles, with or without unset registers chosen after reset) found no
+# relation between the registers in 600 s.
 define EQUIV_GATE_JOB
 input_paths:
   - ['in/synth.v', 'in/ref.v.boxes']
@@ -78,6 +90,8 @@ liberty_files:
 mode: replace
 golden_x: free
 clock: ['core_clk', 'apb_pclk']
+settle_ticks: 1
+settle_on: two_clocks
 constants: {scan_en: 0, scan_mode: 0}
 control_rule: off
 report_json: 'report.json'
@@ -122,12 +136,16 @@ define equiv_run
 	status=$$?; python3 tools/equiv/verdict.py $(1)/report.json --status $$status --boxes $(EQUIV_BOXES) $(2)
 endef
 
+# The two assumptions that the settling ticks of the second proof add
+EQUIV_SETTLE = --agree "a tick of core_clk and then one of apb_pclk (both clocks run) passes after power-up" \
+    --agree "in these ticks the candidate runs alone: "
+
 .PHONY: equiv equiv_bad
 equiv:
 	$(call equiv_inputs,$(EQUIV_DIR)/rtl_synth,$(EQUIV_SYNTH))
 	$(call equiv_run,$(EQUIV_DIR)/rtl_synth,--expect equivalent)
 	$(call gate_inputs,$(EQUIV_DIR)/synth_final)
-	$(call equiv_run,$(EQUIV_DIR)/synth_final,--expect equivalent)
+	$(call equiv_run,$(EQUIV_DIR)/synth_final,--expect equivalent $(EQUIV_SETTLE))
 
 # Bad case: one gate in front of an APB register flop of the final netlist
 # changes function, and the second proof must find it. Faults
@@ -141,4 +159,4 @@ equiv_bad:
 	$(call gate_inputs,$(EQUIV_DIR)/bad)
 	python3 tools/equiv/plant_fault.py $(EQUIV_DIR)/bad/in/net.v $(EQUIV_DIR)/bad/in/net.v \
 	    --flops $(EQUIV_FAULT_FLOPS) --seed $(EQUIV_FAULT_SEED) --record $(EQUIV_DIR)/bad/planted.txt
-	$(call equiv_run,$(EQUIV_DIR)/bad,--expect different --cell "$$(cat $(EQUIV_DIR)/bad/planted.txt)")
+	$(call equiv_run,$(EQUIV_DIR)/bad,--expect different --cell "$$(cat $(EQUIV_DIR)/bad/planted.txt)" $(EQUIV_SETTLE))

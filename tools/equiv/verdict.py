@@ -26,6 +26,8 @@ def main():
     parser.add_argument("--expect", choices=("equivalent", "different"), required=True)
     parser.add_argument("--boxes", type=int, required=True, help="macros compared at their pins")
     parser.add_argument("--cell", help="the planted cell that the difference must name")
+    parser.add_argument("--agree", action="append", default=[],
+                        help="the start of one more assumption that this job may name")
     args = parser.parse_args()
 
     try:
@@ -51,8 +53,9 @@ def main():
     if args.boxes and box_line not in assumes:
         fail(f"expected '{box_line}' among the assumptions: {assumes}")
 
+    agreed = AGREED + tuple(args.agree)
     for line in assumes:
-        if not line.startswith(AGREED):
+        if not line.startswith(agreed):
             fail(f"assumption not agreed: {line}")
 
     if args.expect == "equivalent":
