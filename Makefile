@@ -40,10 +40,12 @@ all: route
 # CONTENT STAMPS
 # A stage runs again when the text of its inputs changes, not their dates.
 # Each stamp holds a hash of the files, their names and the stamp of the stage
-# before, and is rewritten only when that hash changes.
+# before, and is rewritten only when that hash changes. The stamp of global
+# placement also holds PLACE_SEED where it is not 1, so that a build folder
+# that changes seed places again (before, it kept the last seed's placement).
 STAMPS = $(BUILD)/stamps
 content_stamp = $(shell mkdir -p $(STAMPS); \
-    new=$$( { echo '$(2) $(PDK_ROOT)'; cat $(2); } | sha256sum | cut -d' ' -f1); \
+    new=$$( { echo '$(2) $(PDK_ROOT)$(if $(3), $(3))'; cat $(2); } | sha256sum | cut -d' ' -f1); \
     [ "$$new" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ] || echo $$new > $(STAMPS)/$(1); \
     echo $(STAMPS)/$(1))
 
@@ -52,7 +54,7 @@ SYNTH_STAMP     := $(call content_stamp,synth,$(VIEWS_STAMP) $(RTL_FILES) constr
 FLOORPLAN_STAMP := $(call content_stamp,floorplan,$(SYNTH_STAMP) flow/floorplan.tcl flow/lib.tcl flow/rules/cell_padding.tcl flow/rules/reserved_tracks.tcl)
 SCAN_STAMP      := $(call content_stamp,scan,$(FLOORPLAN_STAMP) flow/scan_swap.tcl)
 SPARES_STAMP    := $(call content_stamp,spares,$(SCAN_STAMP) flow/spares.tcl)
-GLOBAL_STAMP    := $(call content_stamp,global,$(SPARES_STAMP) flow/global_place.tcl)
+GLOBAL_STAMP    := $(call content_stamp,global,$(SPARES_STAMP) flow/global_place.tcl,$(if $(filter-out 1,$(PLACE_SEED)),seed $(PLACE_SEED)))
 STITCH_STAMP    := $(call content_stamp,stitch,$(GLOBAL_STAMP) flow/scan_stitch.tcl)
 PLACE_STAMP     := $(call content_stamp,place,$(STITCH_STAMP) flow/place.tcl)
 CTS_STAMP       := $(call content_stamp,cts,$(PLACE_STAMP) flow/cts.tcl)
