@@ -590,11 +590,12 @@ Release 1.4
 
 Release 1.4 keeps the function and registers of 1.3 and changes the base
 layers again: the clock tree sized to its loads, clock gates for registers
-that hold, a new spare plan and a corrected reading of the worst paths. One
-reader, who had written none of it, read the plan against the requirements,
-the 1.2 and 1.3 run records, the constraints and the locked testbench
-(rows P-1 to P-6). The rows C-1 to C-7 come from the trial layouts of the
-plan and from our own reading of the new gates.
+that hold, a new spare plan and a corrected reading of the worst paths. The
+plan was read against the requirements, the 1.2 and 1.3 run records, the
+constraints and the locked testbench apart from its writing (rows P-1 to
+P-6). The rows C-1 to C-7 come from the trial layouts of the plan and from
+a reading of the new gates; C-8 and C-9 from the builds of the release
+placement (r22a, r23, r24).
 
 .. list-table::
    :header-rows: 1
@@ -732,3 +733,27 @@ plan and from our own reading of the new gates.
      - None: the assertion still covers every access once armed, and the
        unit benches of the wrapper are unchanged.
      - Listed in the verification notes as a weakness.
+   * - C-8
+     - The global placer filled the side-pin strips in the gaps between
+       macro columns with logic of the channels: on the release placement
+       the gap between ``u_wgt3`` and ``u_wgt4`` held 310 cells, 17 of
+       them registers. Their wires overflowed the gap's corners, the first
+       global route detoured nets by up to 3 mm (-3.714 ns), repair left
+       2,029 tracks of overflow and 26 slew violations, and the routed
+       rounds diverged to -1.511 ns (r23).
+     - Serious
+     - The gaps are closed to the global placer by blockages that are
+       removed before the stage is saved, so that the SRAM pin drivers,
+       repair and legalizing may still use the strips (131 cells in that
+       gap, none of them registers).
+     - r24a and the record run: no slew violation after global routing,
+       +0.500 ns at ss after the routed rounds; the seeds of r24.
+   * - C-9
+     - ``make PLACE_SEED=N`` in a build folder that held another seed kept
+       the old placement, since the stamp of global placement did not hold
+       the seed; a seed build could then report the release placement's
+       figures.
+     - Minor
+     - The stamp holds ``PLACE_SEED`` where it is not 1.
+     - The seed builds of r24, whose global placements differ from the
+       release one.

@@ -854,7 +854,13 @@ routed layout to about 59%.
   columns are 150 um and the eastern one 100 um, since every wire that
   crosses a macro row passes through them, and a 60 um channel runs along
   the east edge. The gaps between two macros get no rows, apart from the
-  side-pin strips (see Memories).
+  side-pin strips (see Memories). From release 1.4 the whole gaps, strips
+  included, are closed to the global placer and opened again for the
+  drivers of the SRAM side pins, repair and legalizing: left open, the
+  placer filled the strip between ``u_wgt3`` and ``u_wgt4`` with 310
+  cells of the channels, 17 of them registers, whose wires overflowed the
+  gap's corners and started detours and a repair that did not converge
+  (r23). The sequencer's registers in the strips, above, were of that kind.
 - The channels between macro rows take the rest of the height in shares of
   180, 200, 140 and 80 (south to north), the channel above row 2 the most,
   since the wires out of the gaps fan out along it.
