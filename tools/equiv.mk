@@ -32,9 +32,11 @@ EQUIV_SRAM_LIB  = $(EQUIV_KIT)/sky130_sram_macros/lib/$(EQUIV_MACRO)_TT_1p8V_25C
 
 # Budgets
 # The search stops with no answer at EQUIV_SEARCH_S, and the whole call is
-# cut at EQUIV_TIMEOUT. Either fails the target.
-EQUIV_SEARCH_S  = 600
-EQUIV_TIMEOUT   = 720
+# cut at EQUIV_TIMEOUT. Either fails the target. The second proof of 1.4
+# took 91 s on r23's netlist at 4 threads and 298 s on the record run's at 8
+# (r24b), half of the 600 s that the budget was, so the budget is doubled.
+EQUIV_SEARCH_S  = 1200
+EQUIV_TIMEOUT   = 1320
 EQUIV_MEMORY_GB = 16
 
 # Mode replace: every power-up of the netlist must act as some power-up of the
