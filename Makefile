@@ -239,7 +239,7 @@ closure_report_bad: closure_report
 	@if BUILD_DIR=$(CLOSURE_BAD) CORNER=ss $(CLOSURE_TIMER) scripts/closure_report.tcl > $(LOGS)/closure_report_bad.log 2>&1; then \
 	    echo "closure_report passed a build without parasitics, which must fail"; exit 1; fi
 	@grep "^Error: missing $(CLOSURE_BAD)/final_ss.spef" $(LOGS)/closure_report_bad.log
-	group=$$(sed -nE 's/^1 +(SRAM read|SRAM write|port|crossing|APB|output filter|lane MAC) +.*/\1/p' $(BUILD)/reports/closure_ss.rpt); \
+	group=$$(sed -nE 's/^1 +(SRAM read|SRAM write|port|crossing|APB|output filter|lane MAC|front end) +.*/\1/p' $(BUILD)/reports/closure_ss.rpt); \
 	    [ -n "$$group" ] || { echo "no group for path 1 in $(BUILD)/reports/closure_ss.rpt"; exit 1; }; \
 	    kept=$$([ "$$group" = "SRAM read" ] && echo "SRAM write" || echo "SRAM read"); \
 	    awk -v kept="$$kept" '/^set path_groups \{/ {inside = 1} \

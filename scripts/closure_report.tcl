@@ -35,7 +35,10 @@ foreach file [list $tech_lef $cell_lef $sram_lef_copy [dict get $corner_lib $cor
 # startpoint pin (from), the endpoint pin (to) or the launch and capture
 # clocks. Ports come before crossings, so the reset pins' bounds count as
 # port paths. The lane MAC group is the whole FFT engine: lanes, transforms,
-# bin stage, update and the engine's own control.
+# bin stage, update and the engine's own control. The front end's paths
+# that stay inside it (from the sample registers, gated since 1.4, to the
+# frame registers) form a group of their own; on the 1.4 layout they were
+# the five worst hold paths at ff and had none.
 set path_groups {
     {SRAM read}      from   {u_*.u_macro/dout*}
     {SRAM write}     to     {u_*.u_macro/*}
@@ -50,6 +53,8 @@ set path_groups {
     {lane MAC}       to     {u_engine.*}
     {output filter}  from   {u_outfilt.* u_outfilt_gate.*}
     {lane MAC}       from   {u_engine.*}
+    {front end}      to     {u_frontend.*}
+    {front end}      from   {u_frontend.*}
 }
 set group_names {}
 foreach {group kind patterns} $path_groups {
