@@ -73,13 +73,17 @@ export EQUIV_JOB
 # clock pin of their macro. Each copy's latch powers up on its own, so the
 # two clock pins of one macro may see different edges on the first tick,
 # which no power-up of the single gate in the synthesized netlist gives;
-# without an allowance the checker answered 'no-reset' (exit 2). The latch is
-# open while its clock is low, so every copy holds its enable once its clock
-# has ticked. The job lets one tick of core_clk and then one of apb_pclk pass
-# after power-up before ports count (settle_ticks, settle_on); the pass line
-# names it. Naming the resets instead (core_rst_n and apb_presetn, 2 or 3
-# cycles, with or without unset registers chosen after reset) found no
-# relation between the registers in 600 s.
+# without an allowance the checker answered 'no-reset' (exit 2) and found
+# no difference after apb_presetn was held. The latch is open while its
+# clock is low, so every copy holds its enable once its clock has ticked.
+# The job starts the run from apb_presetn held low for one tick of core_clk
+# and then one of apb_pclk (reset, reset_cycles, settle_on); the pass line
+# names it. Tried before: both resets for 2 or 3 ticks, with or without
+# unset registers chosen after reset, found no relation between the
+# registers in 600 s; one settling tick without a reset passed the proof
+# (91 and 298 s) but left the planted fault of equiv_bad with no answer
+# after 1200 s on the record run's netlist (r24b). With the reset the proof
+# took about 40 s and the planted fault was found in about 25 s.
 define EQUIV_GATE_JOB
 input_paths:
   - ['in/synth.v', 'in/ref.v.boxes']
@@ -92,7 +96,8 @@ liberty_files:
 mode: replace
 golden_x: free
 clock: ['core_clk', 'apb_pclk']
-settle_ticks: 1
+reset: {apb_presetn: 0}
+reset_cycles: 1
 settle_on: two_clocks
 constants: {scan_en: 0, scan_mode: 0}
 control_rule: off
@@ -138,9 +143,8 @@ define equiv_run
 	status=$$?; python3 tools/equiv/verdict.py $(1)/report.json --status $$status --boxes $(EQUIV_BOXES) $(2)
 endef
 
-# The two assumptions that the settling ticks of the second proof add
-EQUIV_SETTLE = --agree "a tick of core_clk and then one of apb_pclk (both clocks run) passes after power-up" \
-    --agree "in these ticks the candidate runs alone: "
+# The assumption that the reset of the second proof adds
+EQUIV_SETTLE = --agree "the run starts from a reset, a tick of core_clk and then one of apb_pclk (both clocks run): apb_presetn=0"
 
 .PHONY: equiv equiv_bad
 equiv:
