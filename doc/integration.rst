@@ -24,22 +24,23 @@ chip:
 - Masks. Every layer is new.
 - Clocks. Clock gates now stop the SRAM banks, the front end's sample and
   frame registers and the bin stage's spectrum registers when they hold,
-  and the tree is sized to its loads. The mean insertion moves with the placement
-  (3.840 and 4.001 ns at ss on two placement seeds against 1.3's 3.998 ns)
-  and is not yet measured on the release layout; the table under Clocks is
-  still 1.3's.
-- Power. On a trial build (r21c, before the bin stage's gate) the block
-  took 167.4 mW at the workload (1.3: 247.4 mW) and the clock tree
-  23.33 mW (1.3: 30.0 mW). A gated SRAM sees no clock edge while it is not
+  and the tree is sized to its loads. The mean insertion of both clocks
+  stays within the bands around 1.3's (see Clocks): ``core_clk`` 3.988 ns
+  at ss (1.3: 3.998) and 1.451 ns at ff (1.455), ``apb_pclk`` 4.064 ns
+  (4.082) and 1.496 ns (1.503). The chip's balance of the audio hub and the
+  APB bridge does not change.
+- Power. 166.1 mW at the workload (1.3: 247.4 mW), the clock tree
+  22.35 mW (1.3: 30.0 mW). A gated SRAM sees no clock edge while it is not
   accessed, and its Liberty charges its internal power per edge, so the
   SRAM share fell to 109.4 mW (estimate).
 - Spare cells. A new plan (see Spare cells); no spare is used.
 - Scan. 12 chains as before; the order follows the new placement.
 
-Release 1.4 is not signed off yet (see the README), so it has no released
-final DEF and no SHA-256 yet. Its layout is built at 8 threads
-(``RELEASE_THREADS`` in the Makefile), and ``make release_1_4`` will check
-it against ``eco/release_1_4.sha256`` once that is written.
+Release 1.4 has passed its record run (r24b, ``SIGNOFF PASS``) but not
+yet its release run (see the README); its hand-off views were written and
+checked on the record build and are not yet released. Its layout is built at 8 threads (``RELEASE_THREADS`` in the
+Makefile), and ``make release_1_4`` checks the final DEF against
+``eco/release_1_4.sha256`` (``bc9f2360...``), the start of the next ECO.
 
 Release 1.3
 -----------
@@ -89,9 +90,9 @@ layers. What changes for the chip:
 - Scan: the chains hold the same flops; their order follows the new
   placement, and the spare flops are on no chain.
 
-Releases 1.0 to 1.3 shipped their own views. Every figure below is that of
-release 1.3, which equals 1.2's unless a line says otherwise; the spare
-cells are those of the 1.4 plan.
+Releases 1.0 to 1.3 shipped their own views. Figures below are those of
+the 1.4 record run (r24b) where a line says 1.4, and of release 1.3
+(equal to 1.2's) elsewhere; the spare cells are those of the 1.4 plan.
 
 Clocks
 ------
@@ -101,18 +102,24 @@ They are asynchronous in functional mode, and every path between them is
 bounded by a ``set_max_delay`` of 9.433 ns in the block's constraints.
 
 Insertion delay from the clock pin to the registers and the SRAM clock
-pins, in ns, from ``make clock_report`` on the extracted final layout:
+pins, in ns, from ``make clock_report`` on the extracted final layout of
+1.4, with 1.3's mean and skew beside it:
 
-==========  ======  =======  =======  =======  ======
-Clock       Corner  Minimum  Mean     Maximum  Skew
-==========  ======  =======  =======  =======  ======
-core_clk    ss      3.839    3.998    4.163    0.324
-core_clk    tt      2.133    2.225    2.329    0.196
-core_clk    ff      1.392    1.455    1.526    0.134
-apb_pclk    ss      4.029    4.082    4.104    0.075
-apb_pclk    tt      2.226    2.259    2.263    0.037
-apb_pclk    ff      1.479    1.503    1.505    0.026
-==========  ======  =======  =======  =======  ======
+==========  ======  =======  =======  =======  ======  ========  ========
+Clock       Corner  Minimum  Mean     Maximum  Skew    1.3 mean  1.3 skew
+==========  ======  =======  =======  =======  ======  ========  ========
+core_clk    ss      3.810    3.988    4.115    0.306   3.998     0.324
+core_clk    tt      2.103    2.215    2.320    0.216   2.225     0.196
+core_clk    ff      1.376    1.451    1.513    0.137   1.455     0.134
+apb_pclk    ss      3.985    4.064    4.071    0.086   4.082     0.075
+apb_pclk    tt      2.200    2.249    2.254    0.054   2.259     0.037
+apb_pclk    ff      1.459    1.496    1.500    0.041   1.503     0.026
+==========  ======  =======  =======  =======  ======  ========  ========
+
+Each mean of 1.4 lies within 0.10 ns of 1.3's at ss and 0.05 ns at ff, so
+the chip keeps the balance that it made for 1.3. The tree's mean follows
+the placement (see the README); a rebuild on another placement seed would
+have to be measured again.
 
 Release 1.1 had a mean ``core_clk`` insertion of 5.655 ns at ss and
 2.068 ns at ff. The ratio of the corners changed little (2.73 to 2.75),
@@ -162,12 +169,14 @@ are the met5 straps over the whole block. The SRAMs' ``vccd1`` and
 ``vssd1`` join them inside the block. The chip connects its met5 (or a
 higher layer) to every strap.
 
-Power from the workload run at tt is 238.8 mW, so each rail carries
-about 133 mA on average. Of this, 178.1 mW is the SRAMs', taken
-from their typical Liberty and an estimate. Activity comes from a run
-without cell delays, so glitch power is left out.
+Power from the workload run at tt is 166.1 mW in 1.4 (1.3: 247.4 mW), so
+each rail carries about 92 mA on average. Of this, 109.4 mW is the SRAMs'
+(1.3: 178.1 mW), taken from their typical Liberty and an estimate, and
+22.35 mW the clock tree. Activity comes from a run without cell delays, so
+glitch power is left out.
 
-Static IR drop is 0.096% (1.73 mV) on ``VPWR`` and 0.092% (1.65 mV) on ``VGND``, with
+Static IR drop in 1.4 is 0.066% (1.19 mV) on ``VPWR`` and 0.067% (1.20 mV)
+on ``VGND`` (1.3: 0.096% and 0.092%), with
 each SRAM counted at 6 mW and ideal supplies at the met5 pins. The chip's
 own grid, bumps and pads are not modelled, so their drop adds to the
 block's, and the specification's 3% limit is shared between the two levels.
@@ -207,22 +216,22 @@ Scan
 Twelve chains run from ``scan_in[11:0]`` to ``scan_out[11:0]``, with
 ``scan_en`` and ``scan_mode`` at 1 in shift:
 
-=====  =====  ==========================
-Chain  Flops  Clocks
-=====  =====  ==========================
-0      1010   ``core_clk``
-1      1010   ``core_clk``
-2      1010   ``core_clk``
-3      1010   ``core_clk``
-4      1010   ``core_clk``
-5      1009   ``core_clk``
-6      1009   ``apb_pclk``, then ``core_clk``
-7      1009   ``core_clk``
-8      1009   ``core_clk``
-9      1009   ``core_clk``
-10     1009   ``core_clk``
-11     1009   ``core_clk``
-=====  =====  ==========================
+=====  ===========  ==========================
+Chain  Flops (1.4)  Clocks
+=====  ===========  ==========================
+0      1012         ``core_clk``
+1      1012         ``core_clk``
+2      1012         ``core_clk``
+3      1012         ``core_clk``
+4      1012         ``core_clk``
+5      1012         ``core_clk``
+6      1012         ``apb_pclk``, then ``core_clk``
+7      1012         ``core_clk``
+8      1011         ``core_clk``
+9      1011         ``core_clk``
+10     1011         ``core_clk``
+11     1011         ``core_clk``
+=====  ===========  ==========================
 
 Chain 6 passes from ``apb_pclk`` flops to ``core_clk`` flops through the
 lockup latch ``scan_lockup``. Shift runs at 25 MHz (40 ns) on both clocks

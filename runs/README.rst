@@ -376,3 +376,39 @@ the fix.
      - 0 router
      - not taken
      - ``r22_release_1_4_attempt.rst``
+   * - r24a release placement at ``e748e44``, gaps closed to the global placer, 8 threads
+     - GDS; sign-off's antenna, electrical, slack, power, clocks and constrained checks
+     - +0.500
+     - 0
+     - +0.108 (ff)
+     - 0 (31 after the first repair on global routes)
+     - 0 router
+     - 1,018,657
+     - ``r24_release_1_4_record.rst``
+   * - r24b record run of 1.4 at ``d8d7a6c``, clean clone, 8 threads
+     - whole sign-off: ``SIGNOFF PASS kyle_rnc``, 31 checks; final DEF equal to r24a's
+     - +0.500
+     - 0
+     - +0.084 (shift, ff)
+     - 0
+     - 0 router, 0 deck
+     - 1,018,657
+     - ``r24_release_1_4_record.rst``
+   * - r24c, r24d placement seeds 2 and 3 at ``8edc1c7``, 3 threads
+     - seed 2: detailed route failed (2 violations); seed 3: GDS, skew 0.351 ns, mean 3.940 ns at ss
+     - seed 3: +0.393
+     - not taken
+     - seed 3: +0.082 (ff)
+     - seed 2: 45 at the first global route
+     - seed 2: 2 router
+     - not taken
+     - ``r24_release_1_4_record.rst``
+   * - r24e to r24g trial: crossings closed too, seeds 1 to 3, 3 threads
+     - GDS; skew 0.321, 0.326, 0.299 ns; mean 4.057, 4.079, 3.959 ns at ss
+     - +0.446, +0.390, +0.546
+     - not taken
+     - +0.102, +0.101, +0.096 (ff)
+     - 0
+     - 0 router
+     - not taken
+     - ``r24_release_1_4_record.rst``
