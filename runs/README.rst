@@ -412,3 +412,12 @@ the fix.
      - 0 router
      - not taken
      - ``r24_release_1_4_record.rst``
+   * - r24h CI alone at ``089e8d5``, clean clone, 8 threads
+     - ``make ci``: 24 passed, 0 failed in 43 min 24 s
+     - +0.500 (sign-off subset)
+     - 0
+     - +0.084 (shift, ff)
+     - 0
+     - 0 router
+     - not taken
+     - ``r24_release_1_4_record.rst``

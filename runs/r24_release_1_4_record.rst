@@ -20,6 +20,8 @@ r24c   seed 2 at ``8edc1c7`` (``make PLACE_SEED=2``)     3        detailed routi
 r24d   seed 3 at ``8edc1c7`` (``make PLACE_SEED=3``)     3        GDS; setup +0.393 ns, hold +0.082 ns
 r24e,  trial: the crossings of the gaps with the         3        all three routed clean; see below
 f, g   channels also closed, seeds 1, 2 and 3
+r24h   ``.ci/run`` on a clean clone of ``089e8d5``,       8        24 passed, 43 min 24 s
+       nothing else running
 =====  ================================================  =======  ====================================
 
 The cause
@@ -322,6 +324,16 @@ out, long lines folded::
     SIGNOFF PASS kyle_rnc: 31 passed; not applicable: rebuilt, levels, 
         record
 
+CI alone (r24h)
+---------------
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of ``089e8d5`` with an
+empty build folder, with nothing else running on the machine: 24 passed,
+0 failed, in 2,604 s (43 min 24 s). Its path: the flow to GDS at 8 threads
+ends at 1,474 s (1,355 s for the stages after placement), and the layout
+sign-off subset takes 1,125 s after it; the function checks (1,638 s) run
+beside the flow. The second equivalence proof took 95 s with its bad case
+37 s. The CI machine took 5,035 s for the previous landing attempt.
+
 Not run: the release run (``signoff run --release`` from a clean checkout
-at the start of a session), the hand-off views of 1.4, sign-off's power
-check on the seeds, and CI on a machine to itself.
+at the start of a session) and sign-off's power check on the seeds.
