@@ -61,12 +61,15 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in[*]]
 set_output_delay {*}$core_outside -max 0.5 [get_ports scan_out[*]]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out[*]]
 
-# ASYNCHRONOUS RESETS
-# Both resets are asserted asynchronously and released through rnc_rstsync,
-# so they get a bound in place of a port budget and no hold check.
+# RESET INPUTS
+# apb_presetn is asserted asynchronously; core_rst_n is sampled on core_clk
+# (rnc_rstsync with SYNC_ASSERT 1), so both its assertion and its release take
+# effect at clock edges. Both are released through rnc_rstsync, whose first
+# stages absorb a change at any time, so they get a bound in place of a port
+# budget and no hold check.
 set crossing_bound 9.433
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n apb_presetn}]
-# Reset assertion is asynchronous and release is synchronized.
+# Neither pin has a fixed phase to the clock that takes it.
 set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]
 
 # CORE_CLK <-> APB_PCLK CROSSINGS

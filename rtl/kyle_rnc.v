@@ -293,6 +293,8 @@ wire [63:0]  his_dout0;
 wire [1:0]   engine_his_csb1;
 wire [17:0]  engine_his_addr1;
 
+wire         history_loading;
+
 rnc_engine u_engine (
   .clk(core_clk),
   .rst_n(core_logic_rst_n),
@@ -306,6 +308,7 @@ rnc_engine u_engine (
   .drained(drained),
   .abort(hop_abort),
   .phase(phase),
+  .history_loading(history_loading),
   .deltas_ready(deltas_ready),
   .pool_csb0(engine_pool_csb0),
   .pool_web0(engine_pool_web0),
@@ -370,6 +373,7 @@ rnc_seq u_seq (
   .frame_spk_mute(frame_spk_mute),
   .commit_spk_mute(commit_spk_mute),
   .phase(phase),
+  .history_loading(history_loading),
   .drained(drained),
   .deltas_ready(deltas_ready),
   .hop_start(hop_start),

@@ -11,6 +11,7 @@ module rnc_fft (
   output reg       done,
   output reg       transform_done,
   output           halted,
+  output           loading,
   output reg [3:0] read_enable,
   output reg [8:0] read_address,
   output reg       op_valid,
@@ -101,6 +102,11 @@ wire task_end = op_end && (count == last_count) && (kind != KIND_FFT || stage ==
 wire stage_end = op_end && (count == last_count);
 
 assign halted = !running || (!second && pause);
+
+// The load steps are the only ones that read history: a history window access
+// waits while one runs. An access issued in the cycle before a load step's
+// first read reaches the bank a cycle ahead of that read.
+assign loading = running && (kind == KIND_LOAD);
 
 always @(posedge clk or negedge rst_n) begin
   if (!rst_n) begin

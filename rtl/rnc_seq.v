@@ -34,6 +34,7 @@ module rnc_seq (
   output reg [3:0]   frame_spk_mute,
   output reg [3:0]   commit_spk_mute,
   input      [1:0]   phase,
+  input              history_loading,
   input              drained,
   input              deltas_ready,
   output reg         hop_start,
@@ -256,8 +257,9 @@ end
 
 // WINDOW
 // An access waits until its bank is free of passes, sweeps, frame writes,
-// the history clear and the engine's phases that use the bank, then makes
-// one port 0 access. The data is in the bank's capture register three cycles
+// the history clear and the engine's steps that use the bank (phase 2 for
+// the secondary paths, the phase 1 load steps for history), then makes one
+// port 0 access. The data is in the bank's capture register three cycles
 // after the access is issued.
 reg        window_wait;
 reg  [2:0] window_stage;
@@ -270,7 +272,7 @@ wire       bank_paths = (window_bank == 4'd6) | (window_bank == 4'd7);
 // of phase 1 reaches the bank first.
 wire       weights_free = ~weights_busy & ~frame_busy & ~frame_accept & ~clear_busy;
 wire       paths_free = phase != PHASE_BINS;
-wire       history_free = ~history_busy & ~frame_busy & ~frame_accept & ~engine_loading & ~hop_start;
+wire       history_free = ~history_busy & ~frame_busy & ~frame_accept & ~history_loading;
 wire       bank_free = bank_weights ? weights_free : (bank_paths ? paths_free : history_free);
 reg [31:0] window_data;
 

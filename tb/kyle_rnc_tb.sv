@@ -23,6 +23,7 @@ module kyle_rnc_tb;
   localparam int PROBE_LEAD = 60;
   localparam int PROBE_INTERVAL = 1000;
   localparam int WAIT_THRESHOLD = 100;
+  localparam int LONGEST_WAIT = 3604;  // about 34 us
   localparam int WATCHDOG_US = 20000;
 
   localparam int EXPECT_EXACT = 0;
@@ -1065,6 +1066,8 @@ module kyle_rnc_tb;
   int weight_reads = 0;
   int weight_waits = 0;
   int weight_checks = 0;
+  int history_reads = 0;
+  int history_waits = 0;
 
   task automatic service_hop_irq();
     logic [31:0] data;
@@ -1080,6 +1083,12 @@ module kyle_rnc_tb;
     else fail("hop_count", $sformatf("HOP_COUNT 0x%08h after %0d hops since the core reset", data, hops_since_reset));
   endtask
 
+  // No window access waits longer than the interface's longest wait
+  function automatic void judge_wait(input string what, input int cycles);
+    if (cycles <= LONGEST_WAIT) pass("window_longest");
+    else fail("window_longest", $sformatf("a %s read waited %0d cycles, over the longest wait of %0d", what, cycles, LONGEST_WAIT));
+  endfunction
+
   task automatic background_sec_read();
     int word;
     int start;
@@ -1090,7 +1099,22 @@ module kyle_rnc_tb;
     window_read(data);
     sec_reads = sec_reads + 1;
     if (apb_done_cycle - start > 200 && hop_pending) sec_waits = sec_waits + 1;
+    judge_wait("secondary-path", apb_done_cycle - start);
     expect_word("window_sec", $sformatf("secondary path word %0d", word), data, case_sec[word]);
+  endtask
+
+  // History reads during hops meet the passes, the frame writes and phase 1 loads
+  task automatic background_history_read();
+    int word;
+    int start;
+    logic [31:0] data;
+    word = random_range(0, 1023);
+    window_seek(BANK_HIS0 + word / 512, word % 512);
+    start = core_cycle;
+    window_read(data);
+    history_reads = history_reads + 1;
+    if (apb_done_cycle - start > 200 && hop_pending) history_waits = history_waits + 1;
+    judge_wait("history", apb_done_cycle - start);
   endtask
 
   task automatic background_weight_read(input int total_hops);
@@ -1107,6 +1131,7 @@ module kyle_rnc_tb;
     window_read(data);
     weight_reads = weight_reads + 1;
     if (pass_running && apb_done_cycle - start > 100) weight_waits = weight_waits + 1;
+    judge_wait("weight", apb_done_cycle - start);
 
     // Only the start weights and the final ones are known outside the model.
     if (hops_before == 0 && hops_started == 0) begin
@@ -1145,7 +1170,8 @@ module kyle_rnc_tb;
       if (irq_high_seen) service_hop_irq();
       if (background_traffic) begin
         choice = random_range(0, 9);
-        if (hop_pending ? choice < 7 : choice < 4) background_sec_read();
+        if (hop_pending ? choice < 5 : choice < 3) background_sec_read();
+        else if (hop_pending ? choice < 7 : choice < 4) background_history_read();
         else if (choice < 8) background_weight_read(total_hops);
         else background_status_read();
         gap = hop_pending ? random_range(150, 500) : random_range(300, 1400);
@@ -1261,7 +1287,10 @@ module kyle_rnc_tb;
     else fail("window_wait", $sformatf("none of %0d secondary-path reads during hops waited for phase 2", sec_reads));
     if (weight_waits > 0) pass("window_wait");
     else fail("window_wait", $sformatf("none of %0d weight reads during passes waited", weight_reads));
-    $display("window reads: %0d secondary-path (%0d waited in a hop), %0d weight (%0d waited in a pass, %0d checked)", sec_reads, sec_waits, weight_reads, weight_waits, weight_checks);
+    if (history_waits > 0) pass("window_wait");
+    else fail("window_wait", $sformatf("none of %0d history reads during hops waited", history_reads));
+    $display("window reads: %0d secondary-path (%0d waited in a hop), %0d weight (%0d waited in a pass, %0d checked), %0d history (%0d waited in a hop)", sec_reads, sec_waits, weight_reads, weight_waits, weight_checks, history_reads, history_waits);
+    require("window_longest", 40);
     require("window_sec", 20);
     require("window_weights", 5);
     require_total("drives", "weight_switch", case_frame_count);
