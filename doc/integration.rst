@@ -148,15 +148,21 @@ pins.
 Resets
 ------
 
-- Both resets are asserted asynchronously and released through
-  ``rnc_rstsync``. At power-up both must be asserted with both clocks
-  running.
+- ``apb_presetn`` is asserted asynchronously; ``core_rst_n`` is sampled on
+  ``core_clk``, so both its assertion and its release take effect at clock
+  edges. Both are released through ``rnc_rstsync``. At power-up both must be
+  asserted with both clocks running.
 - ``core_rst_n`` must stay low for at least 16 ``core_clk`` cycles and at
-  least 6 ``apb_pclk`` cycles, so that the APB side sees it.
+  least 6 ``apb_pclk`` cycles, with both clocks running, so that the APB
+  side sees it.
 - ``apb_presetn`` must stay low for at least 4 ``apb_pclk`` cycles.
 - The resets may be released in either order. After an APB reset the APB
-  side waits for the core's acknowledge to fall, then sends all settings to
-  the core before it accepts the first access. After a core reset the block
+  side waits for the core's acknowledge to fall. The settings (all enables
+  0) are sent to the core ahead of the next ``CMD`` or ``WIN_DATA`` request
+  and take effect within 1 us, or within 1 us after the core completes a
+  request that the reset ended (at most about 34 us, see the interface
+  specification, Transfers); accesses to the other registers complete
+  meanwhile. After a core reset the block
   clears its history for about 520 cycles and ignores frames for 1,024
   cycles; ``STATUS.CORE_READY`` tells software when the core is back.
 - In ``scan_mode`` the reset synchronizers are bypassed.

@@ -44,8 +44,9 @@ Frames
 A sample frame is accepted in the cycle in which ``smp_valid`` is 1, unless
 one of these holds, in which case it is ignored:
 
-- the core is in reset, or fewer than 1,024 cycles have passed since the
-  core reset was released;
+- the core is in reset, or its ``smp_valid`` is sampled fewer than 1,024
+  ``core_clk`` cycles after the first rising edge that samples
+  ``core_rst_n`` high;
 - fewer than 1,024 cycles have passed since the last accepted frame. This
   also sets ``STATUS.FRAME_OVERRUN``. The first such frame after each
   accepted frame sets the interrupt flag ``FRAME_OVERRUN``, so the flag
@@ -55,7 +56,8 @@ Every accepted frame produces exactly one loudspeaker frame: ``spk_valid``
 is 1 for one cycle at most 560 cycles after the accepted ``smp_valid``, with
 the new drives on ``spk_drv0..3`` in that cycle. The drives hold their value
 until the next loudspeaker frame. An ignored frame produces no loudspeaker
-frame and is not written to history. The drives are 0 after a core reset, and
+frame and is not written to history. An accepted frame is in history by its
+``spk_valid``. The drives are 0 after a core reset, and
 they are 0 in every frame computed while ``CTRL.FILTER_EN`` is 0.
 
 Registers
@@ -81,7 +83,7 @@ Offset   Name             Access  Reset        Fields
 0x018    ``IRQ_FLAGS``    W1C     0            bit 0 ``HOP_DONE``, bit 1 ``FRAME_OVERRUN``,
                                                bit 2 ``HOP_OVERRUN``, bit 3 ``CLEAR_DONE``,
                                                bit 4 ``CORE_RESET``
-0x01C    ``CMD``          WO      0            bit 0 ``CLEAR``: clear all weights
+0x01C    ``CMD``          WO      0            bit 0 ``CLEAR``: clear all weights; reads 0
 0x020    ``WIN_ADDR``     RW      0            bits 12:9 bank, bits 8:0 word
 0x024    ``WIN_DATA``     RW      --           window data; each access increments
                                                ``WIN_ADDR`` by one
@@ -106,7 +108,15 @@ Bit    Name                 Meaning
 =====  ===================  =====================================================
 
 ``apb_irq`` is 1 while any bit of ``IRQ_FLAGS & IRQ_EN`` is 1. The flags are
-set by core events and cleared by writing 1.
+set by core events and cleared by writing 1. Core events reach
+``IRQ_FLAGS``, and core state ``STATUS``, within 5 ``apb_pclk`` cycles.
+``CORE_READY`` is set within 600 ``core_clk`` cycles after the release.
+``CLEAR_DONE`` is set within 2,500 ``core_clk`` cycles after the
+``CMD.CLEAR`` access completes.
+
+``CMD`` reads 0. A ``CMD`` write with ``CLEAR`` at 0 has no effect and
+completes with no wait state. Writes to ``ID``, ``STATUS`` and
+``HOP_COUNT`` are ignored and complete without ``apb_pslverr``.
 
 Window banks (``WIN_ADDR`` bits 12:9): 0 to 5 are ``u_wgt0`` to ``u_wgt5``,
 6 and 7 are ``u_sec0`` and ``u_sec1``, 8 and 9 are ``u_his0`` and ``u_his1``.
@@ -246,7 +256,7 @@ Core reset                                      no hold is left: the count resta
                                                 0, and no frame before the reset reaches a hop
 APB reset                                       the core's copies of ``SPK_MUTE`` return to 0,
                                                 and the count from the last muted frame runs on
-A frame within 1 us of the clearing write      the frame counts by the drive mask that it used,
+A frame within 1 us of the clearing write       the frame counts by the drive mask that it used,
                                                 which ``spk_drv<k>`` shows (0 while muted)
 ``WIN_DATA`` write to a held loudspeaker        the word is written; every held commit keeps
                                                 it, and passes multiply it (the loudspeaker is
@@ -264,6 +274,9 @@ The mute has no effect on anything else:
 - With ``FILTER_EN`` at 0 every drive is 0, muted or not. With ``ADAPT_EN`` at
   0 no hop runs and no weight changes, and ``SPK_MUTE`` keeps its value for
   the commits that follow once adaptation resumes.
+- With ``ADAPT_EN`` at 1 and ``FILTER_EN`` at 0, hops run and commit deltas
+  computed from microphone samples that no drive reached, so the weights
+  wind up. Software keeps ``ADAPT_EN`` at 0 while ``FILTER_EN`` is 0.
 - After either reset ``CTRL`` reads 0 and the core's copies of ``SPK_MUTE``
   return to 0 with the other settings. Software writes ``SPK_MUTE`` in the
   ``CTRL`` write that sets ``FILTER_EN``, or before it, so that a faulty
@@ -278,8 +291,9 @@ not lost. Accesses to ``ID``, ``CTRL``, ``STEP``, ``LEAK``, ``STATUS``,
 ``IRQ_EN``, ``IRQ_FLAGS`` and ``HOP_COUNT`` complete in the APB domain with no
 wait state. A write to ``CTRL``, ``STEP`` or ``LEAK`` is then sent to the core
 in the background. ``CMD`` and ``WIN_DATA`` are sent to the core through the
-request handshake, and the access completes when the core answers. An access
-that arrives while an earlier request is still under way waits for it.
+request handshake, and the access completes when the core answers. A ``CMD``
+or ``WIN_DATA`` access that arrives while an earlier request is still under
+way waits for it.
 
 A ``WIN_DATA`` access waits in the core while the engine owns its bank:
 
@@ -317,7 +331,15 @@ Hop end while the previous hop runs             hop skipped, ``HOP_OVERRUN`` set
                                                 (``LEAK``, ``SPK_MUTE`` at the commit start;
                                                 from 1.3 also the frames' drive masks), the
                                                 next frame
-                                                (``FILTER_EN``, ``SPK_MUTE`` drive mask)
+                                                (``FILTER_EN``, ``SPK_MUTE`` drive mask).
+                                                The block starts a hop 517 cycles after its
+                                                last frame's ``smp_valid``, 14 cycles before
+                                                that frame's ``spk_valid``. A ``STEP`` or
+                                                ``CTRL`` write that completes 1 us or more
+                                                before the ``smp_valid`` of a hop's last frame
+                                                applies to that hop, one that completes after
+                                                that frame's ``spk_valid`` to the next hop,
+                                                and one in between to either
 ``SPK_MUTE`` set or cleared during a commit     the running sweep keeps the value that it
                                                 started with; the drive mask changes at the
                                                 next frame; from release 1.3 the next two hop
@@ -349,7 +371,9 @@ Case                            Outcome
                                 the flags ``HOP_DONE``, ``FRAME_OVERRUN``,
                                 ``HOP_OVERRUN`` and ``CLEAR_DONE`` are cleared
                                 while the reset is seen, and the ``CORE_RESET``
-                                flag is set. The core's copies of
+                                flag is held set while the reset is seen, so a
+                                W1C of it has no effect until then. The core's
+                                copies of
                                 ``SPK_MUTE`` are reset to 0, so no loudspeaker
                                 is muted after the release until software
                                 writes ``CTRL`` again. From release 1.3 the
@@ -358,8 +382,10 @@ Case                            Outcome
                                 are stale, so none survives. An access to ``CMD``
                                 or ``WIN_DATA`` that is waiting or arrives while
                                 the core is in reset completes at once with
-                                ``apb_pslverr``; a write then either completed
-                                in full before the reset or did not happen.
+                                ``apb_pslverr`` (reads of ``CMD`` and ``CMD``
+                                writes with ``CLEAR`` at 0 included); a write
+                                then either completed in full before the reset
+                                or did not happen.
                                 After the release the settings are sent to the
                                 core again before the next ``CMD`` or
                                 ``WIN_DATA`` access is served.
@@ -370,9 +396,13 @@ Case                            Outcome
                                 its acknowledge falls, and after the reset the
                                 APB side starts nothing until that level and the
                                 acknowledge are low. The settings (all enables
-                                0) are then sent to the core before the first
-                                access completes, and the core's mute copies
-                                return to 0 with them. A commit already running
+                                0) are sent to the core ahead of the next
+                                ``CMD`` or ``WIN_DATA`` request and take effect
+                                within 1 us, or within 1 us after the core
+                                completes a request that the reset ended (at
+                                most about 34 us, see Transfers); accesses to
+                                the other registers complete meanwhile. The
+                                core's mute copies return to 0 with them. A commit already running
                                 keeps the hold that it started with. From
                                 release 1.3 the hold after the last muted
                                 frame runs on (see Loudspeaker mute). The core
@@ -382,11 +412,11 @@ Both together                   as each alone. ``CORE_RESET`` is set if the core
 First access after a reset      waits for ``apb_pready``; not lost. The APB
                                 side sees the core reset through a two-flop
                                 synchronizer. A ``CMD`` or ``WIN_DATA`` access
-                                that starts in the first ``apb_pclk`` cycle
-                                after ``core_rst_n`` rises completes with
-                                ``apb_pslverr``, one that starts in the second
-                                or third may do either, and one that starts
-                                later waits until the core has taken the
+                                whose setup phase is sampled by the first
+                                ``apb_pclk`` rising edge after ``core_rst_n``
+                                rises completes with ``apb_pslverr``, by the
+                                second or third may do either, and by a later
+                                one waits until the core has taken the
                                 settings and then completes normally.
 Frame just after a core reset   ignored for 1,024 cycles after the release
 ==============================  =================================================

@@ -105,12 +105,12 @@ secondary path (Q15 complex):
 - ``G_rk[f] = (sat(rnd(acc.re, gshift), 16), sat(rnd(acc.im, gshift), 16))``,
   with ``gshift`` the 4-bit gradient shift (0 to 15) in force for the hop.
 
-The gradient shift sets the gain ahead of the first rounding. With a fixed
-shift of 13, a tone at -40 dBFS with an error at -51 dBFS gives an
-accumulator of about 4,000 and rounds every bin of G to zero, so no step size
-could restart adaptation. At -16 dBFS on both signals and a shift of 13, G
-reaches about 920 and g about 20,500, so the inverse transform does not
-saturate. Software lowers the shift by one for every 6 dB that the signals
+The gradient shift sets the gain ahead of the first rounding. With a
+bin-centred tone, unit secondary paths and two microphones, a tone at -40
+dBFS with an error at -51 dBFS gives an accumulator of about 4,000, and a
+fixed shift of 13 rounds every bin of G to zero, so no step size could
+restart adaptation. At -16 dBFS on both signals and a shift of 13, G reaches
+about 410 and g about 820, so the inverse transform does not saturate. Software lowers the shift by one for every 6 dB that the signals
 fall below that level.
 
 Gradient constraint
@@ -517,7 +517,8 @@ reset is seen either completes in full or does not happen.
 
 After the release the block clears both history banks, holds ``spk_drv`` at
 zero, ignores frames for 1,024 cycles, and runs no hop until adaptation is
-enabled and 256 frames have arrived. Weights are not cleared by a reset; a
+enabled and 256 frames have arrived. Weights and secondary paths are not
+cleared by a reset; a
 reset during a commit or a clear leaves them undefined, and software clears or
 reloads them.
 
@@ -531,9 +532,12 @@ APB reset
 through ``rnc_rstsync``. Request address and data are held in flops without
 reset, which change only while the handshake is idle, so a request that the
 core is sampling stays stable. After an APB reset the APB side waits until
-the core's acknowledge is low, then sends all settings to the core before it
-accepts the first access. ``apb_presetn`` must stay low for at least 4
-``apb_pclk`` cycles.
+the core's acknowledge is low. The settings (all enables 0) are sent to the
+core ahead of the next ``CMD`` or ``WIN_DATA`` request and take effect within
+1 us, or within 1 us after the core completes a request that the reset ended
+(at most about 34 us, see the interface specification, Transfers); accesses
+to the other registers complete meanwhile. ``apb_presetn`` must stay low for
+at least 4 ``apb_pclk`` cycles.
 
 Crossings
 ~~~~~~~~~
