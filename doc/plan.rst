@@ -656,8 +656,11 @@ Trunk, branches and taps
   strip C0 to the north channel C4): a tap serves the sinks of its band
   that lie nearest its channel, so the west column and the logic slot of
   row 3 fall to the channels beside them. A group under ``cts_tap_least``
-  (16) sinks joins the nearest tap of its band; a group over
-  ``cts_tap_most`` (300) is cut into equal sub-bands with a tap each. Taps
+  (16) sinks joins the nearest group in its own channel, and only where
+  that channel has none the nearest group of its band, so that no tap's
+  subtree spans a macro row. A group over ``cts_tap_most`` (300) sinks, or
+  whose sinks spread wider than ``cts_tap_widest`` (400 um), is cut into
+  sub-bands that hold equal counts of sinks, with a tap each. Taps
   of C0 and C1 hang from the south branch points, those of C2 from the
   middle ones, those of C3 and C4 from the north ones. Every path from the
   pin to a tap has the same three buffer stages.
@@ -681,18 +684,20 @@ Trunk, branches and taps
   the longest that does not pass the latest kept, measured on the
   placement estimate), and what is left under one cell's delay is taken up
   by the sizes of the root (``U`` or the gate), the last pad and the
-  builder's first buffers. Gated and ungated branches and the SRAM clock pins of all taps
+  builder's first buffers, none of which may take the slew at the pins
+  that it drives over ``cts_size_slew``. Gated and ungated branches and the SRAM clock pins of all taps
   so arrive together; the skew of the whole clock is what the builder
   leaves within a tap plus what the balance leaves between taps. From then
   on every clock cell is kept from resizing (``set_dont_touch``) and the
   planned ones stay where the plan put them (FIRM).
 
-In the release layout (run r17) there are 50 taps (15 in the strip, 8
-above row 1, 14 in the middle channel, 11 above row 3 and 2 in the north
-channel) of 37 to 385 sinks, 10 quadrant drivers, 50 branch drivers, 41
-ungated roots, 21 copies of the lane gate and 27 of the output-filter gate
-(the originals among them), and 89 root nets under ``core_clk``
-(``logs/cts.log`` lists each tap with its sinks). The enable nets now reach
+In the release 1.4 layout (run r25) there are 54 taps (16 in the strip, 9
+above row 1, 15 in the middle channel, 12 above row 3 and 2 in the north
+channel) of 18 to 302 sinks, 11 quadrant drivers, 54 branch drivers, 32
+ungated roots, 23 copies of the lane gate and 25 of the output-filter gate
+(the originals among them), and 169 root nets under ``core_clk`` with the
+bank gates and the SRAM pin copies (``logs/cts.log`` lists each tap with
+its sinks). The enable nets now reach
 up to 27 gates across the die; repair buffers them. The enable is timed to
 the gate's clock at its tap, about 1.9 ns before the registers at ss
 (3 ns under the old tree), so the enable paths keep their slack.

@@ -187,13 +187,28 @@ foreach term [$clock_net getITerms] {
 
 # TAPS
 # A tap serves the sinks of one band in one channel: those nearest that
-# channel. Groups under cts_tap_least sinks join the nearest group of their
-# band; groups over cts_tap_most are cut into equal sub-bands, one tap each.
+# channel. Groups under cts_tap_least sinks join the nearest group in their
+# own channel, and only where it has none the nearest group of their band.
+# Groups over cts_tap_most sinks, or wider than cts_tap_widest, are cut into
+# equal sub-bands, one tap each.
 set group_count [dict create]
+set group_west [dict create]
+set group_east [dict create]
 foreach sink $sinks {
     lassign [term_xy [lindex $sink 0]] x y
-    dict incr group_count [channel_of $y],[band_of $x]
+    set group [channel_of $y],[band_of $x]
+    dict incr group_count $group
+    if {![dict exists $group_west $group]} {
+        dict set group_west $group $x
+        dict set group_east $group $x
+    }
+    dict set group_west $group [expr {min($x, [dict get $group_west $group])}]
+    dict set group_east $group [expr {max($x, [dict get $group_east $group])}]
 }
+# A group joined across a macro row left its subtree spanning the row: four
+# sinks of the north channel joined two taps of the channel below, and the
+# builder's buffers detoured round the row through the west gap, 0.2 ns
+# after every other branch.
 set group_home [dict create]
 dict for {group count} $group_count {
     lassign [split $group ,] channel band
@@ -202,11 +217,22 @@ dict for {group count} $group_count {
         set best ""
         dict for {other other_count} $group_count {
             lassign [split $other ,] other_channel other_band
-            if {$other_band != $band || $other_count < $cts_tap_least} continue
-            set distance [expr {abs([channel_centre $other_channel] - [channel_centre $channel])}]
+            if {$other_channel != $channel || $other_count < $cts_tap_least} continue
+            set distance [expr {abs($other_band - $band)}]
             if {$best eq "" || $distance < $best} {
                 set home $other
                 set best $distance
+            }
+        }
+        if {$best eq ""} {
+            dict for {other other_count} $group_count {
+                lassign [split $other ,] other_channel other_band
+                if {$other_band != $band || $other_count < $cts_tap_least} continue
+                set distance [expr {abs([channel_centre $other_channel] - [channel_centre $channel])}]
+                if {$best eq "" || $distance < $best} {
+                    set home $other
+                    set best $distance
+                }
             }
         }
     }
@@ -215,6 +241,32 @@ dict for {group count} $group_count {
 set group_size [dict create]
 dict for {group home} $group_home {
     dict incr group_size $home [dict get $group_count $group]
+}
+# Sub-bands hold equal counts of sinks, so that no tap holds more than
+# cts_tap_most: cut into equal widths, the part of the west column's lane
+# registers took 366 sinks and was the latest branch.
+set home_x [dict create]
+foreach sink $sinks {
+    lassign [term_xy [lindex $sink 0]] x y
+    set home [dict get $group_home [channel_of $y],[band_of $x]]
+    set band [lindex [split $home ,] 1]
+    set west [lindex $band_edges [expr {$band - 1}]]
+    set east [lindex $band_edges $band]
+    dict lappend home_x $home [expr {min($east, max($west, $x))}]
+}
+set group_cuts [dict create]
+dict for {home size} $group_size {
+    set spread [expr {[dict get $group_east $home] - [dict get $group_west $home]}]
+    set parts [expr {max(int(ceil($size / double($cts_tap_most))), int(ceil($spread / $cts_tap_widest)))}]
+    set band [lindex [split $home ,] 1]
+    set xs [lsort -real [dict get $home_x $home]]
+    set cuts [list [lindex $band_edges [expr {$band - 1}]]]
+    for {set part 1} {$part < $parts} {incr part} {
+        set index [expr {int(round($part * $size / double($parts)))}]
+        lappend cuts [expr {([lindex $xs [expr {$index - 1}]] + [lindex $xs $index]) / 2.0}]
+    }
+    lappend cuts [lindex $band_edges $band]
+    dict set group_cuts $home $cuts
 }
 proc tap_name {channel band part} {
     return "C${channel}B${band}[string index {abcdefgh} $part]"
@@ -225,13 +277,15 @@ foreach sink $sinks {
     lassign [term_xy [lindex $sink 0]] x y
     set home [dict get $group_home [channel_of $y],[band_of $x]]
     lassign [split $home ,] channel band
-    set parts [expr {int(ceil([dict get $group_size $home] / double($cts_tap_most)))}]
-    set west [lindex $band_edges [expr {$band - 1}]]
-    set width [expr {([lindex $band_edges $band] - $west) / $parts}]
-    set part [expr {min($parts - 1, max(0, int(($x - $west) / $width)))}]
+    set cuts [dict get $group_cuts $home]
+    set x [expr {min([lindex $cuts end], max([lindex $cuts 0], $x))}]
+    set part 0
+    while {$part < [llength $cuts] - 2 && $x >= [lindex $cuts [expr {$part + 1}]]} {
+        incr part
+    }
     set tap [tap_name $channel $band $part]
     dict lappend tap_sinks $tap $sink
-    dict set tap_xy $tap [list [expr {$west + ($part + 0.5) * $width}] [channel_centre $channel]]
+    dict set tap_xy $tap [list [expr {([lindex $cuts $part] + [lindex $cuts [expr {$part + 1}]]) / 2.0}] [channel_centre $channel]]
 }
 set taps [lsort [dict keys $tap_sinks]]
 # Half and side of a tap: the strip and the channel above row 1 are fed from
@@ -779,7 +833,10 @@ proc balance_branches {roots tolerance} {
         # Trim: what is left, under a pad's delay, is taken up by the sizes of
         # the root driver (a buffer or the gate), of the last pad and of the
         # first buffers of the builder's subtree, whichever set leaves the
-        # branch nearest its target, measured at one of its sinks.
+        # branch nearest its target, measured at one of its sinks. No size may
+        # take the slew at the pins that these cells drive over cts_size_slew
+        # or what it was: a first buffer trimmed to clkbuf_2 on a 330 um net
+        # reached 0.75 ns at ss on routed wires.
         if {abs($need) > $tolerance} {
             set sink [lindex $sinks 0]
             set start [pin_latency $sink ss]
@@ -799,6 +856,8 @@ proc balance_branches {roots tolerance} {
                 [expr {[llength $firsts] ? [[[$block findInst [lindex $firsts 0]] getMaster] getName] : ""}]]
             lassign $best root_size pad_size first_size
             set best_miss [expr {abs($need)}]
+            set trimmed_cells [list $driver {*}[lmap name [list {*}[expr {$added ? [list $last_pad] : {}}] {*}$firsts] {$block findInst $name}]]
+            set load_bound [expr {max($::cts_size_slew, [worst_load_slew $trimmed_cells])}]
             # Two rounds, one size at a time, the others held at their best.
             set choices [list $root_sizes $pad_sizes $first_sizes]
             for {set round 0} {$round < 2} {incr round} {
@@ -809,7 +868,7 @@ proc balance_branches {roots tolerance} {
                         replace_cell [$driver getName] $root_size
                         if {$pad_size ne ""} {replace_cell $last_pad $pad_size}
                         foreach first $firsts {replace_cell $first $first_size}
-                        if {[pin_slew $sink ss] > $slew_bound} continue
+                        if {[pin_slew $sink ss] > $slew_bound || [worst_load_slew $trimmed_cells] > $load_bound} continue
                         set miss [expr {abs($need - ([pin_latency $sink ss] - $start))}]
                         if {$miss < $best_miss} {
                             set best $trial
@@ -854,7 +913,7 @@ foreach name $plan_cells {
 # (run r21c). The design is routed globally once more, and every branch
 # more than the tolerance away from the sink-weighted mean of all branches,
 # less cts_route_lead, is trimmed on those routes by the sizes of its root,
-# its last pad and its first buffers.
+# its last pad and its first buffers, with the same bound on slew.
 proc branch_chain {driver} {
     set net [driven_net $driver]
     set last_pad ""
@@ -910,6 +969,8 @@ foreach branch $route_branches {
         set best [list $root_master [expr {$last_pad ne "" ? [[$last_pad getMaster] getName] : ""}] \
             [expr {[llength $firsts] ? [[[lindex $firsts 0] getMaster] getName] : ""}]]
         set best_miss [expr {abs($need)}]
+        set trimmed_cells [list $driver {*}[expr {$last_pad ne "" ? [list $last_pad] : {}}] {*}$firsts]
+        set load_bound [expr {max($cts_size_slew, [worst_load_slew $trimmed_cells])}]
         set choices [list $root_sizes $pad_sizes $first_sizes]
         for {set round 0} {$round < 2} {incr round} {
             foreach position {1 0 2} {
@@ -919,7 +980,7 @@ foreach branch $route_branches {
                     replace_cell [$driver getName] $root_size
                     if {$pad_size ne ""} {replace_cell [$last_pad getName] $pad_size}
                     foreach first $firsts {replace_cell [$first getName] $first_size}
-                    if {[pin_slew $sink ss] > $slew_bound} continue
+                    if {[pin_slew $sink ss] > $slew_bound || [worst_load_slew $trimmed_cells] > $load_bound} continue
                     set miss [expr {abs($need - ([pin_latency $sink ss] - $start))}]
                     if {$miss < $best_miss} {
                         set best $trial

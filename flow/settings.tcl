@@ -229,8 +229,9 @@ set cts_plan_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_ungated_root sky130_fd_sc_hd__clkbuf_16
 set cts_gate_clone_least 8                     ;# registers; fewer go to the nearest copy
 set cts_gate_clone_reach 400.0                ;# um; a tap farther than this from every copy gets its own
-set cts_tap_least 16                          ;# sinks; smaller groups join the nearest tap of their band
+set cts_tap_least 16                          ;# sinks; smaller groups join the nearest tap of their channel
 set cts_tap_most 300                          ;# sinks; larger groups are cut into sub-bands
+set cts_tap_widest 400.0                      ;# um of sink spread; wider groups are cut into sub-bands
 set cts_branch_fanout 6                       ;# branch drivers on one quadrant driver
 set cts_trunk_stages 1                        ;# buffers from the core_clk pin to the centre: 1 (T0) or 2 (T0, T1)
 set cts_trunk_spacing {*2}                    ;# trunk net spacing, a factor of the layer's
