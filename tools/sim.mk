@@ -111,3 +111,19 @@ unit-%:
 	  echo "unit-$*: $${summary:-no summary line}, FAIL in $$seconds s (exit $$status, log $$log)"; exit 1; \
 	fi
 
+
+# HISTORY MONITOR
+# The top's unit bench with a second top that watches history port 0. Only the
+# monitor's own summary is judged here; unit-rt_top judges the bench.
+unit-rt_history:
+	@mkdir -p $(UNIT_SIM_BUILD)
+	@log=$(abspath $(UNIT_SIM_BUILD))/rt_history.log; \
+	{ cat $(SIM_ROOT)/tb/unit/rt_top.f; echo tb/unit/rt_history_monitor.sv; } > $(UNIT_SIM_BUILD)/rt_history.f; \
+	(cd $(SIM_ROOT) && poppy sim -f $(abspath $(UNIT_SIM_BUILD))/rt_history.f --top rt_top_tb --top rt_history_monitor --seed $(SIM_SEED) --threads 1) > $$log 2>&1; \
+	summary=$$(grep -E '^rt_history: [0-9]+ passed, [0-9]+ failed$$' $$log | tail -n 1); \
+	if [ -n "$$summary" ] && [ "$${summary#*, }" = "0 failed" ]; then \
+	  echo "unit-rt_history: $${summary#rt_history: }, PASS"; \
+	else \
+	  grep -E -m 20 '^FAIL|history read returned|Error' $$log; \
+	  echo "unit-rt_history: $${summary:-no summary line}, FAIL (log $$log)"; exit 1; \
+	fi
