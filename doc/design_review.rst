@@ -757,3 +757,25 @@ placement (r22a, r23, r24).
      - The stamp holds ``PLACE_SEED`` where it is not 1.
      - The seed builds of r24, whose global placements differ from the
        release one.
+   * - C-10
+     - A history ``WIN_DATA`` read made 600 cycles after the last frame of
+       a hop at the minimum spacing completed 78.8 us after its setup
+       phase, at the end of phase 1, where the interface gives a longest
+       wait of about 34 us; an APB reset that cut such a read held back
+       the settings as long.
+     - Serious
+     - History is held for the window only while a phase 1 load step
+       runs, besides the frame writes, passes and the history clear.
+     - The workload run's background history reads against
+       ``window_longest``; ``make unit-rt_history``.
+   * - C-11
+     - On the placement of the C-10 netlist four lane registers of the
+       north channel joined two taps of the channel below; the builder's
+       subtrees spanned a macro row and detoured through the west gap,
+       and the tree's mean came to 4.332 ns at ss against 4.0 ns.
+     - Serious
+     - Small groups join a group of their own channel first; wide or full
+       groups are cut into taps of equal counts; the trims keep the slew
+       at the pins they drive.
+     - r25h and r25i: means 3.949 and 3.961 ns. The skew stays open
+       (0.368 ns).

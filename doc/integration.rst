@@ -10,37 +10,45 @@ final layout with extracted parasitics, unless a line says otherwise.
 Release 1.4
 -----------
 
-Release 1.4 is a new layout of the 1.3 function for the chip's next full
-mask set: new base layers, with the ports, pins, pin order and outline of
+Release 1.4 is a new layout of the 1.3 function, with the history window
+mended, for the chip's next full mask set: new base layers, with the ports, pins, pin order and outline of
 1.3, so the chip's floorplan takes it unchanged. What changes for the
 chip:
 
-- Software. Nothing: the registers and their behaviour are those of 1.3,
-  and 1.3's rules for the mute and the hold after it apply.
+- Software. The registers are those of 1.3, and 1.3's rules for the mute
+  and the hold after it apply. A ``WIN_DATA`` access to history now waits
+  only while a phase 1 load step runs, so it completes within the
+  interface's longest wait of about 34 us (1.3 held it for the whole of
+  phase 1, up to about 80 us), and so do the settings that follow an APB
+  reset which ended such an access. Software written to the interface
+  needs no change.
 - ``ID``. ``ID.REVISION`` still reads 0x02, so software cannot tell 1.4
   from 1.3. The interface specification ties ``REVISION`` to what software
-  sees, and 1.4 changes nothing that software sees (as 1.2 kept 1.1's
-  0x01). The layouts are told apart by the SHA-256 of their final DEF.
+  sees, and 1.4 changes nothing that software written to the interface
+  depends on: a history access now ends within the bound that the
+  interface always gave (as 1.2 kept 1.1's 0x01). The layouts are told
+  apart by the SHA-256 of their final DEF.
 - Masks. Every layer is new.
 - Clocks. Clock gates now stop the SRAM banks, the front end's sample and
   frame registers and the bin stage's spectrum registers when they hold,
-  and the tree is sized to its loads. The mean insertion of both clocks
-  stays within the bands around 1.3's (see Clocks): ``core_clk`` 3.988 ns
-  at ss (1.3: 3.998) and 1.451 ns at ff (1.455), ``apb_pclk`` 4.064 ns
-  (4.082) and 1.496 ns (1.503). The chip's balance of the audio hub and the
-  APB bridge does not change.
-- Power. 166.1 mW at the workload (1.3: 247.4 mW), the clock tree
-  22.35 mW (1.3: 30.0 mW). A gated SRAM sees no clock edge while it is not
+  and the tree is sized to its loads. The mean ``core_clk`` insertion
+  stays near 1.3's (see Clocks): 3.949 ns at ss (1.3: 3.998) and 1.438 ns
+  at ff (1.455), so the chip's balance of the audio hub does not change.
+  ``apb_pclk`` follows ``core_clk`` at ff: 3.918 ns at ss (4.082) and
+  1.443 ns at ff (1.503), so the balance of the APB bridge moves by those
+  differences.
+- Power. 165.8 mW at the workload (1.3: 247.4 mW), the clock tree
+  22.04 mW (1.3: 30.0 mW). A gated SRAM sees no clock edge while it is not
   accessed, and its Liberty charges its internal power per edge, so the
   SRAM share fell to 109.4 mW (estimate).
 - Spare cells. A new plan (see Spare cells); no spare is used.
 - Scan. 12 chains as before; the order follows the new placement.
 
-Release 1.4 has passed its record run (r24b, ``SIGNOFF PASS``) but not
-yet its release run (see the README); its hand-off views were written and
-checked on the record build and are not yet released. Its layout is built at 8 threads (``RELEASE_THREADS`` in the
-Makefile), and ``make release_1_4`` checks the final DEF against
-``eco/release_1_4.sha256`` (``bc9f2360...``), the start of the next ECO.
+Release 1.4 passed its release run (r25m, ``SIGNOFF PASS``, see the
+README), and its hand-off views were written and checked in that run.
+Its layout is built at 8 threads (``RELEASE_THREADS`` in the Makefile),
+and ``make release_1_4`` checks the final DEF against
+``eco/release_1_4.sha256`` (``5458acb7...``), the start of the next ECO.
 
 Release 1.3
 -----------
@@ -91,7 +99,7 @@ layers. What changes for the chip:
   placement, and the spare flops are on no chain.
 
 Releases 1.0 to 1.3 shipped their own views. Figures below are those of
-the 1.4 record run (r24b) where a line says 1.4, and of release 1.3
+the 1.4 record run (r25l) where a line says 1.4, and of release 1.3
 (equal to 1.2's) elsewhere; the spare cells are those of the 1.4 plan.
 
 Clocks
@@ -108,18 +116,22 @@ pins, in ns, from ``make clock_report`` on the extracted final layout of
 ==========  ======  =======  =======  =======  ======  ========  ========
 Clock       Corner  Minimum  Mean     Maximum  Skew    1.3 mean  1.3 skew
 ==========  ======  =======  =======  =======  ======  ========  ========
-core_clk    ss      3.810    3.988    4.115    0.306   3.998     0.324
-core_clk    tt      2.103    2.215    2.320    0.216   2.225     0.196
-core_clk    ff      1.376    1.451    1.513    0.137   1.455     0.134
-apb_pclk    ss      3.985    4.064    4.071    0.086   4.082     0.075
-apb_pclk    tt      2.200    2.249    2.254    0.054   2.259     0.037
-apb_pclk    ff      1.459    1.496    1.500    0.041   1.503     0.026
+core_clk    ss      3.779    3.949    4.147    0.368   3.998     0.324
+core_clk    tt      2.089    2.197    2.333    0.244   2.225     0.196
+core_clk    ff      1.367    1.438    1.523    0.156   1.455     0.134
+apb_pclk    ss      3.845    3.918    3.924    0.079   4.082     0.075
+apb_pclk    tt      2.112    2.163    2.167    0.056   2.259     0.037
+apb_pclk    ff      1.405    1.443    1.447    0.042   1.503     0.026
 ==========  ======  =======  =======  =======  ======  ========  ========
 
-Each mean of 1.4 lies within 0.10 ns of 1.3's at ss and 0.05 ns at ff, so
-the chip keeps the balance that it made for 1.3. The tree's mean follows
-the placement (see the README); a rebuild on another placement seed would
-have to be measured again.
+The ``core_clk`` means of 1.4 lie within 0.05 ns of 1.3's at ss and
+0.02 ns at ff, so the chip keeps the balance of the audio hub. The
+``apb_pclk`` tree is delayed at its root until it matches ``core_clk`` at
+ff, as shift mode needs, and so follows it: its means are 0.164 ns under
+1.3's at ss and 0.060 ns at ff, and the chip's balance of the APB bridge
+must move by that much. The tree's figures follow the placement (see the
+README); a rebuild on another placement seed would have to be measured
+again.
 
 Release 1.1 had a mean ``core_clk`` insertion of 5.655 ns at ss and
 2.068 ns at ff. The ratio of the corners changed little (2.73 to 2.75),
@@ -175,13 +187,13 @@ are the met5 straps over the whole block. The SRAMs' ``vccd1`` and
 ``vssd1`` join them inside the block. The chip connects its met5 (or a
 higher layer) to every strap.
 
-Power from the workload run at tt is 166.1 mW in 1.4 (1.3: 247.4 mW), so
+Power from the workload run at tt is 165.8 mW in 1.4 (1.3: 247.4 mW), so
 each rail carries about 92 mA on average. Of this, 109.4 mW is the SRAMs'
 (1.3: 178.1 mW), taken from their typical Liberty and an estimate, and
-22.35 mW the clock tree. Activity comes from a run without cell delays, so
+22.04 mW the clock tree. Activity comes from a run without cell delays, so
 glitch power is left out.
 
-Static IR drop in 1.4 is 0.066% (1.19 mV) on ``VPWR`` and 0.067% (1.20 mV)
+Static IR drop in 1.4 is 0.066% (1.19 mV) on ``VPWR`` and 0.067% (1.21 mV)
 on ``VGND`` (1.3: 0.096% and 0.092%), with
 each SRAM counted at 6 mW and ideal supplies at the met5 pins. The chip's
 own grid, bumps and pads are not modelled, so their drop adds to the

@@ -1,1 +1,1 @@
-bc9f2360fa3df21fa692a268993153755d5ca6709d2994c910eb2535132848b5  final.def
+5458acb7c0d3dd6db25340d8941b3a6c6e6dc1acc7f426b1474562bc4571b3d9  final.def

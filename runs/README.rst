@@ -421,3 +421,93 @@ the fix.
      - 0 router
      - not taken
      - ``r24_release_1_4_record.rst``
+   * - r25a record run at ``97c8cb7`` (history window change), clean clone, 8 threads
+     - GDS; tree 4.332 / 0.387 ns; stopped before sign-off
+     - +0.529
+     - 0
+     - +0.098 (ff)
+     - 0
+     - 0 router
+     - not taken
+     - ``r25_release_1_4_rebuild.rst``
+   * - r25b release placement, small groups in their channel, wide groups cut, 8 threads
+     - GDS; tree 4.026 / 0.353 ns, slew 174 ps; 4 clock pins over the routed slew limit
+     - +0.722
+     - 0
+     - +0.106 (ff)
+     - 0
+     - 0 router
+     - not taken
+     - ``r25_release_1_4_rebuild.rst``
+   * - r25c, r25d seeds 2 and 3 with the r25b tree, 3 threads
+     - seed 2: GDS, repair diverged; seed 3: GDS, tree 4.035 / 0.321 ns
+     - -2.242, +0.679
+     - not taken
+     - +0.079, +0.090 (ff)
+     - 0
+     - 0 router
+     - not taken
+     - ``r25_release_1_4_rebuild.rst``
+   * - r25e r25b with the slew bound on the trims, 8 threads
+     - GDS; tree 4.004 / 0.375 ns, slew 120 ps
+     - +0.610
+     - 0
+     - +0.109 (ff)
+     - 0
+     - 0 router
+     - not taken
+     - ``r25_release_1_4_rebuild.rst``
+   * - r25f, r25g cuts at equal counts, long wires out of the trims, seeds 1 and 3, 8 and 6 threads
+     - GDS; tree 4.000 / 0.347 ns, slew 169 ps; 3.960 / 0.405 ns, 152 ps
+     - +0.051, +0.726
+     - 0
+     - +0.102, +0.093 (ff)
+     - 0
+     - 0 router
+     - not taken
+     - ``r25_release_1_4_rebuild.rst``
+   * - r25h, r25i all three tree changes (``1df1c29``), seeds 1 and 3, 8 and 6 threads
+     - GDS; tree 3.949 / 0.368 ns, 119 ps; 3.961 / 0.391 ns, 114 ps
+     - +0.491, +0.434
+     - 0
+     - +0.101, +0.099 (ff)
+     - 0
+     - 0 router
+     - not taken
+     - ``r25_release_1_4_rebuild.rst``
+   * - r25j r25h with the trims' slew bound at 0.22 ns, 8 threads
+     - GDS; tree 3.955 / 0.415 ns, slew 161 ps
+     - +0.517
+     - 0
+     - +0.102 (ff)
+     - 0
+     - 0 router
+     - not taken
+     - ``r25_release_1_4_rebuild.rst``
+   * - r25k seed 2 with the r25h tree, 4 threads
+     - global routes: repair diverged (-1.429 ns after three rounds)
+     - -1.429 (global routes)
+     - not taken
+     - +0.105 (ff)
+     - not taken
+     - not taken
+     - not taken
+     - ``r25_release_1_4_rebuild.rst``
+   * - r25l record run of 1.4 at ``1df1c29``, clean clone, 8 threads
+     - whole sign-off: ``SIGNOFF FAIL``, 30 passed, failed: lock (two unit benches); final DEF equal to r25h's
+     - +0.491
+     - 0
+     - +0.096 (shift, ff)
+     - 0
+     - 0 router, 0 deck
+     - 1,023,274
+     - ``r25_release_1_4_rebuild.rst``
+   * - r25m release run of 1.4 at ``68fc4da``, clean clone, 8 threads
+     - whole sign-off under ``--release``: ``SIGNOFF PASS kyle_rnc``, 32 checks; own checks passed; final DEF equal to r25h's
+     - +0.491
+     - 0
+     - +0.096 (shift, ff)
+     - 0
+     - 0 router, 0 deck
+     - 1,023,274
+     - ``r25_release_1_4_rebuild.rst``
