@@ -502,6 +502,15 @@ the fix.
      - 0 router, 0 deck
      - 1,023,274
      - ``r25_release_1_4_rebuild.rst``
+   * - r25n CI alone at ``9cb6758``, clean clone, 8 threads, empty HOME
+     - ``.ci/run``: 24 passed, 0 failed in 21 min 15 s (flow to GDS 11.5 min, layout sign-off subset 9.0 min)
+     - +0.491 (sign-off subset)
+     - 0
+     - +0.096 (shift, ff)
+     - 0
+     - 0 router
+     - not taken
+     - ``r25_release_1_4_rebuild.rst``
    * - r25m release run of 1.4 at ``68fc4da``, clean clone, 8 threads
      - whole sign-off under ``--release``: ``SIGNOFF PASS kyle_rnc``, 32 checks; own checks passed; final DEF equal to r25h's
      - +0.491

@@ -34,6 +34,8 @@ r25l   ``make signoff SIGNOFF_ARGS=--record`` from a       8        ``SIGNOFF FA
        clean clone of ``1df1c29``                                   failed; own checks passed
 r25m   ``make signoff SIGNOFF_ARGS=--release`` from a      8        ``SIGNOFF PASS kyle_rnc``, 32
        clean clone of ``68fc4da``                                   checks; own checks passed
+r25n   ``.ci/run`` on a clean clone of ``9cb6758``,       8        24 passed, 21 min 15 s
+       nothing else running
 =====  ==================================================  =======  =====================================
 
 Tree figures are ``make clock_report`` on the extracted final layout:
@@ -192,6 +194,13 @@ not applicable: rebuilt, levels`` after 59 min, the lock and the record
 (17 of 17 figures within their tolerance of r25l's) among the checks, and
 the own checks that follow in ``make signoff`` all passed, each with its
 bad case; the hand-off views were written and checked in them.
+
+CI alone (r25n): ``.ci/run`` on a clean clone of ``9cb6758`` with an empty
+``HOME`` and nothing else running: 24 passed, 0 failed in 1,275 s (flow to
+GDS 692 s, function sign-off with mutants 702 s beside it, layout sign-off
+subset 539 s after it), against the aim of about 30 minutes. r24h's 43 min
+24 s ran on the machine that this one replaced; the steps are the same but
+for the two unit steps of ``4bd63e5``.
 
 Not run: the flow's seeds at 8 threads (the seeds ran at 3 to 6 threads,
 which gives another routing of the same placement), and sign-off on any
