@@ -34,7 +34,7 @@ r25l   ``make signoff SIGNOFF_ARGS=--record`` from a       8        ``SIGNOFF FA
        clean clone of ``1df1c29``                                   failed; own checks passed
 r25m   ``make signoff SIGNOFF_ARGS=--release`` from a      8        ``SIGNOFF PASS kyle_rnc``, 32
        clean clone of ``68fc4da``                                   checks; own checks passed
-r25n   ``.ci/run`` on a clean clone of ``9cb6758``,       8        24 passed, 21 min 15 s
+r25n   ``.ci/run`` on a clean clone of ``9cb6758``,        8        24 passed, 21 min 15 s
        nothing else running
 =====  ==================================================  =======  =====================================
 
