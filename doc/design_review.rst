@@ -767,7 +767,7 @@ placement (r22a, r23, r24).
      - History is held for the window only while a phase 1 load step
        runs, besides the frame writes, passes and the history clear.
      - The workload run's background history reads against
-       ``window_longest``; ``make unit-rt_history``.
+       ``window_longest``; the top's unit bench; ``make unit-rt_history``.
    * - C-11
      - On the placement of the C-10 netlist four lane registers of the
        north channel joined two taps of the channel below; the builder's

@@ -50,41 +50,8 @@ realtime_unit() {
     python3 tb/unit/rt_top_vectors.py "$PWD/build/unit/top.vectors" || return
     diff -rq tests/cases/units/top build/unit/top.vectors || { echo "rt_top: vectors differ from the reference model"; return 1; }
     RT_TESTS=outfilt bash tb/unit/rt_run.sh || return
-    rt_top_listed || return
+    make unit-rt_top || return
     make unit-rt_history
-}
-
-# The top's unit bench still checks that a history read in phase 1 waits for
-# the end of phase 1, which the interface's longest wait rules out. That check
-# is an open item (tb/pending, rt_top_history_wait): the run passes when it is
-# the bench's only failure, and fails when it passes or anything else fails.
-rt_top_listed() {
-    local listed="FAIL: history read waits for the end of phase 1"
-    local log=build/kyle_rnc/unit_sim/rt_top.log
-    if make unit-rt_top; then
-        echo "rt_top: the listed check passed; take its row out of tb/pending"
-        return 1
-    fi
-    local failures
-    failures=$(grep '^FAIL' "$log")
-    if [ "$failures" != "$listed" ] || ! grep -Eq '^[0-9]+ passed, 1 failed$' "$log"; then
-        echo "rt_top: failures beyond the listed check:"
-        echo "$failures"
-        return 1
-    fi
-    echo "rt_top: only the listed check failed"
-}
-
-# The engine benches' harness leaves rnc_engine's history_loading output
-# unconnected, on which Verilator stops (tb/pending, engine_harness_port).
-# tb/unit/engine_run.sh runs them as it stands, with a verilator in front on
-# the path that turns that one warning off.
-engine_unit() {
-    local bin=$PWD/build/ci/bin
-    mkdir -p "$bin"
-    printf '#!/bin/sh\nexec %s -Wno-PINMISSING "$@"\n' "$(command -v verilator)" > "$bin/verilator"
-    chmod +x "$bin/verilator"
-    PATH="$bin:$PATH" bash tb/unit/engine_run.sh
 }
 
 # MODEL, UNIT TESTS AND FUNCTION SIGN-OFF
@@ -93,7 +60,7 @@ function_chain() {
     step model python3 model/test_model.py
     step unit_sram bash tb/unit/sram_run.sh
     step unit_apb make unit-apb_cdc
-    step unit_engine engine_unit
+    step unit_engine bash tb/unit/engine_run.sh
     step unit_realtime realtime_unit
     step four_state make xprop
     step four_state_bad_input make xprop_bad

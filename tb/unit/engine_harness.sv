@@ -77,6 +77,7 @@ rnc_engine u_engine (
   .drained      (drained),
   .abort        (abort),
   .phase        (phase),
+  .history_loading (),
   .deltas_ready (deltas_ready),
   .pool_csb0    (pool_csb0),
   .pool_web0    (pool_web0),

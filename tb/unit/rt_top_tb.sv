@@ -182,6 +182,26 @@ always @(posedge core_clk) begin
   end
 end
 
+// HISTORY PORT 0
+// A window access to a history bank never meets a frame write or an engine
+// read of that bank in one cycle: the port has one address.
+integer history_meetings = 0;
+integer history_window_accesses = 0;
+integer history_window_in_phase1 = 0;
+
+always @(posedge core_clk) begin
+  if (!u_dut.window_csb0[8] || !u_dut.window_csb0[9]) begin
+    history_window_accesses <= history_window_accesses + 1;
+    if (u_dut.phase == 2'd1)
+      history_window_in_phase1 <= history_window_in_phase1 + 1;
+    if ((!u_dut.window_csb0[8] && (!u_dut.engine_his_csb0[0] || !u_dut.front_his_csb0[0])) ||
+        (!u_dut.window_csb0[9] && (!u_dut.engine_his_csb0[1] || !u_dut.front_his_csb0[1]))) begin
+      $display("history port 0: window access meets another user at core cycle %0d", core_cycle);
+      history_meetings <= history_meetings + 1;
+    end
+  end
+end
+
 task automatic core_wait(input integer cycles);
   repeat (cycles) @(posedge core_clk);
 endtask
@@ -211,6 +231,7 @@ integer i;
 integer n;
 integer spacing;
 integer takeovers = 0;
+reg     loading_at_read;
 
 initial begin
   for (i = 0; i < 10; i = i + 1)
@@ -329,7 +350,7 @@ initial begin
   // CONTROL
   // Frames keep coming while the hops ending at frames 383, 447 and 511 meet
   // an ADAPT_EN clear in phase 1, a path write in phase 2 followed by a clear
-  // command in phase 3, and a history read in phase 1.
+  // command in phase 3, and a history read in phase 1's first load step.
   fork
     begin
       for (n = NUM_FRAMES + 1; n < 522; n = n + 1) begin
@@ -360,10 +381,15 @@ initial begin
       apb_read(REG_WIN_DATA);
       check(read_value == 32'h1234_5678, "path word written during phase 2");
 
+      // History is owned by phase 1's load steps only: a read that arrives in
+      // the first one completes after it, long before the transforms end.
       wait (u_dut.phase == 2'd1);
       apb_write(REG_WIN_ADDR, 9 * 512 + 3);
+      loading_at_read = u_dut.u_engine.history_loading;
       apb_read(REG_WIN_DATA);
-      check(u_dut.phase != 2'd1 && !read_error, "history read waits for the end of phase 1");
+      check(loading_at_read && !u_dut.u_engine.history_loading && u_dut.phase == 2'd1 && !read_error,
+            "history read in a load step waits for its end, not for the end of phase 1");
+      check(read_value == u_dut.u_his1.u_macro.mem[3], "history read in phase 1 returns the word");
     end
   join
   read_value = 32'h4;
@@ -376,6 +402,8 @@ initial begin
 
   $display("frames accepted %0d, longest smp_valid to spk_valid %0d cycles", accepted, latency_max);
   check(latency_max <= 548, "speaker latency within 548 cycles");
+  $display("window accesses to history: %0d, %0d of them in phase 1", history_window_accesses, history_window_in_phase1);
+  check(history_window_in_phase1 > 0 && history_meetings == 0, "history port 0: no window access meets a frame write or an engine read");
   $display("%0d passed, %0d failed", passed, failed);
   if (failed != 0)
     $error("rt_top failed");
