@@ -520,3 +520,21 @@ the fix.
      - 0 router, 0 deck
      - 1,023,274
      - ``r25_release_1_4_rebuild.rst``
+   * - r26a-c mended unit benches at ``9c64315``: top and engine unit runs, the top bench on two broken copies, ``signoff run --only lock``
+     - unit simulation; ``lock`` 3 of 3 passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``r26_unit_benches.rst``
+   * - r26d CI alone at ``9c64315``, clean clone, 8 threads, empty HOME
+     - ``.ci/run``: 24 passed, 0 failed in 22 min 29 s (flow to GDS 11.6 min, layout sign-off subset 10.1 min); final DEF equal to r25h's
+     - +0.491 (sign-off subset)
+     - 0
+     - +0.096 (shift, ff)
+     - 0
+     - 0 router
+     - not taken
+     - ``r26_unit_benches.rst``
