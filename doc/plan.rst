@@ -806,13 +806,27 @@ changes the tree in five ways:
   its root, its last pad and its first buffers. In run r21c, balanced on
   the placement estimate alone, the branch means on the final global
   routes spread over 0.26 ns.
+- Balance on extracted wires. The detailed routes still add up to 0.2 ns
+  more to some branches than to others, most beside the middle gap and
+  the clock pin, where the trunk and most wiring run (run r25h: branch
+  means from 3.78 to 4.14 ns at ss, 0.368 ns of skew). After the first
+  detailed route the layout is extracted, each branch's mean is taken at
+  ss, and every branch more than ``cts_branch_tolerance`` from the
+  sink-weighted mean is trimmed by the sizes of its root, each of its pads
+  and its first buffers, chosen on the extracted wires with the slew at
+  the sinks held to ``cts_max_sink_slew``. The resized cells are
+  legalized with every other cell held, their nets are routed again, and
+  the layout is extracted once more. Routing those nets again moved a few
+  branches by up to 0.1 ns, so the later rounds trim only the branches
+  with a sink outside ``clock_balance_window`` (0.26 ns) around the mean.
 
 What holds the skew is then the plan's own structure: the builder's
 subtrees, each sized one level at a time so that its internal balance
-stays; the taps' loads, with the ungated root sized to its tap; and the
-delay cells and trims, chosen on global routes of the placement at hand.
-None of these is a number taken from one placement, so another placement
-seed is balanced by the same steps (runs r22b and r22c).
+stays; the taps' loads, with the ungated root sized to its tap; the
+delay cells and trims, chosen on global routes of the placement at hand;
+and the trims on the extracted wires of its routed layout. None of these
+is a number taken from one placement, so another placement seed is
+balanced by the same steps (runs r22b, r22c and r27).
 
 ``apb_pclk``
 ~~~~~~~~~~~~
@@ -825,6 +839,13 @@ along the channel nearest the registers (155, 1793), and the tap buffer
 builder builds below it. Expected: 0.05 + 0.41 + 0.44 + 0.30 + about 0.9
 below the tap, about 2.1 ns at ss. The shift-mode balance then adds delay
 cells at its root until its mean arrival at ff meets that of ``core_clk``.
+The chip balanced its APB bridge to the insertion of 1.3 (4.082 ns at ss,
+1.503 ns at ff), and its balance allows 0.10 ns at ss and 0.05 ns at ff.
+After the first detailed route the delay cells are sized on the extracted
+wires so that the mean comes within half of those bands at both corners,
+as early as that allows: shift mode times both trees as one clock, and
+the later ``apb_pclk`` comes after ``core_clk``, the less hold is left at
+the APB reset input.
 
 Rules kept
 ~~~~~~~~~~

@@ -555,22 +555,6 @@ proc root_cell {net} {
         if {[$term isOutputSignal]} {return [$term getInst]}
     }
 }
-proc clock_output {inst} {
-    foreach term [$inst getITerms] {
-        if {[$term isOutputSignal]} {return [$term getNet]}
-    }
-}
-proc worst_load_slew {insts} {
-    set worst 0.0
-    foreach inst $insts {
-        foreach term [[clock_output $inst] getITerms] {
-            if {[$term isOutputSignal]} continue
-            set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-    }
-    return $worst
-}
 estimate_parasitics -placement
 set size_groups [dict create]
 foreach name $root_nets {
@@ -646,9 +630,6 @@ estimate_parasitics -placement
 # BRANCH BALANCE
 # Each root net's sinks, through the tree's buffers, and their mean arrival
 # at ss. Branches earlier than the latest get delay cells at their root.
-proc tree_buffer {inst} {
-    regexp {__(clkbuf|buf|clkdlybuf4s\d+)_\d+$} [[$inst getMaster] getName]
-}
 proc branch_buffers {net} {
     set buffers {}
     set nets [list $net]
@@ -666,52 +647,11 @@ proc branch_buffers {net} {
     }
     return $buffers
 }
-proc branch_sinks {net} {
-    set sinks {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set net [lindex $nets end]
-        set nets [lrange $nets 0 end-1]
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} continue
-            set inst [$term getInst]
-            if {[tree_buffer $inst]} {
-                set next [[$inst findITerm X] getNet]
-                if {$next ne "NULL"} {lappend nets $next}
-            } else {
-                lappend sinks $term
-            }
-        }
-    }
-    return $sinks
-}
-proc pin_latency {term corner} {
-    set pin "[[$term getInst] getName]/[[$term getMTerm] getName]"
-    with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
-    foreach line [split $text "\n"] {
-        if {[regexp {^\((\S+) \^\) r ([-0-9.e]+):([-0-9.e]+)} $line -> clock early late]} {
-            return [expr {($early + $late) / 2.0}]
-        }
-    }
-    error "no arrival at $pin"
-}
-proc branch_mean {sinks corner} {
-    set total 0.0
-    foreach term $sinks {
-        set total [expr {$total + [pin_latency $term $corner]}]
-    }
-    expr {$total / [llength $sinks]}
-}
 proc root_driver {net} {
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {return [$term getInst]}
     }
     error "no driver on [$net getName]"
-}
-proc driven_net {inst} {
-    foreach term [$inst getITerms] {
-        if {[$term isOutputSignal]} {return [$term getNet]}
-    }
 }
 # Each pad goes in after the branch's root driver, at the tap, and is then
 # tried as each of the pad cells: the longest that does not take the branch
@@ -723,14 +663,6 @@ proc pad_probe {driver} {
             return $term
         }
     }
-}
-proc pin_slew {term corner} {
-    set pin "[[$term getInst] getName]/[[$term getMTerm] getName]"
-    with_output_to_variable text [list report_slews -scenes $corner -digits 6 [get_pins $pin]]
-    if {[regexp {\^ ([-0-9.e]+):([-0-9.e]+)} $text -> low high]} {
-        return $high
-    }
-    return 0.0
 }
 proc balance_branches {roots tolerance} {
     global cts_pad_cells cts_pad_most plan_cells block

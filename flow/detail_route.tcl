@@ -78,6 +78,8 @@ proc extract_routed {name} {
     read_spef -corner ff $build_dir/${name}_ff.spef
     file delete $build_dir/$name.def
 }
+source flow/clock_balance.tcl
+
 set rounds [open_round_report routed_repair.rpt]
 for {set round 1} {1} {incr round} {
     extract_routed routed_round$round

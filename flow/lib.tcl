@@ -300,3 +300,79 @@ proc sram_limited_pin {term} {
     regexp {^([a-z0-9]+)} [[$term getMTerm] getName] -> bus
     expr {[$term isInputSignal] && $bus in $sram_limited_pins}
 }
+
+# CLOCK TREE BRANCHES
+# A branch is what hangs from one root of the tree builder: through the
+# tree's buffers and delay cells down to the registers and SRAM clock pins.
+proc tree_buffer {inst} {
+    regexp {__(clkbuf|buf|clkdlybuf4s\d+)_\d+$} [[$inst getMaster] getName]
+}
+proc driven_net {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {return [$term getNet]}
+    }
+}
+proc clock_output {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {return [$term getNet]}
+    }
+}
+proc branch_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set inst [$term getInst]
+            if {[tree_buffer $inst]} {
+                set next [[$inst findITerm X] getNet]
+                if {$next ne "NULL"} {lappend nets $next}
+            } else {
+                lappend sinks $term
+            }
+        }
+    }
+    return $sinks
+}
+
+# Latency of the rising edge at a pin, midway between early and late.
+proc pin_latency {term corner} {
+    set pin "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
+    foreach line [split $text "\n"] {
+        if {[regexp {^\((\S+) \^\) r ([-0-9.e]+):([-0-9.e]+)} $line -> clock early late]} {
+            return [expr {($early + $late) / 2.0}]
+        }
+    }
+    error "no arrival at $pin"
+}
+proc branch_mean {sinks corner} {
+    set total 0.0
+    foreach term $sinks {
+        set total [expr {$total + [pin_latency $term $corner]}]
+    }
+    expr {$total / [llength $sinks]}
+}
+proc pin_slew {term corner} {
+    set pin "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    with_output_to_variable text [list report_slews -scenes $corner -digits 6 [get_pins $pin]]
+    if {[regexp {\^ ([-0-9.e]+):([-0-9.e]+)} $text -> low high]} {
+        return $high
+    }
+    return 0.0
+}
+
+# Worst slew at the pins that the given cells drive.
+proc worst_load_slew {insts} {
+    set worst 0.0
+    foreach inst $insts {
+        foreach term [[clock_output $inst] getITerms] {
+            if {[$term isOutputSignal]} continue
+            set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}

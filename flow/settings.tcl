@@ -246,6 +246,25 @@ set cts_first_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130
 set cts_pad_most 8                            ;# delay cells at one root at most
 set cts_strong_most 12                        ;# latest branches given back full-size builder cells, at most
 set cts_route_lead 0.02                        ;# ns below the weighted mean that the trim on global routes aims at
+# Balance on extracted wires after the first detailed route
+# (flow/clock_balance.tcl). The chip balanced its APB bridge to 1.3's
+# apb_pclk insertion, within the bands below; the tree aims at half of them.
+set clock_balance_rounds 3
+set clock_balance_window 0.26                  ;# ns at ss; the target for all sinks is 0.35 ns of skew
+set clock_balance_slew 0.35                    ;# ns at ss, at the pins that a trimmed cell drives
+# Finer steps than the tree stage's: between the delay cells of
+# cts_pad_cells a branch moved by 0.15 to 0.3 ns, and two branches stayed
+# 0.1 ns late.
+set clock_balance_pad_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s15_1
+    sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s50_1}
+set clock_balance_root_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+set apb_reference_mean {ss 4.082 ff 1.503}
+set apb_reference_band {ss 0.10 ff 0.05}
+set apb_delay_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1}
 set balance_clocks {core_clk apb_pclk}        ;# reference tree, tree delayed at its root
 set balance_cell sky130_fd_sc_hd__clkbuf_2
 set balance_corner ff
@@ -280,7 +299,11 @@ set routed_cap_margin 10
 # Repair to the 0.45 ns kept on global routes made each routed round worse
 # on the release placement (+0.684, -0.040, -0.257, -1.608 ns, run r22).
 set routed_timing_margin 0.02
-set routed_setup_margin 0.02
+# Release 1.4 holds setup at ss at +0.416 ns or better, 1.3's figure. The
+# balance on extracted wires moves launch and capture, and left a clock
+# gate's enable at +0.425 ns (run r27), so routed paths are repaired up to
+# this margin.
+set routed_setup_margin 0.45
 set routed_repair_rounds 3                    ;# rounds at most
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30                         ;# percent kept below the antenna ratios
