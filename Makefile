@@ -34,7 +34,7 @@ export SHIFT_TIMER = $(PNR)
 include tools/checks.mk
 include tools/equiv.mk
 
-.PHONY: all frame_1_3 release_1_4 kit_views views synth floorplan scan spares global_place stitch place cts shift_hold global_route detail_route finish route rules rules_bad pin_order check_pin_order check_pin_order_bad check_abstract check_abstract_bad reserved_tracks closure_report closure_report_bad worst_paths worst_paths_bad clock_power clock_power_bad compare_timing compare_timing_bad check_views check_views_bad check_timing_models check_timing_models_bad clock_report picture clock_picture scan_check scan_check_bad check_floorplan check_floorplan_bad check_spares check_spares_bad early signoff clean_flow
+.PHONY: all frame_1_3 release_1_4 kit_views views synth floorplan scan spares global_place stitch place cts shift_hold global_route detail_route finish route rules rules_bad pin_order check_pin_order check_pin_order_bad check_abstract check_abstract_bad reserved_tracks closure_report closure_report_bad worst_paths worst_paths_bad clock_power clock_power_bad compare_timing compare_timing_bad check_views check_views_bad check_timing_models check_timing_models_bad clock_report check_clock check_clock_bad picture clock_picture scan_check scan_check_bad check_floorplan check_floorplan_bad check_spares check_spares_bad early signoff clean_flow
 all: route
 
 # CONTENT STAMPS
@@ -216,6 +216,25 @@ planted_only = grep '^FAIL' $(1); \
 # registers and port registers against the mean arrival, on extracted wires.
 clock_report: $(BUILD)/final.def
 	STAGE=final $(PNR) -log $(LOGS)/clock_report.log scripts/clock_report.tcl
+
+# CLOCK CHECK
+# The tree's targets on the clock report: the core_clk mean and skew at ss,
+# and the means of both clocks against 1.3's, to which the chip balanced the
+# audio hub and the APB bridge. The bad case moves the skew and the apb_pclk
+# mean at ss outside them, and must fail on those alone.
+CLOCK_REPORT = $(BUILD)/reports/final_clocks.rpt
+$(CLOCK_REPORT): $(BUILD)/final.def
+	STAGE=final $(PNR) -log $(LOGS)/clock_report.log scripts/clock_report.tcl
+
+check_clock: $(CLOCK_REPORT)
+	python3 scripts/check_clock.py $(CLOCK_REPORT) 2>&1 | tee $(LOGS)/check_clock.log
+
+check_clock_bad: $(CLOCK_REPORT)
+	python3 scripts/plant_clock_faults.py $(CLOCK_REPORT) $(BUILD)/clock_bad
+	@if python3 scripts/check_clock.py $(BUILD)/clock_bad/clocks.rpt > $(LOGS)/check_clock_bad.log 2>&1; then \
+	    echo "check_clock passed $(BUILD)/clock_bad, which must fail"; exit 1; fi
+	@$(call planted_only,$(LOGS)/check_clock_bad.log,$(BUILD)/clock_bad/faults.txt)
+	@echo "check_clock failed the planted report as expected"
 
 # CLOSURE REPORT
 # Worst setup paths at ss and hold paths at ff by group, with each path's
@@ -479,7 +498,7 @@ early: $(PLACED_DEF)
 # A clean build to GDS, every sign-off check, then the project's own checks.
 # The own checks run even when sign-off fails, and either failure fails.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-OWN_CHECKS = check_floorplan check_floorplan_bad check_spares check_spares_bad rules rules_bad check_pin_order check_pin_order_bad scan_check scan_check_bad xprop xprop_bad clock_report closure_report closure_report_bad compare_timing compare_timing_bad \
+OWN_CHECKS = check_floorplan check_floorplan_bad check_spares check_spares_bad rules rules_bad check_pin_order check_pin_order_bad scan_check scan_check_bad xprop xprop_bad clock_report check_clock check_clock_bad closure_report closure_report_bad compare_timing compare_timing_bad \
     check_abstract check_abstract_bad check_views check_views_bad check_timing_models check_timing_models_bad equiv equiv_bad
 signoff:
 	$(MAKE) clean_flow
@@ -493,7 +512,7 @@ clean_flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/*.gds $(BUILD)/*.spef $(BUILD)/*.png \
 	    $(BUILD)/rules_bad.txt $(BUILD)/spares_bad.txt $(STAMPS) $(BUILD)/kit $(VIEW_DIR) $(BUILD)/scan_check $(BUILD)/scan_check_bad \
 	    $(BUILD)/synth_stages $(BUILD)/equiv $(BUILD)/$(DESIGN)_bloated.lef $(CLOSURE_BAD) \
-	    $(BUILD)/views_bad $(BUILD)/models_bad $(BUILD)/signoff_shifted.json $(BUILD)/check_views $(BUILD)/check_views_bad $(BUILD)/timing_models $(BUILD)/timing_models_bad $(BUILD)/func_undriven_*.sdc \
+	    $(BUILD)/views_bad $(BUILD)/models_bad $(BUILD)/clock_bad $(BUILD)/signoff_shifted.json $(BUILD)/check_views $(BUILD)/check_views_bad $(BUILD)/timing_models $(BUILD)/timing_models_bad $(BUILD)/func_undriven_*.sdc \
 	    $(BUILD)/reports
 
 # LANDING CHECKS

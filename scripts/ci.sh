@@ -102,6 +102,12 @@ scan_chain() {
     step scan_chains_bad_input make THREADS="$THREADS" scan_check_bad
 }
 
+# CLOCK TARGETS
+clock_chain() {
+    step clock_check make THREADS="$THREADS" check_clock
+    step clock_check_bad_input make THREADS="$THREADS" check_clock_bad
+}
+
 # EQUIVALENCE
 # The final netlist of this flow against the RTL, and a copy with one gate
 # changed, which must end in a difference.
@@ -120,6 +126,7 @@ flow_chain() {
         layout_chain &
         rules_chain &
         scan_chain &
+        clock_chain &
         equivalence_chain &
     fi
     wait
@@ -132,7 +139,7 @@ wait
 # SUMMARY
 steps="model unit_sram unit_apb unit_engine unit_realtime four_state four_state_bad_input signoff_function
     flow_to_placement early floorplan_check floorplan_check_bad_input flow_to_gds signoff_layout
-    layout_rules layout_rules_bad_input pin_order pin_order_bad_input spare_cells spare_cells_bad_input scan_chains scan_chains_bad_input equivalence equivalence_bad_input"
+    layout_rules layout_rules_bad_input pin_order pin_order_bad_input spare_cells spare_cells_bad_input scan_chains scan_chains_bad_input clock_check clock_check_bad_input equivalence equivalence_bad_input"
 passed=0
 failed=0
 failures=()
