@@ -630,8 +630,8 @@ placement (r22a, r23, r24).
        0.05 ns at ff, or the integration notes give the new figure per
        corner and the balance the chip must change, and the README lists
        it.
-     - ``make clock_report`` per corner against 1.3 in the integration
-       notes.
+     - ``make check_clock`` per corner against 1.3, and the figures in
+       the integration notes.
    * - P-3
      - Synthesis infers no clock gate, so a register given an enable
        stays on its running leaf and the clock power does not move. A new
@@ -777,5 +777,18 @@ placement (r22a, r23, r24).
      - Small groups join a group of their own channel first; wide or full
        groups are cut into taps of equal counts; the trims keep the slew
        at the pins they drive.
-     - r25h and r25i: means 3.949 and 3.961 ns. The skew stays open
-       (0.368 ns).
+     - r25h and r25i: means 3.949 and 3.961 ns; the skew is C-12.
+   * - C-12
+     - On the routed C-10 layout the tree balanced on global routes had
+       0.368 ns of skew at ss (seed 3: 0.391 ns): the lane gate copies
+       beside the middle gap and the ungated root beside the clock pin
+       came up to 0.19 ns after the mean once extracted. The ``apb_pclk``
+       tree, matched to ``core_clk`` at ff, came 0.164 ns under 1.3's mean
+       at ss, outside the chip's balance of the APB bridge.
+     - Serious
+     - After the first detailed route the branches are trimmed on the
+       extracted wires, and the ``apb_pclk`` delay cells are sized to
+       within half of the chip's bands around 1.3's means.
+     - ``make check_clock`` (skew, mean and both clocks against 1.3's),
+       failing on the r25 layout and passing on r27's release layout and
+       seed 3.

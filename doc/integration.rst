@@ -31,24 +31,23 @@ chip:
 - Masks. Every layer is new.
 - Clocks. Clock gates now stop the SRAM banks, the front end's sample and
   frame registers and the bin stage's spectrum registers when they hold,
-  and the tree is sized to its loads. The mean ``core_clk`` insertion
-  stays near 1.3's (see Clocks): 3.949 ns at ss (1.3: 3.998) and 1.438 ns
-  at ff (1.455), so the chip's balance of the audio hub does not change.
-  ``apb_pclk`` follows ``core_clk`` at ff: 3.918 ns at ss (4.082) and
-  1.443 ns at ff (1.503), so the balance of the APB bridge moves by those
-  differences.
-- Power. 165.8 mW at the workload (1.3: 247.4 mW), the clock tree
-  22.04 mW (1.3: 30.0 mW). A gated SRAM sees no clock edge while it is not
+  and the tree is sized to its loads. The mean insertion of each clock
+  stays within 0.10 ns of 1.3's at ss and 0.05 ns at ff (see Clocks):
+  ``core_clk`` 3.964 ns at ss (1.3: 3.998) and 1.444 ns at ff (1.455),
+  ``apb_pclk`` 4.116 ns at ss (4.082) and 1.499 ns at ff (1.503), so the
+  chip's balance of the audio hub and the APB bridge does not change.
+- Power. 165.7 mW at the workload (1.3: 247.4 mW), the clock tree
+  21.99 mW (1.3: 30.0 mW). A gated SRAM sees no clock edge while it is not
   accessed, and its Liberty charges its internal power per edge, so the
   SRAM share fell to 109.4 mW (estimate).
 - Spare cells. A new plan (see Spare cells); no spare is used.
 - Scan. 12 chains as before; the order follows the new placement.
 
-Release 1.4 passed its release run (r25m, ``SIGNOFF PASS``, see the
+Release 1.4 passed its record run (r27e, ``SIGNOFF PASS``, see the
 README), and its hand-off views were written and checked in that run.
 Its layout is built at 8 threads (``RELEASE_THREADS`` in the Makefile),
 and ``make release_1_4`` checks the final DEF against
-``eco/release_1_4.sha256`` (``5458acb7...``), the start of the next ECO.
+``eco/release_1_4.sha256`` (``29a31512...``), the start of the next ECO.
 
 Release 1.3
 -----------
@@ -99,7 +98,7 @@ layers. What changes for the chip:
   placement, and the spare flops are on no chain.
 
 Releases 1.0 to 1.3 shipped their own views. Figures below are those of
-the 1.4 record run (r25l) where a line says 1.4, and of release 1.3
+the 1.4 record run (r27e) where a line says 1.4, and of release 1.3
 (equal to 1.2's) elsewhere; the spare cells are those of the 1.4 plan.
 
 Clocks
@@ -116,22 +115,21 @@ pins, in ns, from ``make clock_report`` on the extracted final layout of
 ==========  ======  =======  =======  =======  ======  ========  ========
 Clock       Corner  Minimum  Mean     Maximum  Skew    1.3 mean  1.3 skew
 ==========  ======  =======  =======  =======  ======  ========  ========
-core_clk    ss      3.779    3.949    4.147    0.368   3.998     0.324
-core_clk    tt      2.089    2.197    2.333    0.244   2.225     0.196
-core_clk    ff      1.367    1.438    1.523    0.156   1.455     0.134
-apb_pclk    ss      3.845    3.918    3.924    0.079   4.082     0.075
-apb_pclk    tt      2.112    2.163    2.167    0.056   2.259     0.037
-apb_pclk    ff      1.405    1.443    1.447    0.042   1.503     0.026
+core_clk    ss      3.835    3.964    4.084    0.249   3.998     0.324
+core_clk    tt      2.132    2.206    2.311    0.178   2.225     0.196
+core_clk    ff      1.385    1.444    1.517    0.131   1.455     0.134
+apb_pclk    ss      4.042    4.116    4.122    0.079   4.082     0.075
+apb_pclk    tt      2.209    2.259    2.264    0.055   2.259     0.037
+apb_pclk    ff      1.461    1.499    1.503    0.042   1.503     0.026
 ==========  ======  =======  =======  =======  ======  ========  ========
 
-The ``core_clk`` means of 1.4 lie within 0.05 ns of 1.3's at ss and
-0.02 ns at ff, so the chip keeps the balance of the audio hub. The
-``apb_pclk`` tree is delayed at its root until it matches ``core_clk`` at
-ff, as shift mode needs, and so follows it: its means are 0.164 ns under
-1.3's at ss and 0.060 ns at ff, and the chip's balance of the APB bridge
-must move by that much. The tree's figures follow the placement (see the
-README); a rebuild on another placement seed would have to be measured
-again.
+Each mean of 1.4 lies within 0.10 ns of 1.3's at ss and 0.05 ns at ff,
+so the chip keeps the balance that it made for 1.3 (``make check_clock``
+fails otherwise). The tree is balanced on the extracted wires of each
+routed layout. The same flow on another placement seed gave a
+``core_clk`` mean 0.004 ns from this one with 0.220 ns of skew, and
+``apb_pclk`` means of 4.041 and 1.485 ns, also within the bands (run
+r27); a rebuild on another seed would still have to be measured again.
 
 Release 1.1 had a mean ``core_clk`` insertion of 5.655 ns at ss and
 2.068 ns at ff. The ratio of the corners changed little (2.73 to 2.75),
@@ -151,11 +149,13 @@ the sign-off window. On-chip variation of 5% applies to every part of the
 tree that the hub and the block do not share.
 
 In shift mode both clocks come from the tester at 25 MHz and are timed as
-one. The flow delays the root of ``apb_pclk`` with ``clkbuf_2`` cells until
-its mean arrival matches that of ``core_clk`` at ff within 0.03 ns, which is
-why the two trees have nearly the same insertion. The chip must deliver
-both shift clocks from one source with matched insertion up to the block's
-pins.
+one. The flow delays the root of ``apb_pclk`` with delay cells until its
+mean arrival matches that of ``core_clk`` at ff, and after routing sizes
+them so that its means lie within half of the bands above around 1.3's, as
+early as that allows: ``apb_pclk`` arrives 0.055 ns after ``core_clk`` at
+ff (1.3: 0.048 ns), and the block's shift-mode hold allows for that. The
+chip must deliver both shift clocks from one source with matched insertion
+up to the block's pins.
 
 Resets
 ------
@@ -187,10 +187,10 @@ are the met5 straps over the whole block. The SRAMs' ``vccd1`` and
 ``vssd1`` join them inside the block. The chip connects its met5 (or a
 higher layer) to every strap.
 
-Power from the workload run at tt is 165.8 mW in 1.4 (1.3: 247.4 mW), so
+Power from the workload run at tt is 165.7 mW in 1.4 (1.3: 247.4 mW), so
 each rail carries about 92 mA on average. Of this, 109.4 mW is the SRAMs'
 (1.3: 178.1 mW), taken from their typical Liberty and an estimate, and
-22.04 mW the clock tree. Activity comes from a run without cell delays, so
+21.99 mW the clock tree. Activity comes from a run without cell delays, so
 glitch power is left out.
 
 Static IR drop in 1.4 is 0.066% (1.19 mV) on ``VPWR`` and 0.067% (1.21 mV)

@@ -1,1 +1,1 @@
-5458acb7c0d3dd6db25340d8941b3a6c6e6dc1acc7f426b1474562bc4571b3d9  final.def
+29a31512a082275bc779c82a6e6f68f4d5876e33d9d26cb859d7df34efa02775  final.def

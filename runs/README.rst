@@ -538,3 +538,48 @@ the fix.
      - 0 router
      - not taken
      - ``r26_unit_benches.rst``
+   * - r27a trims on extracted wires, in memory on the r25 release layout, three versions
+     - extracted r25 layout: skew predicted 0.363, 0.304 and 0.246 ns at ss
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not taken
+     - ``r27_clock_balance.rst``
+   * - r27b balance on extracted wires, every branch trimmed each round, release placement, 8 threads
+     - first try 420 violations after the re-route; then GDS, skew 0.309 ns at ss, ``apb_pclk`` 4.116 / 1.499 ns
+     - +0.431 (flow)
+     - 0
+     - +0.035 (shift, ff)
+     - 0
+     - 0 router
+     - not taken
+     - ``r27_clock_balance.rst``
+   * - r27c later rounds only outside a 0.26 ns window, release placement and seed 3, 8 and 6 threads
+     - GDS; skew 0.249 and 0.220 ns at ss
+     - +0.425 and +0.468 (flow)
+     - 0
+     - +0.039 and +0.085 (shift, ff)
+     - 0
+     - 0 router
+     - not taken
+     - ``r27_clock_balance.rst``
+   * - r27d ``make route`` of the final flow, release placement and seed 3, 8 and 6 threads
+     - GDS; skew 0.249 and 0.220 ns, means 3.964 and 3.968 ns at ss; ``make check_clock`` passes on both and fails on r25's layout
+     - +0.472 and +0.468 (flow)
+     - 0
+     - +0.039 and +0.085 (shift, ff)
+     - 0
+     - 0 router
+     - not taken
+     - ``r27_clock_balance.rst``
+   * - r27e record run of 1.4 at ``483425e``, clean clone, 8 threads
+     - whole sign-off: ``SIGNOFF PASS kyle_rnc``, 31 checks; own checks passed; final DEF equal to r27d's
+     - +0.471
+     - 0
+     - +0.039 (shift, ff)
+     - 0
+     - 0 router, 0 deck
+     - 1,023,000
+     - ``r27_clock_balance.rst``

@@ -1,19 +1,19 @@
 name,figure,value
 kyle_rnc,bench_hop_cycles,19990
 kyle_rnc,bench_speaker_latency,542
-kyle_rnc,cell_area_um2,1.02327e+06
+kyle_rnc,cell_area_um2,1.023e+06
 kyle_rnc,core_area_um2,9.0522e+06
 kyle_rnc,die_area_um2,9.31063e+06
 kyle_rnc,excepted_endpoints,430
 kyle_rnc,exceptions,10
-kyle_rnc,hold_slack_ns,0.095976
+kyle_rnc,hold_slack_ns,0.038612
 kyle_rnc,max_delays_ns,9.433
 kyle_rnc,period_ns,9.433
-kyle_rnc,power_mw,165.767
-kyle_rnc,setup_slack_ns,0.490798
+kyle_rnc,power_mw,165.724
+kyle_rnc,setup_slack_ns,0.471188
 kyle_rnc,synth_cells,67311
 kyle_rnc,timed_endpoints,71933
-kyle_rnc,wire_length_um,7.23502e+06
+kyle_rnc,wire_length_um,7.23601e+06
 kyle_rnc_1_1,bench_hop_cycles,19990
 kyle_rnc_1_1,bench_speaker_latency,542
 kyle_rnc_1_1,cell_area_um2,1.00278e+06
