@@ -2,13 +2,12 @@
 # The tree is balanced on global routes, and the detailed routes add up to
 # 0.2 ns more to some branches than to others (lane gate copies beside the
 # middle gap and the ungated root beside the clock pin, run r25h). Each round
-# extracts the routed layout, takes the mean arrival of every core_clk branch
-# at ss, and trims each branch further than cts_branch_tolerance from the
-# sink-weighted mean of all branches, by the sizes of its root, its pads and
-# its first buffers. The delay cells at the apb_pclk pin are sized so that its
-# mean arrival comes within half of apb_reference_band of apb_reference_mean
-# at ss and ff. A resized cell keeps its wires unless
-# legalization moves it, and what changed is routed again.
+# extracts the routed layout, takes the arrivals of every core_clk branch at
+# ss, and trims the branches off the sink-weighted mean of all branches by
+# the sizes of their root, pads and first buffers. The delay cells at the
+# apb_pclk pin are sized so that its mean arrival comes within half of
+# apb_reference_band of apb_reference_mean at ss and ff. The resized cells
+# are legalized alone and their nets routed again.
 # Sourced by flow/detail_route.tcl after the first detailed route.
 
 # Roots of the branches: the loads of the tap nets.
@@ -216,7 +215,7 @@ proc apb_means {} {
 # band: under 1 is inside. Inside, the earlier tree scores lower: shift mode
 # times both trees as one clock, and the later apb_pclk comes after
 # core_clk, the less hold is left on the APB reset input (+0.039 ns at ff
-# with apb_pclk 0.054 ns after core_clk, run r27). Every pair of delay
+# with apb_pclk 0.055 ns after core_clk, run r27). Every pair of delay
 # cells is tried, to find the earliest.
 proc apb_score {} {
     global apb_reference_mean apb_reference_band
