@@ -43,8 +43,9 @@ chip:
 - Spare cells. A new plan (see Spare cells); no spare is used.
 - Scan. 12 chains as before; the order follows the new placement.
 
-Release 1.4 passed its record run (r27e, ``SIGNOFF PASS``, see the
-README), and its hand-off views were written and checked in that run.
+Release 1.4 passed its record run (r27e) and its release run (r27f,
+``SIGNOFF PASS``, see the README), and its hand-off views were written and
+checked in both.
 Its layout is built at 8 threads (``RELEASE_THREADS`` in the Makefile),
 and ``make release_1_4`` checks the final DEF against
 ``eco/release_1_4.sha256`` (``29a31512...``), the start of the next ECO.

@@ -583,3 +583,21 @@ the fix.
      - 0 router, 0 deck
      - 1,023,000
      - ``r27_clock_balance.rst``
+   * - r27f release run of 1.4 at ``f0e53fd``, clean clone, 8 threads
+     - whole sign-off under ``--release``: ``SIGNOFF PASS kyle_rnc``, 32 checks; own checks passed; final DEF equal to r27e's
+     - +0.471
+     - 0
+     - +0.039 (shift, ff)
+     - 0
+     - 0 router, 0 deck
+     - 1,023,000
+     - ``r27_clock_balance.rst``
+   * - r27g CI alone at ``dbca5fc``, clean clone, 8 threads, empty HOME
+     - ``.ci/run``: 26 passed, 0 failed in 34 min 9 s (flow to GDS 20.7 min, layout sign-off subset 13.5 min); final DEF equal to r27e's
+     - +0.471 (sign-off subset)
+     - 0
+     - +0.039 (shift, ff)
+     - 0
+     - 0 router
+     - not taken
+     - ``r27_clock_balance.rst``

@@ -80,6 +80,9 @@ r27d   ``make route`` at the final flow, release           8, 6     seed 1: 0.24
 r27e   ``make signoff SIGNOFF_ARGS=--record`` from a       8        ``SIGNOFF PASS kyle_rnc``, 31
        clean clone of ``483425e``                                   checks; own checks passed; final DEF
                                                                     equal to r27d's
+r27f   ``make signoff SIGNOFF_ARGS=--release`` from a      8        ``SIGNOFF PASS kyle_rnc``, 32
+       clean clone of ``f0e53fd``                                   checks; own checks passed; final DEF
+                                                                    equal to r27e's
 =====  ==================================================  =======  =====================================
 
 The clock check
@@ -190,6 +193,46 @@ bad case. ``make worst_paths`` on the same layout: path 1 +0.472 ns,
 plain launch 3.982 and capture 3.977 ns, common pin ``ctsplan_T0``,
 0.336 ns of derate below it, 0.062 ns of pessimism credit.
 
+
+The release run (r27f)
+----------------------
+
+``make signoff SIGNOFF_ARGS=--release`` from a clean clone of ``f0e53fd``
+(r27e's figures in ``runs/signoff.csv``) with an empty build folder. The
+flow built the same final DEF (``29a31512...``) in 24 min, and sign-off
+printed ``SIGNOFF PASS kyle_rnc: 32 passed; not applicable: rebuilt,
+levels`` 45 min later, the lock and the record (17 of 17 figures within
+their tolerance of r27e's) among the checks. Every own check that follows
+in ``make signoff`` passed, each with its bad case, ``make check_clock``
+(6 of 6) and the hand-off views among them; compare-timing read setup
++0.472 against +0.471 ns and hold +0.103 against +0.102 ns.
+
+From ``build/kyle_rnc/logs/signoff.log`` of r27f, the checks that carry
+the tree and the layout:
+
+::
+
+    PASS  frozen       4 of 4 items passed, 300 s
+    PASS  slack        48 of 48 items passed, 577 s
+    PASS  clocks       16 of 16 items passed, 1382 s
+    PASS  lvs          10 of 10 items passed, 1334 s
+    PASS  drc          3 of 3 items passed, 2392 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS kyle_rnc: 32 passed; not applicable: rebuilt, levels
+
+and from ``clocks`` in its report: ``slew/func/tt_025C_1v80``: 139.51 ps
+(at most 150); ``port_skew/func/ss_100C_1v60/core_clk``: 0.074 ns (at most
+0.5), mean 3.964 ns; ``port_skew/func/ss_100C_1v60/apb_pclk``: 0.006 ns
+(at most 0.6), mean 4.115 ns.
+
+CI alone (r27g): ``.ci/run`` on a clean clone of ``dbca5fc`` with an empty
+``HOME`` and nothing else running: 26 passed, 0 failed in 2,049 s (34 min
+9 s), against the aim of about 30 minutes: flow to GDS 1,197 s (r26d:
+698 s), function sign-off with mutants 742 s beside it, layout sign-off
+subset 809 s after it, ``make check_clock`` 51 s. Its final DEF equals
+r27e's, so the comment-only change of ``dbca5fc`` left the layout as it
+was. The detailed-route stage took 12 min against about 4.5 before, most
+of it the first round's trims (5 min); the CI time is listed as open.
 
 Not run: seed 2, which fails in global routing before the balance; the
 flow's seeds at 8 threads; sign-off on seed 3.
